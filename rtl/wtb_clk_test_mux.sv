@@ -1,0 +1,10 @@
+module wtb_clk_test_mux (
+  input  logic func_clk,
+  input  logic scan_clk,
+  input  logic scan_mode,
+  output logic clk_out
+);
+
+  assign clk_out = scan_mode ? scan_clk : func_clk;
+
+endmodule
