@@ -98,16 +98,16 @@ package wtb_pkg;
     logic [3:0] kind;
   } inval_t;
 
-  // ID hash, an invertible matrix over GF(2); row r gives hashed bit r
-  localparam logic [7:0] HASH_ROWS [8] = '{
-    8'b0000_0101, 8'b0000_1010, 8'b0001_0100, 8'b0010_1001,
-    8'b0101_0010, 8'b1010_0100, 8'b0100_0000, 8'b1000_0000
+  // ID hash, an invertible matrix over GF(2); row r (bits 8r+7 to 8r) gives hashed bit r
+  localparam logic [63:0] HASH_ROWS = {
+    8'b1000_0000, 8'b0100_0000, 8'b1010_0100, 8'b0101_0010,
+    8'b0010_1001, 8'b0001_0100, 8'b0000_1010, 8'b0000_0101
   };
 
   function automatic logic [7:0] id_hash(input logic [7:0] id);
     logic [7:0] hashed;
     for (int r = 0; r < 8; r++) begin
-      hashed[r] = ^(HASH_ROWS[r] & id);
+      hashed[r] = ^(HASH_ROWS[8*r +: 8] & id);
     end
     return hashed;
   endfunction
