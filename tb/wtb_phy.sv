@@ -1,0 +1,211 @@
+`timescale 1ns/1ps
+
+module wtb_phy #(
+  parameter int CHANNEL = 0
+) (
+  output logic lclk_f,
+  output logic lclk_h,
+  output logic lrst_n,
+  input  logic link_req,
+  input  logic rate_half,
+  input  logic rate_ack,
+  input  logic switch_request,
+  input  logic switch_to_half,
+  output logic switch_ready,
+  output logic switch_done,
+  input  logic reset_request,
+  input  logic power_on,
+  output logic use_half,
+  output logic hold,
+  output logic link_reset,
+  output logic fab_link_reset
+);
+
+  import wtb_ref_pkg::*;
+
+  localparam int RESET_CYCLES = 10;
+  localparam int REQUEST_CYCLES = 20;
+  localparam int ANSWER_CYCLES = 24;
+  localparam int SETTLE_CYCLES = 32;
+  localparam int HOLD_CYCLES = 4;
+  localparam int SWITCH_LIMIT = 400;
+
+  typedef enum int {IDLE, HOLDING, WAITING, DONE} switch_state_t;
+
+  bit f_run;
+  bit h_run;
+  int request_count;
+  int request_seen;
+  bit answering;
+  switch_state_t switch_state;
+  int hold_count;
+  int wait_count;
+  bit resetting;
+  int reset_count;
+  int settle;
+  int repeats;
+  bit reset_request_seen;
+
+  // link clocks, each with its own phase
+  initial begin
+    real offset;
+    lclk_f = 1'b0;
+    f_run = 1'b1;
+    offset = real'($urandom_range(999)) / 1000.0;
+    #(offset);
+    forever begin
+      if (f_run) begin
+        lclk_f = 1'b1;
+      end
+      #0.5;
+      lclk_f = 1'b0;
+      #0.5;
+    end
+  end
+
+  initial begin
+    real offset;
+    lclk_h = 1'b0;
+    h_run = 1'b1;
+    offset = real'($urandom_range(1999)) / 1000.0;
+    #(offset);
+    forever begin
+      if (h_run) begin
+        lclk_h = 1'b1;
+      end
+      #1.0;
+      lclk_h = 1'b0;
+      #1.0;
+    end
+  end
+
+  initial begin
+    lrst_n = 1'b0;
+    use_half = 1'b0;
+    hold = 1'b0;
+    link_reset = 1'b1;
+    fab_link_reset = 1'b1;
+    switch_ready = 1'b0;
+    switch_done = 1'b0;
+    switch_state = IDLE;
+    resetting = 1'b1;
+    answering = 1'b1;
+    reset_count = 0;
+  end
+
+  always @(posedge lclk_f) begin
+    if (!use_half) begin
+      #0.6;
+      step();
+    end
+  end
+
+  always @(posedge lclk_h) begin
+    if (use_half) begin
+      #0.6;
+      step();
+    end
+  end
+
+  function automatic void start_reset(bit after_fab);
+    fab_link_reset = after_fab;
+    lrst_n = 1'b0;
+    link_reset = 1'b1;
+    resetting = 1'b1;
+    answering = after_fab;
+    reset_count = 0;
+    request_count = 0;
+    request_seen = 0;
+  endfunction
+
+  function automatic void step();
+
+    // link reset
+    if (resetting) begin
+      if (power_on) begin
+        return;
+      end
+      reset_count++;
+      if (link_req === 1'b1) begin
+        request_count++;
+      end
+
+      // a reset that answers phy_link_req is held until the request has been seen for a while
+      if (reset_count >= RESET_CYCLES && (!answering || request_count >= REQUEST_CYCLES || reset_count >= 4 * REQUEST_CYCLES)) begin
+        lrst_n = 1'b1;
+        link_reset = 1'b0;
+        resetting = 1'b0;
+        settle = SETTLE_CYCLES;
+      end
+      return;
+    end
+    if (settle > 0) begin
+      settle--;
+    end
+    request_seen = (link_req === 1'b1) ? request_seen + 1 : 0;
+    if (request_seen >= ANSWER_CYCLES && settle == 0 && switch_state == IDLE) begin
+      repeats++;
+      if (repeats > 3) begin
+        model.fail($sformatf("channel %0d: phy_link_req still high after %0d link resets", CHANNEL, repeats - 1));
+      end
+      start_reset(1'b1);
+      return;
+    end
+    if (link_req !== 1'b1 && settle == 0) begin
+      repeats = 0;
+    end
+    if (reset_request != reset_request_seen && switch_state == IDLE) begin
+      reset_request_seen = reset_request;
+      model.link_resets_seen = 1;
+      start_reset(1'b0);
+      return;
+    end
+
+    // rate switch, lclk_f stopped only once phy_rate_ack shows lclk_h in use
+    case (switch_state)
+      IDLE: begin
+        if (switch_request && !switch_done) begin
+          f_run = 1'b1;
+          h_run = 1'b1;
+          hold = 1'b1;
+          hold_count = 0;
+          switch_state = HOLDING;
+        end
+      end
+      HOLDING: begin
+        hold_count++;
+        if (hold_count >= (switch_to_half ? 2 * HOLD_CYCLES : HOLD_CYCLES)) begin
+          switch_ready = 1'b1;
+          wait_count = 0;
+          switch_state = WAITING;
+        end
+      end
+      WAITING: begin
+        wait_count++;
+        if (rate_half == switch_to_half && rate_ack === switch_to_half) begin
+          use_half = switch_to_half;
+
+          // the clock not in use may stop
+          if (switch_to_half) begin
+            f_run = 1'b0;
+          end else if (model.stop_idle_clock) begin
+            h_run = 1'b0;
+          end
+          hold = 1'b0;
+          switch_ready = 1'b0;
+          switch_done = 1'b1;
+          switch_state = DONE;
+        end else if (wait_count == SWITCH_LIMIT) begin
+          model.fail($sformatf("channel %0d: phy_rate_ack did not follow phy_rate_half %b", CHANNEL, rate_half));
+        end
+      end
+      DONE: begin
+        if (!switch_request) begin
+          switch_done = 1'b0;
+          switch_state = IDLE;
+        end
+      end
+    endcase
+  endfunction
+
+endmodule

@@ -1,0 +1,1049 @@
+`timescale 1ns/1ps
+
+module wtb_tb;
+
+  import wtb_ref_pkg::*;
+
+  localparam real CFG_PERIOD = 8.0;
+  localparam int WATCHDOG_NS = 60000;
+  localparam int DRAIN_CYCLES = 30000;
+  localparam int FAB_RESET_MARGIN = 4;
+  localparam int CFG_RESET_MARGIN = 3;
+  localparam int LINK_IDLE_CYCLES = 10;
+  localparam int READY_CYCLES = 16;
+
+  // clocks
+  real fab_period;
+  real fab_high;
+  logic fab_clk;
+  logic cfg_clk;
+  int unsigned fab_cycles;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", fab_period)) begin
+      fab_period = 0.943;
+    end
+    fab_high = real'(int'(fab_period * 500.0)) / 1000.0;
+    fab_clk = 1'b0;
+    forever begin
+      #(fab_period - fab_high);
+      fab_clk = 1'b1;
+      #(fab_high);
+      fab_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    cfg_clk = 1'b0;
+    #3.1;
+    forever begin
+      cfg_clk = 1'b1;
+      #(CFG_PERIOD / 2.0);
+      cfg_clk = 1'b0;
+      #(CFG_PERIOD / 2.0);
+    end
+  end
+
+  always @(posedge fab_clk) begin
+    fab_cycles++;
+  end
+
+  // resets
+  logic fab_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic power_on = 1'b1;
+
+  // AXI
+  logic         s_axi_awvalid;
+  logic [7:0]   s_axi_awid;
+  logic [47:0]  s_axi_awaddr;
+  logic [7:0]   s_axi_awlen;
+  logic [2:0]   s_axi_awsize;
+  logic [1:0]   s_axi_awburst;
+  logic         s_axi_awready;
+  logic         s_axi_wvalid;
+  logic [511:0] s_axi_wdata;
+  logic [63:0]  s_axi_wstrb;
+  logic         s_axi_wlast;
+  logic         s_axi_wready;
+  logic         s_axi_bvalid;
+  logic [7:0]   s_axi_bid;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_bready;
+  logic         axi_idle;
+
+  // register port
+  logic        cfg_req;
+  logic        cfg_we;
+  logic [11:0] cfg_addr;
+  logic [31:0] cfg_wdata;
+  logic        cfg_ack;
+  logic [31:0] cfg_rdata;
+
+  // link channels
+  logic         lclk_f [4];
+  logic         lclk_h [4];
+  logic         lrst_n [4];
+  logic [255:0] tx_data [4];
+  logic [9:0]   tx_seq [4];
+  logic         tx_valid [4];
+  logic         tx_ready [4];
+  logic [255:0] rx_data [4];
+  logic         rx_valid [4];
+  logic         rx_ready [4];
+  logic         txack_valid [4];
+  logic         txack_nak [4];
+  logic [9:0]   txack_seq [4];
+  logic         rxack_valid [4];
+  logic         rxack_nak [4];
+  logic [9:0]   rxack_seq [4];
+  logic         phy_rate_half;
+  logic [3:0]   phy_rate_ack;
+  logic [3:0]   phy_link_req;
+
+  // phy control
+  logic [3:0] use_half;
+  logic [3:0] hold;
+  logic [3:0] link_reset;
+  logic [3:0] fab_link_reset;
+  logic [3:0] idle_check;
+  logic [3:0] switch_ready;
+  logic [3:0] switch_done;
+  logic [3:0] reset_request;
+  logic       switch_request;
+  logic       switch_to_half;
+  int         fab_link_count [4];
+
+  // scan held off
+  logic       scan_clk;
+  logic       scan_mode;
+  logic       scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  initial begin
+    scan_clk = 1'b0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+  end
+
+  wtb_top dut (
+    .fab_clk          (fab_clk),
+    .fab_rst_n        (fab_rst_n),
+    .cfg_clk          (cfg_clk),
+    .cfg_rst_n        (cfg_rst_n),
+    .cfg_req          (cfg_req),
+    .cfg_we           (cfg_we),
+    .cfg_addr         (cfg_addr),
+    .cfg_wdata        (cfg_wdata),
+    .cfg_ack          (cfg_ack),
+    .cfg_rdata        (cfg_rdata),
+    .s_axi_awvalid    (s_axi_awvalid),
+    .s_axi_awid       (s_axi_awid),
+    .s_axi_awaddr     (s_axi_awaddr),
+    .s_axi_awlen      (s_axi_awlen),
+    .s_axi_awsize     (s_axi_awsize),
+    .s_axi_awburst    (s_axi_awburst),
+    .s_axi_awready    (s_axi_awready),
+    .s_axi_wvalid     (s_axi_wvalid),
+    .s_axi_wdata      (s_axi_wdata),
+    .s_axi_wstrb      (s_axi_wstrb),
+    .s_axi_wlast      (s_axi_wlast),
+    .s_axi_wready     (s_axi_wready),
+    .s_axi_bvalid     (s_axi_bvalid),
+    .s_axi_bid        (s_axi_bid),
+    .s_axi_bresp      (s_axi_bresp),
+    .s_axi_bready     (s_axi_bready),
+    .lclk_f0          (lclk_f[0]),
+    .lclk_h0          (lclk_h[0]),
+    .lrst_n0          (lrst_n[0]),
+    .lnk0_tx_data     (tx_data[0]),
+    .lnk0_tx_seq      (tx_seq[0]),
+    .lnk0_tx_valid    (tx_valid[0]),
+    .lnk0_tx_ready    (tx_ready[0]),
+    .lnk0_rx_data     (rx_data[0]),
+    .lnk0_rx_valid    (rx_valid[0]),
+    .lnk0_rx_ready    (rx_ready[0]),
+    .lnk0_txack_valid (txack_valid[0]),
+    .lnk0_txack_nak   (txack_nak[0]),
+    .lnk0_txack_seq   (txack_seq[0]),
+    .lnk0_rxack_valid (rxack_valid[0]),
+    .lnk0_rxack_nak   (rxack_nak[0]),
+    .lnk0_rxack_seq   (rxack_seq[0]),
+    .lclk_f1          (lclk_f[1]),
+    .lclk_h1          (lclk_h[1]),
+    .lrst_n1          (lrst_n[1]),
+    .lnk1_tx_data     (tx_data[1]),
+    .lnk1_tx_seq      (tx_seq[1]),
+    .lnk1_tx_valid    (tx_valid[1]),
+    .lnk1_tx_ready    (tx_ready[1]),
+    .lnk1_rx_data     (rx_data[1]),
+    .lnk1_rx_valid    (rx_valid[1]),
+    .lnk1_rx_ready    (rx_ready[1]),
+    .lnk1_txack_valid (txack_valid[1]),
+    .lnk1_txack_nak   (txack_nak[1]),
+    .lnk1_txack_seq   (txack_seq[1]),
+    .lnk1_rxack_valid (rxack_valid[1]),
+    .lnk1_rxack_nak   (rxack_nak[1]),
+    .lnk1_rxack_seq   (rxack_seq[1]),
+    .lclk_f2          (lclk_f[2]),
+    .lclk_h2          (lclk_h[2]),
+    .lrst_n2          (lrst_n[2]),
+    .lnk2_tx_data     (tx_data[2]),
+    .lnk2_tx_seq      (tx_seq[2]),
+    .lnk2_tx_valid    (tx_valid[2]),
+    .lnk2_tx_ready    (tx_ready[2]),
+    .lnk2_rx_data     (rx_data[2]),
+    .lnk2_rx_valid    (rx_valid[2]),
+    .lnk2_rx_ready    (rx_ready[2]),
+    .lnk2_txack_valid (txack_valid[2]),
+    .lnk2_txack_nak   (txack_nak[2]),
+    .lnk2_txack_seq   (txack_seq[2]),
+    .lnk2_rxack_valid (rxack_valid[2]),
+    .lnk2_rxack_nak   (rxack_nak[2]),
+    .lnk2_rxack_seq   (rxack_seq[2]),
+    .lclk_f3          (lclk_f[3]),
+    .lclk_h3          (lclk_h[3]),
+    .lrst_n3          (lrst_n[3]),
+    .lnk3_tx_data     (tx_data[3]),
+    .lnk3_tx_seq      (tx_seq[3]),
+    .lnk3_tx_valid    (tx_valid[3]),
+    .lnk3_tx_ready    (tx_ready[3]),
+    .lnk3_rx_data     (rx_data[3]),
+    .lnk3_rx_valid    (rx_valid[3]),
+    .lnk3_rx_ready    (rx_ready[3]),
+    .lnk3_txack_valid (txack_valid[3]),
+    .lnk3_txack_nak   (txack_nak[3]),
+    .lnk3_txack_seq   (txack_seq[3]),
+    .lnk3_rxack_valid (rxack_valid[3]),
+    .lnk3_rxack_nak   (rxack_nak[3]),
+    .lnk3_rxack_seq   (rxack_seq[3]),
+    .phy_rate_half    (phy_rate_half),
+    .phy_rate_ack     (phy_rate_ack),
+    .phy_link_req     (phy_link_req),
+    .scan_clk         (scan_clk),
+    .scan_mode        (scan_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  wtb_axi_master u_axi (
+    .clk      (fab_clk),
+    .in_reset (!fab_rst_n),
+    .awvalid  (s_axi_awvalid),
+    .awid     (s_axi_awid),
+    .awaddr   (s_axi_awaddr),
+    .awlen    (s_axi_awlen),
+    .awsize   (s_axi_awsize),
+    .awburst  (s_axi_awburst),
+    .awready  (s_axi_awready),
+    .wvalid   (s_axi_wvalid),
+    .wdata    (s_axi_wdata),
+    .wstrb    (s_axi_wstrb),
+    .wlast    (s_axi_wlast),
+    .wready   (s_axi_wready),
+    .bvalid   (s_axi_bvalid),
+    .bid      (s_axi_bid),
+    .bresp    (s_axi_bresp),
+    .bready   (s_axi_bready),
+    .idle     (axi_idle)
+  );
+
+  wtb_cfg_master u_cfg (
+    .clk   (cfg_clk),
+    .rst_n (cfg_rst_n),
+    .req   (cfg_req),
+    .we    (cfg_we),
+    .addr  (cfg_addr),
+    .wdata (cfg_wdata),
+    .ack   (cfg_ack),
+    .rdata (cfg_rdata)
+  );
+
+  for (genvar n = 0; n < 4; n++) begin : g_channel
+    wtb_phy #(
+      .CHANNEL (n)
+    ) u_phy (
+      .lclk_f         (lclk_f[n]),
+      .lclk_h         (lclk_h[n]),
+      .lrst_n         (lrst_n[n]),
+      .link_req       (phy_link_req[n]),
+      .rate_half      (phy_rate_half),
+      .rate_ack       (phy_rate_ack[n]),
+      .switch_request (switch_request),
+      .switch_to_half (switch_to_half),
+      .switch_ready   (switch_ready[n]),
+      .switch_done    (switch_done[n]),
+      .reset_request  (reset_request[n]),
+      .power_on       (power_on),
+      .use_half       (use_half[n]),
+      .hold           (hold[n]),
+      .link_reset     (link_reset[n]),
+      .fab_link_reset (fab_link_reset[n])
+    );
+
+    wtb_host #(
+      .CHANNEL (n)
+    ) u_host (
+      .lclk_f         (lclk_f[n]),
+      .lclk_h         (lclk_h[n]),
+      .use_half       (use_half[n]),
+      .hold           (hold[n]),
+      .link_reset     (link_reset[n]),
+      .fab_link_reset (fab_link_reset[n]),
+      .idle_check     (idle_check[n]),
+      .fab_reset      (!fab_rst_n && !power_on),
+      .tx_data        (tx_data[n]),
+      .tx_seq         (tx_seq[n]),
+      .tx_valid       (tx_valid[n]),
+      .tx_ready       (tx_ready[n]),
+      .rx_data        (rx_data[n]),
+      .rx_valid       (rx_valid[n]),
+      .rx_ready       (rx_ready[n]),
+      .txack_valid    (txack_valid[n]),
+      .txack_nak      (txack_nak[n]),
+      .txack_seq      (txack_seq[n]),
+      .rxack_valid    (rxack_valid[n]),
+      .rxack_nak      (rxack_nak[n]),
+      .rxack_seq      (rxack_seq[n])
+    );
+
+    always @(posedge link_reset[n]) begin
+      if (fab_link_reset[n]) begin
+        fab_link_count[n]++;
+      end
+    end
+
+    // link outputs stay idle from a fab reset until the link reset that answers it
+    always @(negedge fab_rst_n) begin
+      int count;
+      count = fab_link_count[n];
+      #(real'(LINK_IDLE_CYCLES) * (use_half[n] ? 2.0 : 1.0) + 0.5);
+      if (!power_on && count == fab_link_count[n]) begin
+        if (phy_link_req[n] !== 1'b1) begin
+          model.fail($sformatf("channel %0d: phy_link_req not raised %0d cycles into a fab reset", n, LINK_IDLE_CYCLES));
+        end
+        idle_check[n] = 1'b1;
+        wait (fab_link_count[n] != count);
+        idle_check[n] = 1'b0;
+      end
+    end
+  end
+
+  // no port accepts a transfer while its logic is in reset
+  int fab_reset_cycles;
+  int cfg_reset_cycles;
+
+  always @(posedge fab_clk) begin
+    #0.15;
+    fab_reset_cycles = fab_rst_n ? 0 : fab_reset_cycles + 1;
+    if (fab_reset_cycles > FAB_RESET_MARGIN) begin
+      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_bvalid !== 1'b0) begin
+        model.fail($sformatf("AXI port active in fab reset (awready %b wready %b bvalid %b)", s_axi_awready, s_axi_wready, s_axi_bvalid));
+      end
+    end
+  end
+
+  // ready returns soon after a fab reset
+  always @(posedge fab_rst_n) begin
+    bit aw_seen;
+    bit w_seen;
+    aw_seen = 0;
+    w_seen = 0;
+    repeat (READY_CYCLES) begin
+      @(posedge fab_clk);
+      #0.15;
+      aw_seen |= (s_axi_awready === 1'b1);
+      w_seen |= (s_axi_wready === 1'b1);
+    end
+    if (!aw_seen || !w_seen) begin
+      model.fail($sformatf("AXI ready not back %0d cycles after fab reset (awready seen %b, wready seen %b)", READY_CYCLES, aw_seen, w_seen));
+    end
+  end
+
+  // cfg_ack also stays low while the fab side is in reset
+  int fab_reset_ns;
+  always @(posedge cfg_clk) begin
+    #1.05;
+    fab_reset_ns = fab_rst_n ? 0 : fab_reset_ns + 8;
+    if (fab_reset_ns > 16 && cfg_ack !== 1'b0) begin
+      model.fail("cfg_ack high in fab reset");
+    end
+  end
+
+  always @(posedge cfg_clk) begin
+    #1.05;
+    cfg_reset_cycles = cfg_rst_n ? 0 : cfg_reset_cycles + 1;
+    if (cfg_reset_cycles > CFG_RESET_MARGIN && cfg_ack !== 1'b0) begin
+      model.fail("cfg_ack high in cfg reset");
+    end
+  end
+
+  initial begin
+    #(WATCHDOG_NS);
+    $display("BENCH FAIL watchdog at %0d ns", WATCHDOG_NS);
+    $finish;
+  end
+
+  // helpers
+  task automatic fab_wait(int cycles);
+    repeat (cycles) @(posedge fab_clk);
+  endtask
+
+  task automatic fab_edge();
+    @(posedge fab_clk);
+    #0.05;
+  endtask
+
+  task automatic links_up();
+    int count;
+    count = 0;
+    while (count < 40) begin
+      fab_wait(1);
+      count = (link_reset == 4'b0000 && phy_link_req == 4'b0000) ? count + 1 : 0;
+    end
+  endtask
+
+  // a write and a register read wait in the first cycle after their resets end
+  task automatic power_up();
+    bit [31:0] value;
+    bit completed;
+    fab_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    power_on = 1'b1;
+    phy_rate_half = 1'b0;
+    switch_request = 1'b0;
+    switch_to_half = 1'b0;
+    reset_request = '0;
+    idle_check = '0;
+    fab_wait(20);
+    fab_edge();
+    fab_rst_n = 1'b1;
+    model.fab_reset();
+    model.queue_write(model.make_write(8'h00, new_page(1'b0), 6'd0));
+    @(posedge cfg_clk);
+    #0.5;
+    cfg_rst_n = 1'b1;
+    power_on = 1'b0;
+    #0.5;
+    u_cfg.access(1'b0, REG_ID, '0, 1'b1, value, completed);
+    if (!completed || value != ID_VALUE) begin
+      model.fail($sformatf("ID read in the first cycle after reset: completed %b value %h", completed, value));
+    end
+    links_up();
+  endtask
+
+  task automatic rate_switch(bit to_half);
+    int waited;
+    switch_to_half = to_half;
+    switch_request = 1'b1;
+    waited = 0;
+    while (switch_ready != 4'b1111) begin
+      #1.0;
+      waited++;
+      if (waited == 2000) begin
+        model.fail("rate switch: channels not ready to switch");
+        break;
+      end
+    end
+    #0.3;
+    phy_rate_half = to_half;
+    waited = 0;
+    while (switch_done != 4'b1111) begin
+      #1.0;
+      waited++;
+      if (waited == 2000) begin
+        model.fail($sformatf("rate switch to %s: phy_rate_ack %b", to_half ? "half" : "full", phy_rate_ack));
+        break;
+      end
+    end
+    switch_request = 1'b0;
+    while (switch_done != 4'b0000) begin
+      #1.0;
+    end
+  endtask
+
+  task automatic link_reset_pulse(int channel);
+    reset_request[channel] = !reset_request[channel];
+  endtask
+
+  task automatic drain();
+    int count;
+    model.traffic_on = 0;
+    model.bready_low = 0;
+    count = 0;
+    while (!(model.settled() && axi_idle)) begin
+      fab_wait(10);
+      count += 10;
+      if (count >= DRAIN_CYCLES) begin
+        model.fail($sformatf("drain: %0d writes without response, %0d invalidations open", model.outstanding(), model.invals_open()));
+        break;
+      end
+    end
+    fab_wait(200);
+    model.final_check();
+  endtask
+
+  task automatic check_registers();
+    bit [31:0] value;
+    u_cfg.expect_value(REG_ID, '1, ID_VALUE, "ID");
+    u_cfg.expect_value(REG_WINDOW, 32'h3FF, model.window, "WINDOW");
+    u_cfg.expect_value(REG_TRACKER, 32'hFFFF_0000, 32'h0, "TRACKER blocked");
+    u_cfg.expect_value(REG_LINK, 32'hFFF, {20'h0, 4'h0, phy_rate_ack, 4'h0}, "LINK");
+    u_cfg.expect_value(REG_WRITES_IN, '1, model.writes_in, "WRITES_IN");
+    u_cfg.expect_value(REG_WRITES_DONE, '1, model.writes_done, "WRITES_DONE");
+    u_cfg.expect_value(REG_FAULTS, '1, model.faults, "FAULTS");
+    u_cfg.read(REG_XLATE_REQS, value);
+    if (model.link_resets_seen ? value > model.xlate_received : value != model.xlate_received) begin
+      model.fail($sformatf("XLATE_REQS reads %0d, the host received %0d requests", value, model.xlate_received));
+    end
+    u_cfg.read(REG_INVALS, value);
+    if (value != model.invals_taken) begin
+      model.fail($sformatf("INVALS reads %0d, the bridge took %0d invalidation records", value, model.invals_taken));
+    end
+  endtask
+
+  task automatic set_window(int value);
+    u_cfg.write(REG_WINDOW, 32'(value));
+    model.window = value;
+  endtask
+
+  // traffic set-up
+  function automatic void use_all_ids();
+    model.id_pool.delete();
+    for (int id = 0; id < 256; id++) begin
+      model.id_pool.push_back(8'(id));
+    end
+  endfunction
+
+  function automatic void use_channel_ids(int channel);
+    model.id_pool.delete();
+    for (int id = 0; id < 256; id++) begin
+      if (id_channel(8'(id)) == channel) begin
+        model.id_pool.push_back(8'(id));
+      end
+    end
+  endfunction
+
+  function automatic bit [35:0] new_page(bit fault);
+    bit [35:0] page;
+    page = {4'h0, $urandom} ^ 36'hA_0000_0000;
+    while (model.faulting.exists(page)) begin
+      page++;
+    end
+    model.map_page(page, fault);
+    return page;
+  endfunction
+
+  function automatic void use_pages(int count);
+    model.page_pool.delete();
+    for (int i = 0; i < count; i++) begin
+      model.page_pool.push_back(new_page(1'b0));
+    end
+  endfunction
+
+  function automatic bit [7:0] id_on(int channel);
+    bit [7:0] id;
+    do begin
+      id = 8'($urandom_range(255));
+    end while (id_channel(id) != channel);
+    return id;
+  endfunction
+
+  task automatic wait_requests(bit [35:0] page, int count);
+    int waited;
+    waited = 0;
+    while (model.requests_for(page) < count) begin
+      fab_wait(1);
+      waited++;
+      if (waited == 5000) begin
+        model.fail($sformatf("no translation request for page %h", page));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_done(wtb_inval inval, int limit);
+    int waited;
+    waited = 0;
+    while (!inval.done) begin
+      fab_wait(1);
+      waited++;
+      if (waited == limit) begin
+        model.fail($sformatf("invalidation of page %h not answered within %0d cycles", inval.page, limit));
+        break;
+      end
+    end
+  endtask
+
+  // writes taken at W and writes reaching the host, over the same window
+  task automatic measure(string name, int warm, int window);
+    int unsigned taken;
+    int unsigned arrived;
+    fab_wait(warm);
+    taken = model.w_writes;
+    arrived = model.delivered;
+    fab_wait(window);
+    $display("FIGURE %s_writes_per_kcycle %0d", name, int'(model.w_writes - taken) * 1000 / window);
+    $display("FIGURE %s_delivered_per_kcycle %0d", name, int'(model.delivered - arrived) * 1000 / window);
+  endtask
+
+  // runs
+  task automatic run_workload(bit half);
+    if (half) begin
+      rate_switch(1'b1);
+    end
+    use_all_ids();
+    use_pages(8);
+    model.traffic_on = 1;
+    measure(half ? "half_rate" : "full_rate", 1500, 2000);
+    drain();
+    check_registers();
+  endtask
+
+  task automatic run_rate_switch();
+    use_all_ids();
+    use_pages(8);
+    model.traffic_on = 1;
+    fab_wait(300);
+    for (int i = 0; i < 20; i++) begin
+      rate_switch(i % 2 == 0);
+      fab_wait(60 + int'($urandom_range(80)));
+    end
+    $display("FIGURE rate_switches 20");
+    drain();
+    check_registers();
+  endtask
+
+  task automatic run_nak_replay();
+    use_all_ids();
+    use_pages(8);
+    model.nak_permille = 15;
+    model.replay_nak_permille = 80;
+    model.drop_permille = 15;
+    model.traffic_on = 1;
+    fab_wait(1800);
+
+    // ring full behind a held nak
+    for (int c = 0; c < 4; c++) begin
+      model.ack_hold[c] = 1;
+      model.nak_next[c] = 1;
+      model.nak_hold_cycles[c] = 160;
+    end
+    fab_wait(300);
+    for (int c = 0; c < 4; c++) begin
+      model.ack_hold[c] = 0;
+    end
+    fab_wait(600);
+    model.nak_permille = 0;
+    model.replay_nak_permille = 0;
+    model.drop_permille = 0;
+    $display("FIGURE naks %0d", model.naks_sent);
+    $display("FIGURE rx_drops %0d", model.drops);
+    $display("FIGURE replays_measured %0d", model.replays_measured);
+    $display("FIGURE nak_to_replay_cycles_worst %0d", model.replay_worst);
+    if (model.replays_measured == 0) begin
+      model.fail("no nak was followed by a replay with tx_ready high");
+    end
+    drain();
+    check_registers();
+  endtask
+
+  task automatic run_reset_link();
+    bit [35:0] page;
+    int channel;
+    use_all_ids();
+    use_pages(8);
+    model.traffic_on = 1;
+    fab_wait(300);
+    for (int i = 0; i < 10; i++) begin
+      fab_wait(60 + int'($urandom_range(160)));
+      link_reset_pulse(int'($urandom_range(3)));
+    end
+
+    // invalidation, link reset, then the stale response
+    for (int i = 0; i < 2; i++) begin
+      channel = int'($urandom_range(3));
+      page = new_page(1'b0);
+      model.slow_xlate_ns[page] = 400.0;
+      model.queue_write(model.make_write(id_on(channel), page, 6'd1));
+      wait_requests(page, 1);
+      fab_wait(20);
+      void'(model.send_inval(channel, page, $realtime));
+      fab_wait(i == 0 ? 60 : 420);
+      link_reset_pulse(channel);
+      model.page_pool.push_back(page);
+      fab_wait(500);
+      model.slow_xlate_ns.delete(page);
+    end
+    fab_wait(300);
+    drain();
+    check_registers();
+  endtask
+
+  task automatic run_reset_fab();
+    use_all_ids();
+    use_pages(8);
+    model.traffic_on = 1;
+    for (int i = 0; i < 2; i++) begin
+      fab_wait(900 + int'($urandom_range(300)));
+      fab_edge();
+      fab_rst_n = 1'b0;
+      fab_wait(30);
+      @(posedge fab_clk);
+      #0.05;
+
+      // the first access lands in the first cycle that sees the reset released
+      fab_rst_n = 1'b1;
+      model.fab_reset();
+      model.queue_write(model.random_write());
+      fork
+        begin
+          @(posedge cfg_clk);
+          #1.0;
+          u_cfg.expect_value(REG_WINDOW, 32'h3FF, 32'd64, "WINDOW after fab reset");
+        end
+      join_none
+      links_up();
+    end
+    fab_wait(600);
+    drain();
+    check_registers();
+  endtask
+
+  task automatic run_reset_cfg();
+    bit [31:0] value;
+    bit completed;
+    use_all_ids();
+    use_pages(8);
+    set_window(32);
+    u_cfg.write(REG_WRITES_IN, 32'd1000);
+    model.writes_in = 1000;
+    model.issue_permille = 500;
+    model.traffic_on = 1;
+    for (int i = 0; i < 3; i++) begin
+      fab_wait(300);
+      fork
+        u_cfg.access(1'b0, REG_ID, '0, 1'b0, value, completed);
+      join_none
+      repeat (2 + i) @(posedge cfg_clk);
+      #0.5;
+      cfg_rst_n = 1'b0;
+      repeat (6) @(posedge cfg_clk);
+      #0.5;
+      cfg_rst_n = 1'b1;
+      #0.5;
+      u_cfg.access(1'b0, REG_WINDOW, '0, 1'b1, value, completed);
+      if (!completed || value[9:0] != 10'd32) begin
+        model.fail($sformatf("WINDOW after cfg reset: completed %b value %h", completed, value));
+      end
+      u_cfg.expect_value(REG_ID, '1, ID_VALUE, "ID after cfg reset");
+    end
+    model.traffic_on = 0;
+    drain();
+
+    // a write in flight may land or not
+    fork
+      u_cfg.access(1'b1, REG_WINDOW, 32'd48, 1'b0, value, completed);
+    join_none
+    repeat (3) @(posedge cfg_clk);
+    #0.5;
+    cfg_rst_n = 1'b0;
+    repeat (6) @(posedge cfg_clk);
+    #0.5;
+    cfg_rst_n = 1'b1;
+    #0.5;
+    u_cfg.access(1'b0, REG_WINDOW, '0, 1'b1, value, completed);
+    if (!completed || (value[9:0] != 10'd32 && value[9:0] != 10'd48)) begin
+      model.fail($sformatf("WINDOW after a write cut by cfg reset: completed %b value %h", completed, value));
+    end
+    set_window(64);
+    model.issue_permille = 1000;
+    model.traffic_on = 1;
+    fab_wait(500);
+    drain();
+    check_registers();
+  endtask
+
+  task automatic run_tracker_cases();
+    bit [35:0] page;
+    bit [35:0] pages [$];
+    wtb_inval inval;
+    int channel;
+    set_window(8);
+    use_all_ids();
+
+    // back-to-back writes to a new page, then its invalidation under further writes
+    for (int i = 0; i < 6; i++) begin
+      page = new_page(1'b0);
+      model.queue_write(model.make_write(id_on(i % 4), page, 6'd2));
+      model.queue_write(model.make_write(id_on((i + 1) % 4), page, 6'd3));
+      model.queue_write(model.make_write(id_on((i + 2) % 4), page, 6'd4));
+      fab_wait(150);
+      void'(model.send_inval(i % 4, page, $realtime));
+      for (int k = 0; k < 12; k++) begin
+        model.queue_write(model.make_write(id_on(k % 4), page, 6'(k)));
+      end
+      fab_wait(200);
+    end
+
+    // tracker full, victims chosen while neighbours hit
+    use_pages(20);
+    model.traffic_on = 1;
+    fab_wait(700);
+
+    // invalidations landing on pages hit every cycle
+    use_pages(3);
+    for (int i = 0; i < 10; i++) begin
+      fab_wait(30 + i * 7);
+      void'(model.send_inval(i % 4, model.page_pool[i % 3], $realtime));
+    end
+    fab_wait(300);
+    model.traffic_on = 0;
+    drain();
+
+    // a resent invalidation before the page has drained
+    page = new_page(1'b0);
+    model.write_ack_ns_min = 300.0;
+    model.write_ack_ns_max = 320.0;
+    for (int k = 0; k < 4; k++) begin
+      model.queue_write(model.make_write(id_on(1), page, 6'(k)));
+    end
+    fab_wait(200);
+    inval = model.send_inval(0, page, $realtime);
+    fab_wait(8);
+    link_reset_pulse(0);
+    fab_wait(40);
+    model.resend_inval(inval, $realtime);
+    for (int k = 0; k < 4; k++) begin
+      model.queue_write(model.make_write(id_on(2), page, 6'(k + 8)));
+    end
+    fab_wait(400);
+    model.write_ack_ns_min = 10.0;
+    model.write_ack_ns_max = 30.0;
+    drain();
+
+    // two invalidations and a stale response
+    for (int i = 0; i < 2; i++) begin
+      channel = i + 1;
+      page = new_page(1'b0);
+      model.slow_xlate_ns[page] = 500.0;
+      model.queue_write(model.make_write(id_on(channel), page, 6'd5));
+      wait_requests(page, 1);
+      fab_wait(30);
+      void'(model.send_inval(3 - channel, page, $realtime));
+      fab_wait(i == 0 ? 40 : 5);
+      void'(model.send_inval(channel, page, $realtime));
+      for (int k = 0; k < 6; k++) begin
+        model.queue_write(model.make_write(id_on(k % 4), page, 6'(k)));
+      end
+      fab_wait(700);
+      model.slow_xlate_ns.delete(page);
+      for (int k = 0; k < 6; k++) begin
+        model.queue_write(model.make_write(id_on(k % 4), page, 6'(k + 16)));
+      end
+      fab_wait(300);
+    end
+    drain();
+    check_registers();
+  endtask
+
+  task automatic run_saturate_channel();
+    int channel;
+    channel = 0;
+    use_channel_ids(channel);
+    use_pages(6);
+    model.traffic_on = 1;
+    measure("saturated_channel", 1200, 600);
+
+    // ring stalled by tx_ready low while the queue is full
+    model.stall_burst_permille = 20;
+    model.stall_burst_cycles = 60;
+    fab_wait(500);
+    model.stall_burst_permille = 0;
+
+    // replays
+    model.nak_permille = 20;
+    fab_wait(400);
+    model.nak_permille = 0;
+
+    // rate switch gap
+    rate_switch(1'b1);
+    fab_wait(200);
+    rate_switch(1'b0);
+    fab_wait(200);
+    drain();
+    check_registers();
+  endtask
+
+  task automatic run_bready_stall();
+    use_all_ids();
+    use_pages(8);
+    model.traffic_on = 1;
+    fab_wait(500);
+    model.bready_low = 1;
+    fab_wait(600);
+    model.bready_low = 0;
+    fab_wait(500);
+    model.bready_permille = 300;
+    fab_wait(500);
+    model.bready_permille = 1000;
+    drain();
+    check_registers();
+  endtask
+
+  task automatic run_fault_pages();
+    bit [7:0] id;
+    bit [35:0] good;
+    bit [35:0] faulty;
+    wtb_write w;
+    use_all_ids();
+
+    // seventeen faulting pages, then a mapped one
+    for (int i = 0; i < 17; i++) begin
+      model.queue_write(model.make_write(8'($urandom_range(255)), new_page(1'b1), 6'(i)));
+      fab_wait(40);
+    end
+    good = new_page(1'b0);
+    model.queue_write(model.make_write(8'h5A, good, 6'd0));
+    drain();
+
+    // unsupported bursts among ordinary writes of one id
+    faulty = new_page(1'b1);
+    for (int round = 0; round < 4; round++) begin
+      id = 8'($urandom_range(255));
+      model.queue_write(model.make_write(id, good, 6'd1));
+      w = model.make_write(id, good, 6'd2);
+      w.len = 8'd3;
+      model.queue_write(w);
+      model.queue_write(model.make_write(id, good, 6'd3));
+      w = model.make_write(id, good, 6'd4);
+      w.size = 3'd5;
+      model.queue_write(w);
+      model.queue_write(model.make_write(id, faulty, 6'd5));
+      w = model.make_write(id, good, 6'd6);
+      w.burst = 2'd0;
+      model.queue_write(w);
+      w = model.make_write(id, good, 6'd7);
+      w.burst = 2'd2;
+      w.len = 8'd1;
+      model.queue_write(w);
+      model.queue_write(model.make_write(id, good, 6'd8));
+    end
+    fab_wait(400);
+
+    // mixed traffic
+    use_pages(6);
+    model.page_pool.push_back(faulty);
+    model.page_pool.push_back(new_page(1'b1));
+    model.unsupported_permille = 100;
+    model.traffic_on = 1;
+    fab_wait(1500);
+    model.unsupported_permille = 0;
+    drain();
+    check_registers();
+  endtask
+
+  task automatic run_model_cases();
+    bit [35:0] page;
+    bit [3:0] number;
+    int channel;
+    int requests_before;
+    int first_after;
+    real times [$];
+    bit [3:0] numbers [$];
+    wtb_inval inval;
+    use_all_ids();
+    use_pages(6);
+    model.issue_permille = 300;
+    model.traffic_on = 1;
+    fab_wait(300);
+    for (int round = 0; round < 4; round++) begin
+      channel = round;
+      page = new_page(1'b0);
+      model.hold_response[page] = 1;
+      model.queue_write(model.make_write(id_on(channel), page, 6'd9));
+      wait_requests(page, 1);
+      number = model.request_numbers[page][0];
+      if (round < 2) begin
+
+        // stale translation after an invalidation of a pending entry
+        inval = model.send_inval(channel, page, $realtime);
+        wait_done(inval, 300);
+        model.release_response(page, $realtime);
+      end else begin
+
+        // the same with response and invalidation back to back in the return path
+        model.release_response(page, $realtime);
+        inval = model.send_inval(channel, page, $realtime);
+        wait_done(inval, 600);
+      end
+      fab_wait(200);
+      for (int k = 0; k < 4; k++) begin
+        model.queue_write(model.make_write(id_on(k), page, 6'(k + 20)));
+      end
+      fab_wait(300);
+      if (round < 2) begin
+        requests_before = 0;
+        first_after = -1;
+        times = model.request_times[page];
+        numbers = model.request_numbers[page];
+        foreach (times[i]) begin
+          if (times[i] < inval.done_ns) begin
+            requests_before++;
+          end else if (first_after < 0) begin
+            first_after = i;
+          end
+        end
+        if (requests_before != 1) begin
+          model.fail($sformatf("page %h: %0d translation requests before the invalidation done", page, requests_before));
+        end
+        if (first_after < 0) begin
+          model.fail($sformatf("page %h: no new translation request after the invalidation done", page));
+        end else if (numbers[first_after] != number + 4'd1) begin
+          model.fail($sformatf("page %h: new request number %0d, expected %0d", page, numbers[first_after], number + 4'd1));
+        end
+      end
+    end
+    drain();
+    check_registers();
+  endtask
+
+  // test selection
+  initial begin
+    string test;
+    model = new();
+    $timeformat(-9, 1, " ns", 0);
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload_full";
+    end
+    power_up();
+    case (test)
+      "workload_full": run_workload(1'b0);
+      "workload_half": run_workload(1'b1);
+      "rate_switch": run_rate_switch();
+      "nak_replay": run_nak_replay();
+      "reset_link": run_reset_link();
+      "reset_fab": run_reset_fab();
+      "reset_cfg": run_reset_cfg();
+      "tracker_cases": run_tracker_cases();
+      "saturate_channel": run_saturate_channel();
+      "bready_stall": run_bready_stall();
+      "fault_pages": run_fault_pages();
+      "model_cases": run_model_cases();
+      default: model.fail($sformatf("unknown test %s", test));
+    endcase
+    $display("FIGURE cycles %0d", fab_cycles);
+    $display("FIGURE writes_delivered %0d", model.delivered);
+    $display("FIGURE duplicates_dropped %0d", model.duplicates);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", model.errors);
+    end
+    $finish;
+  end
+
+endmodule
