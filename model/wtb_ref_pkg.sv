@@ -76,23 +76,23 @@ package wtb_ref_pkg;
   endfunction
 
   class wtb_write;
-    int unsigned number;
-    bit [7:0] id;
-    bit [47:0] addr;
-    bit [7:0] len;
-    bit [2:0] size;
-    bit [1:0] burst;
-    bit [511:0] data;
-    bit [63:0] strobes;
-    int channel;
-    int stream;
-    bit [35:0] page;
-    bit [5:0] offset;
-    bit [1:0] resp;
-    bit [9:0] tag;
-    bit [35:0] phys;
-    bit delivered;
-    bit answered;
+    int unsigned number = 0;
+    bit [7:0] id = '0;
+    bit [47:0] addr = '0;
+    bit [7:0] len = '0;
+    bit [2:0] size = '0;
+    bit [1:0] burst = '0;
+    bit [511:0] data = '0;
+    bit [63:0] strobes = '0;
+    int channel = 0;
+    int stream = 0;
+    bit [35:0] page = '0;
+    bit [5:0] offset = '0;
+    bit [1:0] resp = '0;
+    bit [9:0] tag = '0;
+    bit [35:0] phys = '0;
+    bit delivered = 0;
+    bit answered = 0;
 
     function bit supported();
       return len == 8'd0 && size == 3'd6 && burst == 2'd1;
@@ -104,62 +104,85 @@ package wtb_ref_pkg;
   endclass
 
   class wtb_record;
-    bit [255:0] flit;
-    bit [3:0] kind;
-    int stream;
-    bit [9:0] tag;
-    real due;
-    bit [9:0] seq;
-    int transmissions;
-    bit left;
+    bit [255:0] flit = '0;
+    bit [3:0] kind = '0;
+    int stream = 0;
+    bit [9:0] tag = '0;
+    real due = 0.0;
+    bit [9:0] seq = '0;
+    int transmissions = 0;
+    bit left = 0;
   endclass
 
   class wtb_inval;
-    int channel;
-    bit [7:0] tag;
-    bit [35:0] page;
+    int channel = 0;
+    bit [7:0] tag = '0;
+    bit [35:0] page = '0;
     bit [35:0] revoked [$];
-    bit sent;
-    bit done;
-    int copies;
-    real done_ns;
+    bit sent = 0;
+    bit done = 0;
+    int copies = 0;
+    int dones = 0;
+    real done_ns = 0.0;
   endclass
 
   class wtb_ref_model;
 
+    function new();
+      for (int s = 0; s < ALL_STREAMS; s++) begin
+        bridge_tag[s] = '0;
+        host_tag[s] = '0;
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        ack_hold[c] = 0;
+        tx_hold[c] = 0;
+        rxack_extra_cycles[c] = 0;
+        nak_hold_cycles[c] = 0;
+        nak_next[c] = 0;
+        last_ack_due[c] = 0.0;
+        next_invtag[c] = '0;
+      end
+      for (int e = 0; e < ENTRIES; e++) begin
+        entry_page[e] = '0;
+        entry_known[e] = 0;
+      end
+    endfunction
+
     // errors
-    int errors;
+    int errors = 0;
     int error_limit = 25;
 
     // test settings, shared by every channel unless indexed
-    int nak_permille;
-    int replay_nak_permille;
-    int drop_permille;
-    int stall_permille;
-    int stall_burst_permille;
+    int nak_permille = 0;
+    int replay_nak_permille = 0;
+    int drop_permille = 0;
+    int stall_permille = 0;
+    int stall_burst_permille = 0;
     int stall_burst_cycles = 40;
     int ack_every = 4;
     bit ack_hold [CHANNELS];
+    bit tx_hold [CHANNELS];
+    int rxack_extra_cycles [CHANNELS];
     int nak_hold_cycles [CHANNELS];
     bit nak_next [CHANNELS];
     real write_ack_ns_min = 10.0;
     real write_ack_ns_max = 30.0;
     real xlate_ns_min = 20.0;
     real xlate_ns_max = 60.0;
-    int ack_error_permille;
+    int ack_error_permille = 0;
     real slow_xlate_ns [bit [35:0]];
     int bready_permille = 1000;
     bit stop_idle_clock = 1;
-    bit bready_low;
+    bit bready_low = 0;
     int window = 64;
 
     // traffic generator
-    bit traffic_on;
+    bit traffic_on = 0;
     int issue_permille = 1000;
     bit [7:0] id_pool [$];
     bit [35:0] page_pool [$];
     int full_strobe_permille = 500;
-    int unsupported_permille;
+    int unsupported_permille = 0;
     wtb_write axi_pending [$];
 
     // bridge side prediction
@@ -190,26 +213,29 @@ package wtb_ref_pkg;
     bit [7:0] next_invtag [CHANNELS];
 
     // counts since the last fab reset
-    int unsigned writes_in;
-    int unsigned writes_done;
-    int unsigned faults;
-    int unsigned xlate_received;
-    int unsigned invals_sent;
-    int unsigned invals_taken;
-    int unsigned w_writes;
-    bit link_resets_seen;
-    bit inval_repeats;
+    int unsigned writes_in = 0;
+    int unsigned writes_done = 0;
+    int unsigned faults = 0;
+    int unsigned xlate_received = 0;
+    int unsigned invals_sent = 0;
+    int unsigned invals_taken = 0;
+    int unsigned w_writes = 0;
+    bit link_resets_seen = 0;
 
     // counts over the run
-    int unsigned delivered;
-    int unsigned duplicates;
-    int unsigned naks_sent;
-    int unsigned drops;
-    int unsigned replays_measured;
-    int replay_worst;
-    int unsigned stale_dropped;
-    int unsigned dones_received;
-    int unsigned timeouts;
+    int unsigned delivered = 0;
+    int unsigned duplicates = 0;
+    int unsigned naks_sent = 0;
+    int unsigned drops = 0;
+    int unsigned replays_measured = 0;
+    int replay_worst = 0;
+    int unsigned stale_dropped = 0;
+    int unsigned dones_received = 0;
+    int unsigned timeouts = 0;
+    int ring_held_worst = 0;
+    int unsigned rx_ready_low_cycles = 0;
+    int unsigned aw_stall_cycles = 0;
+    int unsigned dropped_by_reset = 0;
 
     function void fail(string text);
       errors++;
@@ -565,9 +591,6 @@ package wtb_ref_pkg;
         return;
       end
       inval.copies++;
-      if (inval.copies > 1) begin
-        inval_repeats = 1;
-      end
       record = new();
       record.kind = RX_INVAL;
       record.flit = '0;
@@ -598,6 +621,7 @@ package wtb_ref_pkg;
         fail($sformatf("channel %0d: invalidation done for page %h tag %0d that the host did not send on it", channel, page, tag));
         return;
       end
+      inval.dones++;
       if (inval.done) begin
         return;
       end
@@ -635,6 +659,7 @@ package wtb_ref_pkg;
 
     // resets
     function void fab_reset();
+      dropped_by_reset += outstanding();
       for (int s = 0; s < ALL_STREAMS; s++) begin
         stream_queue[s].delete();
         bridge_tag[s] = '0;
@@ -662,7 +687,6 @@ package wtb_ref_pkg;
       invals_sent = 0;
       invals_taken = 0;
       link_resets_seen = 0;
-      inval_repeats = 0;
       window = 64;
     endfunction
 
@@ -677,6 +701,7 @@ package wtb_ref_pkg;
       end
       outbox[channel].delete();
       last_ack_due[channel] = 0.0;
+      next_invtag[channel] = '0;
     endfunction
 
     function bit settled();

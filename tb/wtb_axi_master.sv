@@ -28,9 +28,9 @@ module wtb_axi_master (
   wtb_write w_queue [$];
   wtb_write aw_current;
   wtb_write w_current;
-  int w_beat;
-  bit b_waiting;
-  bit [9:0] b_last;
+  int w_beat = 0;
+  bit b_waiting = 0;
+  bit [9:0] b_last = '0;
 
   initial begin
     idle = 1'b1;
@@ -117,6 +117,8 @@ module wtb_axi_master (
     if (awvalid && awready === 1'b1) begin
       model.aw_accepted(aw_current);
       aw_current = null;
+    end else if (awvalid) begin
+      model.aw_stall_cycles++;
     end
     if (wvalid && wready === 1'b1) begin
       w_beat++;

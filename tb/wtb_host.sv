@@ -59,7 +59,7 @@ module wtb_host #(
   } rx_flit_t;
 
 
-  int unsigned cycle;
+  int unsigned cycle = 0;
 
   // adapter pipelines
   flit_t tx_pipe [$];
@@ -69,45 +69,46 @@ module wtb_host #(
   wtb_record rx_pipe_record [$];
 
   // receiver of bridge flits
-  bit [9:0] expect_seq;
-  bit [9:0] last_good;
-  bit [9:0] highest_seen;
-  bit seen_any;
-  bit discarding;
-  bit ack_owed;
-  int ack_timer;
-  int parts;
-  bit [255:0] first_flit;
-  bit [255:0] low_flit;
+  bit [9:0] expect_seq = '0;
+  bit [9:0] last_good = '0;
+  bit [9:0] highest_seen = '0;
+  bit seen_any = 0;
+  bit discarding = 0;
+  bit ack_owed = 0;
+  int ack_timer = 0;
+  int parts = 0;
+  bit [255:0] first_flit = '0;
+  bit [255:0] low_flit = '0;
 
   // sender of host flits
   wtb_record sent [$];
-  int send_index;
-  bit [9:0] next_seq;
-  bit dropped_last;
+  int send_index = 0;
+  bit [9:0] next_seq = '0;
+  bit dropped_last = 0;
 
   // the bridge receiver as seen from the pins
-  bit [9:0] bridge_expect;
-  bit bridge_dropping;
-  bit nak_due;
-  int unsigned gap_cycle;
+  bit [9:0] bridge_expect = '0;
+  bit bridge_dropping = 0;
+  bit nak_due = 0;
+  int unsigned gap_cycle = 0;
   bit [9:0] unacked_seq [$];
   int unsigned unacked_cycle [$];
-  int unsigned last_progress;
+  int unsigned last_progress = 0;
 
   // pin history
-  bit ready_1;
-  bit ready_2;
-  int stall_left;
+  bit ready_1 = 0;
+  bit ready_2 = 0;
+  int stall_left = 0;
 
   // nak to replay bound
-  bit nak_open;
-  bit nak_clean;
-  bit [9:0] nak_seq;
-  int unsigned nak_cycle;
+  bit nak_open = 0;
+  bit nak_clean = 0;
+  bit [9:0] nak_seq = '0;
+  int unsigned nak_cycle = 0;
 
-  bit in_reset;
-  int reset_cycles;
+  bit in_reset = 0;
+  int reset_cycles = 0;
+  bit [9:0] acked_through = '0;
 
   initial begin
     tx_ready = 1'b0;
@@ -147,6 +148,7 @@ module wtb_host #(
     rx_pipe.delete();
     rx_pipe_record.delete();
     expect_seq = '0;
+    acked_through = '1;
     seen_any = 0;
     discarding = 0;
     ack_owed = 0;
@@ -190,6 +192,9 @@ module wtb_host #(
       model.fail($sformatf("channel %0d: flit %0d sent two cycles after tx_ready was low", CHANNEL, tx_seq));
     end
     tx_pipe.push_back('{data: tx_data, seq: tx_seq, due: cycle + TX_DELAY});
+    if (sequence_distance(tx_seq, acked_through) < 512 && sequence_distance(tx_seq, acked_through) > model.ring_held_worst) begin
+      model.ring_held_worst = sequence_distance(tx_seq, acked_through);
+    end
     if (nak_open && tx_seq == nak_seq) begin
       latency = int'(cycle - nak_cycle);
       if (nak_clean) begin
@@ -221,7 +226,7 @@ module wtb_host #(
           void'(unacked_cycle.pop_front());
         end
       end
-      rxack_pipe.push_back('{nak: rxack_nak, seq: rxack_seq, due: cycle + RXACK_DELAY});
+      rxack_pipe.push_back('{nak: rxack_nak, seq: rxack_seq, due: cycle + RXACK_DELAY + model.rxack_extra_cycles[CHANNEL]});
     end
     if (unacked_cycle.size() > 0 && int'(cycle - unacked_cycle[0]) > RXACK_BOUND) begin
       model.fail($sformatf("channel %0d: RX flit %0d not acknowledged %0d cycles after the pins", CHANNEL, unacked_seq[0], RXACK_BOUND));
@@ -401,6 +406,9 @@ module wtb_host #(
 
   function automatic void drive_pins();
     rx_valid = 1'b0;
+    if (!hold && rx_ready !== 1'b1 && rx_pipe.size() > 0) begin
+      model.rx_ready_low_cycles++;
+    end
     if (!hold && rx_ready === 1'b1 && rx_pipe.size() > 0 && rx_pipe[0].due <= cycle) begin
       rx_flit_t flit;
       wtb_record record;
@@ -434,6 +442,7 @@ module wtb_host #(
       txack_valid = 1'b1;
       txack_nak = ack.nak;
       txack_seq = ack.seq;
+      acked_through = ack.nak ? ack.seq - 1'b1 : ack.seq;
       if (ack.nak) begin
         nak_open = 1;
         nak_clean = 1;
@@ -447,7 +456,7 @@ module wtb_host #(
     end else if (int'($urandom_range(999)) < model.stall_burst_permille) begin
       stall_left = model.stall_burst_cycles;
     end
-    tx_ready = !hold && stall_left == 0 && int'($urandom_range(999)) >= model.stall_permille;
+    tx_ready = !hold && !model.tx_hold[CHANNEL] && stall_left == 0 && int'($urandom_range(999)) >= model.stall_permille;
     if (nak_open && !tx_ready) begin
       nak_clean = 0;
     end

@@ -32,19 +32,19 @@ module wtb_phy #(
 
   typedef enum int {IDLE, HOLDING, WAITING, DONE} switch_state_t;
 
-  bit f_run;
-  bit h_run;
-  int request_count;
-  int request_seen;
-  bit answering;
-  switch_state_t switch_state;
-  int hold_count;
-  int wait_count;
-  bit resetting;
-  int reset_count;
-  int settle;
-  int repeats;
-  bit reset_request_seen;
+  bit f_run = 0;
+  bit h_run = 0;
+  int request_count = 0;
+  int request_seen = 0;
+  bit answering = 0;
+  switch_state_t switch_state = IDLE;
+  int hold_count = 0;
+  int wait_count = 0;
+  bit resetting = 0;
+  int reset_count = 0;
+  int settle = 0;
+  int repeats = 0;
+  bit reset_request_seen = 0;
 
   // link clocks, each with its own phase
   initial begin

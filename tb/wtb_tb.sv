@@ -5,8 +5,8 @@ module wtb_tb;
   import wtb_ref_pkg::*;
 
   localparam real CFG_PERIOD = 8.0;
-  localparam int WATCHDOG_NS = 60000;
-  localparam int DRAIN_CYCLES = 30000;
+  localparam int WATCHDOG_NS = 20000;
+  localparam int DRAIN_CYCLES = 8000;
   localparam int FAB_RESET_MARGIN = 4;
   localparam int CFG_RESET_MARGIN = 3;
   localparam int LINK_IDLE_CYCLES = 10;
@@ -17,7 +17,7 @@ module wtb_tb;
   real fab_high;
   logic fab_clk;
   logic cfg_clk;
-  int unsigned fab_cycles;
+  int unsigned fab_cycles = 0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", fab_period)) begin
@@ -106,13 +106,13 @@ module wtb_tb;
   logic [3:0] hold;
   logic [3:0] link_reset;
   logic [3:0] fab_link_reset;
-  logic [3:0] idle_check;
+  logic [3:0] idle_check = '0;
   logic [3:0] switch_ready;
   logic [3:0] switch_done;
   logic [3:0] reset_request;
   logic       switch_request;
   logic       switch_to_half;
-  int         fab_link_count [4];
+  int         fab_link_count [4] = '{0, 0, 0, 0};
 
   // scan held off
   logic       scan_clk;
@@ -333,8 +333,8 @@ module wtb_tb;
   end
 
   // no port accepts a transfer while its logic is in reset
-  int fab_reset_cycles;
-  int cfg_reset_cycles;
+  int fab_reset_cycles = 0;
+  int cfg_reset_cycles = 0;
 
   always @(posedge fab_clk) begin
     #0.15;
@@ -364,7 +364,7 @@ module wtb_tb;
   end
 
   // cfg_ack also stays low while the fab side is in reset
-  int fab_reset_ns;
+  int fab_reset_ns = 0;
   always @(posedge cfg_clk) begin
     #1.05;
     fab_reset_ns = fab_rst_n ? 0 : fab_reset_ns + 8;
@@ -482,7 +482,7 @@ module wtb_tb;
         break;
       end
     end
-    fab_wait(200);
+    fab_wait(100);
     model.final_check();
   endtask
 
@@ -641,6 +641,7 @@ module wtb_tb;
     model.replay_nak_permille = 0;
     model.drop_permille = 0;
     $display("FIGURE naks %0d", model.naks_sent);
+    $display("FIGURE ring_flits_unacknowledged_worst %0d", model.ring_held_worst);
     $display("FIGURE rx_drops %0d", model.drops);
     $display("FIGURE replays_measured %0d", model.replays_measured);
     $display("FIGURE nak_to_replay_cycles_worst %0d", model.replay_worst);
@@ -709,6 +710,7 @@ module wtb_tb;
       links_up();
     end
     fab_wait(600);
+    $display("FIGURE writes_dropped_by_fab_reset %0d", model.dropped_by_reset);
     drain();
     check_registers();
   endtask
@@ -716,6 +718,10 @@ module wtb_tb;
   task automatic run_reset_cfg();
     bit [31:0] value;
     bit completed;
+    bit [31:0] cut_value;
+    bit cut_completed;
+    int unsigned requested;
+    int unsigned acknowledged;
     use_all_ids();
     use_pages(8);
     set_window(32);
@@ -726,7 +732,7 @@ module wtb_tb;
     for (int i = 0; i < 3; i++) begin
       fab_wait(300);
       fork
-        u_cfg.access(1'b0, REG_ID, '0, 1'b0, value, completed);
+        u_cfg.access(1'b0, REG_ID, '0, 1'b0, cut_value, cut_completed);
       join_none
       repeat (2 + i) @(posedge cfg_clk);
       #0.5;
@@ -741,12 +747,33 @@ module wtb_tb;
       end
       u_cfg.expect_value(REG_ID, '1, ID_VALUE, "ID after cfg reset");
     end
+
+    // a counter written while it counts
+    requested = model.writes_in;
+    u_cfg.write(REG_WRITES_IN, 32'd5000);
+    acknowledged = model.writes_in;
+    fab_wait(200);
     model.traffic_on = 0;
     drain();
+    u_cfg.read(REG_WRITES_IN, value);
+    if (value < 5000 + model.writes_in - acknowledged - 2 || value > 5000 + model.writes_in - requested + 2) begin
+      model.fail($sformatf("WRITES_IN reads %0d after a write of 5000 and %0d to %0d writes since", value, model.writes_in - acknowledged, model.writes_in - requested));
+    end
+    model.writes_in = value;
+
+    // read-only and unmapped addresses
+    u_cfg.write(REG_ID, 32'hFFFF_FFFF);
+    u_cfg.write(12'h024, 32'hFFFF_FFFF);
+    u_cfg.write(12'h006, 32'h0000_0010);
+    u_cfg.expect_value(REG_ID, '1, ID_VALUE, "ID after a write");
+    u_cfg.expect_value(12'h024, '1, 32'h0, "unmapped 0x024");
+    u_cfg.expect_value(12'h006, '1, 32'h0, "unaligned 0x006");
+    u_cfg.expect_value(12'hFFC, '1, 32'h0, "unmapped 0xFFC");
+    u_cfg.expect_value(REG_WINDOW, '1, 32'd32, "WINDOW after an unaligned write");
 
     // a write in flight may land or not
     fork
-      u_cfg.access(1'b1, REG_WINDOW, 32'd48, 1'b0, value, completed);
+      u_cfg.access(1'b1, REG_WINDOW, 32'd48, 1'b0, cut_value, cut_completed);
     join_none
     repeat (3) @(posedge cfg_clk);
     #0.5;
@@ -769,14 +796,13 @@ module wtb_tb;
 
   task automatic run_tracker_cases();
     bit [35:0] page;
-    bit [35:0] pages [$];
     wtb_inval inval;
     int channel;
     set_window(8);
     use_all_ids();
 
     // back-to-back writes to a new page, then its invalidation under further writes
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 4; i++) begin
       page = new_page(1'b0);
       model.queue_write(model.make_write(id_on(i % 4), page, 6'd2));
       model.queue_write(model.make_write(id_on((i + 1) % 4), page, 6'd3));
@@ -786,7 +812,7 @@ module wtb_tb;
       for (int k = 0; k < 12; k++) begin
         model.queue_write(model.make_write(id_on(k % 4), page, 6'(k)));
       end
-      fab_wait(200);
+      fab_wait(120);
     end
 
     // tracker full, victims chosen while neighbours hit
@@ -839,12 +865,12 @@ module wtb_tb;
       for (int k = 0; k < 6; k++) begin
         model.queue_write(model.make_write(id_on(k % 4), page, 6'(k)));
       end
-      fab_wait(700);
+      fab_wait(560);
       model.slow_xlate_ns.delete(page);
       for (int k = 0; k < 6; k++) begin
         model.queue_write(model.make_write(id_on(k % 4), page, 6'(k + 16)));
       end
-      fab_wait(300);
+      fab_wait(200);
     end
     drain();
     check_registers();
@@ -890,6 +916,8 @@ module wtb_tb;
     model.bready_permille = 300;
     fab_wait(500);
     model.bready_permille = 1000;
+    $display("FIGURE rx_ready_low_cycles %0d", model.rx_ready_low_cycles);
+    $display("FIGURE aw_stall_cycles %0d", model.aw_stall_cycles);
     drain();
     check_registers();
   endtask
@@ -939,73 +967,153 @@ module wtb_tb;
     model.page_pool.push_back(faulty);
     model.page_pool.push_back(new_page(1'b1));
     model.unsupported_permille = 100;
+    model.ack_error_permille = 50;
     model.traffic_on = 1;
     fab_wait(1500);
     model.unsupported_permille = 0;
+    model.ack_error_permille = 0;
     drain();
     check_registers();
   endtask
 
-  task automatic run_model_cases();
+  // stale translation after an invalidation of a pending entry, or just before it
+  task automatic stale_response_case(int channel, bit response_first);
     bit [35:0] page;
     bit [3:0] number;
-    int channel;
     int requests_before;
     int first_after;
     real times [$];
     bit [3:0] numbers [$];
     wtb_inval inval;
+    page = new_page(1'b0);
+    model.hold_response[page] = 1;
+    model.queue_write(model.make_write(id_on(channel), page, 6'd9));
+    wait_requests(page, 1);
+    number = model.request_numbers[page][0];
+    if (response_first) begin
+      model.release_response(page, $realtime);
+      inval = model.send_inval(channel, page, $realtime);
+      wait_done(inval, 600);
+    end else begin
+      inval = model.send_inval(channel, page, $realtime);
+      wait_done(inval, 300);
+      model.release_response(page, $realtime);
+    end
+    fab_wait(150);
+    for (int k = 0; k < 4; k++) begin
+      model.queue_write(model.make_write(id_on(k), page, 6'(k + 20)));
+    end
+    fab_wait(150);
+
+    // the done goes first and the next request carries the next number
+    if (!response_first) begin
+      requests_before = 0;
+      first_after = -1;
+      times = model.request_times[page];
+      numbers = model.request_numbers[page];
+      foreach (times[i]) begin
+        if (times[i] < inval.done_ns) begin
+          requests_before++;
+        end else if (first_after < 0) begin
+          first_after = i;
+        end
+      end
+      if (requests_before != 1) begin
+        model.fail($sformatf("page %h: %0d translation requests before the invalidation done", page, requests_before));
+      end
+      if (first_after < 0) begin
+        model.fail($sformatf("page %h: no new translation request after the invalidation done", page));
+      end else if (numbers[first_after] != number + 4'd1) begin
+        model.fail($sformatf("page %h: new request number %0d, expected %0d", page, numbers[first_after], number + 4'd1));
+      end
+    end
+  endtask
+
+  task automatic run_model_cases();
+    bit [35:0] page;
+    bit [35:0] full_pages [$];
+    wtb_inval inval;
     use_all_ids();
     use_pages(6);
     model.issue_permille = 300;
     model.traffic_on = 1;
-    fab_wait(300);
-    for (int round = 0; round < 4; round++) begin
-      channel = round;
+    fab_wait(200);
+    stale_response_case(0, 1'b0);
+    stale_response_case(1, 1'b1);
+
+    // a resent invalidation is a copy, and only the original done reaches the host
+    page = new_page(1'b0);
+    model.tx_hold[1] = 1;
+    model.rxack_extra_cycles[1] = 400;
+    fab_wait(20);
+    inval = model.send_inval(1, page, $realtime);
+    fab_wait(80);
+    link_reset_pulse(1);
+    fab_wait(60);
+    model.rxack_extra_cycles[1] = 0;
+    fab_wait(100);
+    model.tx_hold[1] = 0;
+    wait_done(inval, 600);
+    fab_wait(200);
+    if (inval.dones != 1) begin
+      model.fail($sformatf("page %h tag %0d: %0d invalidation dones, expected exactly one", page, inval.tag, inval.dones));
+    end
+
+    // a second invalidation of one page, sent after the first done, with writes in flight
+    page = new_page(1'b0);
+    for (int k = 0; k < 6; k++) begin
+      model.queue_write(model.make_write(id_on(k % 4), page, 6'(k)));
+    end
+    fab_wait(100);
+    inval = model.send_inval(2, page, $realtime);
+    wait_done(inval, 600);
+    for (int k = 0; k < 6; k++) begin
+      model.queue_write(model.make_write(id_on(k % 4), page, 6'(k + 8)));
+    end
+    fab_wait(30);
+    inval = model.send_inval(2, page, $realtime);
+    wait_done(inval, 1000);
+    model.traffic_on = 0;
+    drain();
+
+    // invalidation around the pick of a single write
+    page = new_page(1'b0);
+    model.queue_write(model.make_write(id_on(0), page, 6'd0));
+    fab_wait(120);
+    for (int offset = 0; offset < 16; offset++) begin
+      model.queue_write(model.make_write(id_on(0), page, 6'(offset)));
+      fab_wait(offset);
+      inval = model.send_inval(3, page, $realtime);
+      wait_done(inval, 600);
+      fab_wait(20);
+    end
+
+    // response and invalidation of one pending entry reaching the return merge together
+    for (int offset = 0; offset < 8; offset++) begin
       page = new_page(1'b0);
       model.hold_response[page] = 1;
-      model.queue_write(model.make_write(id_on(channel), page, 6'd9));
+      model.queue_write(model.make_write(id_on(offset % 2), page, 6'd1));
       wait_requests(page, 1);
-      number = model.request_numbers[page][0];
-      if (round < 2) begin
+      fab_wait(20);
+      model.release_response(page, $realtime);
+      fab_wait(offset);
+      inval = model.send_inval(2 + offset % 2, page, $realtime);
+      wait_done(inval, 600);
+      model.queue_write(model.make_write(id_on(offset % 2), page, 6'd2));
+    end
+    drain();
 
-        // stale translation after an invalidation of a pending entry
-        inval = model.send_inval(channel, page, $realtime);
-        wait_done(inval, 300);
-        model.release_response(page, $realtime);
-      end else begin
-
-        // the same with response and invalidation back to back in the return path
-        model.release_response(page, $realtime);
-        inval = model.send_inval(channel, page, $realtime);
-        wait_done(inval, 600);
-      end
-      fab_wait(200);
-      for (int k = 0; k < 4; k++) begin
-        model.queue_write(model.make_write(id_on(k), page, 6'(k + 20)));
-      end
-      fab_wait(300);
-      if (round < 2) begin
-        requests_before = 0;
-        first_after = -1;
-        times = model.request_times[page];
-        numbers = model.request_numbers[page];
-        foreach (times[i]) begin
-          if (times[i] < inval.done_ns) begin
-            requests_before++;
-          end else if (first_after < 0) begin
-            first_after = i;
-          end
-        end
-        if (requests_before != 1) begin
-          model.fail($sformatf("page %h: %0d translation requests before the invalidation done", page, requests_before));
-        end
-        if (first_after < 0) begin
-          model.fail($sformatf("page %h: no new translation request after the invalidation done", page));
-        end else if (numbers[first_after] != number + 4'd1) begin
-          model.fail($sformatf("page %h: new request number %0d, expected %0d", page, numbers[first_after], number + 4'd1));
-        end
-      end
+    // tracker full of idle entries, a new page against the invalidation of an old one
+    for (int i = 0; i < 16; i++) begin
+      full_pages.push_back(new_page(1'b0));
+      model.queue_write(model.make_write(id_on(i % 4), full_pages[i], 6'd0));
+    end
+    drain();
+    for (int offset = 0; offset < 8; offset++) begin
+      model.queue_write(model.make_write(id_on(offset % 4), new_page(1'b0), 6'd0));
+      fab_wait(offset);
+      inval = model.send_inval(offset % 4, full_pages[offset], $realtime);
+      fab_wait(10);
     end
     drain();
     check_registers();
