@@ -1,0 +1,283 @@
+Chilkat-WTB design review
+=========================
+
+The plan was reviewed against the requirements before design work. Each finding below was
+shown with a failing case worked through the plan, and the plan was then fixed. Findings R1
+to R9 come from the first review of the plan, and C1 to C6 from a second review. The fixes are
+part of the specification and the interface. The last column names the testbench run
+(``+test=NAME``), model or flow run planned to show each finding. The runs are described in
+the bench plan below.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - Two writes to a new page back to back. The second compares in stage 1 before the
+       first's allocation is written, misses and allocates a second entry for the page. An
+       invalidation then blocks one entry while writes leave on the other with the revoked
+       page. Likewise a write that matched entry E in stage 1 can lose E to a victim choice
+       in stage 2 and leave with another page's address.
+     - critical
+     - Stage 2's hit or allocation is forwarded to stage 1. An entry matched in either stage
+       is never chosen as a victim or freed by an invalidation.
+     - ``+test=tracker_cases``, tracker model
+   * - R2
+     - One channel with a pickable head in every cycle. Eight picks reach the partition
+       before the full queue is seen at the pick, and three descriptors meet a full queue.
+       A lost descriptor has freed its line and raised its sent count, so its B response
+       never comes.
+     - critical
+     - Four descriptor credits per channel, spent at the pick and returned by the registered
+       ``dsc_pop`` pulse.
+     - ``+test=saturate_channel``
+   * - R3
+     - At full rate two or more channels present an ack in about 18% of cycles while one B
+       response leaves per cycle. With ``s_axi_bready`` low for 50 cycles about 40 acks have
+       nowhere to go.
+     - critical
+     - ``ret_*`` runs under credits from the top, one record per cycle into class queues. A
+       stalled B channel stops the channel's credits, its return FIFO fills and
+       ``lnk_rx_ready`` falls.
+     - ``+test=bready_stall``
+   * - R4
+     - A miss needs a one-flit translation request, but the partition input carried only
+       write descriptors and the packer wrote only three-flit writes, so no translation
+       could complete.
+     - critical
+     - ``dsc_kind`` carries writes, translation requests and invalidation dones. Tracker
+       messages go first, and the packer writes one-flit messages.
+     - ``+test=workload_full``, ``+test=tracker_cases``
+   * - R5
+     - Sixteen writes to unmapped pages leave sixteen fault entries with zero counts, which
+       the allocation rule never takes, so ``s_axi_awready`` stays low until reset.
+     - major
+     - A fault entry with no queued writes can be allocated. An invalidation of a fault
+       entry frees it once its queued writes are answered.
+     - ``+test=fault_pages``
+   * - R6
+     - A link reset between the flits of a write resends from its second data flit, which
+       the host cannot frame. After a link reset a repeated translation response computed
+       before an invalidation installs a revoked page. After a fab reset alone the host keeps
+       its sequences and the channel never recovers, and the two sides of the ring reset
+       cycles apart.
+     - critical
+     - Ring slots are freed only at message boundaries and the resend starts at the oldest
+       message header. Requests and responses carry a request number, and invalidation tags
+       are checked for repeats. A fab reset becomes a link reset at both ends through
+       ``phy_link_req``, and both sides of each crossing reset together by a handshake.
+     - ``+test=reset_link``, ``+test=reset_fab``, message model
+   * - R7
+     - A cumulative ack moves the free pointer from 0 to 2 (Gray 000 0000 to 000 0011). A
+       sample taken mid-change reads Gray 3, the packer believes three slots free, writes
+       over an unacknowledged flit, and a later replay sends the wrong data.
+     - critical
+     - The Gray free pointer steps one place per ``lclk`` cycle toward the freed position,
+       and the fab side reads only that pointer.
+     - RTL assertion on every Gray pointer, run in ``+test=nak_replay`` and
+       ``+test=workload_full``
+   * - R8
+     - With 250 ps of ``lclk`` insertion at SS, input hold at SS is about 23 ps short, and
+       output hold at FF needs at least 291 ps of SS insertion. The two ranges are 63 ps
+       apart, and 5% OCV also cuts the output setup room to about 448 ps.
+     - critical
+     - Port registers planned at about 300 ps at SS within 30 ps of each other, each input
+       padded by about 150 ps at SS and each output by about 35 ps, repaired at SS and FF
+       (about 1,360 cells per partition).
+     - placed and clock-tree timing of ``wtb_chan`` at SS and FF in ``full`` and ``half`` on
+       the flit ports, and the project's insertion and skew script
+   * - R9
+     - The line table (512 rows, then 27 bits) is about 13,800 flops because the SRAMs are
+       full. With the pin registers, the tracker, the stream state and about five hold
+       buffers on each of the 1,252 SRAM inputs, the top comes to 40,000 to 45,000 cells,
+       and the strip planned for it was too small.
+     - major
+     - An invertible ID hash, so that a row keeps only the residual ID bits, a clock gate per
+       row, stream head registers, the table beside the SRAM row, and SRAM clocks about
+       40 ps early to cut hold buffers. The first synthesis counts both levels and the plan
+       is corrected from it.
+     - first synthesis cell count against the plan (runs record), placed density map of the
+       top
+   * - C1
+     - The host naks flit 20 while flits 21 to 40 are already in flight, so they arrive
+       before the replayed 20. With implicit numbering and a rewind of variable length that
+       ``lnk_tx_ready`` can stretch, neither the adapter nor the host can tell how many flits
+       to discard. Taking flit 21 as flit 20 misaligns headers and data and writes wrong
+       data.
+     - critical
+     - Every TX flit carries its 10-bit sequence on a registered ``lnk_tx_seq``. After a nak
+       the host discards flits until the sequence it asked for arrives.
+     - ``+test=nak_replay``, ``+test=reset_link`` (adapter model with flits in flight)
+   * - C2
+     - Flit B is on the pins in cycle 1 and the adapter lowers ``lnk_tx_ready`` in that cycle.
+       The partition's registered ready still reads 1, so flit C replaces B. Under the usual
+       valid and ready rule B was not taken and is lost. Waiting for the registered ready
+       after each flit allows only 0.5 flits per cycle, below the 0.64 needed.
+     - critical
+     - ``lnk_tx_ready`` is advance permission. Every valid flit is a transfer, and the
+       adapter takes flits in the cycle in which ready falls and in the next. The same rule
+       holds for ``lnk_rx_ready``.
+     - ``+test=saturate_channel``, ``+test=rate_switch``
+   * - C3
+     - A page has three unacknowledged writes on channel 1. Invalidation tag 9 arrives on
+       channel 0 and blocks the entry. Channel 0 is reset before the host sees the flit's ack,
+       and the host resends tag 9. A repeated tag answered at once would send the done while
+       the sent count is 3, and the host would reuse the page under the three writes. A new
+       tag for a page already blocked had no rule.
+     - critical
+     - The host numbers tags consecutively per channel and keeps one unanswered. The tracker
+       takes only the expected tag and drops every copy, whose done is already in the ring
+       and is resent until acknowledged. A new tag for a blocked page is recorded for its
+       channel and answered when the sent count reaches zero.
+     - ``+test=tracker_cases``, ``+test=reset_link``, message model
+   * - C4
+     - Entry 3 is pending for page P with generation 0, and the response (physical page X)
+       is delayed by a replay. Two invalidations of P flip the generation to 1 and back to 0
+       with a third request. The first response then matches, and the queued writes go to a
+       page invalidated twice. After a long link reset a resent request can match a reused
+       entry in the same way, because the response carried no page.
+     - critical
+     - A 4-bit request number per entry with a count of outstanding requests. A new request
+       is held back while 15 are outstanding. A response is taken only if the entry is
+       pending with no request waiting and its page and number match.
+     - ``+test=tracker_cases``, ``+test=reset_link``, message model
+   * - C5
+     - During a rate switch the muxed ``lclk`` has no edges for up to 16 ns. Only
+       ``lnk_tx_ready`` was held low, so the adapter hands over write acks 50 and 51 against a
+       frozen ``lnk_rx_ready`` of 1. Neither is captured, and if 51 was the last record no
+       gap is ever seen and the AXI responses never come. A one-cycle nak is lost in the same
+       way.
+     - critical
+     - The PHY holds ``lnk_rx_valid``, ``lnk_txack_valid`` and ``lnk_tx_ready`` low from 4
+       ``lclk_f`` cycles before ``phy_rate_half`` changes until ``phy_rate_ack`` follows. The
+       partition's valid outputs are 0 when the clock stops.
+     - ``+test=rate_switch``, the clock switch unit bench
+   * - C6
+     - The window register is set to a host buffer depth of 4. With the stream idle the
+       window has 4 free places, and the credit rule asks for more free places than the 4
+       descriptor credits, so the stream is never picked and its writes wait forever.
+     - major
+     - The window is supported from 8 to 512, and the host must hold at least ``WINDOW``
+       writes per stream. A smaller depth would need a second credit rule for little gain,
+       since the credit margin needs at least 7 places.
+     - ``+test=saturate_channel`` with ``WINDOW`` at 8
+
+Bench plan
+----------
+
+The self-checking testbench drives the AXI port, the register port and, per channel, a PHY
+model and a host model. The adapter is modelled as a pipeline with a few flits in flight in
+each direction, so that the host must discard by ``lnk_tx_seq`` after a nak. Every run checks
+that each write reaches the host exactly once, in order per stream, with the right physical
+line address, data and strobes, that B responses of each ID come in order with the right
+code, that no write leaves with a page after the host has received the invalidation done
+for it, the bound of 6 ``lclk`` cycles from a nak to the replayed flit, and that no port
+accepts a transfer in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - stimulus
+   * - ``+test=workload_full``
+     - sustained full-rate workload over all streams, ``FIGURE full_rate_writes_per_kcycle``
+       (at least 800), and the activity for power
+   * - ``+test=workload_half``
+     - the same at half rate, ``FIGURE half_rate_writes_per_kcycle`` (at least 500)
+   * - ``+test=rate_switch``
+     - twenty rate switches under the sustained workload, with a last record and a nak just
+       before a switch
+   * - ``+test=nak_replay``
+     - naks, dropped RX flits, a nak during a replay, and a nak with the ring full
+   * - ``+test=reset_link``
+     - ``lrst_n`` alone at random points inside writes, between an invalidation and a stale
+       translation response, and before the ack of an invalidation
+   * - ``+test=reset_fab``
+     - ``fab_rst_n`` alone in mid-traffic, and an AXI access in the first cycle after it ends
+   * - ``+test=reset_cfg``
+     - ``cfg_rst_n`` alone in mid-access, and an access in the first cycle after it ends
+   * - ``+test=tracker_cases``
+     - back-to-back writes to a new page, the victim case with the tracker full, an
+       invalidation in the same cycle as a hit, a resent invalidation before the drain, and
+       two invalidations with a stale response
+   * - ``+test=saturate_channel``
+     - one channel saturated, the descriptor queue full while the ring is stalled by
+       ``lnk_tx_ready`` low, a replay or a rate-switch gap, and ``WINDOW`` at 8
+   * - ``+test=bready_stall``
+     - ``s_axi_bready`` low for several hundred cycles at full load with all four channels
+       returning at once
+   * - ``+test=fault_pages``
+     - seventeen faulting pages followed by a write to a mapped page, and unsupported bursts
+
+Model counterexamples
+~~~~~~~~~~~~~~~~~~~~~
+
+Each counterexample of the protocol models (M1 to M6 of the specification) is a case in the
+run named. M4 to M6 need two events in one cycle of the tracker, which the top-level
+testbench can only aim at through the timing of the host model, so each is also a directed
+unit test of ``wtb_xlate``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 42 36
+
+   * - id
+     - run
+     - stimulus
+     - expected outcome
+   * - M1
+     - ``+test=tracker_cases``
+     - A write misses on page P and request N is sent. The host holds the response to N,
+       sends an invalidation of P, and then releases the response to N with the old
+       physical page. In a variant the response has left the host but not reached the
+       tracker when the invalidation is taken.
+     - The done is sent at once and the response to N is dropped. A request for P with
+       number N+1 follows the done on the link, and the write leaves with the new physical
+       page.
+   * - M2
+     - ``+test=reset_link``
+     - Invalidation tag T of an unmapped page is answered. ``lrst_n`` is asserted before the
+       host's link ack of the invalidation flit, and the host resends tag T after the reset,
+       while the ring is full and the host holds ``lnk_tx_ready`` low with its own transmit
+       buffer full.
+     - Exactly one done for T reaches the host (the first, resent from the ring), the copy
+       is dropped, and all traffic completes.
+   * - M3
+     - ``+test=tracker_cases``
+     - A second invalidation of a page is sent after the done of the first, while writes of
+       the page are in flight. The host model asserts that it never has two invalidations
+       unanswered on a channel.
+     - The second is taken as a new tag and answered once the writes sent with the new
+       translation have drained.
+   * - M4
+     - ``+test=tracker_cases``
+     - Page P is valid with one write at a stream head, its credit and window open. The
+       invalidation of P reaches the tracker in the cycle in which the distributor picks
+       that write.
+     - The write is sent with the old physical page, and the done is sent only after its
+       write ack.
+   * - M5
+     - ``+test=tracker_cases``
+     - A response and the invalidation of the same pending entry reach the tracker in one
+       cycle.
+     - The done is sent at once, the response is dropped, a request with the next number
+       follows, and the write leaves only with the translation from that request.
+   * - M6
+     - ``+test=tracker_cases``
+     - The tracker is full except entry E (page A, valid, both counts zero). A write to a
+       new page B reaches stage 2 in the cycle of the invalidation of page A.
+     - The invalidation of A is answered, B is allocated only in a later cycle, and exactly
+       one done is sent, for page A with its tag.
+
+The longest stop of the muxed clock is measured by a unit bench of ``wtb_clk_switch`` in
+``tests/clk_switch/``, which switches many times at random phases and checks for glitches.
+The message and tracker models are run by ``make model``.
