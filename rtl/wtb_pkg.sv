@@ -1,7 +1,7 @@
 package wtb_pkg;
 
   // sizing
-  localparam int STREAMS = 16;
+  localparam int STREAMS = 8;
   localparam int STREAM_BITS = $clog2(STREAMS);
   localparam int CHANNELS = 4;
   localparam int ALL_STREAMS = CHANNELS * STREAMS;

@@ -60,6 +60,16 @@ module wtb_xlate import wtb_pkg::*; (
     return bits & ~below;
   endfunction
 
+  // highest set bit
+  function automatic logic [ENTRIES-1:0] highest(input logic [ENTRIES-1:0] bits);
+    logic [ENTRIES-1:0] upper;
+    upper = bits >> 1;
+    for (int step = 1; step < ENTRIES; step = step * 2) begin
+      upper = upper | (upper >> step);
+    end
+    return bits & ~upper;
+  endfunction
+
   // bits above a one-hot position
   function automatic logic [ENTRIES-1:0] above(input logic [ENTRIES-1:0] onehot);
     logic [ENTRIES-1:0] spread;
@@ -93,13 +103,18 @@ module wtb_xlate import wtb_pkg::*; (
     return index;
   endfunction
 
+  // population count as an adder tree
   function automatic logic [ENTRY_BITS:0] count_ones(input logic [ENTRIES-1:0] bits);
-    logic [ENTRY_BITS:0] total;
-    total = '0;
+    logic [ENTRY_BITS:0] sum [ENTRIES];
     for (int e = 0; e < ENTRIES; e++) begin
-      total = total + (ENTRY_BITS+1)'(bits[e]);
+      sum[e] = (ENTRY_BITS+1)'(bits[e]);
     end
-    return total;
+    for (int width = 1; width < ENTRIES; width = width * 2) begin
+      for (int e = 0; e < ENTRIES; e = e + 2 * width) begin
+        sum[e] = sum[e] + sum[e + width];
+      end
+    end
+    return sum[0];
   endfunction
 
   // entry table
@@ -171,7 +186,7 @@ module wtb_xlate import wtb_pkg::*; (
     );
   end
 
-  // lookup compare on the port page, against the entries and the two writes ahead
+  // lookup compare on the port
   logic                 lookup_take;
   logic [ENTRIES-1:0]   port_match;
   logic                 port_same_ahead;
@@ -183,6 +198,14 @@ module wtb_xlate import wtb_pkg::*; (
   logic                 stage1_forward;
   logic                 stage1_same_older;
   logic                 stage2_valid;
+  logic [ENTRIES-1:0]   stage2_match;
+  logic                 stage2_forward;
+  logic [ENTRIES-1:0]   stage2_first;
+  logic [ENTRIES-1:0]   stage2_second;
+  logic                 stage2_hit;
+  logic                 stage2_miss;
+  logic [ENTRIES-1:0]   result_last;
+  logic [ENTRIES-1:0]   allocated_last;
 
   assign lookup_take = lk_valid & lk_ready;
   assign port_same_ahead = stage1_valid & (lk_page == stage1_page);
@@ -200,98 +223,138 @@ module wtb_xlate import wtb_pkg::*; (
     end
   end
 
+  // these load every cycle, so the late take reaches only the valid bit
   always_ff @(posedge clk) begin
-    if (lookup_take) begin
-      stage1_page <= lk_page;
-      stage1_channel <= lk_channel;
-      stage1_raw <= port_match;
-      stage1_forward <= port_same_ahead;
-      stage1_same_older <= port_same_older;
-    end
+    stage1_page <= lk_page;
+    stage1_channel <= lk_channel;
+    stage1_raw <= port_match;
+    stage1_forward <= port_same_ahead;
+    stage1_same_older <= port_same_older;
   end
 
-  // stage 1: the compare is corrected for the entry that stage 2 allocated in the last
-  // cycle and for entries freed since, and then holds until the result
-  logic [ENTRIES-1:0] result_last;
-  logic [ENTRIES-1:0] allocated_last;
-
+  // stage 1 match, corrected for the last allocation and for frees
   assign stage1_match = {ENTRIES{stage1_valid}}
                       & (stage1_same_older ? result_last : (stage1_raw & live & ~allocated_last));
 
-  logic [ENTRIES-1:0] stage2_match;
-  logic               stage2_forward;
+  // victim choice, made in stage 1
+  logic [ENTRIES-1:0] stage2_claim;
+  logic [ENTRIES-1:0] candidates;
+  logic [ENTRIES-1:0] free_candidates;
+  logic [ENTRIES-1:0] fault_candidates;
+  logic [ENTRIES-1:0] first_choice;
+  logic [ENTRIES-1:0] highest_candidate;
+  logic [ENTRIES-1:0] second_choice;
 
+  assign candidates = allocatable & ~stage2_claim;
+  assign free_candidates = candidates & ~live;
+  assign fault_candidates = candidates & ent_fault;
+
+  // a second choice is kept in case the write behind matches the first
+  logic [ENTRIES-1:0] lowest_free;
+  logic [ENTRIES-1:0] lowest_fault;
+  logic [ENTRIES-1:0] lowest_candidate;
+  logic               first_highest;
+
+  assign lowest_free = lowest(free_candidates);
+  assign lowest_fault = lowest(fault_candidates);
+  assign lowest_candidate = lowest(candidates);
+  assign highest_candidate = highest(candidates);
+
+  always_comb begin
+    if (free_candidates != '0) begin
+      first_choice = lowest_free;
+      first_highest = (lowest_free & highest_candidate) != '0;
+    end else if (fault_candidates != '0) begin
+      first_choice = lowest_fault;
+      first_highest = (lowest_fault & highest_candidate) != '0;
+    end else begin
+      first_choice = lowest_candidate;
+      first_highest = (lowest_candidate & highest_candidate) != '0;
+    end
+  end
+
+  assign second_choice = first_highest ? lowest_candidate : highest_candidate;
+
+  // what stage 2 takes is kept out of the next choice; when it takes its second choice, the
+  // write behind hits the first and needs no victim
   always_ff @(posedge clk) begin
     if (rst) begin
       stage2_valid <= 1'b0;
+      stage2_claim <= '0;
     end else begin
       stage2_valid <= stage1_valid;
+      if (~stage1_valid) begin
+        stage2_claim <= '0;
+      end else if (~stage1_forward & (stage1_match == '0)) begin
+        stage2_claim <= first_choice;
+      end else begin
+        stage2_claim <= stage1_match;
+      end
     end
   end
+
+  // result indexes
+  logic [ENTRY_BITS-1:0] stage2_match_index;
+  logic [ENTRY_BITS-1:0] stage2_first_index;
+  logic [ENTRY_BITS-1:0] result_last_index;
 
   always_ff @(posedge clk) begin
     if (stage1_valid) begin
       stage2_page <= stage1_page;
       stage2_channel <= stage1_channel;
       stage2_match <= stage1_match;
+      stage2_hit <= stage1_match != '0;
       stage2_forward <= stage1_forward;
+      stage2_first <= first_choice;
+      stage2_second <= second_choice;
+      stage2_match_index <= encode(stage1_match);
+      stage2_first_index <= encode(first_choice);
     end
   end
 
-  // stage 2: forward, hit or allocate; the victim is never the entry stage 1 has matched
-  logic               stage2_hit;
-  logic [ENTRIES-1:0] candidates;
-  logic [ENTRIES-1:0] free_candidates;
-  logic [ENTRIES-1:0] fault_candidates;
+  // stage 2 result; the second choice is taken exactly when the write behind matches the
+  // first, which it then hits. On a miss the first choice is neither the write ahead's
+  // result nor its allocation, so the match needs only the live part of its correction.
+  logic               second_needed;
   logic [ENTRIES-1:0] victim;
-  logic               stage2_miss;
-
-  assign stage2_hit = |stage2_match;
-  assign candidates = allocatable & ~stage1_match;
-  assign free_candidates = candidates & ~live;
-  assign fault_candidates = candidates & ent_fault;
-
-  always_comb begin
-    if (free_candidates != '0) begin
-      victim = lowest(free_candidates);
-    end else if (fault_candidates != '0) begin
-      victim = lowest(fault_candidates);
-    end else begin
-      victim = lowest(candidates);
-    end
-  end
 
   assign stage2_miss = stage2_valid & ~stage2_forward & ~stage2_hit;
+  assign second_needed = stage1_valid & ~stage1_same_older & ((stage2_first & stage1_raw & live) != '0);
+  assign victim = second_needed ? stage2_second : stage2_first;
   assign allocate = victim & {ENTRIES{stage2_miss}};
 
   always_comb begin
     if (~stage2_valid) begin
       result_onehot = '0;
+      res_entry = '0;
     end else if (stage2_forward) begin
       result_onehot = result_last;
+      res_entry = result_last_index;
     end else if (stage2_hit) begin
       result_onehot = stage2_match;
+      res_entry = stage2_match_index;
     end else begin
       result_onehot = victim;
+      res_entry = second_needed ? encode(stage2_second) : stage2_first_index;
     end
   end
 
   assign res_valid = stage2_valid;
-  assign res_entry = encode(result_onehot);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       result_last <= '0;
+      result_last_index <= '0;
       allocated_last <= '0;
     end else begin
       result_last <= result_onehot;
+      result_last_index <= res_entry;
       allocated_last <= allocate;
     end
   end
 
-  // lookup ready: each write in flight may still take one allocatable entry, by a miss or by
-  // a hit, so the count must cover all of them and the next one. Counting the write behind a
-  // miss also covers the entry that it keeps out of the miss's choice.
+  // each write in flight may still take one allocatable entry, by a miss or by a hit, so
+  // lookups are taken only while the count covers them all and the next one
   logic [ENTRY_BITS:0] spare;
   logic [2:0]          ahead;
   logic                stage1_takes;
@@ -299,8 +362,8 @@ module wtb_xlate import wtb_pkg::*; (
   logic                enough_idle;
   logic                enough_taken;
 
-  assign stage2_takes = stage2_valid & ~stage2_forward & (~stage2_hit | |(stage2_match & allocatable));
-  assign stage1_takes = stage1_valid & ~stage1_forward & ((stage1_match == '0) | |(stage1_match & allocatable));
+  assign stage2_takes = stage2_valid & ~stage2_forward & (~stage2_hit | ((stage2_match & allocatable) != '0));
+  assign stage1_takes = stage1_valid & ~stage1_forward & ((stage1_match == '0) | ((stage1_match & allocatable) != '0));
   assign spare = count_ones(allocatable);
   assign ahead = 3'(stage1_takes) + 3'(stage2_takes);
   assign enough_idle = spare >= (ENTRY_BITS+1)'(ahead) + (ENTRY_BITS+1)'(1);
@@ -314,41 +377,73 @@ module wtb_xlate import wtb_pkg::*; (
     end
   end
 
-  // translation responses, page compared on the port and applied a cycle later
-  logic                 response1_valid;
-  logic [ENTRY_BITS-1:0] response1_entry;
-  logic [PAGE_BITS-1:0] response_port_page;
-
-  assign response_port_page = page[rsp_entry];
+  // translation responses; an allocation between compare and apply leaves the entry asking,
+  // so the response is dropped
+  logic                   response0_valid;
+  logic [ENTRIES-1:0]     response0_entry;
+  logic [REQNUM_BITS-1:0] response0_reqnum;
+  logic [PAGE_BITS-1:0]   response0_page;
+  logic [PAGE_BITS-1:0]   response0_phys;
+  logic                   response0_fault;
+  logic [PAGE_BITS-1:0]   response0_entry_page;
+  logic                   response1_valid;
+  logic [ENTRIES-1:0]     response1_entry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      response0_valid <= 1'b0;
       response1_valid <= 1'b0;
     end else begin
-      response1_valid <= rsp_valid;
+      response0_valid <= rsp_valid;
+      response1_valid <= response0_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rsp_valid) begin
-      response1_entry <= rsp_entry;
-      response1_page_ok <= response_port_page == rsp_page;
-      response1_reqnum <= rsp_reqnum;
-      response1_phys <= rsp_phys;
-      response1_fault <= rsp_status != 2'b00;
+    response0_entry <= ENTRIES'(1) << rsp_entry;
+    response0_reqnum <= rsp_reqnum;
+    response0_page <= rsp_page;
+    response0_phys <= rsp_phys;
+    response0_fault <= rsp_status != 2'b00;
+  end
+
+  always_comb begin
+    response0_entry_page = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      response0_entry_page = response0_entry_page | (page[e] & {PAGE_BITS{response0_entry[e]}});
     end
   end
 
-  assign response_onehot = {ENTRIES{response1_valid}} & (ENTRIES'(1) << response1_entry);
+  always_ff @(posedge clk) begin
+    if (response0_valid) begin
+      response1_entry <= response0_entry;
+      response1_page_ok <= response0_entry_page == response0_page;
+      response1_reqnum <= response0_reqnum;
+      response1_phys <= response0_phys;
+      response1_fault <= response0_fault;
+    end
+  end
 
-  // invalidations, taken every cycle and compared on the port
+  assign response_onehot = response1_entry & {ENTRIES{response1_valid}};
+
+  // invalidations
   logic                   inval_take;
   logic [ENTRIES-1:0]     inval_port_match;
   logic                   inval1_valid;
   logic [1:0]             inval1_channel;
   logic [PAGE_BITS-1:0]   inval1_page;
-  logic [INVTAG_BITS-1:0] inval1_tag;
   logic [ENTRIES-1:0]     inval1_raw;
+  logic                   inval1_expected;
+  logic                   inval1_following;
+  logic                   inval1_after_new;
+
+  // channel state; the host keeps one invalidation open on a channel, so a done answers the
+  // tag before the expected one
+  logic [INVTAG_BITS-1:0] expected_tag [CHANNELS];
+  logic [PAGE_BITS-1:0]   last_page [CHANNELS];
+  logic [CHANNELS-1:0]    done_owed;
+  logic [CHANNELS-1:0]    tag_open;
+  logic                   inval_new;
 
   assign inval_take = inv_valid & inv_ready;
 
@@ -368,41 +463,31 @@ module wtb_xlate import wtb_pkg::*; (
     end
   end
 
+  // tag compare on the port, also with the following tag for a new one applied meanwhile
   always_ff @(posedge clk) begin
-    if (inval_take) begin
-      inval1_channel <= inv_channel;
-      inval1_page <= inv_page;
-      inval1_tag <= inv_tag;
-      inval1_raw <= inval_port_match;
-    end
+    inval1_channel <= inv_channel;
+    inval1_page <= inv_page;
+    inval1_raw <= inval_port_match;
+    inval1_expected <= inv_tag == expected_tag[inv_channel];
+    inval1_following <= inv_tag == expected_tag[inv_channel] + 1'b1;
+    inval1_after_new <= inval_new & (inv_channel == inval1_channel);
   end
 
-  // channel state: the last tag taken, its page, and whether its done has been sent
-  logic [CHANNELS-1:0]    tag_known;
-  logic [CHANNELS-1:0]    tag_answered;
-  logic [CHANNELS-1:0]    done_owed;
-  logic [INVTAG_BITS-1:0] last_tag [CHANNELS];
-  logic [PAGE_BITS-1:0]   last_page [CHANNELS];
-
-  // apply; an entry that stage 2 took for another page after the compare is dropped. An entry
-  // just allocated for this page is missed, which answers at once as a pending entry would.
+  // apply; any tag but the expected one is a copy resent after a link reset. An entry that
+  // stage 2 took after the compare is dropped, and one it just took for this page is missed,
+  // which answers at once as a pending entry would.
   logic [ENTRIES-1:0]  inval_hit;
-  logic                inval_repeat;
-  logic                inval_new;
-  logic                inval_again;
   logic                inval_at_once;
   logic [CHANNELS-1:0] done_set;
   logic [CHANNELS-1:0] done_taken;
 
   assign inval_hit = {ENTRIES{inval1_valid}} & inval1_raw & live & ~allocated_last;
-  assign inval_repeat = tag_known[inval1_channel] & (inval1_tag == last_tag[inval1_channel]);
-  assign inval_new = inval1_valid & ~inval_repeat;
-  assign inval_again = inval1_valid & inval_repeat & tag_answered[inval1_channel];
+  assign inval_new = inval1_valid & (inval1_after_new ? inval1_following : inval1_expected);
   assign inval_onehot = inval_hit & {ENTRIES{inval_new}};
   assign inval_channel_onehot = CHANNELS'(1) << inval1_channel;
 
-  // no entry, a pending entry or a fault entry is answered at once
-  assign inval_at_once = (inval_new & ((inval_hit == '0) | |(inval_hit & (pending | ent_fault)))) | inval_again;
+  // answered at once
+  assign inval_at_once = inval_new & ((inval_hit == '0) | ((inval_hit & (pending | ent_fault)) != '0));
 
   always_comb begin
     done_set = inval_channel_onehot & {CHANNELS{inval_at_once}};
@@ -413,55 +498,60 @@ module wtb_xlate import wtb_pkg::*; (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tag_known <= '0;
-      tag_answered <= '0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        expected_tag[c] <= '0;
+      end
       done_owed <= '0;
+      tag_open <= '0;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
         if (inval_new & inval_channel_onehot[c]) begin
-          tag_known[c] <= 1'b1;
-          tag_answered[c] <= 1'b0;
-        end else if (done_taken[c] & (msg_hdr[PAGE_BITS +: INVTAG_BITS] == last_tag[c])) begin
-          tag_answered[c] <= 1'b1;
+          expected_tag[c] <= expected_tag[c] + 1'b1;
         end
       end
-
-      // a new tag replaces a second answer still owed for the last one
-      done_owed <= done_set | (done_owed & ~done_taken & ~(inval_channel_onehot & {CHANNELS{inval_new}}));
+      done_owed <= done_set | (done_owed & ~done_taken);
+      tag_open <= (tag_open & ~done_taken) | (inval_channel_onehot & {CHANNELS{inval_new}});
     end
   end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
       if (inval_new & inval_channel_onehot[c]) begin
-        last_tag[c] <= inval1_tag;
         last_page[c] <= inval1_page;
       end
     end
   end
 
-  // request candidate, held until it is offered or can no longer be sent
+  // request candidate
   logic [ENTRIES-1:0]   request_after;
   logic [ENTRIES-1:0]   request_pick;
   logic                 candidate_valid;
+  logic                 candidate_fetched;
   logic [ENTRIES-1:0]   candidate_entry;
   logic [PAGE_BITS-1:0] candidate_page;
   logic [1:0]           candidate_channel;
+  logic [REQNUM_BITS-1:0] candidate_reqnum;
+  logic                 candidate_eligible;
+  logic [ENTRIES-1:0]   offered_request;
   logic                 candidate_ok;
   logic                 candidate_offered;
   logic                 candidate_reload;
 
   assign request_pick = round_robin(requesting, request_after);
-  assign candidate_reload = ~candidate_valid | candidate_offered | ~candidate_ok;
+  assign candidate_reload = ~candidate_valid | candidate_offered | (candidate_fetched & ~candidate_ok);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       candidate_valid <= 1'b0;
+      candidate_fetched <= 1'b0;
       request_after <= '0;
-    end else if (candidate_reload) begin
-      candidate_valid <= requesting != '0;
-      if (requesting != '0) begin
-        request_after <= above(request_pick);
+    end else begin
+      candidate_fetched <= candidate_valid & ~candidate_reload;
+      if (candidate_reload) begin
+        candidate_valid <= requesting != '0;
+      end
+      if (candidate_valid) begin
+        request_after <= above(candidate_entry);
       end
     end
   end
@@ -470,24 +560,61 @@ module wtb_xlate import wtb_pkg::*; (
     if (candidate_reload) begin
       candidate_entry <= request_pick;
     end
-    if (candidate_reload & (requesting != '0)) begin
-      candidate_page <= page[encode(request_pick)];
-      candidate_channel <= channel[encode(request_pick)];
+  end
+
+  logic [PAGE_BITS-1:0]   candidate_entry_page;
+  logic [1:0]             candidate_entry_channel;
+  logic [REQNUM_BITS-1:0] candidate_entry_reqnum;
+
+  always_comb begin
+    candidate_entry_page = '0;
+    candidate_entry_channel = '0;
+    candidate_entry_reqnum = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      candidate_entry_page = candidate_entry_page | (page[e] & {PAGE_BITS{candidate_entry[e]}});
+      candidate_entry_channel = candidate_entry_channel | (channel[e] & {2{candidate_entry[e]}});
+      candidate_entry_reqnum = candidate_entry_reqnum | (reqnum[e] & {REQNUM_BITS{candidate_entry[e]}});
     end
   end
 
-  // a request waits while a done for its page is owed, so the done goes first
+  // candidate read; a request waits while a done for its page is owed, so the done goes first
+  logic [CHANNELS-1:0] fetch_same_page;
+  logic [CHANNELS-1:0] candidate_same_page;
+  logic                candidate_same_inval;
+  logic [CHANNELS-1:0] tag_moved;
   logic [CHANNELS-1:0] done_same_page;
-  logic                msg_is_request;
-  logic [ENTRIES-1:0]  msg_entry;
-  logic [CHANNELS-1:0] msg_done_channel;
 
-  for (genvar c = 0; c < CHANNELS; c++) begin : g_done_page
-    assign done_same_page[c] = done_owed[c] & (last_page[c] == candidate_page);
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_fetch_page
+    assign fetch_same_page[c] = candidate_entry_page == last_page[c];
   end
 
-  // the message on offer is passed over in the next choice, whether taken or not
-  logic [ENTRIES-1:0] offered_request;
+  always_ff @(posedge clk) begin
+    if (candidate_valid) begin
+      candidate_page <= candidate_entry_page;
+      candidate_channel <= candidate_entry_channel;
+      candidate_reqnum <= candidate_entry_reqnum + 1'b1;
+      candidate_eligible <= (candidate_entry & requesting & ~offered_request) != '0;
+      candidate_same_page <= fetch_same_page;
+      candidate_same_inval <= candidate_entry_page == inval1_page;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_moved <= '0;
+    end else begin
+      tag_moved <= inval_channel_onehot & {CHANNELS{inval_new}};
+    end
+  end
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_done_page
+    assign done_same_page[c] = done_owed[c] & (tag_moved[c] ? candidate_same_inval : candidate_same_page[c]);
+  end
+
+  logic [ENTRIES-1:0]  msg_request_entry;
+  logic [CHANNELS-1:0] msg_done_channel;
+
+  // message choice
   logic [SOURCES-1:0] sources;
   logic [SOURCES-1:0] source_after;
   logic [SOURCES-1:0] chosen;
@@ -497,13 +624,13 @@ module wtb_xlate import wtb_pkg::*; (
   xlate_req_t          request_hdr;
   inval_done_t         done_hdr;
 
-  assign offered_request = msg_entry & {ENTRIES{msg_valid & msg_is_request}};
-  // an invalidation applied in this cycle asks again for the candidate, so the candidate
-  // waits and is sent after the done
-  assign candidate_ok = candidate_valid
-                      & ((candidate_entry & requesting & ~offered_request & ~inval_onehot) != '0)
+  assign offered_request = msg_request_entry;
+  // an invalidation applied in this cycle may ask again for the candidate, so it waits
+  assign candidate_ok = candidate_fetched
+                      & candidate_eligible
+                      & ~inval1_valid
                       & (done_same_page == '0);
-  assign sources[CHANNELS-1:0] = done_owed & ~(msg_done_channel & {CHANNELS{msg_valid & ~msg_is_request}});
+  assign sources[CHANNELS-1:0] = done_owed & ~msg_done_channel;
   assign sources[REQUEST_SOURCE] = candidate_ok;
   assign chosen = SOURCES'(round_robin(ENTRIES'(sources), ENTRIES'(source_after)));
   assign chosen_done = chosen[CHANNELS-1:0];
@@ -518,58 +645,53 @@ module wtb_xlate import wtb_pkg::*; (
   end
 
   assign request_hdr.page = candidate_page;
-  assign request_hdr.reqnum = reqnum[candidate_index] + 1'b1;
+  assign request_hdr.reqnum = candidate_reqnum;
   assign request_hdr.entry = candidate_index;
-  assign done_hdr.invtag = last_tag[chosen_done_index];
+  assign done_hdr.invtag = expected_tag[chosen_done_index] - 1'b1;
   assign done_hdr.page = last_page[chosen_done_index];
 
-  // message register, offered for one cycle
-  logic msg_take;
-
-  assign msg_take = msg_valid & msg_ready;
-  assign done_taken = msg_done_channel & {CHANNELS{msg_take & ~msg_is_request}};
-  assign request_onehot = msg_entry & {ENTRIES{msg_take & msg_is_request}};
+  // message register; msg_ready comes late from the distributor, so it only gates one-hot
+  // copies of the offer
+  assign done_taken = msg_done_channel & {CHANNELS{msg_ready}};
+  assign request_onehot = msg_request_entry & {ENTRIES{msg_ready}};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       msg_valid <= 1'b0;
       msg_kind <= '0;
       msg_channel <= '0;
+      msg_request_entry <= '0;
+      msg_done_channel <= '0;
       source_after <= '0;
       req_sent <= 1'b0;
     end else begin
       msg_valid <= sources != '0;
+      msg_request_entry <= candidate_entry & {ENTRIES{candidate_offered}};
+      msg_done_channel <= chosen_done;
       if (sources != '0) begin
         source_after <= SOURCES'(above(ENTRIES'(chosen)));
         msg_kind <= candidate_offered ? KIND_XLATE : KIND_INVAL;
         msg_channel <= candidate_offered ? candidate_channel : chosen_done_index;
       end
-      req_sent <= msg_take & msg_is_request;
+      req_sent <= (msg_request_entry != '0) & msg_ready;
     end
   end
 
   always_ff @(posedge clk) begin
     if (sources != '0) begin
-      msg_is_request <= candidate_offered;
-      msg_entry <= candidate_entry;
       msg_reqnum <= request_hdr.reqnum;
-      msg_done_channel <= chosen_done;
       msg_hdr <= candidate_offered ? 44'(request_hdr) : 44'(done_hdr);
     end
   end
 
   // checks
-  logic [PAGE_BITS-1:0] repeat_page;
-
-  assign repeat_page = last_page[inval1_channel];
-
-  assert property (@(posedge clk) disable iff (rst) !stage2_miss || candidates != '0);
   assert property (@(posedge clk) disable iff (rst) !stage2_valid || result_onehot != '0);
   assert property (@(posedge clk) disable iff (rst) (result_onehot & (result_onehot - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst) (allocate & stage1_match) == '0);
+  assert property (@(posedge clk) disable iff (rst) !(stage2_miss && second_needed) || (stage1_match & stage2_first) != '0);
   assert property (@(posedge clk) disable iff (rst) (stage1_match & (stage1_match - 1'b1)) == '0);
   assert property (@(posedge clk) disable iff (rst) (inval_hit & (inval_hit - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (rst) !inval_new || !tag_known[inval1_channel] || tag_answered[inval1_channel]);
-  assert property (@(posedge clk) disable iff (rst) !(inval1_valid && inval_repeat) || inval1_page == repeat_page);
+  assert property (@(posedge clk) disable iff (rst) !inval_new || (tag_open & inval_channel_onehot) == '0);
   assert property (@(posedge clk) disable iff (rst) !pick_valid || (($past(ent_valid, 2) >> pick_entry) & ENTRIES'(1)) != '0);
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_page_check

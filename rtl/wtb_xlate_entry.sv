@@ -63,49 +63,49 @@ module wtb_xlate_entry import wtb_pkg::*; (
   assign blocked = state == BLOCKED;
   assign fault = state == FAULT;
 
-  // counts
-  logic taken;
-  logic queued_zero;
-  logic queued_one;
-  logic queued_left_zero;
-  logic sent_zero;
-  logic sent_one;
-  logic sent_next_zero;
+  // counts, with registered zero flags
+  logic                  taken;
+  logic                  queued_zero;
+  logic                  queued_one;
+  logic                  queued_left_zero;
+  logic                  sent_zero;
+  logic                  sent_one;
+  logic                  sent_next_zero;
+  logic [COUNT_BITS-1:0] queued_with_result;
+  logic [COUNT_BITS-1:0] queued_without_result;
 
   assign taken = pick | answer;
-  assign queued_zero = queued == '0;
   assign queued_one = queued == COUNT_BITS'(1);
-  assign sent_zero = sent == '0;
   assign sent_one = sent == COUNT_BITS'(1);
 
-  // queued writes left after this cycle's pick or answer, before a new result
+  // a lookup result comes late in the cycle, so both next counts are formed without it
+  assign queued_with_result = taken ? queued : queued + 1'b1;
+  assign queued_without_result = taken ? queued - 1'b1 : queued;
+
+  // queued writes left before a new result
   assign queued_left_zero = queued_zero | (queued_one & taken);
-  assign sent_next_zero = (sent_zero & ~pick) | (sent_one & ack & ~pick);
+  assign sent_next_zero = (sent_zero & ~(pick & ~ack)) | (sent_one & ack & ~pick);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       queued <= '0;
       sent <= '0;
+      queued_zero <= 1'b1;
+      sent_zero <= 1'b1;
     end else begin
-      if (result & ~taken) begin
-        queued <= queued + 1'b1;
-      end else if (taken & ~result) begin
-        queued <= queued - 1'b1;
-      end
+      queued <= result ? queued_with_result : queued_without_result;
+      queued_zero <= ~result & queued_left_zero;
       if (pick & ~ack) begin
         sent <= sent + 1'b1;
+        sent_zero <= 1'b0;
       end else if (ack & ~pick) begin
         sent <= sent - 1'b1;
+        sent_zero <= sent_one;
       end
     end
   end
 
   assign allocatable = (state == FREE) | (valid & queued_zero & sent_zero) | (fault & queued_zero);
-
-  // an entry that writes still hold, or that a lookup stage has matched, keeps its page
-  logic busy;
-
-  assign busy = ~queued_left_zero | result | matched;
 
   // drain of a blocked entry
   logic closing;
@@ -126,33 +126,55 @@ module wtb_xlate_entry import wtb_pkg::*; (
                        & ~request_waiting
                        & ~inval;
 
-  // state
+  // state, with the late lookup terms last
+  state_t state_held;
+  state_t state_idle;
+  logic   late_busy;
+  logic   busy;
+
   always_comb begin
-    state_next = state;
+    state_held = state;
+    state_idle = state;
     case (state)
       PENDING: begin
-        if (take_response) begin
-          state_next = response_fault ? FAULT : VALID;
+        if (take_response & response_fault) begin
+          state_held = FAULT;
+          state_idle = FAULT;
+        end else if (take_response) begin
+          state_held = VALID;
+          state_idle = VALID;
         end
       end
       VALID, BLOCKED: begin
         if (drain) begin
-          state_next = busy ? PENDING : FREE;
+          state_held = PENDING;
+          state_idle = FREE;
         end else if (inval) begin
-          state_next = BLOCKED;
+          state_held = BLOCKED;
+          state_idle = BLOCKED;
         end
       end
       FAULT: begin
-        if ((release_pending | inval) & ~busy) begin
-          state_next = FREE;
+        if (release_pending | inval) begin
+          state_idle = FREE;
         end
       end
       default: begin
-        state_next = state;
+        state_held = state;
       end
     endcase
+  end
+
+  assign late_busy = result | matched;
+  assign busy = late_busy | ~queued_left_zero;
+
+  always_comb begin
     if (allocate) begin
       state_next = PENDING;
+    end else if (busy) begin
+      state_next = state_held;
+    end else begin
+      state_next = state_idle;
     end
   end
 
@@ -165,7 +187,7 @@ module wtb_xlate_entry import wtb_pkg::*; (
       settled <= 1'b0;
     end else begin
       state <= state_next;
-      settled <= blocked & (state_next == BLOCKED);
+      settled <= blocked & ~drain;
       if (allocate) begin
         request_waiting <= 1'b1;
         release_pending <= 1'b0;
@@ -182,9 +204,13 @@ module wtb_xlate_entry import wtb_pkg::*; (
     end
   end
 
+  // the requests of an entry stay on one channel while any is outstanding, so that their
+  // responses come back in order
   always_ff @(posedge clk) begin
     if (allocate) begin
       page <= allocate_page;
+    end
+    if (allocate & (outstanding == '0)) begin
       channel <= allocate_channel;
     end
     if (take_response & ~response_fault) begin
@@ -192,10 +218,13 @@ module wtb_xlate_entry import wtb_pkg::*; (
     end
   end
 
-  // request number and requests outstanding, kept across allocations
+  // requests, kept across allocations; responses come back in order, so one is counted off
+  // only while its number is outstanding, and a copy resent after a link reset is not
   logic [REQNUM_BITS-1:0] outstanding_left;
+  logic [REQNUM_BITS-1:0] response_age;
 
-  assign outstanding_left = (response & (outstanding != '0)) ? outstanding - 1'b1 : outstanding;
+  assign response_age = reqnum - response_reqnum;
+  assign outstanding_left = (response & (response_age < outstanding)) ? outstanding - 1'b1 : outstanding;
   assign requesting = pending & request_waiting & (outstanding != '1);
 
   always_ff @(posedge clk) begin
@@ -206,7 +235,7 @@ module wtb_xlate_entry import wtb_pkg::*; (
       if (request_sent) begin
         reqnum <= request_reqnum;
       end
-      outstanding <= outstanding_left + REQNUM_BITS'(request_sent);
+      outstanding <= request_sent ? outstanding_left + 1'b1 : outstanding_left;
     end
   end
 
@@ -223,5 +252,7 @@ module wtb_xlate_entry import wtb_pkg::*; (
   assert property (@(posedge clk) disable iff (rst) !(result && !live && !allocate));
   assert property (@(posedge clk) disable iff (rst) !(request_sent && !requesting));
   assert property (@(posedge clk) disable iff (rst) !(pending && !sent_zero));
+  assert property (@(posedge clk) disable iff (rst) queued_zero == (queued == '0));
+  assert property (@(posedge clk) disable iff (rst) sent_zero == (sent == '0));
 
 endmodule
