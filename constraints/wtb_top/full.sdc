@@ -1,0 +1,40 @@
+source constraints/wtb_top/clocks.sdc
+
+# At full rate each partition's glitch-free mux passes lclk_f. The partition's timing view
+# holds the arcs of both link clocks, so its lclk_h pin is held for timing.
+set_case_analysis 0 [get_pins {u_chan0/lclk_h u_chan1/lclk_h u_chan2/lclk_h u_chan3/lclk_h}]
+# The partitions' own test muxes pass their functional clocks, so the view's scan_clk arcs are held too.
+set_case_analysis 0 [get_pins {u_chan0/scan_clk u_chan1/scan_clk u_chan2/scan_clk u_chan3/scan_clk}]
+
+# In functional modes every test mux passes its functional clock.
+set_case_analysis 0 [get_ports scan_mode]
+# In functional modes the scan flops take D and the clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/wtb_top/electrical.sdc
+source constraints/wtb_top/ports.sdc
+source /opt/signoff/sdc.tcl
+
+# AXI write slave
+set fabric [at_mean_arrival fab_clk]
+set_input_delay {*}$fabric -max 425 $axi_inputs
+set_input_delay {*}$fabric -min 0 $axi_inputs
+set_output_delay {*}$fabric -max 425 $axi_outputs
+set_output_delay {*}$fabric -min 0 $axi_outputs
+
+# register port
+set register [at_mean_arrival cfg_clk]
+set_input_delay {*}$register -max 3200 $register_inputs
+set_input_delay {*}$register -min 0 $register_inputs
+set_output_delay {*}$register -max 3200 $register_outputs
+set_output_delay {*}$register -min 0 $register_outputs
+
+# flit ports, against each lclk_f pin edge
+foreach channel {0 1 2 3} {
+  set_input_delay -clock lclk_f$channel -max 800 $link_inputs($channel)
+  set_input_delay -clock lclk_f$channel -min 230 $link_inputs($channel)
+  set_output_delay -clock lclk_f$channel -max 500 $link_outputs($channel)
+  set_output_delay -clock lclk_f$channel -min -200 $link_outputs($channel)
+}
+
+source constraints/wtb_top/crossings.sdc

@@ -1,0 +1,143 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_CORES ?= 8
+FLOW_VARIANT ?= base
+FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
+OPENROAD ?= openroad
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on make's command line. DFFHQx4 and
+# DFFLQx4 are barred because they have no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# ORFS runs from the project root, where the constraints find the files they source.
+orfs = cd $(FLOW_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
+  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) PROJECT_ROOT=$(FLOW_ROOT) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" $(2)
+
+FLOW_MODES = full half shift
+orfs_run = cd $(FLOW_ROOT) && FLOW_STAGE=$(3) FLOW_MODE=$(4) FLOW_DAMAGE_TCL=$(5) $(MAKE) --no-print-directory \
+  -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
+  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) PROJECT_ROOT=$(FLOW_ROOT) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(FLOW_ROOT)/$(2) RUN_LOG_NAME_STEM=$(6)
+
+chan_results = $(FLOW_BUILD)/wtb_chan/results/asap7/wtb_chan/$(FLOW_VARIANT)
+top_results = $(FLOW_BUILD)/wtb_top/results/asap7/wtb_top/$(FLOW_VARIANT)
+chan_abstract = $(FLOW_BUILD)/wtb_chan/abstract
+
+# ORFS follows neither the files that the mode file sources nor its own settings and hooks, and
+# 1_synth.sdc holds what it read of the constraints. A change in any of them takes the flow back
+# to that point, after synthesis.
+FLOW_SDC_PARTS = flow full clocks electrical ports crossings
+refresh_sdc = if [ -f $(2)/1_synth.sdc ] && [ -n "$$(find \
+  $(foreach part,$(FLOW_SDC_PARTS),$(FLOW_ROOT)/constraints/$(1)/$(part).sdc) \
+  $(FLOW_ROOT)/flow/$(1) $(FLOW_ROOT)/flow/common -newer $(2)/1_synth.sdc)" ]; then \
+  rm -f $(2)/1_synth.odb $(2)/1_synth.sdc; fi
+
+.PHONY: chan-synth chan-floorplan chan-place chan-cts chan-route chan-final chan-abstract
+chan-synth:
+	$(call refresh_sdc,wtb_chan,$(chan_results))
+	$(call orfs,wtb_chan,synth)
+chan-floorplan:
+	$(call refresh_sdc,wtb_chan,$(chan_results))
+	$(call orfs,wtb_chan,floorplan)
+chan-place:
+	$(call refresh_sdc,wtb_chan,$(chan_results))
+	$(call orfs,wtb_chan,place)
+chan-cts:
+	$(call refresh_sdc,wtb_chan,$(chan_results))
+	$(call orfs,wtb_chan,cts)
+chan-route:
+	$(call refresh_sdc,wtb_chan,$(chan_results))
+	$(call orfs,wtb_chan,route)
+chan-final:
+	$(call refresh_sdc,wtb_chan,$(chan_results))
+	$(call orfs,wtb_chan,finish)
+
+# Each corner's timing view is written in a session of its own, since a session with both
+# corners gives the fast view the slow clock-to-output.
+CHAN_ABSTRACT_STAGE ?= 3_place
+chan-abstract:
+	for corner in slow fast; do \
+	  $(call orfs_run,wtb_chan,flow/common/abstract.tcl,$(CHAN_ABSTRACT_STAGE),,,abstract_$$corner) \
+	    CORNERS=$$corner ABSTRACT_DIR=$(chan_abstract) || exit 1; \
+	done
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+top-synth:
+	$(call refresh_sdc,wtb_top,$(top_results))
+	$(call orfs,wtb_top,synth)
+top-floorplan:
+	$(call refresh_sdc,wtb_top,$(top_results))
+	$(call orfs,wtb_top,floorplan)
+top-place:
+	$(call refresh_sdc,wtb_top,$(top_results))
+	$(call orfs,wtb_top,place)
+top-cts:
+	$(call refresh_sdc,wtb_top,$(top_results))
+	$(call orfs,wtb_top,cts)
+top-route:
+	$(call refresh_sdc,wtb_top,$(top_results))
+	$(call orfs,wtb_top,route)
+top-final:
+	$(call refresh_sdc,wtb_top,$(top_results))
+	$(call orfs,wtb_top,finish)
+
+# timing of every mode at both corners on a placed database, one session a mode
+FLOW_TIMING_STAGE ?= 3_place
+.PHONY: chan-timing top-timing
+chan-timing:
+	for mode in $(FLOW_MODES); do \
+	  $(call orfs_run,wtb_chan,flow/common/mode_timing.tcl,$(FLOW_TIMING_STAGE),$$mode,,timing_$$mode) || exit 1; \
+	done
+top-timing:
+	for mode in $(FLOW_MODES); do \
+	  $(call orfs_run,wtb_top,flow/common/mode_timing.tcl,$(FLOW_TIMING_STAGE),$$mode,,timing_$$mode) || exit 1; \
+	done
+
+# CI: the partition through global placement, then each mode's constraints, the macros and the
+# supplies held to the flow's rules
+FLOW_CI_STAGE ?= 3_3_place_gp
+.PHONY: flow-ci
+flow-ci:
+	$(call refresh_sdc,wtb_chan,$(chan_results))
+	$(call orfs,wtb_chan,$(chan_results)/$(FLOW_CI_STAGE).odb)
+	for mode in $(FLOW_MODES); do \
+	  $(call orfs_run,wtb_chan,flow/common/ci_checks.tcl,$(FLOW_CI_STAGE),$$mode,,ci_$$mode) || exit 1; \
+	done
+
+# the same rules on the placed top, outside CI
+.PHONY: top-checks
+top-checks:
+	for mode in $(FLOW_MODES); do \
+	  $(call orfs_run,wtb_top,flow/common/ci_checks.tcl,$(FLOW_TIMING_STAGE),$$mode,,checks_$$mode) || exit 1; \
+	done
+
+# floorplan and scan targets on the placed design
+FLOW_CHECK_STAGE ?= 3_place
+chan_logs = $(FLOW_BUILD)/wtb_chan/logs/asap7/wtb_chan/$(FLOW_VARIANT)
+.PHONY: check-floorplan check-floorplan-top check-floorplan-bad
+check-floorplan:
+	$(call orfs_run,wtb_chan,scripts/check_floorplan.tcl,$(FLOW_CHECK_STAGE),,,check_floorplan)
+check-floorplan-top:
+	$(call orfs_run,wtb_top,scripts/check_floorplan.tcl,$(FLOW_CHECK_STAGE),,,check_floorplan)
+
+# The damaged copy must fail on each of its faults.
+check-floorplan-bad:
+	if $(call orfs_run,wtb_chan,scripts/check_floorplan.tcl,$(FLOW_CHECK_STAGE),,$(FLOW_ROOT)/tests/cases/check_floorplan_bad.tcl,check_floorplan_bad) \
+	  > /dev/null 2>&1; then echo "check_floorplan passed a damaged floorplan"; exit 1; fi
+	for fault in "is placed MY, not R0" "has no keep-out over its" "port lnk_tx_data\[0\] is not on the south edge" \
+	  "has its SE off scan_en" "routes signals up to M7"; do \
+	  grep -q "FLOORPLAN CHECK FAIL: .*$$fault" $(chan_logs)/check_floorplan_bad.log || \
+	    { echo "check_floorplan missed: $$fault"; exit 1; }; \
+	done
+	@echo "check_floorplan rejects the damaged floorplan on all five faults"
+
+# layout pictures of the placed levels
+.PHONY: chan-image top-image
+chan-image:
+	cd $(FLOW_ROOT) && DESIGN_ODB=$(chan_results)/3_place.odb IMAGE_FILE=$(FLOW_BUILD)/wtb_chan/wtb_chan_place.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) flow/common/save_image.tcl
+top-image:
+	cd $(FLOW_ROOT) && DESIGN_ODB=$(top_results)/3_place.odb IMAGE_FILE=$(FLOW_BUILD)/wtb_top/wtb_top_place.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) flow/common/save_image.tcl

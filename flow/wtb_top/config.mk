@@ -1,0 +1,74 @@
+export PLATFORM = asap7
+export DESIGN_NAME = wtb_top
+export DESIGN_NICKNAME = wtb_top
+
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export PROJECT_ROOT
+# The partition comes in as its abstract, so its own sources stay out.
+TOP_RTL ?= wtb_pkg wtb_sync wtb_rst_sync wtb_clk_gate wtb_clk_test_mux wtb_ingress wtb_xlate_entry \
+  wtb_xlate wtb_lists wtb_sram_256x128 wtb_sram_256x64 wtb_wbuf wtb_dist wtb_ret wtb_regs wtb_top
+export VERILOG_FILES ?= $(foreach module,$(TOP_RTL),$(PROJECT_ROOT)/rtl/$(module).sv)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/wtb_top/flow.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# write buffer macros, and the partition by its abstract
+CHAN_ABSTRACT ?= $(PROJECT_ROOT)/build/flow/wtb_chan/abstract
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+  $(CHAN_ABSTRACT)/wtb_chan.lef
+RAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LIBS = $(RAM_LIBS) $(CHAN_ABSTRACT)/wtb_chan_slow.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/common/synth.tcl
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export CLOCK_GATE_MIN_REGISTERS = 8
+
+# corners, with the macros' typical view and the partition's view of each corner
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RAM_LIBS) $(CHAN_ABSTRACT)/wtb_chan_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAM_LIBS) $(CHAN_ABSTRACT)/wtb_chan_fast.lib
+
+# floorplan
+# Four partitions of 123.66 um in a row on the south edge with 12 um channels set the width.
+# Above them lie the 40 um distributor band, the 84 um SRAM row and 20 um for the ingress and
+# the tracker under the AXI pins, which set the height. The first synthesis has 13,800 um2 of
+# cells with their scan twins, which fill a quarter of the space that the macros leave.
+export DIE_AREA ?= 0 0 533.52 211.68
+export CORE_AREA ?= 1.08 1.08 532.44 210.60
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/wtb_top/footprint.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/wtb_top/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.68
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/connect.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/connect.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/post_place.tcl
+
+# clock tree, with timing repair after the constraints are read again on the built tree
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+
+# routing layers, M8 and M9 for the supply mesh only
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# repair
+export HOLD_SLACK_MARGIN = 10
+
+# The stage reports' power estimate crashes OpenSTA (signal 11 in Power::findActivity) on this
+# design, so the flow writes its own summary instead.
+export SKIP_REPORT_METRICS = 1
