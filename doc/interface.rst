@@ -351,7 +351,11 @@ The host must keep these rules for the bridge to deliver every write exactly onc
 - It echoes the stream, tag, ID and entry of a write's header in the write's ack, and sends
   the acks of each stream in tag order.
 - It gives a write ack the status that is to be the write's ``s_axi_bresp``.
-- It answers a translation request with the request's entry, request number and page.
+- It answers a translation request with the request's entry, request number and page, on
+  the channel that carried the request and in the order of the requests on that channel.
+  The bridge keeps every outstanding request of an entry on one channel and counts a response
+  off only while its number is outstanding, so that a copy resent after a link reset is not
+  counted twice.
 - It numbers the invalidation tags of each channel consecutively (8 bits, wrapping), keeps at
   most one invalidation unanswered on each channel, and drops a repeated invalidation done.
 - It sends an invalidation only after its tables no longer hold the old translation, so that

@@ -19,8 +19,8 @@ register file. The channel partition ``wtb_chan`` is hardened once and placed fo
 stream windows, the replay ring, the link transmitter and receiver, the return FIFO and the
 glitch-free link clock switch. The kit is ASAP7 and the flow is OpenROAD-flow-scripts.
 
-The sizing parameter is ``STREAMS``, the number of ordering streams per channel. It is 16,
-giving 64 streams in all, and is set only in ``wtb_pkg``. The RTL works for 8, 16 and 32.
+The sizing parameter is ``STREAMS``, the number of ordering streams per channel. It is 8,
+giving 32 streams in all, and is set only in ``wtb_pkg``. The RTL works for 8, 16 and 32.
 The global stream number is ``{channel[1:0], stream[STREAM_BITS-1:0]}``.
 
 .. list-table:: Main parameters
@@ -31,7 +31,7 @@ The global stream number is ``{channel[1:0], stream[STREAM_BITS-1:0]}``.
    * - channels
      - 4
    * - streams per channel (``STREAMS``)
-     - 16
+     - 8
    * - write buffer
      - 512 lines of 64 bytes in two banks of 256
    * - tracker entries
@@ -1428,28 +1428,34 @@ tree is planned at 300 ps against the 350 ps limit, within the window above.
 Size
 ----
 
-.. list-table::
+The first synthesis counted both levels at 16 and at 8 streams per channel. The partition
+counts about 14,400 mapped cells at 8 streams (16,100 generic cells at 16, 14,800 at 8), well
+below the specification's 21,000. The top's own logic counts about 66,500 mapped cells at 8
+streams and 76,300 at 16, of which 22,600 are flops. The line table alone is 512 rows of 23
+bits (11,800 flops) behind 1,024 row clock gates, and the tracker holds about 2,600 flops. With
+the partition near 14,000 cells, every setting of ``STREAMS`` lies above the specification's
+101,000 instances, and 8 comes nearest, so ``STREAMS`` is 8.
+
+.. list-table:: Planned size, corrected from the first synthesis (8 streams)
    :header-rows: 1
 
    * - level
-     - planned cells
+     - cells after synthesis
+     - cells as placed
      - macros
    * - ``wtb_chan`` (each of 4)
-     - 21,000, and about 1,360 hold cells added in layout
+     - 14,363
+     - 15,493, and about 1,360 hold cells to come in layout
      - 4 ``fakeregfile_64x64``
    * - ``wtb_top`` (own)
-     - about 40,000
+     - 66,549
+     - 72,859
      - 8 ``fakeram_256x128``, 2 ``fakeram_256x64``
    * - bridge
-     - about 125,000
+     - about 124,000
+     - about 135,000
      - 26
 
-The specification estimates 17,000 cells for the top. The top's own structures count about
-40,000. The line table is the largest flop array, 512 rows of 22 bits (about 11,300 flops),
-because the SRAMs are full with data and strobes. The stream state, the tracker (about 1,500
-flops), the pin registers, the descriptor path, the return buffers and the hold buffers on
-the SRAM inputs make up the rest. ``STREAMS`` moves the size most and may be set from 8 to 32
-to come nearest the specification's 101,000 instances.
-
-The cell counts of the first synthesis of both levels are given in the runs record, and the
-planned size is corrected from them.
+The top exceeds both the specification's estimate of 17,000 cells and the size bar of the
+top's limits (1.5 times 34,000). The counts and the runs that gave them are in the runs
+record.

@@ -38,8 +38,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAM_LIBS) $(CHAN_ABSTRACT)/wtb_ch
 # floorplan
 # Four partitions of 123.66 um in a row on the south edge with 12 um channels set the width.
 # Above them lie the 40 um distributor band, the 84 um SRAM row and 20 um for the ingress and
-# the tracker under the AXI pins, which set the height. The first synthesis has 13,800 um2 of
-# cells with their scan twins, which fill a quarter of the space that the macros leave.
+# the tracker under the AXI pins, which set the height. The first synthesis at 8 streams has
+# 12,560 um2 of cells with their scan twins, a fifth of the space that the macros leave.
 export DIE_AREA ?= 0 0 533.52 211.68
 export CORE_AREA ?= 1.08 1.08 532.44 210.60
 export MACRO_ROWS_HALO_X = 1
