@@ -14,10 +14,11 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 set_max_delay 943 -ignore_clock_latency -to [get_pins {u_chan*/lrst_n u_chan*/phy_rate_half}]
 # The partitions' synchronizers take the link resets and the rate request at any phase, so they have no hold requirement.
 set_false_path -hold -to [get_pins {u_chan*/lrst_n u_chan*/phy_rate_half}]
-# The link resets also reach the status synchronizer of the register file on fab_clk.
-set_max_delay 943 -ignore_clock_latency -from [get_ports lrst_n*] -to [get_clocks fab_clk]
+# The link resets also reach the status synchronizer of the register file, on fab_clk or in
+# shift on scan_clk.
+set_max_delay 943 -ignore_clock_latency -from [get_ports lrst_n*] -to [get_clocks {fab_clk scan_clk}]
 # The status synchronizer takes the link resets at any phase, so they have no hold requirement.
-set_false_path -hold -from [get_ports lrst_n*] -to [get_clocks fab_clk]
+set_false_path -hold -from [get_ports lrst_n*] -to [get_clocks {fab_clk scan_clk}]
 
 # asynchronous outputs
 # A zero output delay on fab_clk gives the timer an end point, and the bound below replaces

@@ -1,8 +1,11 @@
 source constraints/wtb_top/clocks.sdc
 
-# At full rate each partition's glitch-free mux passes lclk_f. The partition's timing view
-# holds the arcs of both link clocks, so its lclk_h pin is held for timing.
-set_case_analysis 0 [get_pins {u_chan0/lclk_h u_chan1/lclk_h u_chan2/lclk_h u_chan3/lclk_h}]
+# At full rate each partition's glitch-free mux passes lclk_f to the link domain, while lclk_h
+# still clocks the mux's half-rate side, which drives rate_ack. The partition's timing view
+# holds the arcs of both link clocks, so its lclk_h arcs to and from the flit ports are disabled.
+foreach flit_pin [get_lib_pins */wtb_chan/lnk_*] {
+  set_disable_timing -from lclk_h -to [get_name $flit_pin] [get_lib_cells */wtb_chan]
+}
 # The partitions' own test muxes pass their functional clocks, so the view's scan_clk arcs are held too.
 set_case_analysis 0 [get_pins {u_chan0/scan_clk u_chan1/scan_clk u_chan2/scan_clk u_chan3/scan_clk}]
 
