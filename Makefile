@@ -36,7 +36,8 @@ ci-chan-flow:
 	$(MAKE) --no-print-directory flow-ci
 	$(SIGNOFF) run signoff/wtb_chan.toml --early $(chan_results)/$(FLOW_CI_STAGE).odb -j $(SIGNOFF_CORES) --out $(CI_BUILD)/chan-early
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad FLOW_CHECK_STAGE=$(FLOW_CI_STAGE)
-ci-top-early:
+ci-top-early: ci-chan-flow
+	$(MAKE) --no-print-directory chan-abstract CHAN_ABSTRACT_STAGE=$(FLOW_CI_STAGE)
 	$(MAKE) --no-print-directory top-synth
 	$(SIGNOFF) run signoff/wtb_top.toml --early $(top_results)/1_2_yosys.v -j $(SIGNOFF_CORES) --out $(CI_BUILD)/top-early
 

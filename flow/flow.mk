@@ -58,7 +58,7 @@ chan-final:
 # corners gives the fast view the slow clock-to-output.
 CHAN_ABSTRACT_STAGE ?= 3_place
 chan-abstract:
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  $(call orfs_run,wtb_chan,flow/common/abstract.tcl,$(CHAN_ABSTRACT_STAGE),,,abstract_$$corner) \
 	    CORNERS=$$corner ABSTRACT_DIR=$(chan_abstract) || exit 1; \
 	done

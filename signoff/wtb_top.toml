@@ -35,7 +35,7 @@ model = ["tb/models/fakeregfile_64x64.v"]
 name = "wtb_chan"
 lef = "build/flow/wtb_chan/abstract/wtb_chan.lef"
 gds = "build/flow/wtb_chan/results/asap7/wtb_chan/base/6_final.gds"
-lib = { slow = "build/flow/wtb_chan/abstract/wtb_chan_slow.lib", fast = "build/flow/wtb_chan/abstract/wtb_chan_fast.lib" }
+lib = { slow = "build/flow/wtb_chan/abstract/wtb_chan_slow.lib", typical = "build/flow/wtb_chan/abstract/wtb_chan_typical.lib", fast = "build/flow/wtb_chan/abstract/wtb_chan_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

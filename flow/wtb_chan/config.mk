@@ -31,6 +31,8 @@ export CLOCK_GATE_MIN_REGISTERS = 8
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# the typical view serves power and IR analysis at the top
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
 # The first synthesis at 8 streams has 2,511 um2 of cells and 5,993 flops, which their scan
