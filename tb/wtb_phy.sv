@@ -45,6 +45,7 @@ module wtb_phy #(
   int settle = 0;
   int repeats = 0;
   bit reset_request_seen = 0;
+  bit link_req_high = 0;
 
   // link clocks, each with its own phase
   initial begin
@@ -119,6 +120,12 @@ module wtb_phy #(
   endfunction
 
   function automatic void step();
+
+    // phy_link_req falls only after the partition has seen lrst_n released
+    if (link_req_high && link_req === 1'b0 && lrst_n === 1'b0) begin
+      model.fail($sformatf("channel %0d: phy_link_req fell while lrst_n was still asserted", CHANNEL));
+    end
+    link_req_high = (link_req === 1'b1);
 
     // link reset
     if (resetting) begin

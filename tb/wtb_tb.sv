@@ -505,6 +505,26 @@ module wtb_tb;
     end
   endtask
 
+  function automatic int unsigned model_count(bit [11:0] address);
+    case (address)
+      REG_WRITES_DONE: return model.writes_done;
+      REG_XLATE_REQS: return model.xlate_received;
+      REG_INVALS: return model.invals_taken;
+      REG_FAULTS: return model.faults;
+      default: return model.writes_in;
+    endcase
+  endfunction
+
+  function automatic void set_count(bit [11:0] address, int unsigned value);
+    case (address)
+      REG_WRITES_DONE: model.writes_done = value;
+      REG_XLATE_REQS: model.xlate_received = value;
+      REG_INVALS: model.invals_taken = value;
+      REG_FAULTS: model.faults = value;
+      default: model.writes_in = value;
+    endcase
+  endfunction
+
   task automatic set_window(int value);
     u_cfg.write(REG_WINDOW, 32'(value));
     model.window = value;
@@ -578,6 +598,19 @@ module wtb_tb;
     end
   endtask
 
+  task automatic wait_delivered(wtb_write w, int limit);
+    int waited;
+    waited = 0;
+    while (!w.delivered) begin
+      fab_wait(1);
+      waited++;
+      if (waited == limit) begin
+        model.fail($sformatf("write to page %h not delivered within %0d cycles", w.page, limit));
+        break;
+      end
+    end
+  endtask
+
   // writes taken at W and writes reaching the host, over the same window
   task automatic measure(string name, int warm, int window);
     int unsigned taken;
@@ -618,6 +651,7 @@ module wtb_tb;
   endtask
 
   task automatic run_nak_replay();
+    int unsigned timeouts;
     use_all_ids();
     use_pages(8);
     model.nak_permille = 15;
@@ -648,6 +682,16 @@ module wtb_tb;
     if (model.replays_measured == 0) begin
       model.fail("no nak was followed by a replay with tx_ready high");
     end
+
+    // copies behind the expected flit, resent by the host while its acks are slow
+    model.traffic_on = 0;
+    fab_wait(300);
+    timeouts = model.timeouts;
+    model.rxack_extra_cycles[0] = 200;
+    model.queue_write(model.make_write(id_on(0), model.page_pool[0], 6'd7));
+    fab_wait(400);
+    model.rxack_extra_cycles[0] = 0;
+    $display("FIGURE rx_resend_timeouts %0d", model.timeouts - timeouts);
     drain();
     check_registers();
   endtask
@@ -716,6 +760,8 @@ module wtb_tb;
   endtask
 
   task automatic run_reset_cfg();
+    bit [11:0] counted [4] = '{REG_WRITES_DONE, REG_XLATE_REQS, REG_INVALS, REG_FAULTS};
+    bit [31:0] base;
     bit [31:0] value;
     bit completed;
     bit [31:0] cut_value;
@@ -761,6 +807,34 @@ module wtb_tb;
     end
     model.writes_in = value;
 
+    // the other counters, each written while it counts
+    use_pages(40);
+    model.unsupported_permille = 200;
+    foreach (counted[k]) begin
+      base = 32'h1000 * (k + 1);
+      model.traffic_on = 1;
+      requested = model_count(counted[k]);
+      u_cfg.write(counted[k], base);
+      acknowledged = model_count(counted[k]);
+      for (int c = 0; c < 4; c++) begin
+        void'(model.send_inval(c, model.page_pool[c], $realtime));
+        void'(model.send_inval(c, model.page_pool[c + 4], $realtime));
+      end
+      fab_wait(300);
+      model.traffic_on = 0;
+      fab_wait(300);
+      u_cfg.read(counted[k], value);
+      if (model_count(counted[k]) - acknowledged < 6) begin
+        model.fail($sformatf("counter %h: only %0d events while it was checked", counted[k], model_count(counted[k]) - acknowledged));
+      end
+      if (value + acknowledged + 3 < base + model_count(counted[k]) || value + requested > base + model_count(counted[k]) + 3) begin
+        model.fail($sformatf("counter %h reads %0d after a write of %0d and %0d to %0d events since", counted[k], value, base, model_count(counted[k]) - acknowledged, model_count(counted[k]) - requested));
+      end
+      set_count(counted[k], value);
+    end
+    model.unsupported_permille = 0;
+    drain();
+
     // read-only and unmapped addresses
     u_cfg.write(REG_ID, 32'hFFFF_FFFF);
     u_cfg.write(12'h024, 32'hFFFF_FFFF);
@@ -796,6 +870,9 @@ module wtb_tb;
 
   task automatic run_tracker_cases();
     bit [35:0] page;
+    bit [35:0] pages [$];
+    wtb_write writes [$];
+    wtb_inval invals [$];
     wtb_inval inval;
     int channel;
     set_window(8);
@@ -873,6 +950,36 @@ module wtb_tb;
       fab_wait(200);
     end
     drain();
+
+    // every entry invalidated with exactly one write unacknowledged
+    model.write_ack_ns_min = 400.0;
+    model.write_ack_ns_max = 420.0;
+    for (int i = 0; i < 16; i++) begin
+      pages.push_back(new_page(1'b0));
+      model.queue_write(model.make_write(id_on(i % 4), pages[i], 6'(i)));
+    end
+    drain();
+    for (int round = 0; round < 4; round++) begin
+      writes.delete();
+      for (int c = 0; c < 4; c++) begin
+        writes.push_back(model.make_write(id_on(c), pages[4 * round + c], 6'(round)));
+        model.queue_write(writes[c]);
+      end
+      foreach (writes[c]) begin
+        wait_delivered(writes[c], 600);
+      end
+      fab_wait(10);
+      invals.delete();
+      for (int c = 0; c < 4; c++) begin
+        invals.push_back(model.send_inval(c, pages[4 * round + c], $realtime));
+      end
+      foreach (invals[c]) begin
+        wait_done(invals[c], 1500);
+      end
+    end
+    model.write_ack_ns_min = 10.0;
+    model.write_ack_ns_max = 30.0;
+    drain();
     check_registers();
   endtask
 
@@ -905,6 +1012,8 @@ module wtb_tb;
   endtask
 
   task automatic run_bready_stall();
+    bit streams_used [int];
+    wtb_write w;
     use_all_ids();
     use_pages(8);
     model.traffic_on = 1;
@@ -918,6 +1027,20 @@ module wtb_tb;
     model.bready_permille = 1000;
     $display("FIGURE rx_ready_low_cycles %0d", model.rx_ready_low_cycles);
     $display("FIGURE aw_stall_cycles %0d", model.aw_stall_cycles);
+    drain();
+
+    // unsupported bursts on idle streams while the B queue is full
+    model.bready_low = 1;
+    for (int id = 0; id < 256 && streams_used.size() < 12; id++) begin
+      if (!streams_used.exists(global_stream(8'(id)))) begin
+        streams_used[global_stream(8'(id))] = 1;
+        w = model.make_write(8'(id), model.page_pool[0], 6'(id));
+        w.len = 8'd2;
+        model.queue_write(w);
+      end
+    end
+    fab_wait(300);
+    model.bready_low = 0;
     drain();
     check_registers();
   endtask
