@@ -9,14 +9,16 @@ OPENROAD ?= openroad
 # DFFLQx4 are barred because they have no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
-# ORFS runs from the project root, where the constraints find the files they source.
-orfs = cd $(FLOW_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS runs from the project root, where the constraints find the files they source. Its own
+# make runs serially (-j1): its rule for 2_floorplan.sdc names 2_1_floorplan.sdc, which no rule
+# makes, so under a parallel parent make it is asked for before the floorplan step has written it.
+orfs = cd $(FLOW_ROOT) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) PROJECT_ROOT=$(FLOW_ROOT) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" $(2)
 
 FLOW_MODES = full half shift
-orfs_run = cd $(FLOW_ROOT) && FLOW_STAGE=$(3) FLOW_MODE=$(4) FLOW_DAMAGE_TCL=$(5) $(MAKE) --no-print-directory \
+orfs_run = cd $(FLOW_ROOT) && FLOW_STAGE=$(3) FLOW_MODE=$(4) FLOW_DAMAGE_TCL=$(5) $(MAKE) -j1 --no-print-directory \
   -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) PROJECT_ROOT=$(FLOW_ROOT) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(FLOW_ROOT)/$(2) RUN_LOG_NAME_STEM=$(6)
