@@ -18,6 +18,12 @@ sdc = ["constraints/wtb_top/half.sdc"]
 name = "shift"
 sdc = ["constraints/wtb_top/shift.sdc"]
 
+# scan inputs in the functional modes, where only shift takes them, held to the fabric's budget
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["full", "half"]
+input_ns = [0.0, 0.425]
+
 [[macro]]
 name = "fakeram_256x128"
 

@@ -22,6 +22,12 @@ set_input_delay {*}$fabric -min 0 $axi_inputs
 set_output_delay {*}$fabric -max 425 $axi_outputs
 set_output_delay {*}$fabric -min 0 $axi_outputs
 
+# scan inputs
+# scan_in reaches the partitions' scan inputs, which take it only in shift. In the functional
+# modes it gets the fabric's budget, so that the timer has a start point there.
+set_input_delay {*}$fabric -max 425 $scan_inputs
+set_input_delay {*}$fabric -min 0 $scan_inputs
+
 # register port
 set register [at_mean_arrival cfg_clk]
 set_input_delay {*}$register -max 3200 $register_inputs
