@@ -267,8 +267,11 @@ module wtb_ret import wtb_pkg::*; (
   logic [RESPONSE_BITS-1:0] response_write_slot;
   logic [RESPONSE_BITS-1:0] response_read_slot;
   logic                     self_take;
-  logic                     b_load;
   logic                     b_leave;
+  logic                     b_free;
+  logic                     skid_valid;
+  logic [ID_BITS-1:0]       skid_id;
+  logic [1:0]               skid_resp;
 
   assign self_ready = ~rst & ((response_count + (RESPONSE_BITS+1)'(take_ack))
                              < (RESPONSE_BITS+1)'(RESPONSE_DEPTH));
@@ -285,10 +288,11 @@ module wtb_ret import wtb_pkg::*; (
     end
   end
 
-  // bready steers the pin register directly. Registered first, it would tell the register only
-  // a cycle late whether its response was taken, and bvalid may not fall before it is.
-  assign b_load = ~s_axi_bvalid | s_axi_bready;
-  assign b_leave = b_load & (response_count != '0);
+  // A skid register beside the B pin registers lets the queue leave on registered state alone,
+  // so s_axi_bready steers only the two stages at the pins. The queue sends only while the skid
+  // is empty, and the skid fills when the pins are held.
+  assign b_free = ~s_axi_bvalid | s_axi_bready;
+  assign b_leave = ~skid_valid & (response_count != '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -296,6 +300,7 @@ module wtb_ret import wtb_pkg::*; (
       response_read_slot <= '0;
       response_count <= '0;
       s_axi_bvalid <= 1'b0;
+      skid_valid <= 1'b0;
       writes_done <= 1'b0;
       faults <= 1'b0;
     end else begin
@@ -303,22 +308,31 @@ module wtb_ret import wtb_pkg::*; (
       response_read_slot <= response_read_slot + RESPONSE_BITS'(b_leave);
       response_count <= response_count + (RESPONSE_BITS+1)'(self_take) + (RESPONSE_BITS+1)'(take_ack)
                       - (RESPONSE_BITS+1)'(b_leave);
-      if (b_load) begin
-        s_axi_bvalid <= response_count != '0;
+      if (b_free) begin
+        s_axi_bvalid <= skid_valid | b_leave;
       end
+      skid_valid <= (skid_valid | b_leave) & ~b_free;
       writes_done <= s_axi_bvalid & s_axi_bready;
       faults <= s_axi_bvalid & s_axi_bready & s_axi_bresp[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (b_leave) begin
+    if (b_free & skid_valid) begin
+      s_axi_bid <= skid_id;
+      s_axi_bresp <= skid_resp;
+    end else if (b_free & b_leave) begin
       s_axi_bid <= response_slot[response_read_slot].id;
       s_axi_bresp <= response_slot[response_read_slot].resp;
+    end
+    if (b_leave & ~b_free) begin
+      skid_id <= response_slot[response_read_slot].id;
+      skid_resp <= response_slot[response_read_slot].resp;
     end
   end
 
   // checks
+  assert property (@(posedge clk) disable iff (rst) skid_valid |-> s_axi_bvalid);
   assert property (@(posedge clk) disable iff (rst) response_count <= (RESPONSE_BITS+1)'(RESPONSE_DEPTH));
   assert property (@(posedge clk) disable iff (rst) inval_count <= (INVAL_BITS+1)'(INVAL_DEPTH));
   assert property (@(posedge clk) disable iff (rst) (take & (take - 1'b1)) == '0);
