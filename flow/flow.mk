@@ -136,10 +136,26 @@ check-floorplan-bad:
 	@echo "check_floorplan rejects the damaged floorplan on all five faults"
 
 # layout pictures of the placed levels
+IMAGE_WIDTH ?= 2400
+IMAGE_STAGE ?= 3_place
 .PHONY: chan-image top-image
 chan-image:
-	cd $(FLOW_ROOT) && DESIGN_ODB=$(chan_results)/3_place.odb IMAGE_FILE=$(FLOW_BUILD)/wtb_chan/wtb_chan_place.png \
+	cd $(FLOW_ROOT) && DESIGN_ODB=$(chan_results)/$(IMAGE_STAGE).odb IMAGE_FILE=$(FLOW_BUILD)/wtb_chan/wtb_chan_$(IMAGE_STAGE).png \
+	  IMAGE_WIDTH=$(IMAGE_WIDTH) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) flow/common/save_image.tcl
 top-image:
-	cd $(FLOW_ROOT) && DESIGN_ODB=$(top_results)/3_place.odb IMAGE_FILE=$(FLOW_BUILD)/wtb_top/wtb_top_place.png \
+	cd $(FLOW_ROOT) && DESIGN_ODB=$(top_results)/$(IMAGE_STAGE).odb IMAGE_FILE=$(FLOW_BUILD)/wtb_top/wtb_top_$(IMAGE_STAGE).png \
+	  IMAGE_WIDTH=$(IMAGE_WIDTH) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) flow/common/save_image.tcl
+
+# clock insertion, skew and the Vt mix on a database with a built tree, at the slow corner
+FLOW_CLOCK_STAGE ?= 4_cts
+.PHONY: chan-clocks top-clocks
+chan-clocks:
+	for mode in $(FLOW_MODES); do \
+	  $(call orfs_run,wtb_chan,scripts/clock_report.tcl,$(FLOW_CLOCK_STAGE),$$mode,,clocks_$$mode) CORNERS=slow || exit 1; \
+	done
+top-clocks:
+	for mode in $(FLOW_MODES); do \
+	  $(call orfs_run,wtb_top,scripts/clock_report.tcl,$(FLOW_CLOCK_STAGE),$$mode,,clocks_$$mode) CORNERS=slow || exit 1; \
+	done

@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is a run that decided something. Setup WNS and TNS are at SS in mode ``full``, the
+worst sign-off mode at placement. Hold is at FF, before any repair where clocks are ideal.
+Overflow and DRC stay empty until a run reaches global and detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2), utilization
+   * - :doc:`chan-place-1`
+     - c162805
+     - ``wtb_chan``
+     - ``3_place``
+     - +102.1
+     - 0
+     - -163.0
+     -
+     -
+     - 3,045, 54.9%
+   * - :doc:`chan-cts-1`
+     - c162805
+     - ``wtb_chan``
+     - ``4_cts``
+     - -162.7
+     - -36,936
+     - -13.3
+     -
+     -
+     - 3,557, 62.0%
+   * - :doc:`top-place-1`
+     - c162805
+     - ``wtb_top``
+     - ``3_place``
+     - -66.9
+     - -300.1
+     - -139.2
+     -
+     -
+     - 13,565, 51.0%
+   * - :doc:`top-place-2`
+     - 2750779
+     - ``wtb_top``
+     - ``3_place``
+     - -8.1
+     - -26.4
+     - -139.6
+     -
+     -
+     - 13,583, 51.0%
