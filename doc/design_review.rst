@@ -198,11 +198,16 @@ accepts a transfer in reset.
        before a switch
    * - ``+test=nak_replay``
      - naks, dropped RX flits, a nak during a replay, and a nak with the ring full
+   * - ``+test=nak_replay``
+     - RX copies resent behind the expected flit while the partition's acks are slow
    * - ``+test=reset_link``
      - ``lrst_n`` alone at random points inside writes, between an invalidation and a stale
        translation response, and before the ack of an invalidation
    * - ``+test=reset_fab``
      - ``fab_rst_n`` alone in mid-traffic, and an AXI access in the first cycle after it ends
+   * - ``+test=reset_fab``
+     - power-on in scan capture (``scan_mode`` 1, ``scan_en`` 0): a rate switch, link bring-up
+       and a register read on ``scan_clk``, with no output changing while ``scan_clk`` is low
    * - ``+test=reset_cfg``
      - ``cfg_rst_n`` alone in mid-access, and an access in the first cycle after it ends
    * - ``+test=tracker_cases``
@@ -217,6 +222,12 @@ accepts a transfer in reset.
        returning at once
    * - ``+test=fault_pages``
      - seventeen faulting pages followed by a write to a mapped page, and unsupported bursts
+   * - ``+test=fault_pages``
+     - fault entries invalidated while their writes wait behind slow acks, then written again
+   * - ``+test=fault_pages``
+     - all 512 lines taken by writes that wait for one held translation response
+   * - ``+test=model_cases``
+     - one entry freed and taken by a new page while ``TRACKER`` is read, over eight offsets
 
 Model counterexamples
 ~~~~~~~~~~~~~~~~~~~~~

@@ -5,6 +5,8 @@ module wtb_host #(
 ) (
   input  logic         lclk_f,
   input  logic         lclk_h,
+  input  logic         scan_clk,
+  input  logic         scan_mode,
   input  logic         use_half,
   input  logic         hold,
   input  logic         link_reset,
@@ -36,6 +38,7 @@ module wtb_host #(
   localparam int RX_PIPE_DEPTH = 8;
   localparam int SENT_LIMIT = 256;
   localparam int REPLAY_BOUND = 6;
+  localparam int OLD_ORDER_CYCLES = 3;
   localparam int RXACK_BOUND = 4;
   localparam int RESEND_CYCLES = 48;
   localparam int RESET_MARGIN = 5;
@@ -120,14 +123,21 @@ module wtb_host #(
   end
 
   always @(posedge lclk_f) begin
-    if (!use_half) begin
+    if (!use_half && !scan_mode) begin
       #0.2;
       step();
     end
   end
 
   always @(posedge lclk_h) begin
-    if (use_half) begin
+    if (use_half && !scan_mode) begin
+      #0.2;
+      step();
+    end
+  end
+
+  always @(posedge scan_clk) begin
+    if (scan_mode) begin
       #0.2;
       step();
     end
@@ -194,6 +204,11 @@ module wtb_host #(
     tx_pipe.push_back('{data: tx_data, seq: tx_seq, due: cycle + TX_DELAY});
     if (sequence_distance(tx_seq, acked_through) < 512 && sequence_distance(tx_seq, acked_through) > model.ring_held_worst) begin
       model.ring_held_worst = sequence_distance(tx_seq, acked_through);
+    end
+    // The rewind empties the skid, so a flit of the old order can follow a nak only from
+    // the output register or the skid, at most three cycles after the nak.
+    if (nak_open && nak_clean && tx_seq != nak_seq && int'(cycle - nak_cycle) > OLD_ORDER_CYCLES) begin
+      model.fail($sformatf("channel %0d: flit %0d left %0d cycles after the nak of %0d, ahead of the replay", CHANNEL, tx_seq, cycle - nak_cycle, nak_seq));
     end
     if (nak_open && tx_seq == nak_seq) begin
       latency = int'(cycle - nak_cycle);

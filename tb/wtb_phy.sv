@@ -15,6 +15,8 @@ module wtb_phy #(
   output logic switch_done,
   input  logic reset_request,
   input  logic power_on,
+  input  logic scan_clk,
+  input  logic scan_mode,
   output logic use_half,
   output logic hold,
   output logic link_reset,
@@ -46,6 +48,7 @@ module wtb_phy #(
   int repeats = 0;
   bit reset_request_seen = 0;
   bit link_req_high = 0;
+  int steps = 0;
 
   // link clocks, each with its own phase
   initial begin
@@ -95,14 +98,22 @@ module wtb_phy #(
   end
 
   always @(posedge lclk_f) begin
-    if (!use_half) begin
+    if (!use_half && !scan_mode) begin
       #0.6;
       step();
     end
   end
 
   always @(posedge lclk_h) begin
-    if (use_half) begin
+    if (use_half && !scan_mode) begin
+      #0.6;
+      step();
+    end
+  end
+
+  // in scan mode the link side runs on scan_clk, so its reset is counted there
+  always @(posedge scan_clk) begin
+    if (scan_mode) begin
       #0.6;
       step();
     end
@@ -122,7 +133,11 @@ module wtb_phy #(
   function automatic void step();
 
     // phy_link_req falls only after the partition has seen lrst_n released
-    if (link_req_high && link_req === 1'b0 && lrst_n === 1'b0) begin
+    // Its value from a random start is not judged until the power-on reset has acted.
+    if (steps < RESET_CYCLES) begin
+      steps++;
+    end
+    if (link_req_high && link_req === 1'b0 && lrst_n === 1'b0 && steps == RESET_CYCLES) begin
       model.fail($sformatf("channel %0d: phy_link_req fell while lrst_n was still asserted", CHANNEL));
     end
     link_req_high = (link_req === 1'b1);

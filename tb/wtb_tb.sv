@@ -11,6 +11,13 @@ module wtb_tb;
   localparam int CFG_RESET_MARGIN = 3;
   localparam int LINK_IDLE_CYCLES = 10;
   localparam int READY_CYCLES = 16;
+  localparam int LINES = 512;
+  localparam int AW_QUIET_CYCLES = 100;
+  localparam real SCAN_PERIOD = 10.0;
+  localparam int SCAN_SWITCH_CYCLES = 8;
+  localparam int SCAN_LINK_CYCLES = 60;
+  localparam int REUSE_FIRST_CYCLE = 11;
+  localparam int REUSE_LAST_CYCLE = 18;
 
   // clocks
   real fab_period;
@@ -114,12 +121,15 @@ module wtb_tb;
   logic       switch_to_half;
   int         fab_link_count [4] = '{0, 0, 0, 0};
 
-  // scan held off
+  // scan, held off except in one capture phase
   logic       scan_clk;
   logic       scan_mode;
   logic       scan_en;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
+  logic       fab_root;
+
+  assign fab_root = scan_mode ? scan_clk : fab_clk;
 
   initial begin
     scan_clk = 1'b0;
@@ -278,6 +288,8 @@ module wtb_tb;
       .switch_done    (switch_done[n]),
       .reset_request  (reset_request[n]),
       .power_on       (power_on),
+      .scan_clk       (scan_clk),
+      .scan_mode      (scan_mode),
       .use_half       (use_half[n]),
       .hold           (hold[n]),
       .link_reset     (link_reset[n]),
@@ -289,6 +301,8 @@ module wtb_tb;
     ) u_host (
       .lclk_f         (lclk_f[n]),
       .lclk_h         (lclk_h[n]),
+      .scan_clk       (scan_clk),
+      .scan_mode      (scan_mode),
       .use_half       (use_half[n]),
       .hold           (hold[n]),
       .link_reset     (link_reset[n]),
@@ -353,7 +367,7 @@ module wtb_tb;
     aw_seen = 0;
     w_seen = 0;
     repeat (READY_CYCLES) begin
-      @(posedge fab_clk);
+      @(posedge fab_root);
       #0.15;
       aw_seen |= (s_axi_awready === 1'b1);
       w_seen |= (s_axi_wready === 1'b1);
@@ -433,6 +447,88 @@ module wtb_tb;
       model.fail($sformatf("ID read in the first cycle after reset: completed %b value %h", completed, value));
     end
     links_up();
+  endtask
+
+  // capture in scan mode, every clock root on scan_clk and scan_en low
+  logic [31:0] scan_watch;
+
+  assign scan_watch = {phy_rate_ack, phy_link_req, s_axi_awready, s_axi_wready, s_axi_bvalid, cfg_ack,
+                       rx_ready[0], rx_ready[1], rx_ready[2], rx_ready[3],
+                       tx_valid[0], tx_valid[1], tx_valid[2], tx_valid[3],
+                       rxack_valid[0], rxack_valid[1], rxack_valid[2], rxack_valid[3]};
+
+  // every output is a rising-edge flop, so none may change while scan_clk is low
+  always @(negedge scan_clk) begin
+    logic [31:0] held;
+    if (scan_mode) begin
+      held = scan_watch;
+      #(SCAN_PERIOD / 2.0 - 0.1);
+      if (scan_watch !== held) begin
+        model.fail($sformatf("outputs changed while scan_clk was low: %h, then %h", held, scan_watch));
+      end
+    end
+  end
+
+  task automatic scan_cycles(int count);
+    repeat (count) begin
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = 1'b0;
+      #(SCAN_PERIOD / 2.0);
+    end
+  endtask
+
+  task automatic scan_rate(bit to_half);
+    int waited;
+    phy_rate_half = to_half;
+    waited = 0;
+    while (phy_rate_ack !== {4{to_half}}) begin
+      scan_cycles(1);
+      waited++;
+      if (waited > SCAN_SWITCH_CYCLES) begin
+        model.fail($sformatf("scan mode: phy_rate_ack %b %0d scan_clk cycles after phy_rate_half went to %b", phy_rate_ack, SCAN_SWITCH_CYCLES, to_half));
+        break;
+      end
+    end
+    scan_cycles(4);
+  endtask
+
+  // power-on reset, a rate switch, link bring-up and a register read, all on scan_clk
+  task automatic scan_power_up();
+    bit [31:0] value;
+    int waited;
+    phy_rate_half = 1'b0;
+    switch_request = 1'b0;
+    switch_to_half = 1'b0;
+    reset_request = '0;
+    fab_wait(20);
+    scan_mode = 1'b1;
+    scan_en = 1'b0;
+    scan_cycles(4);
+    scan_rate(1'b1);
+    scan_rate(1'b0);
+
+    fab_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    power_on = 1'b0;
+    waited = 0;
+    while (phy_link_req !== 4'b0000 || {rx_ready[0], rx_ready[1], rx_ready[2], rx_ready[3]} !== 4'b1111) begin
+      scan_cycles(1);
+      waited++;
+      if (waited > SCAN_LINK_CYCLES) begin
+        model.fail($sformatf("scan mode: links not up %0d scan_clk cycles after the resets (phy_link_req %b, rx_ready %b%b%b%b)", SCAN_LINK_CYCLES, phy_link_req, rx_ready[0], rx_ready[1], rx_ready[2], rx_ready[3]));
+        break;
+      end
+    end
+
+    fork
+      u_cfg.read(REG_ID, value);
+      scan_cycles(40);
+    join
+    if (value != ID_VALUE) begin
+      model.fail($sformatf("scan mode: ID reads %h", value));
+    end
+    scan_mode = 1'b0;
   endtask
 
   task automatic rate_switch(bit to_half);
@@ -684,14 +780,16 @@ module wtb_tb;
     end
 
     // copies behind the expected flit, resent by the host while its acks are slow
-    model.traffic_on = 0;
-    fab_wait(300);
+    drain();
     timeouts = model.timeouts;
     model.rxack_extra_cycles[0] = 200;
     model.queue_write(model.make_write(id_on(0), model.page_pool[0], 6'd7));
     fab_wait(400);
     model.rxack_extra_cycles[0] = 0;
     $display("FIGURE rx_resend_timeouts %0d", model.timeouts - timeouts);
+    if (model.timeouts == timeouts) begin
+      model.fail("no RX flit was resent behind the expected one");
+    end
     drain();
     check_registers();
   endtask
@@ -1016,6 +1114,7 @@ module wtb_tb;
     wtb_write w;
     use_all_ids();
     use_pages(8);
+    model.ack_error_permille = 250;
     model.traffic_on = 1;
     fab_wait(500);
     model.bready_low = 1;
@@ -1025,6 +1124,7 @@ module wtb_tb;
     model.bready_permille = 300;
     fab_wait(500);
     model.bready_permille = 1000;
+    model.ack_error_permille = 0;
     $display("FIGURE rx_ready_low_cycles %0d", model.rx_ready_low_cycles);
     $display("FIGURE aw_stall_cycles %0d", model.aw_stall_cycles);
     drain();
@@ -1045,12 +1145,88 @@ module wtb_tb;
     check_registers();
   endtask
 
+  // fault entries invalidated while their writes wait behind slow acks of the same stream
+  task automatic fault_release_case();
+    bit [35:0] good;
+    bit [35:0] pages [$];
+    bit [7:0] ids [$];
+    bit streams_used [int];
+    wtb_inval invals [$];
+    good = new_page(1'b0);
+    for (int id = 0; id < 256 && ids.size() < 12; id++) begin
+      if (!streams_used.exists(global_stream(8'(id)))) begin
+        streams_used[global_stream(8'(id))] = 1;
+        ids.push_back(8'(id));
+      end
+    end
+    model.write_ack_ns_min = 900.0;
+    model.write_ack_ns_max = 920.0;
+    foreach (ids[i]) begin
+      model.queue_write(model.make_write(ids[i], good, 6'(i)));
+    end
+    foreach (ids[i]) begin
+      pages.push_back(new_page(1'b1));
+      model.queue_write(model.make_write(ids[i], pages[i], 6'(i)));
+    end
+    foreach (pages[i]) begin
+      wait_requests(pages[i], 1);
+    end
+    fab_wait(100);
+
+    // the host maps each page before it invalidates the fault
+    foreach (pages[i]) begin
+      model.map_page(pages[i], 1'b0);
+      invals.push_back(model.send_inval(i % 4, pages[i], $realtime));
+    end
+    foreach (invals[i]) begin
+      wait_done(invals[i], 800);
+    end
+    model.write_ack_ns_min = 10.0;
+    model.write_ack_ns_max = 30.0;
+    drain();
+
+    // the freed entries ask again and the writes now leave
+    foreach (pages[i]) begin
+      model.queue_write(model.make_write(ids[i], pages[i], 6'(i + 16)));
+    end
+    drain();
+  endtask
+
+  // every line taken by writes that wait for one translation
+  task automatic fill_buffer();
+    bit [35:0] page;
+    int unsigned first;
+    int unsigned taken;
+    int quiet;
+    page = new_page(1'b0);
+    model.hold_response[page] = 1;
+    first = model.writes_in;
+    for (int k = 0; k < LINES + 8; k++) begin
+      model.queue_write(model.make_write(8'($urandom_range(255)), page, 6'(k)));
+    end
+    quiet = 0;
+    while (quiet < AW_QUIET_CYCLES) begin
+      taken = model.writes_in;
+      fab_wait(1);
+      quiet = (model.writes_in == taken) ? quiet + 1 : 0;
+    end
+    taken = model.writes_in - first;
+    $display("FIGURE buffer_writes_held %0d", taken);
+    if (taken < LINES) begin
+      model.fail($sformatf("AW stopped after %0d writes held in a buffer of %0d lines", taken, LINES));
+    end
+    model.release_response(page, $realtime);
+    drain();
+  endtask
+
   task automatic run_fault_pages();
     bit [7:0] id;
     bit [35:0] good;
     bit [35:0] faulty;
     wtb_write w;
     use_all_ids();
+    fault_release_case();
+    fill_buffer();
 
     // seventeen faulting pages, then a mapped one
     for (int i = 0; i < 17; i++) begin
@@ -1152,6 +1328,43 @@ module wtb_tb;
     end
   endtask
 
+  // entry freed and taken again during TRACKER reads
+  // The write that takes the entry starts at a range of offsets into each read. No entry may
+  // read as blocked, since no invalidation is open.
+  task automatic reused_entry_case(int entry);
+    bit [31:0] value;
+    wtb_inval inval;
+    wtb_write w;
+    for (int i = 0; i < 16; i++) begin
+      model.queue_write(model.make_write(id_on(i % 4), new_page(1'b0), 6'd0));
+    end
+    drain();
+    for (int offset = REUSE_FIRST_CYCLE; offset <= REUSE_LAST_CYCLE; offset++) begin
+      if (!model.entry_known[entry]) begin
+        model.fail($sformatf("entry %0d holds no page the host knows of", entry));
+        break;
+      end
+      inval = model.send_inval(offset % 4, model.entry_page[entry], $realtime);
+      wait_done(inval, 600);
+      fab_wait(10);
+      w = model.make_write(id_on(offset % 4), new_page(1'b0), 6'd0);
+      fork
+        u_cfg.read(REG_TRACKER, value);
+        begin
+          @(posedge cfg_clk);
+          #1.0;
+          fab_wait(offset);
+          model.queue_write(w);
+        end
+      join
+      if (value[31:16] != '0) begin
+        model.fail($sformatf("TRACKER reads %h with no invalidation open, the write %0d cycles into the read", value, offset));
+      end
+      wait_delivered(w, 600);
+    end
+    drain();
+  endtask
+
   task automatic run_model_cases();
     bit [35:0] page;
     bit [35:0] full_pages [$];
@@ -1239,6 +1452,7 @@ module wtb_tb;
       fab_wait(10);
     end
     drain();
+    reused_entry_case(ENTRIES / 2);
     check_registers();
   endtask
 
@@ -1249,6 +1463,9 @@ module wtb_tb;
     $timeformat(-9, 1, " ns", 0);
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload_full";
+    end
+    if (test == "reset_fab") begin
+      scan_power_up();
     end
     power_up();
     case (test)
