@@ -29,13 +29,14 @@ ci-function-chan:
 	$(SIGNOFF) run signoff/wtb_chan.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(CI_BUILD)/chan-function
 ci-function: ci-function-top ci-function-chan
 
-# the partition through global placement, its constraints and taps, and the floorplan targets
-# held to that database; the top's constraints on its synthesized netlist
+# the partition through global placement, its constraints and taps, the floorplan targets held
+# to that database and a shift through its chains; the top's constraints on its synthesized netlist
 .PHONY: ci-chan-flow ci-top-early
 ci-chan-flow:
 	$(MAKE) --no-print-directory flow-ci
 	$(SIGNOFF) run signoff/wtb_chan.toml --early $(chan_results)/$(FLOW_CI_STAGE).odb -j $(SIGNOFF_CORES) --out $(CI_BUILD)/chan-early
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad FLOW_CHECK_STAGE=$(FLOW_CI_STAGE)
+	$(MAKE) --no-print-directory chan-scan SCAN_STAGE=$(FLOW_CI_STAGE)
 ci-top-early: ci-chan-flow
 	$(MAKE) --no-print-directory chan-abstract CHAN_ABSTRACT_STAGE=$(FLOW_CI_STAGE)
 	$(MAKE) --no-print-directory top-synth
