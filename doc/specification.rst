@@ -871,6 +871,11 @@ write ack enters the B queue and decrements the sent count of its entry and the 
 count of its stream. A translation response goes to the tracker at once. An invalidation
 enters the invalidation queue, which the tracker takes under ``inv_ready``.
 
+The B queue holds 4 responses. Beside the B pin registers a skid register takes one more
+response while ``s_axi_bready`` is low, and the queue sends a response only while the skid is
+empty. ``s_axi_bready`` therefore steers only the two stages at the pins, and the queue, which
+lies beside the distributor band, leaves on registered state.
+
 When ``s_axi_bready`` is held low, the B queue fills, and a channel whose head record is an
 ack gets no further credits. Its partition stops forwarding, the return FIFO fills and
 ``lnk_rx_ready`` falls, so the host holds its flits and nothing is dropped. Records behind
@@ -1056,7 +1061,9 @@ Test clock muxes and gating
 
 Every clock root passes a ``wtb_clk_test_mux``, which selects ``scan_clk`` while
 ``scan_mode`` is 1. The roots are ``fab_clk`` and ``cfg_clk`` in the top, and the fabric
-clock and the output of the link clock switch in each partition. Clock gates are
+clock and the output of the link clock switch in each partition. The mux is an
+``AO22x2_ASAP7_75t_R`` with an inverter on ``scan_mode``, instantiated in the wrapper, because
+synthesis maps a plain mux to an AO21x1 that took 85 ps at SS at the clock root. Clock gates are
 ``ICGx1_ASAP7_75t_R`` cells, inserted by synthesis for ordinary enables and instantiated
 through ``wtb_clk_gate`` for the line table rows, with the test enable tied to ``scan_en``.
 

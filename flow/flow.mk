@@ -159,3 +159,13 @@ top-clocks:
 	for mode in $(FLOW_MODES); do \
 	  $(call orfs_run,wtb_top,scripts/clock_report.tcl,$(FLOW_CLOCK_STAGE),$$mode,,clocks_$$mode) CORNERS=slow || exit 1; \
 	done
+
+# scan shift through every chain, and its failure on a damaged chain
+SCAN_STAGE ?= 3_place
+.PHONY: chan-scan top-scan
+chan-scan:
+	tests/scan/run.sh --level wtb_chan --odb $(chan_results)/$(SCAN_STAGE).odb
+	if tests/scan/run.sh --broken --level wtb_chan --odb $(chan_results)/$(SCAN_STAGE).odb > /dev/null 2>&1; then \
+	  echo "the scan shift simulation passed a broken chain"; exit 1; fi
+top-scan:
+	tests/scan/run.sh --level wtb_top --odb $(top_results)/$(SCAN_STAGE).odb

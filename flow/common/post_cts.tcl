@@ -5,6 +5,65 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SRAM and ring clock pins back on the tree
+# Each pin joins the ungated branch net nearest to it among those that arrive 40 to 120 ps
+# before the latest leaf of its tree, so that the macro is clocked a little ahead of the
+# registers around it.
+set ::macro_clock_count 0
+foreach entry $::macro_clock_pins {
+  lassign $entry iterm root
+  set level [list $root]
+  set branches {}
+  while {[llength $level]} {
+    set next {}
+    foreach net $level {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+        dict set branches $net $arrival
+      }
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+    set level $next
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $branches]]
+  lassign [[$iterm getInst] getLocation] macro_x macro_y
+  set best $root
+  set best_distance 1e12
+  dict for {net arrival} $branches {
+    if {$arrival > $latest - 40 || $arrival < $latest - 120} continue
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  # a buffer of its own beside the pin, so that the branch keeps its slew
+  set macro [$iterm getInst]
+  set name "macro_clock_[incr ::macro_clock_count]"
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  [$buffer findITerm A] connect $best
+  set net [odb::dbNet_create [ord::get_db_block] "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set box [$macro getBBox]
+  $buffer setLocation [expr {max(0, [$box xMin] - 2000)}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 931 "[$macro getName]/[[$iterm getMTerm] getName] driven by $name from [$best getName]"
+}
+detailed_placement
+estimate_parasitics -placement
+
 # tree and hold before repair
 report_clock_skew -setup > $::env(REPORTS_DIR)/4_cts_skew.txt
 report_clock_latency -include_internal_latency >> $::env(REPORTS_DIR)/4_cts_skew.txt

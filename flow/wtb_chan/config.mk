@@ -52,11 +52,16 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/wtb_chan/pdn.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/connect.tcl
+# scan chains stitched by location once the cells are spread
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/connect.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/post_place.tcl
 
 # clock tree, with timing repair after the constraints are read again on the built tree
+# The tree builder pads the free registers with delay buffers to match the clock gates' trees.
+# With the gates copied close to their registers those trees are short, and the padding only
+# made the free registers the latest, so it is turned off.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -delay_buffer_derate 0
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl

@@ -52,7 +52,8 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/wtb_top/pdn.tcl
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/connect.tcl
+# scan chains stitched by location once the cells are spread
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/connect.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/post_place.tcl
 

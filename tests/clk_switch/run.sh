@@ -20,6 +20,7 @@ mkdir -p "$work"
 iverilog -g2012 -o "$work/clk_switch.vvp" -s wtb_clk_switch_tb \
   "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
   "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
+  "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" \
   "$root/rtl/wtb_sync.sv" \
   "$root/rtl/wtb_clk_test_mux.sv" \
   "$switch" \
