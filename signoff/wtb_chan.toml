@@ -26,6 +26,13 @@ input_ns = [0.0, 0.566]
 output_ns = [0.0, 0.566]
 
 # flit ports, as the top's own, against the lclk pin edge
+# scan ports in the functional modes, where only shift uses them, held to the fabric's budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["full", "half"]
+input_ns = [0.0, 0.566]
+output_ns = [0.0, 0.566]
+
 [[timing.port]]
 name = ["lnk*"]
 modes = ["full"]

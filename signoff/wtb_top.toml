@@ -20,9 +20,10 @@ sdc = ["constraints/wtb_top/shift.sdc"]
 
 # scan inputs in the functional modes, where only shift takes them, held to the fabric's budget
 [[timing.port]]
-name = ["scan_in*"]
+name = ["scan_in*", "scan_out*"]
 modes = ["full", "half"]
 input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
 
 [[macro]]
 name = "fakeram_256x128"

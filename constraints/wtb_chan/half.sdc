@@ -27,4 +27,14 @@ set_input_delay -clock lclk_h -min 230 $link_inputs
 set_output_delay -clock lclk_h -max 1150 $link_outputs
 set_output_delay -clock lclk_h -min -200 $link_outputs
 
+# scan ports
+# In the functional modes the chains' ends are unused, so the scan ports get the fabric's budget
+# to give the timer start and end points. A chain that ends in the link domain reaches scan_out
+# from the link clock, and nothing samples that path outside shift.
+set_input_delay {*}$fabric -max 566 $scan_inputs
+set_input_delay {*}$fabric -min 0 $scan_inputs
+set_output_delay {*}$fabric -max 566 $scan_outputs
+set_output_delay {*}$fabric -min 0 $scan_outputs
+set_false_path -from [get_clocks {lclk_f lclk_h}] -to $scan_outputs
+
 source constraints/wtb_chan/crossings.sdc

@@ -27,6 +27,8 @@ set_output_delay {*}$fabric -min 0 $axi_outputs
 # modes it gets the fabric's budget, so that the timer has a start point there.
 set_input_delay {*}$fabric -max 425 $scan_inputs
 set_input_delay {*}$fabric -min 0 $scan_inputs
+set_output_delay {*}$fabric -max 425 $scan_outputs
+set_output_delay {*}$fabric -min 0 $scan_outputs
 
 # register port
 set register [at_mean_arrival cfg_clk]
