@@ -58,3 +58,23 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      -
      -
      - 13,583, 51.0%
+   * - :doc:`chan-cts-2`
+     - 0c03c39+
+     - ``wtb_chan``
+     - ``4_cts``
+     - -130.4
+     - -15,172
+     - -49.9
+     -
+     -
+     - not recorded
+   * - :doc:`chan-cts-3`
+     - bcf8753
+     - ``wtb_chan``
+     - ``4_cts``
+     - -351.6 (unbuffered ``scan_out``)
+     - -9,064
+     - -41.7
+     -
+     -
+     - 4,008, 68.2%

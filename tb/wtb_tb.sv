@@ -272,6 +272,29 @@ module wtb_tb;
     .rdata (cfg_rdata)
   );
 
+  // phy_link_req and phy_rate_ack are timed with no hold check, since the register file's
+  // status synchronizer and the PHY sample them at any phase. Each new value must stay for at
+  // least three fab_clk cycles, so that a capture one cycle early or late loses nothing.
+  for (genvar n = 0; n < 4; n++) begin : g_status_hold
+    int unsigned link_req_age = 3;
+    int unsigned rate_ack_age = 3;
+    logic link_req_last;
+    logic rate_ack_last;
+
+    always @(posedge fab_clk) begin
+      if (fab_rst_n && !scan_mode && phy_link_req[n] !== link_req_last && link_req_age < 3) begin
+        model.fail($sformatf("channel %0d: phy_link_req changed after only %0d fab_clk cycles", n, link_req_age));
+      end
+      if (fab_rst_n && !scan_mode && phy_rate_ack[n] !== rate_ack_last && rate_ack_age < 3) begin
+        model.fail($sformatf("channel %0d: phy_rate_ack changed after only %0d fab_clk cycles", n, rate_ack_age));
+      end
+      link_req_age = (phy_link_req[n] !== link_req_last) ? 1 : link_req_age + 1;
+      rate_ack_age = (phy_rate_ack[n] !== rate_ack_last) ? 1 : rate_ack_age + 1;
+      link_req_last = phy_link_req[n];
+      rate_ack_last = phy_rate_ack[n];
+    end
+  end
+
   for (genvar n = 0; n < 4; n++) begin : g_channel
     wtb_phy #(
       .CHANNEL (n)

@@ -27,7 +27,9 @@ set_output_delay 0 -clock fab_clk [get_ports {phy_rate_ack* phy_link_req*}]
 # rate_ack and link_req leave the partitions as levels that the PHY and the register file's
 # status synchronizer sample at any phase.
 set_max_delay 943 -ignore_clock_latency -through [get_pins {u_chan*/rate_ack u_chan*/link_req}]
-# The PHY samples rate_ack and link_req at any phase, so they have no hold requirement.
+# The PHY and the status synchronizer sample rate_ack and link_req at any phase, so they have no
+# hold requirement. The bench asserts that each new value stays for at least three fab_clk cycles
+# (g_status_hold in tb/wtb_tb.sv), so a capture one cycle early loses nothing.
 set_false_path -hold -through [get_pins {u_chan*/rate_ack u_chan*/link_req}]
 
 # register port handshake

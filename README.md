@@ -1,0 +1,105 @@
+# Chilkat-WTB
+
+Chilkat-WTB is the write translation bridge of the accelerator chiplet, in ASAP7 at 1.06 GHz
+`fab_clk`. It takes AXI4 writes from the NoC, translates their pages through a 16-entry
+tracker that the host IOMMU fills, and sends each write over one of four die-to-die channels
+as three 256-bit flits, with a replay ring per channel. The top level `wtb_top` holds the
+ingress, the 10-SRAM write buffer, the stream lists, the translation tracker, the distributor,
+the return merge and the register file. The channel partition `wtb_chan` is hardened once and
+placed four times along the top's south edge, each copy with a replay ring of four
+`fakeregfile_64x64` macros.
+
+![The top after placement](runs/wtb_top_place.png)
+
+The design is **not signed off**. Both levels are synthesized at full size and placed
+(milestone 1). Clock trees, scan chains, routing, GDS and the whole `signoff run` are still
+to come, and RTL freeze is not declared. The figures below come from commit FIGURES_COMMIT.
+
+## Targets and results
+
+| target | specification | measured | run |
+|---|---|---|---|
+| setup at SS, every mode, `fab_clk` 0.943 ns | slack >= 0 after routing | placed, ideal clocks: partition +102.1 ps, top -8.1 ps (full and half) | chan-place-1, top-place-2 |
+| hold at FF, every mode | slack >= 0 | not repaired before the tree: -163.0 ps partition, -139.6 ps top | chan-place-1, top-place-2 |
+| `fab_clk` insertion and skew, top pin to any flop | <= 595 ps, <= 100 ps | top tree not built; partition alone 323 to 391 ps | chan-cts-3 |
+| `lclk` insertion and skew, partition pin through the mux | <= 350 ps, <= 80 ps | 331 to 414 ps, 83 ps skew (missed) | chan-cts-3 |
+| SLVT share of cells | <= 32% | partition 5.8%, top 6.6% | chan-cts-3, top-place-2 |
+| partition outline | 2:1, 54% utilization | 123.66 x 61.83 um, 54.9% | chan-place-1 |
+| top outline | partitions in a row, channels <= 12 um | 533.52 x 211.68 um, 12 um channels | top-place-2 |
+| size | about 101,000 instances, 26 macros | 124,001 cells at synthesis (66,549 top, 4 x 14,363), 26 macros | first synthesis |
+| full-rate throughput | >= 800 writes per 1,000 `fab_clk` cycles | 1,000 | bench `workload_full` |
+| half-rate throughput | >= 500 | 629 | bench `workload_half` |
+| nak to first replayed flit | <= 6 `lclk` cycles | 6 | bench `nak_replay` |
+| rate switch | clock stopped <= 8 `lclk_h` cycles, 20 switches lose nothing | 3.24 cycles; 20 switches, no write lost, duplicated or reordered | clock switch bench, bench `rate_switch` |
+| mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 75%; partition passes | `make ci` |
+| static IR drop | <= 3% per rail (2% top, 1% partition) | not run | |
+
+## Closed and open
+
+Closed:
+- The specification, interface, integration notes and the design review (R1 to R9 and C1 to C6),
+  each finding with its covering bench run or flow run (`doc/`).
+- Murphi models of the link messages (19,054,353 states) and of the tracker pipeline (1,180,823
+  states), no error (`make model`).
+- RTL of both levels at full size, `STREAMS` = 8, and the self-checking bench: 12 runs, all
+  passing under `signoff`, with the throughput and rate-switch figures above.
+- Constraints of both levels in `full`, `half` and `shift`, held by `signoff run --early` in CI.
+- Both levels placed on their floorplans, with scan flops and clock gates, within 5% of the
+  period at SS (milestone 1).
+
+Open (each miss with its figure also stands in `signoff/pending`):
+- Clock trees: the partition's trees are too long (see the table); the top's is not built.
+- Scan chains are not stitched; no scan shift simulation or four-state simulation yet.
+- Routing, GDS, the partition's final views, flat timing, IR drop and the whole `signoff run`
+  at both levels.
+- The top is 1.3 times the specification's size in cells; the line table and the tracker are
+  most of it. The locked cell counts (42,000 and 34,000) are twice the specification's estimates.
+- `WINDOW` below 8 is not supported.
+- Mutant survivors that the bench does not catch yet are listed by `make ci`.
+- RTL freeze is not declared.
+
+## Use
+
+The test command is `make ci`. CI runs it from `.ci/run` on a clean checkout, in about
+25 minutes on 8 cores:
+
+- `signoff run --only lock,design,bench,mutants` on both levels (the top-level bench, 12 runs),
+- the partition through global placement, `signoff run --early` on it, and the project's
+  floorplan check, which is also run on a damaged copy that must fail,
+- the partition's timing views, the top's synthesis and `signoff run --early` on its netlist,
+- the clock switch's own bench, which must also fail on a broken switch.
+
+Other targets:
+
+| command | what it does |
+|---|---|
+| `make bench` | the bench of both levels under `signoff` |
+| `make model` | the Murphi models of the link messages and the tracker pipeline |
+| `make chan-place`, `make top-place` | each level through placement, in `build/flow` |
+| `make chan-abstract` | the partition's LEF and its Liberty views, one session a corner |
+| `make chan-timing`, `make top-timing` | every mode at both corners on the placed database |
+| `make chan-image`, `make top-image` | the layout pictures of the placed levels |
+
+`build/` holds every product. It can be a link to a folder elsewhere.
+
+## Tools
+
+- `signoff` 1.6d, the project's sign-off command. Only its SIGNOFF PASS signs the design off.
+- OpenROAD-flow-scripts (`FLOW_HOME`, default `/opt/orfs/flow`) with OpenROAD and Yosys, and
+  the ASAP7 platform that it carries.
+- Icarus Verilog and Verilator, KLayout.
+- `rumur` (apt package `rumur`) and a C compiler for `make model`, which CI does not run.
+
+## Repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog of both levels, one module per file |
+| `tb/`, `model/` | the top-level bench, its PHY and host models, the reference model and the Murphi models |
+| `constraints/` | SDC of each level and mode (`full`, `half`, `shift`), in ps |
+| `flow/` | ORFS configurations and hooks of each level, and `flow.mk` |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configurations, the locked limits and `pending` |
+| `doc/` | specification, interface, integration notes and the design review |
+| `runs/` | the runs table, run records, layout pictures and report excerpts |
+| `tests/` | the clock switch's bench and the project's test inputs |
