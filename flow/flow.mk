@@ -129,11 +129,11 @@ check-floorplan-bad:
 	if $(call orfs_run,wtb_chan,scripts/check_floorplan.tcl,$(FLOW_CHECK_STAGE),,$(FLOW_ROOT)/tests/cases/check_floorplan_bad.tcl,check_floorplan_bad) \
 	  > /dev/null 2>&1; then echo "check_floorplan passed a damaged floorplan"; exit 1; fi
 	for fault in "is placed MY, not R0" "has no keep-out over its" "port lnk_tx_data\[0\] is not on the south edge" \
-	  "has its SE off scan_en" "routes signals up to M7"; do \
+	  "has its SE off scan_en" "routes signals up to M7" "does not reach scan_out"; do \
 	  grep -q "FLOORPLAN CHECK FAIL: .*$$fault" $(chan_logs)/check_floorplan_bad.log || \
 	    { echo "check_floorplan missed: $$fault"; exit 1; }; \
 	done
-	@echo "check_floorplan rejects the damaged floorplan on all five faults"
+	@echo "check_floorplan rejects the damaged floorplan on all six faults"
 
 # layout pictures of the placed levels
 IMAGE_WIDTH ?= 2400

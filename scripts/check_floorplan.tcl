@@ -240,6 +240,104 @@ if {$loose > 5} {
   fail "$loose cells with SE off scan_en in all"
 }
 
+# scan chains
+# Each chain runs from scan_in[i] to scan_out[i] through scan inputs, port and repair buffers,
+# lockup latches and, at the top, the partitions' own chains. Every scan flop of the level is on
+# one chain, the chains differ by at most one flop, and none ends on a synchronizer's first stage.
+proc next_scan_load {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 12 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          return [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {[regexp {^SDF} [$master getName]] && $pin eq "SI"} {
+          return [list flop $inst]
+        }
+        if {[$master isBlock] && [string match scan_in* $pin]} {
+          return [list block $inst [string map {scan_in scan_out} $pin]]
+        }
+        if {[regexp {^(BUF|HB|INV|DLL)} [$master getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return {}
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set chain_lengths {}
+set chained 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    fail "scan chain $chain has no scan_in\[$chain\]"
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set last ""
+  set end ""
+  while {1} {
+    set load [next_scan_load $net]
+    if {[llength $load] == 0} break
+    lassign $load kind object pin
+    if {$kind eq "port"} {
+      set end $object
+      break
+    }
+    if {$kind eq "block"} {
+      set net [[$object findITerm $pin] getNet]
+      if {$net eq "NULL"} break
+      continue
+    }
+    incr length
+    set last [$object getName]
+    set output [$object findITerm QN]
+    if {$output eq "NULL"} {
+      set output [$object findITerm Q]
+    }
+    set net [$output getNet]
+    if {$net eq "NULL" || $length > $scan_flops} break
+  }
+  if {$end ne "scan_out\[$chain\]"} {
+    fail "scan chain $chain from scan_in\[$chain\] does not reach scan_out\[$chain\] (stops after $length flops)"
+  }
+  if {[string match *sync_q1* $last]} {
+    fail "scan chain $chain ends on the synchronizer stage $last"
+  }
+  lappend chain_lengths $length
+  incr chained $length
+}
+if {[llength $chain_lengths] == 8} {
+  set spread [expr {[tcl::mathfunc::max {*}$chain_lengths] - [tcl::mathfunc::min {*}$chain_lengths]}]
+  if {$spread > 1} {
+    fail "scan chains differ by $spread flops ([join $chain_lengths {, }])"
+  }
+}
+if {$chained != $scan_flops} {
+  fail "scan chains hold $chained of $scan_flops scan flops"
+}
+
 # SLVT share of the cells
 set cells 0
 set slvt 0

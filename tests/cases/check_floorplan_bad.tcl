@@ -39,5 +39,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# a scan chain cut: one flop takes SI from its own D net, as before stitching
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set scan_input [$inst findITerm SI]
+  set data [[$inst findITerm D] getNet]
+  if {[$scan_input getNet] eq $data} continue
+  $scan_input disconnect
+  $scan_input connect $data
+  break
+}
+
 # signals allowed onto M7
 set ::env(MAX_ROUTING_LAYER) M7
