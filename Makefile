@@ -37,9 +37,11 @@ ci-chan-flow:
 	$(SIGNOFF) run signoff/wtb_chan.toml --early $(chan_results)/$(FLOW_CI_STAGE).odb -j $(SIGNOFF_CORES) --out $(CI_BUILD)/chan-early
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad FLOW_CHECK_STAGE=$(FLOW_CI_STAGE)
 	$(MAKE) --no-print-directory chan-scan SCAN_STAGE=$(FLOW_CI_STAGE)
+	$(MAKE) --no-print-directory chan-xsim
 ci-top-early: ci-chan-flow
 	$(MAKE) --no-print-directory chan-abstract CHAN_ABSTRACT_STAGE=$(FLOW_CI_STAGE)
 	$(MAKE) --no-print-directory top-synth
+	$(MAKE) --no-print-directory top-xsim
 	$(SIGNOFF) run signoff/wtb_top.toml --early $(top_results)/1_2_yosys.v -j $(SIGNOFF_CORES) --out $(CI_BUILD)/top-early
 
 # the clock switch's own bench, and its failure on a broken switch

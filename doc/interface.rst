@@ -515,9 +515,12 @@ these rules.
 2. From 4 ``lclk_f`` cycles before ``phy_rate_half`` changes until ``phy_rate_ack[N]`` has
    followed it, ``lnkN_tx_ready``, ``lnkN_rx_valid`` and ``lnkN_txack_valid`` are held at 0.
 3. ``phy_rate_half`` changes again only after every bit of ``phy_rate_ack`` has followed it.
-4. At power-up both link clocks run, with ``phy_rate_half`` stable, for at least three cycles
-   of each before ``lrst_nN`` is released, so that the switch has settled. A link reset does
-   not change the rate.
+4. At power-up every clock runs, with ``phy_rate_half`` stable, while ``fab_rst_n`` is held low
+   for at least 16 ``fab_clk`` cycles and each ``lrst_nN`` for at least 16 ``lclk_fN`` and 8
+   ``lclk_hN`` cycles. The switch has no reset and settles within 6 cycles of ``lclk_h``, and
+   the link side must see its reset on the muxed clock before the fab side leaves its reset.
+   With shorter power-up resets ``phy_link_req`` and ``phy_rate_ack`` can stay unknown. A link
+   reset does not change the rate.
 
 The muxed clock then stops for at most 8 ``lclk_h`` cycles. While it is stopped every output
 of the link side holds its value, and ``lnk_tx_valid`` and ``lnk_rxack_valid`` are 0, so no

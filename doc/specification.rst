@@ -1053,8 +1053,11 @@ half rate and 3.5 ns from half to full, against the specification's limit of 8 `
 cycles (16 ns).
 
 The switch has no reset, because a reset must never stop a running link clock. Its enables
-settle from ``phy_rate_half`` within three cycles of each clock, so a link reset does not
-change the rate.
+settle from ``phy_rate_half`` within 6 cycles of ``lclk_h`` once both clocks run, so a link
+reset does not change the rate. The power-up resets are therefore held for at least 16 cycles
+(interface, rate switch rule 4). A four-state simulation of the netlist showed ``phy_link_req``
+unknown after shorter ones, because the link side's ring reset flag has no reset of its own and
+the link side never saw ``lrst_n`` before the switch had settled.
 
 Test clock muxes and gating
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

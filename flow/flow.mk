@@ -169,3 +169,12 @@ chan-scan:
 	  echo "the scan shift simulation passed a broken chain"; exit 1; fi
 top-scan:
 	tests/scan/run.sh --level wtb_top --odb $(top_results)/$(SCAN_STAGE).odb
+
+# four-state power-up of the synthesized netlists, and its failure on a damaged one
+.PHONY: chan-xsim top-xsim
+chan-xsim:
+	tests/xsim/run.sh --level wtb_chan
+	if tests/xsim/run.sh --level wtb_chan --broken > /dev/null 2>&1; then \
+	  echo "the four-state simulation passed a damaged netlist"; exit 1; fi
+top-xsim:
+	tests/xsim/run.sh --level wtb_top
