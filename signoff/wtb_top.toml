@@ -44,6 +44,11 @@ lef = "build/flow/wtb_chan/abstract/wtb_chan.lef"
 gds = "build/flow/wtb_chan/results/asap7/wtb_chan/base/6_final.gds"
 lib = { slow = "build/flow/wtb_chan/abstract/wtb_chan_slow.lib", typical = "build/flow/wtb_chan/abstract/wtb_chan_typical.lib", fast = "build/flow/wtb_chan/abstract/wtb_chan_fast.lib" }
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitching puts at each hop between clock trees, transparent while the launching clock is low"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

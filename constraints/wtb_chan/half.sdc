@@ -28,12 +28,13 @@ set_output_delay -clock lclk_h -max 1150 $link_outputs
 set_output_delay -clock lclk_h -min -200 $link_outputs
 
 # scan ports
-# In the functional modes the chains' ends are unused, so the scan ports get the fabric's budget
-# to give the timer start and end points. A chain that ends in the link domain reaches scan_out
-# from the link clock, and nothing samples that path outside shift.
+# In the functional modes the chains' ends are unused, so the scan ports get budgets only to give
+# the timer start and end points. scan_out leaves a lockup latch that opens on the falling edge,
+# so it gets 100 ps outside. A chain that ends in the link domain reaches scan_out from the link
+# clock, and nothing samples that path outside shift.
 set_input_delay {*}$fabric -max 566 $scan_inputs
 set_input_delay {*}$fabric -min 0 $scan_inputs
-set_output_delay {*}$fabric -max 566 $scan_outputs
+set_output_delay {*}$fabric -max 100 $scan_outputs
 set_output_delay {*}$fabric -min 0 $scan_outputs
 set_false_path -from [get_clocks {lclk_f lclk_h}] -to $scan_outputs
 

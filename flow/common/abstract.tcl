@@ -11,7 +11,11 @@ set built [expr {[string compare $::env(FLOW_STAGE) 4] >= 0}]
 if {$built} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {[file exists $::env(RESULTS_DIR)/$::env(FLOW_STAGE).spef]} {
+  read_spef $::env(RESULTS_DIR)/$::env(FLOW_STAGE).spef
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
