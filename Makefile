@@ -13,8 +13,6 @@ help:
 	@echo "make ci          the checks that run on every landing (about 20 minutes)"
 	@echo "make bench       the bench of both levels under signoff"
 	@echo "make model       the Murphi models of the protocol (needs rumur)"
-	@echo "make signoff     every level from a clean checkout to GDS, then signoff and own checks"
-	@echo "make views       hand-off views of both levels"
 
 # bench, coverage and mutants need only the sources
 .PHONY: bench ci-function ci-function-top ci-function-chan

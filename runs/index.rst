@@ -78,3 +78,23 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      -
      -
      - 4,008, 68.2%
+   * - :doc:`top-cts-1`
+     - bcf8753
+     - ``wtb_top``
+     - ``4_cts``
+     - -262.4
+     - -24,698
+     - -163.1
+     -
+     -
+     - 18,360, 55.3%
+   * - :doc:`chan-route-1`
+     - bae3dc1
+     - ``wtb_chan``
+     - GDS, whole sign-off
+     - -269.8 (``scan_out``)
+     - -5,334 (outputs)
+     - -72.1 (half, SS)
+     - 0
+     - 0
+     - 4,028, 69.2%

@@ -11,17 +11,20 @@ placed four times along the top's south edge, each copy with a replay ring of fo
 
 ![The top after placement](runs/wtb_top_place.png)
 
-The design is **not signed off**. Both levels are synthesized at full size and placed
-(milestone 1). Clock trees, scan chains, routing, GDS and the whole `signoff run` are still
-to come, and RTL freeze is not declared. The figures below come from commit FIGURES_COMMIT.
+The design is **not signed off**. Both levels are synthesized at full size and placed, with
+their setup at SS within 1% of the period (milestone 1). The partition has gone on through
+scan stitching, its clock trees and routing to GDS and a first whole `signoff run`, in which 19
+checks pass and 9 fail; the top has a first clock tree. RTL freeze is not declared. The figures
+below come from the runs named in the last column, recorded in `runs/` with their commits; the
+README stands at commit FIGURES_COMMIT.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, every mode, `fab_clk` 0.943 ns | slack >= 0 after routing | placed, ideal clocks: partition +102.1 ps, top -8.1 ps (full and half) | chan-place-1, top-place-2 |
-| hold at FF, every mode | slack >= 0 | not repaired before the tree: -163.0 ps partition, -139.6 ps top | chan-place-1, top-place-2 |
-| `fab_clk` insertion and skew, top pin to any flop | <= 595 ps, <= 100 ps | top tree not built; partition alone 323 to 391 ps | chan-cts-3 |
+| setup at SS, every mode, `fab_clk` 0.943 ns | slack >= 0 after routing | placed, ideal clocks: partition +102.1 ps, top -8.1 ps; routed partition -269.8 ps (a `scan_out` budget since corrected) | chan-place-1, top-place-2, chan-route-1 |
+| hold at SS and FF, every mode | slack >= 0 | routed partition: full +1.9 ps, half -72.1 ps, shift -49.7 ps; top not repaired | chan-route-1 |
+| `fab_clk` insertion and skew, top pin to any flop | <= 595 ps, <= 100 ps | top own registers 834 to 1,073 ps (missed); partition alone 323 to 391 ps | top-cts-1, chan-cts-3 |
 | `lclk` insertion and skew, partition pin through the mux | <= 350 ps, <= 80 ps | 331 to 414 ps, 83 ps skew (missed) | chan-cts-3 |
 | SLVT share of cells | <= 32% | partition 5.8%, top 6.6% | chan-cts-3, top-place-2 |
 | partition outline | 2:1, 54% utilization | 123.66 x 61.83 um, 54.9% | chan-place-1 |
@@ -31,8 +34,10 @@ to come, and RTL freeze is not declared. The figures below come from commit FIGU
 | half-rate throughput | >= 500 | 629 | bench `workload_half` |
 | nak to first replayed flit | <= 6 `lclk` cycles | 6 | bench `nak_replay` |
 | rate switch | clock stopped <= 8 `lclk_h` cycles, 20 switches lose nothing | 3.24 cycles; 20 switches, no write lost, duplicated or reordered | clock switch bench, bench `rate_switch` |
-| mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 75%; partition passes | `make ci` |
-| static IR drop | <= 3% per rail (2% top, 1% partition) | not run | |
+| mutants caught | 85% of 30, 70% of 20 in control | top 96.7% and 100%; partition 90% and 90% | `make ci`, chan-route-1 |
+| static IR drop | <= 3% per rail (2% top, 1% partition) | partition 1.36% VDD, 1.22% VSS (missed); top not run | chan-route-1 |
+| DRC and LVS | clean | partition: 0 DRC violations, LVS passes; top not routed | chan-route-1 |
+| coverage | 90% of lines and branches | partition run: 100% and 100% | chan-route-1 |
 
 ## Closed and open
 
@@ -46,17 +51,24 @@ Closed:
 - Constraints of both levels in `full`, `half` and `shift`, held by `signoff run --early` in CI.
 - Both levels placed on their floorplans, with scan flops and clock gates, within 5% of the
   period at SS (milestone 1).
+- Eight balanced scan chains per level, stitched by location with lockup latches, traced by the
+  floorplan check, and shifted through by `tests/scan/run.sh` (partition in CI; the top with
+  its partitions passed 8 of 8 chains outside CI).
+- The four-state power-up simulation of both netlists (`tests/xsim/run.sh`), in CI.
+- The partition routed to GDS with no DRC violation and LVS passing.
 
 Open (each miss with its figure also stands in `signoff/pending`):
-- Clock trees: the partition's trees are too long (see the table); the top's is not built.
-- Scan chains are not stitched; no scan shift simulation or four-state simulation yet.
-- Routing, GDS, the partition's final views, flat timing, IR drop and the whole `signoff run`
-  at both levels.
+- Clock trees: the partition's trees are about 60 ps over the `lclk` limit; the top's first tree
+  is far too long and is not yet balanced against the partitions.
+- The partition's whole run: half-mode and shift hold, IR drop 0.36 points over its share, two
+  unbuffered scan inputs, the gate-level bench's start, the RTL comparison of one register array.
+- The top: routing, GDS, its whole `signoff run`, flat timing across the hierarchy and IR drop.
 - The top is 1.3 times the specification's size in cells; the line table and the tracker are
   most of it. The locked cell counts (42,000 and 34,000) are twice the specification's estimates.
-- `WINDOW` below 8 is not supported.
-- Mutant survivors that the bench does not catch yet are listed by `make ci`.
-- RTL freeze is not declared.
+- `WINDOW` below 8 is not supported, and power-up resets must last 16 cycles.
+- `make signoff` (every level from a clean checkout through GDS and sign-off) and `make views`
+  (the hand-off views) are not written yet; the steps exist as the targets below.
+- RTL freeze is not declared, so coverage is not yet in CI.
 
 ## Use
 
@@ -64,9 +76,11 @@ The test command is `make ci`. CI runs it from `.ci/run` on a clean checkout, in
 25 minutes on 8 cores:
 
 - `signoff run --only lock,design,bench,mutants` on both levels (the top-level bench, 12 runs),
-- the partition through global placement, `signoff run --early` on it, and the project's
-  floorplan check, which is also run on a damaged copy that must fail,
-- the partition's timing views, the top's synthesis and `signoff run --early` on its netlist,
+- the partition through global placement, `signoff run --early` on it, the project's floorplan
+  and scan chain check, the scan shift simulation and the four-state power-up simulation, each
+  also run on a damaged input that must fail,
+- the partition's timing views, the top's synthesis, its four-state simulation and
+  `signoff run --early` on its netlist,
 - the clock switch's own bench, which must also fail on a broken switch.
 
 Other targets:
@@ -78,6 +92,10 @@ Other targets:
 | `make chan-place`, `make top-place` | each level through placement, in `build/flow` |
 | `make chan-abstract` | the partition's LEF and its Liberty views, one session a corner |
 | `make chan-timing`, `make top-timing` | every mode at both corners on the placed database |
+| `make chan-route`, `make chan-final` | the partition through routing to GDS |
+| `make chan-clocks`, `make top-clocks` | the project's clock insertion, skew and Vt report on a built tree |
+| `make chan-scan`, `make top-scan` | the scan shift simulation through every chain |
+| `make chan-xsim`, `make top-xsim` | the four-state power-up simulation |
 | `make chan-image`, `make top-image` | the layout pictures of the placed levels |
 
 `build/` holds every product. It can be a link to a folder elsewhere.
