@@ -48,7 +48,11 @@ foreach clock [get_clocks *] {
   # case analysis leaves some of these without the clock in this mode
   set registers {}
   foreach pin [all_registers -clock $name -clock_pins] {
-    if {[lsearch [get_full_name [get_property $pin clocks]] $name] >= 0} {
+    set pin_clocks {}
+    foreach clock [get_property $pin clocks] {
+      lappend pin_clocks [get_full_name $clock]
+    }
+    if {[lsearch $pin_clocks $name] >= 0} {
       lappend registers $pin
     }
   }

@@ -15,8 +15,8 @@ The design is **not signed off**. Both levels are synthesized at full size and p
 their setup at SS within 1% of the period (milestone 1). The partition has gone on through
 scan stitching, its clock trees and routing to GDS and a first whole `signoff run`, in which 19
 checks pass and 9 fail; the top has a first clock tree. RTL freeze is not declared. The figures
-below come from the runs named in the last column, recorded in `runs/` with their commits; the
-README stands at commit FIGURES_COMMIT.
+below come from the runs named in the last column, recorded in `runs/` with their commits
+(c162805 to bae3dc1); the bench figures come from `make ci` at bae3dc1.
 
 ## Targets and results
 
