@@ -356,6 +356,29 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   place_near $buffer [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], [$pin_box xMin]))}] \
     [expr {max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], [$pin_box yMin]))}]
 
+  # scan_in had no load when the flow buffered the ports, so it gets its buffer here too
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set port_net [$port getNet]
+  set unbuffered {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend unbuffered $iterm
+    }
+  }
+  if {[llength $unbuffered]} {
+    set buffer [odb::dbInst_create $block $port_buffer scan_in_buffer_$chain]
+    set chain_net [odb::dbNet_create $block scan_in_$chain]
+    foreach iterm $unbuffered {
+      $iterm disconnect
+      $iterm connect $chain_net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $chain_net
+    set pin_box [$port getBBox]
+    place_near $buffer [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], [$pin_box xMin]))}] \
+      [expr {max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], [$pin_box yMin]))}]
+  }
+
   set cycles [expr {$half_cycles / 2}]
   set tree_list [lmap {root count} $trees_seen {format "%s %d" $root $count}]
   lappend summary [list $chain [llength $members] $cycles [expr {[llength $members] % 2}] $tree_list $hops]
