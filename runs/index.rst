@@ -98,3 +98,13 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 0
      - 0
      - 4,028, 69.2%
+   * - :doc:`chan-route-2`
+     - 99dfa05
+     - ``wtb_chan``
+     - GDS, whole sign-off (OPEN)
+     - -34.9
+     - -5,241 (outputs)
+     - -75.8 (half, SS)
+     - 0
+     - 0
+     - 4,002, 68.8%

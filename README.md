@@ -13,17 +13,18 @@ placed four times along the top's south edge, each copy with a replay ring of fo
 
 The design is **not signed off**. Both levels are synthesized at full size and placed, with
 their setup at SS within 1% of the period (milestone 1). The partition has gone on through
-scan stitching, its clock trees and routing to GDS and a first whole `signoff run`, in which 19
-checks pass and 9 fail; the top has a first clock tree. RTL freeze is not declared. The figures
+scan stitching, its clock trees and routing to GDS and a whole `signoff run`, which ends
+SIGNOFF OPEN: 21 checks pass, and gatesim, rtl, ir and slack are open in `signoff/pending`. The
+top has a first clock tree. RTL freeze is not declared. The figures
 below come from the runs named in the last column, recorded in `runs/` with their commits
-(c162805 to bae3dc1); the bench figures come from `make ci` at bae3dc1.
+(c162805 to 99dfa05).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, every mode, `fab_clk` 0.943 ns | slack >= 0 after routing | placed, ideal clocks: partition +102.1 ps, top -8.1 ps; routed partition -269.8 ps (a `scan_out` budget since corrected) | chan-place-1, top-place-2, chan-route-1 |
-| hold at SS and FF, every mode | slack >= 0 | routed partition: full +1.9 ps, half -72.1 ps, shift -49.7 ps; top not repaired | chan-route-1 |
+| setup at SS, every mode, `fab_clk` 0.943 ns | slack >= 0 after routing | placed, ideal clocks: partition +102.1 ps, top -8.1 ps; routed partition -34.9 ps full, +2.1 ps half | chan-place-1, top-place-2, chan-route-2 |
+| hold at SS and FF, every mode | slack >= 0 | routed partition: full +6.9 ps, half -75.8 ps, shift -45.6 ps; top not repaired | chan-route-2 |
 | `fab_clk` insertion and skew, top pin to any flop | <= 595 ps, <= 100 ps | top own registers 834 to 1,073 ps (missed); partition alone 323 to 391 ps | top-cts-1, chan-cts-3 |
 | `lclk` insertion and skew, partition pin through the mux | <= 350 ps, <= 80 ps | 331 to 414 ps, 83 ps skew (missed) | chan-cts-3 |
 | SLVT share of cells | <= 32% | partition 5.8%, top 6.6% | chan-cts-3, top-place-2 |
@@ -34,10 +35,10 @@ below come from the runs named in the last column, recorded in `runs/` with thei
 | half-rate throughput | >= 500 | 629 | bench `workload_half` |
 | nak to first replayed flit | <= 6 `lclk` cycles | 6 | bench `nak_replay` |
 | rate switch | clock stopped <= 8 `lclk_h` cycles, 20 switches lose nothing | 3.24 cycles; 20 switches, no write lost, duplicated or reordered | clock switch bench, bench `rate_switch` |
-| mutants caught | 85% of 30, 70% of 20 in control | top 96.7% and 100%; partition 90% and 90% | `make ci`, chan-route-1 |
-| static IR drop | <= 3% per rail (2% top, 1% partition) | partition 1.36% VDD, 1.22% VSS (missed); top not run | chan-route-1 |
-| DRC and LVS | clean | partition: 0 DRC violations, LVS passes; top not routed | chan-route-1 |
-| coverage | 90% of lines and branches | partition run: 100% and 100% | chan-route-1 |
+| mutants caught | 85% of 30, 70% of 20 in control | top 96.7% and 100%; partition 90% and 90% | `make ci`, chan-route-2 |
+| static IR drop | <= 3% per rail (2% top, 1% partition) | partition 1.36% VDD, 1.22% VSS (missed); top not run | chan-route-2 |
+| DRC and LVS | clean | partition: 0 DRC violations, LVS passes; top not routed | chan-route-2 |
+| coverage | 90% of lines and branches | partition run: 100% and 100% | chan-route-2 |
 
 ## Closed and open
 
@@ -60,8 +61,9 @@ Closed:
 Open (each miss with its figure also stands in `signoff/pending`):
 - Clock trees: the partition's trees are about 60 ps over the `lclk` limit; the top's first tree
   is far too long and is not yet balanced against the partitions.
-- The partition's whole run: half-mode and shift hold, IR drop 0.36 points over its share, two
-  unbuffered scan inputs, the gate-level bench's start, the RTL comparison of one register array.
+- The partition's whole run: full-mode setup at the flit outputs (-34.9 ps), half-mode and shift
+  hold, IR drop 0.36 points over its share, the gate-level bench's start, the RTL comparison of
+  one register array.
 - The top: routing, GDS, its whole `signoff run`, flat timing across the hierarchy and IR drop.
 - The top is 1.3 times the specification's size in cells; the line table and the tracker are
   most of it. The locked cell counts (42,000 and 34,000) are twice the specification's estimates.
