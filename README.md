@@ -65,8 +65,9 @@ Open (each miss with its figure also stands in `signoff/pending`):
   hold, IR drop 0.36 points over its share, the gate-level bench's start, the RTL comparison of
   one register array.
 - The top: routing, GDS, its whole `signoff run`, flat timing across the hierarchy and IR drop.
-- The top is 1.3 times the specification's size in cells; the line table and the tracker are
-  most of it. The locked cell counts (42,000 and 34,000) are twice the specification's estimates.
+- The bridge is 1.23 times the specification's 101,000 instances at synthesis, and the top's own
+  logic is 66,549 cells against an estimate of 17,000; the line table and the tracker are most
+  of it. The locked cell counts (42,000 and 34,000) are twice the specification's estimates.
 - `WINDOW` below 8 is not supported, and power-up resets must last 16 cycles.
 - `make signoff` (every level from a clean checkout through GDS and sign-off) and `make views`
   (the hand-off views) are not written yet; the steps exist as the targets below.
