@@ -56,6 +56,19 @@ chan-final:
 	$(call refresh_sdc,wtb_chan,$(chan_results))
 	$(call orfs,wtb_chan,finish)
 
+# hold ECO on the routed database, one session a mode, then the final stage and GDS again
+.PHONY: chan-eco top-eco
+chan-eco:
+	for mode in $(FLOW_MODES); do \
+	  $(call orfs_run,wtb_chan,flow/common/eco_hold.tcl,5_route,$$mode,,eco_hold_$$mode) || exit 1; \
+	done
+	$(call orfs,wtb_chan,do-finish do-gds)
+top-eco:
+	for mode in $(FLOW_MODES); do \
+	  $(call orfs_run,wtb_top,flow/common/eco_hold.tcl,5_route,$$mode,,eco_hold_$$mode) || exit 1; \
+	done
+	$(call orfs,wtb_top,do-finish do-gds)
+
 # Each corner's timing view is written in a session of its own, since a session with both
 # corners gives the fast view the slow clock-to-output.
 CHAN_ABSTRACT_STAGE ?= 3_place
@@ -178,3 +191,37 @@ chan-xsim:
 	  echo "the four-state simulation passed a damaged netlist"; exit 1; fi
 top-xsim:
 	tests/xsim/run.sh --level wtb_top
+
+# flat timing of the top with its four partitions, from each level's whole sign-off run, one sta
+# session a mode and corner
+FLAT_CHAN_OUT ?= $(FLOW_ROOT)/build/signoff/wtb_chan
+FLAT_TOP_OUT ?= $(FLOW_ROOT)/build/signoff/wtb_top
+FLAT_CHAN_NETLIST ?= $(FLAT_CHAN_OUT)/layout/final.v
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_OUT)/layout/final.v
+FLAT_CHAN_SPEF ?= $(FLAT_CHAN_OUT)/parasitics/{corner}.spef
+FLAT_TOP_SPEF ?= $(FLAT_TOP_OUT)/parasitics/{corner}.spef
+FLAT_SDC ?= constraints/wtb_top/{mode}.sdc
+FLAT_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FLAT_VTS ?= LVT RVT SLVT
+FLAT_MODES ?= $(FLOW_MODES)
+FLAT_CORNERS ?= SS TT FF
+FLAT_THREADS ?= 4
+FLAT_OUT ?= $(FLOW_ROOT)/build/flat
+flat_timing = FLAT_CHAN_NETLIST='$(FLAT_CHAN_NETLIST)' FLAT_TOP_NETLIST='$(1)' FLAT_CHAN_SPEF='$(FLAT_CHAN_SPEF)' \
+  FLAT_TOP_SPEF='$(FLAT_TOP_SPEF)' FLAT_SDC='$(FLAT_SDC)' FLAT_LIB_DIR='$(FLAT_LIB_DIR)' FLAT_VTS='$(FLAT_VTS)' \
+  FLAT_MODES='$(2)' FLAT_CORNERS='$(3)' FLAT_THREADS=$(FLAT_THREADS) FLAT_OUT='$(4)' $(FLOW_ROOT)/scripts/flat_timing.sh
+
+.PHONY: flat-timing flat-timing-bad
+flat-timing:
+	$(call flat_timing,$(FLAT_TOP_NETLIST),$(FLAT_MODES),$(FLAT_CORNERS),$(FLAT_OUT))
+
+# The top netlist without u_chan3 must fail on that copy.
+flat-timing-bad:
+	mkdir -p $(FLAT_OUT)-bad
+	sed -f $(FLOW_ROOT)/tests/cases/flat_missing_copy.sed $(FLAT_TOP_NETLIST) > $(FLAT_OUT)-bad/wtb_top.v
+	if cmp -s $(FLAT_TOP_NETLIST) $(FLAT_OUT)-bad/wtb_top.v; then echo "the damage changed nothing in $(FLAT_TOP_NETLIST)"; exit 1; fi
+	if $(call flat_timing,$(FLAT_OUT)-bad/wtb_top.v,full,SS,$(FLAT_OUT)-bad) > /dev/null 2>&1; then \
+	  echo "flat timing passed a top netlist without u_chan3"; exit 1; fi
+	grep -q "^FLAT FAIL: the top netlist has no u_chan3$$" $(FLAT_OUT)-bad/full_SS.rpt || \
+	  { echo "flat timing missed the missing u_chan3"; exit 1; }
+	@echo "flat timing rejects a top netlist without u_chan3"

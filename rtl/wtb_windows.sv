@@ -25,7 +25,8 @@ module wtb_windows import wtb_pkg::*; (
 
   logic [TAG_BITS-1:0] next_tag [STREAMS];
   logic [TAG_BITS-1:0] oldest_tag [STREAMS];
-  logic [TAG_BITS-1:0] outstanding [STREAMS];
+  // packed, so that synthesis keeps it as registers rather than a two-word memory
+  logic [STREAMS-1:0][TAG_BITS-1:0] outstanding;
   logic [9:0]          limit;
 
   logic                   popped_valid;

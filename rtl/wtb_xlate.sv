@@ -685,6 +685,10 @@ module wtb_xlate import wtb_pkg::*; (
   end
 
   // checks
+  // The history check is armed once reset has been seen: from an arbitrary power-up state,
+  // $past looks back at registers that the reset synchronizer has not yet cleared.
+  bit checks_armed = 1'b0;
+  always @(posedge clk) if (rst) checks_armed <= 1'b1;
   assert property (@(posedge clk) disable iff (rst) !stage2_valid || result_onehot != '0);
   assert property (@(posedge clk) disable iff (rst) (result_onehot & (result_onehot - 1'b1)) == '0);
   assert property (@(posedge clk) disable iff (rst) (allocate & stage1_match) == '0);
@@ -692,7 +696,7 @@ module wtb_xlate import wtb_pkg::*; (
   assert property (@(posedge clk) disable iff (rst) (stage1_match & (stage1_match - 1'b1)) == '0);
   assert property (@(posedge clk) disable iff (rst) (inval_hit & (inval_hit - 1'b1)) == '0);
   assert property (@(posedge clk) disable iff (rst) !inval_new || (tag_open & inval_channel_onehot) == '0);
-  assert property (@(posedge clk) disable iff (rst) !pick_valid || (($past(ent_valid, 2) >> pick_entry) & ENTRIES'(1)) != '0);
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !pick_valid || (($past(ent_valid, 2) >> pick_entry) & ENTRIES'(1)) != '0);
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_page_check
     for (genvar f = e + 1; f < ENTRIES; f++) begin : g_pair

@@ -46,15 +46,25 @@ proc arrival_range {pins} {
 foreach clock [get_clocks *] {
   set name [get_name $clock]
   # case analysis leaves some of these without the clock in this mode
+  # Macro clock pins join the tree ahead of their registers on purpose, so they are listed
+  # apart and the limits hold the registers.
   set registers {}
+  set macros {}
   foreach pin [all_registers -clock $name -clock_pins] {
     set pin_clocks {}
     foreach clock [get_property $pin clocks] {
       lappend pin_clocks [get_full_name $clock]
     }
-    if {[lsearch $pin_clocks $name] >= 0} {
+    if {[lsearch $pin_clocks $name] < 0} continue
+    if {[[[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]] isBlock]} {
+      lappend macros $pin
+    } else {
       lappend registers $pin
     }
+  }
+  if {[llength $macros]} {
+    lassign [arrival_range $macros] low high
+    puts $report [format "%-10s %-10s %6d %9.1f %9.1f %9.1f" $name macros [llength $macros] $low $high [expr {$high - $low}]]
   }
   if {[llength $registers] == 0} continue
   lassign [arrival_range $registers] low high

@@ -46,3 +46,13 @@ foreach channel {0 1 2 3} {
 }
 
 source constraints/wtb_top/crossings.sdc
+
+# partitions' scan pins
+# A partition's chain that starts or ends in its link domain takes scan_in or gives scan_out on
+# a link clock, and the partition's view carries those arcs. Only shift uses the scan pins, with
+# every register on scan_clk, so outside shift these are crossings with no functional transfer,
+# bounded like the others and with no hold requirement.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks fab_clk] -through [get_pins u_chan*/scan_in*] -to [get_clocks {lclk_f* lclk_h*}]
+set_false_path -hold -from [get_clocks fab_clk] -through [get_pins u_chan*/scan_in*] -to [get_clocks {lclk_f* lclk_h*}]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks {lclk_f* lclk_h*}] -through [get_pins u_chan*/scan_out*] -to [get_clocks fab_clk]
+set_false_path -hold -from [get_clocks {lclk_f* lclk_h*}] -through [get_pins u_chan*/scan_out*] -to [get_clocks fab_clk]

@@ -5,13 +5,29 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# SRAM and ring clock pins back on the tree
-# Each pin joins the ungated branch net nearest to it among those that arrive 40 to 120 ps
-# before the latest leaf of its tree, so that the macro is clocked a little ahead of the
-# registers around it.
-set ::macro_clock_count 0
-foreach entry $::macro_clock_pins {
-  lassign $entry iterm root
+# link clock pins straight to the clock switch
+# The tree builder buffers each link clock pin's net for its synchronizers, which put two
+# buffer levels (60 ps) ahead of the switch. The switch's gate takes the pin's net itself.
+set block [ord::get_db_block]
+foreach {port gate} {lclk_f u_clk_switch.u_gate_f lclk_h u_clk_switch.u_gate_h} {
+  set bterm [$block findBTerm $port]
+  set inst [$block findInst $gate]
+  if {$bterm eq "NULL" || $inst eq "NULL"} continue
+  set iterm [$inst findITerm A]
+  if {[$iterm getNet] eq [$bterm getNet]} continue
+  $iterm disconnect
+  $iterm connect [$bterm getNet]
+  utl::info FLW 934 "$gate/A now on the $port pin's net"
+}
+estimate_parasitics -placement
+
+# SRAM, ring and partition clock pins back on the tree
+# Each memory pin joins the ungated branch net nearest to it among those that arrive 40 to
+# 120 ps before the latest leaf of its tree, so that the macro is clocked a little ahead of the
+# registers around it. A partition's pin joins a branch that arrives its own tree's insertion
+# (BLOCK_CLOCK_LATENCY_PS) before the latest leaf, so that its registers and the top's are
+# clocked together.
+proc branch_arrivals {root} {
   set level [list $root]
   set branches {}
   while {[llength $level]} {
@@ -34,32 +50,83 @@ foreach entry $::macro_clock_pins {
     }
     set level $next
   }
-  set latest [tcl::mathfunc::max {*}[dict values $branches]]
-  lassign [[$iterm getInst] getLocation] macro_x macro_y
-  set best $root
-  set best_distance 1e12
-  dict for {net arrival} $branches {
-    if {$arrival > $latest - 40 || $arrival < $latest - 120} continue
-    lassign [[[$net getFirstOutput] getInst] getLocation] x y
-    set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  # a buffer of its own beside the pin, so that the branch keeps its slew
-  set macro [$iterm getInst]
-  set name "macro_clock_[incr ::macro_clock_count]"
-  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
-  [$buffer findITerm A] connect $best
-  set net [odb::dbNet_create [ord::get_db_block] "${name}_net"]
+  return $branches
+}
+
+proc place_clock_buffer {name input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  [$buffer findITerm A] connect $input
+  set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  set box [$macro getBBox]
-  $buffer setLocation [expr {max(0, [$box xMin] - 2000)}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setLocation [expr {max(0, $x)}] $y
   $buffer setPlacementStatus PLACED
-  utl::info FLW 931 "[$macro getName]/[[$iterm getMTerm] getName] driven by $name from [$best getName]"
+  return $net
+}
+
+set ::macro_clock_count 0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach entry [concat $::macro_clock_pins $::block_clock_pins] {
+  lassign $entry iterm root
+  set partition [expr {[lsearch -exact $::block_clock_pins $entry] >= 0}]
+  set branches [branch_arrivals $root]
+  set latest [tcl::mathfunc::max {*}[dict values $branches]]
+  set macro [$iterm getInst]
+  set box [$macro getBBox]
+  if {$partition} {
+    # the pin's own location, on the partition's edge
+    set pin_box [$iterm getBBox]
+    set macro_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set macro_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set target [expr {$latest - $::env(BLOCK_CLOCK_LATENCY_PS)}]
+    set low -1e9
+    set high [expr {$target + 20}]
+  } else {
+    lassign [$macro getLocation] macro_x macro_y
+    set target [expr {$latest - 80}]
+    set low [expr {$latest - 120}]
+    set high [expr {$latest - 40}]
+  }
+  # nearest branch in the window, each ps from the target counting as 2 um
+  set best $root
+  set best_score 1e12
+  dict for {net arrival} $branches {
+    if {$arrival > $high || $arrival < $low} continue
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set distance [expr {double(abs($x - $macro_x) + abs($y - $macro_y)) / $dbu}]
+    set score [expr {$distance + 2.0 * abs($arrival - $target)}]
+    if {$score < $best_score} {
+      set best $net
+      set best_score $score
+      set best_x $x
+      set best_y $y
+    }
+  }
+  set name "macro_clock_[incr ::macro_clock_count]"
+  if {$partition} {
+    # a partition pin may lie far from its branch: a buffer every 60 um or so on the way
+    if {$best eq $root} {
+      lassign [[[$root getFirstOutput] getInst] getLocation] best_x best_y
+    }
+    set distance [expr {double(abs($best_x - $macro_x) + abs($best_y - $macro_y)) / $dbu}]
+    set hops [expr {int($distance / 60.0)}]
+    set net $best
+    for {set hop 1} {$hop <= $hops} {incr hop} {
+      set fraction [expr {double($hop) / ($hops + 1)}]
+      set x [expr {int($best_x + $fraction * ($macro_x - $best_x))}]
+      set y [expr {int($best_y + $fraction * ($macro_y - $best_y))}]
+      set net [place_clock_buffer "${name}_hop$hop" $net $x $y]
+    }
+    set pin_y [expr {$macro_y > ([$box yMin] + [$box yMax]) / 2 ? $macro_y + 2000 : $macro_y - 2000}]
+    set net [place_clock_buffer $name $net $macro_x $pin_y]
+    utl::info FLW 935 "[$macro getName]/fab_clk driven by $name over $hops more buffers from [$best getName], aimed at [format %.1f $target] ps of [format %.1f $latest]"
+  } else {
+    # a buffer of its own beside the pin, so that the branch keeps its slew
+    set net [place_clock_buffer $name $best [expr {[$box xMin] - 2000}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    utl::info FLW 931 "[$macro getName]/[[$iterm getMTerm] getName] driven by $name from [$best getName]"
+  }
+  $iterm connect $net
 }
 detailed_placement
 estimate_parasitics -placement

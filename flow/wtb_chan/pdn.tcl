@@ -13,7 +13,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# ring macros, fed through their M4 rails from the M5 straps above them
+# ring macros, fed through their M4 rails from M5 straps above them
+# The core's M5 straps, 5.4 um apart, left the first macro 1.36% below the supply: the macros
+# get straps four times as dense, joined to M6 as well.
 define_pdn_grid -name ring -voltage_domains CORE -macro -cells fakeregfile_64x64 \
   -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid ring -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_connect -grid ring -layers {M4 M5}
+add_pdn_connect -grid ring -layers {M5 M6}

@@ -58,6 +58,10 @@ export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/connect.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/post_place.tcl
 
 # clock tree, with timing repair after the constraints are read again on the built tree
+# Each partition's fab_clk pin joins the top's tree by its own tree's insertion earlier than
+# the top's registers (the partition's registers at 278 to 341 ps at SS, run chan-cts-4).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -delay_buffer_derate 0
+export BLOCK_CLOCK_LATENCY_PS ?= 310
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
