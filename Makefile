@@ -13,6 +13,10 @@ help:
 	@echo "make ci          the checks that run on every landing (about 20 minutes)"
 	@echo "make bench       the bench of both levels under signoff"
 	@echo "make model       the Murphi models of the protocol (needs rumur)"
+	@echo "make signoff     every level from a clean build to GDS, its whole signoff run and the"
+	@echo "                 project's own scripts, then the views (hours, outside CI)"
+	@echo "make views       the hand-off views of both levels from the final databases and the"
+	@echo "                 whole signoff runs, in $(VIEWS_DIR) (views-chan, views-top for one level)"
 
 # bench, coverage and mutants need only the sources
 .PHONY: bench ci-function ci-function-top ci-function-chan
@@ -20,7 +24,7 @@ bench:
 	$(SIGNOFF) run signoff/wtb_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_BUILD)/top-bench
 	$(SIGNOFF) run signoff/wtb_chan.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_BUILD)/chan-bench
 
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 ci-function-top:
 	$(SIGNOFF) run signoff/wtb_top.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(CI_BUILD)/top-function
 ci-function-chan:
@@ -53,6 +57,57 @@ ci:
 	$(MAKE) --no-print-directory -j 4 -O ci-function ci-chan-flow ci-top-early clk-switch
 	@echo "ci: all checks passed"
 
+# hand-off views of both levels
+VIEWS_DIR ?= build/views
+CHAN_SIGNOFF_OUT ?= build/signoff/wtb_chan
+TOP_SIGNOFF_OUT ?= build/signoff/wtb_top
+.PHONY: views views-chan views-top
+views: views-chan views-top
+views-chan:
+	scripts/views.sh --level wtb_chan --results $(chan_results) --abstract $(chan_abstract) \
+	  --signoff $(CHAN_SIGNOFF_OUT) --out $(VIEWS_DIR)/wtb_chan
+
+# The top's Liberty views and LEF are taken from its abstract folder.
+views-top:
+	scripts/views.sh --level wtb_top --results $(top_results) --abstract $(FLOW_BUILD)/wtb_top/abstract \
+	  --signoff $(TOP_SIGNOFF_OUT) --out $(VIEWS_DIR)/wtb_top
+
+# Every level is built again from the sources. A verdict of SIGNOFF OPEN exits 0 and the chain
+# goes on; FAIL and ERROR stop it. The top's levels check reads the partition's run in
+# build/signoff/wtb_chan, so the whole runs keep their default folders. SIGNOFF_FLAGS=--record
+# also writes their figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+.PHONY: signoff
+signoff:
+	rm -rf $(FLOW_BUILD)/wtb_chan $(FLOW_BUILD)/wtb_top build/signoff/wtb_chan build/signoff/wtb_top $(VIEWS_DIR)
+
+# partition
+	for stage in synth floorplan place cts route final; do \
+	  $(MAKE) --no-print-directory chan-$$stage FLOW_CORES=$(FLOW_CORES) || exit 1; \
+	done
+	$(MAKE) --no-print-directory chan-eco FLOW_CORES=$(FLOW_CORES)
+	$(MAKE) --no-print-directory chan-abstract CHAN_ABSTRACT_STAGE=6_final FLOW_CORES=$(FLOW_CORES)
+	$(SIGNOFF) run signoff/wtb_chan.toml -j $(SIGNOFF_CORES) --out build/signoff/wtb_chan $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory chan-clocks FLOW_CLOCK_STAGE=6_final FLOW_CORES=$(FLOW_CORES)
+	$(MAKE) --no-print-directory chan-scan SCAN_STAGE=6_final
+	$(MAKE) --no-print-directory chan-xsim
+
+# top
+	for stage in synth floorplan place cts route final; do \
+	  $(MAKE) --no-print-directory top-$$stage FLOW_CORES=$(FLOW_CORES) || exit 1; \
+	done
+	$(MAKE) --no-print-directory top-eco FLOW_CORES=$(FLOW_CORES)
+	$(MAKE) --no-print-directory top-abstract FLOW_CORES=$(FLOW_CORES)
+	$(SIGNOFF) run signoff/wtb_top.toml -j $(SIGNOFF_CORES) --out build/signoff/wtb_top $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory top-clocks FLOW_CLOCK_STAGE=6_final FLOW_CORES=$(FLOW_CORES)
+	$(MAKE) --no-print-directory top-scan SCAN_STAGE=6_final
+	$(MAKE) --no-print-directory top-xsim
+
+# both levels
+	$(MAKE) --no-print-directory flat-timing FLOW_CORES=$(FLOW_CORES)
+	$(MAKE) --no-print-directory views CHAN_SIGNOFF_OUT=build/signoff/wtb_chan TOP_SIGNOFF_OUT=build/signoff/wtb_top
+	@echo "signoff: every level rebuilt, judged and collected"
+
 .PHONY: clean
 clean:
-	rm -rf build/ci build/flow build/model build/signoff
+	rm -rf build/ci build/flow build/model build/signoff $(VIEWS_DIR)

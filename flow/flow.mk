@@ -78,6 +78,16 @@ chan-abstract:
 	    CORNERS=$$corner ABSTRACT_DIR=$(chan_abstract) || exit 1; \
 	done
 
+# the top's own timing views, for the hand-off
+TOP_ABSTRACT_STAGE ?= 6_final
+top_abstract = $(FLOW_BUILD)/wtb_top/abstract
+.PHONY: top-abstract
+top-abstract:
+	for corner in slow typical fast; do \
+	  $(call orfs_run,wtb_top,flow/common/abstract.tcl,$(TOP_ABSTRACT_STAGE),,,abstract_$$corner) \
+	    CORNERS=$$corner ABSTRACT_DIR=$(top_abstract) || exit 1; \
+	done
+
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final
 top-synth:
 	$(call refresh_sdc,wtb_top,$(top_results))

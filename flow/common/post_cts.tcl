@@ -27,6 +27,8 @@ estimate_parasitics -placement
 # registers around it. A partition's pin joins a branch that arrives its own tree's insertion
 # (BLOCK_CLOCK_LATENCY_PS) before the latest leaf, so that its registers and the top's are
 # clocked together.
+# branch nets of a clock below a net, each with its driver's arrival and location; a pin's net
+# counts from the pin, and the walk passes the test muxes at the clock roots
 proc branch_arrivals {root} {
   set level [list $root]
   set branches {}
@@ -35,13 +37,19 @@ proc branch_arrivals {root} {
     foreach net $level {
       set driver [$net getFirstOutput]
       if {$driver ne "NULL"} {
-        set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-        dict set branches $net $arrival
+        set inst [$driver getInst]
+        set arrival [get_property [get_pins [$inst getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+        lassign [$inst getLocation] x y
+        dict set branches $net [list $arrival $x $y]
+      } elseif {[llength [$net getBTerms]]} {
+        set box [[lindex [$net getBTerms] 0] getBBox]
+        dict set branches $net [list 0.0 [$box xMin] [$box yMin]]
       }
       foreach load [$net getITerms] {
         if {![$load isInputSignal]} continue
         set inst [$load getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] && !([string match AO22* $master] && [string match *clk_mux.u_mux [$inst getName]])} continue
         set output [$inst findITerm Y]
         if {[$output getNet] ne "NULL"} {
           lappend next [$output getNet]
@@ -70,8 +78,11 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach entry [concat $::macro_clock_pins $::block_clock_pins] {
   lassign $entry iterm root
   set partition [expr {[lsearch -exact $::block_clock_pins $entry] >= 0}]
+  if {$partition} {
+    set root [[ord::get_db_block] findNet $root]
+  }
   set branches [branch_arrivals $root]
-  set latest [tcl::mathfunc::max {*}[dict values $branches]]
+  set latest [tcl::mathfunc::max {*}[lmap value [dict values $branches] {lindex $value 0}]]
   set macro [$iterm getInst]
   set box [$macro getBBox]
   if {$partition} {
@@ -91,9 +102,10 @@ foreach entry [concat $::macro_clock_pins $::block_clock_pins] {
   # nearest branch in the window, each ps from the target counting as 2 um
   set best $root
   set best_score 1e12
-  dict for {net arrival} $branches {
+  lassign [dict get $branches $root] root_arrival best_x best_y
+  dict for {net value} $branches {
+    lassign $value arrival x y
     if {$arrival > $high || $arrival < $low} continue
-    lassign [[[$net getFirstOutput] getInst] getLocation] x y
     set distance [expr {double(abs($x - $macro_x) + abs($y - $macro_y)) / $dbu}]
     set score [expr {$distance + 2.0 * abs($arrival - $target)}]
     if {$score < $best_score} {
@@ -106,9 +118,6 @@ foreach entry [concat $::macro_clock_pins $::block_clock_pins] {
   set name "macro_clock_[incr ::macro_clock_count]"
   if {$partition} {
     # a partition pin may lie far from its branch: a buffer every 60 um or so on the way
-    if {$best eq $root} {
-      lassign [[[$root getFirstOutput] getInst] getLocation] best_x best_y
-    }
     set distance [expr {double(abs($best_x - $macro_x) + abs($best_y - $macro_y)) / $dbu}]
     set hops [expr {int($distance / 60.0)}]
     set net $best

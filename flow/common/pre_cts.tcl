@@ -32,7 +32,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$memory && [regexp {^(clk|wclk|rclk)$} $pin]} {
       lappend ::macro_clock_pins [list $iterm $net]
     } elseif {!$memory && $pin eq "fab_clk"} {
-      lappend ::block_clock_pins [list $iterm $net]
+      # the tree builder may remove a buffer that is left with no load, so the pin keeps the
+      # name of the first net above its buffers
+      set root $net
+      while {[set driver [$root getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        set root [[$inst findITerm A] getNet]
+      }
+      lappend ::block_clock_pins [list $iterm [$root getName]]
     } else {
       continue
     }

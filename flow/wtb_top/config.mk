@@ -34,6 +34,8 @@ export CLOCK_GATE_MIN_REGISTERS = 8
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RAM_LIBS) $(CHAN_ABSTRACT)/wtb_chan_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAM_LIBS) $(CHAN_ABSTRACT)/wtb_chan_fast.lib
+# the typical view serves the top's own timing view
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(RAM_LIBS) $(CHAN_ABSTRACT)/wtb_chan_typical.lib
 
 # floorplan
 # Four partitions of 123.66 um in a row on the south edge with 12 um channels set the width.

@@ -1,0 +1,1 @@
+/^ *wtb_chan u_chan3 (/,/);$/d
