@@ -82,10 +82,9 @@ signoff:
 	rm -rf $(FLOW_BUILD)/wtb_chan $(FLOW_BUILD)/wtb_top build/signoff/wtb_chan build/signoff/wtb_top $(VIEWS_DIR)
 
 # partition
-	for stage in synth floorplan place cts route final; do \
+	for stage in synth floorplan place cts hold route final; do \
 	  $(MAKE) --no-print-directory chan-$$stage FLOW_CORES=$(FLOW_CORES) || exit 1; \
 	done
-	$(MAKE) --no-print-directory chan-eco FLOW_CORES=$(FLOW_CORES)
 	$(MAKE) --no-print-directory chan-abstract CHAN_ABSTRACT_STAGE=6_final FLOW_CORES=$(FLOW_CORES)
 	$(SIGNOFF) run signoff/wtb_chan.toml -j $(SIGNOFF_CORES) --out build/signoff/wtb_chan $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory chan-clocks FLOW_CLOCK_STAGE=6_final FLOW_CORES=$(FLOW_CORES)
@@ -93,10 +92,9 @@ signoff:
 	$(MAKE) --no-print-directory chan-xsim
 
 # top
-	for stage in synth floorplan place cts route final; do \
+	for stage in synth floorplan place cts hold route final; do \
 	  $(MAKE) --no-print-directory top-$$stage FLOW_CORES=$(FLOW_CORES) || exit 1; \
 	done
-	$(MAKE) --no-print-directory top-eco FLOW_CORES=$(FLOW_CORES)
 	$(MAKE) --no-print-directory top-abstract FLOW_CORES=$(FLOW_CORES)
 	$(SIGNOFF) run signoff/wtb_top.toml -j $(SIGNOFF_CORES) --out build/signoff/wtb_top $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory top-clocks FLOW_CLOCK_STAGE=6_final FLOW_CORES=$(FLOW_CORES)

@@ -18,6 +18,7 @@ orfs = cd $(FLOW_ROOT) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makef
   DONT_USE_CELLS="$(FLOW_DONT_USE)" $(2)
 
 FLOW_MODES = full half shift
+export FLOW_MODES
 orfs_run = cd $(FLOW_ROOT) && FLOW_STAGE=$(3) FLOW_MODE=$(4) FLOW_DAMAGE_TCL=$(5) $(MAKE) -j1 --no-print-directory \
   -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) PROJECT_ROOT=$(FLOW_ROOT) \
@@ -56,18 +57,16 @@ chan-final:
 	$(call refresh_sdc,wtb_chan,$(chan_results))
 	$(call orfs,wtb_chan,finish)
 
-# hold ECO on the routed database, one session a mode, then the final stage and GDS again
-.PHONY: chan-eco top-eco
-chan-eco:
+# hold padding after the tree, one session a mode, ahead of routing
+.PHONY: chan-hold top-hold
+chan-hold:
 	for mode in $(FLOW_MODES); do \
-	  $(call orfs_run,wtb_chan,flow/common/eco_hold.tcl,5_route,$$mode,,eco_hold_$$mode) || exit 1; \
+	  $(call orfs_run,wtb_chan,flow/common/hold_pad.tcl,4_cts,$$mode,,hold_pad_$$mode) || exit 1; \
 	done
-	$(call orfs,wtb_chan,do-finish do-gds)
-top-eco:
+top-hold:
 	for mode in $(FLOW_MODES); do \
-	  $(call orfs_run,wtb_top,flow/common/eco_hold.tcl,5_route,$$mode,,eco_hold_$$mode) || exit 1; \
+	  $(call orfs_run,wtb_top,flow/common/hold_pad.tcl,4_cts,$$mode,,hold_pad_$$mode) || exit 1; \
 	done
-	$(call orfs,wtb_top,do-finish do-gds)
 
 # Each corner's timing view is written in a session of its own, since a session with both
 # corners gives the fast view the slow clock-to-output.

@@ -56,6 +56,11 @@ module wtb_dist import wtb_pkg::*; (
   output logic [1:0]               self_resp
 );
 
+  // Checks are armed once reset has been seen, since from an arbitrary power-up state the
+  // registers hold anything until the reset synchronizers have passed the reset on.
+  bit checks_armed = 1'b0;
+  always @(posedge clk) if (rst) checks_armed <= 1'b1;
+
   localparam int INDEX_BITS = STREAM_BITS + 2;
   localparam int MESSAGE_BITS = $bits(xlate_req_t);
   localparam logic [2:0] CREDITS = 3'(DSC_QUEUE_DEPTH);
@@ -481,13 +486,13 @@ module wtb_dist import wtb_pkg::*; (
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (rst) (grant_q & (grant_q - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (rst) !(message_q && picked));
-  assert property (@(posedge clk) disable iff (rst) !picked || (id_hash(rebuilt_id) == hashed_id));
-  assert property (@(posedge clk) disable iff (rst) !(ack_valid && idle[ack_stream]));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) (grant_q & (grant_q - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !(message_q && picked));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !picked || (id_hash(rebuilt_id) == hashed_id));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !(ack_valid && idle[ack_stream]));
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_credit_check
-    assert property (@(posedge clk) disable iff (rst) credit_count[c] <= CREDITS);
+    assert property (@(posedge clk) disable iff (rst || !checks_armed) credit_count[c] <= CREDITS);
   end
 
 endmodule

@@ -12,6 +12,11 @@ module wtb_dsc_queue import wtb_pkg::*; (
   output logic                       dsc_pop
 );
 
+  // Checks are armed once reset has been seen, since from an arbitrary power-up state the
+  // registers hold anything until the reset synchronizers have passed the reset on.
+  bit checks_armed = 1'b0;
+  always @(posedge clock) if (reset) checks_armed <= 1'b1;
+
   localparam int INDEX_BITS = $clog2(DSC_QUEUE_DEPTH);
 
   logic [INDEX_BITS-1:0] write_index;
@@ -59,7 +64,6 @@ module wtb_dsc_queue import wtb_pkg::*; (
   end
 
   // the distributor's credits keep the queue from overflowing
-  assert property (@(posedge clock)
-    disable iff (reset) !(push && count == (INDEX_BITS+1)'(DSC_QUEUE_DEPTH)));
+  assert property (@(posedge clock) disable iff (reset || !checks_armed) !(push && count == (INDEX_BITS+1)'(DSC_QUEUE_DEPTH)));
 
 endmodule

@@ -47,6 +47,11 @@ module wtb_ingress
   output logic                     writes_in
 );
 
+  // Checks are armed once reset has been seen, since from an arbitrary power-up state the
+  // registers hold anything until the reset synchronizers have passed the reset on.
+  bit checks_armed = 1'b0;
+  always @(posedge clk) if (rst) checks_armed <= 1'b1;
+
   localparam int SEGMENT_LINES = 32;
   localparam int SEGMENT_BITS = $clog2(SEGMENT_LINES);
   localparam int SEGMENTS = LINES / SEGMENT_LINES;
@@ -275,7 +280,7 @@ module wtb_ingress
     end
 
     // a returned line must not be free already
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst || !checks_armed)
                      !returned_here || !free_map[k][returned_line[SEGMENT_BITS-1:0]]);
   end
 
@@ -400,7 +405,7 @@ module wtb_ingress
   end
 
   // the tracker answers every accepted lookup a fixed two cycles later
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_armed)
                    res_valid == (shadow_valid[RESULT_DELAY-1] & shadow_lookup[RESULT_DELAY-1]));
 
   // append to the stream lists

@@ -16,6 +16,11 @@ module wtb_link_tx import wtb_pkg::*; (
   output logic                     lnk_tx_valid
 );
 
+  // Checks are armed once reset has been seen, since from an arbitrary power-up state the
+  // registers hold anything until the reset synchronizers have passed the reset on.
+  bit checks_armed = 1'b0;
+  always @(posedge clock) if (reset) checks_armed <= 1'b1;
+
   localparam int SLOTS = 64;
 
   logic                ready_q;
@@ -229,12 +234,11 @@ module wtb_link_tx import wtb_pkg::*; (
   end
 
   // acks and naks of sent flits only
-  assert property (@(posedge clock)
-    disable iff (reset) !(txack_valid_q && !in_range));
+  assert property (@(posedge clock) disable iff (reset || !checks_armed) !(txack_valid_q && !in_range));
 
   // A nak in the input register puts its flit on the pins five cycles later, provided the
   // flit is in the ring and the registered ready is high.
-  assert property (@(posedge clock)
+  assert property (@(posedge clock) disable iff (!checks_armed)
     !($past(rewind, 4) && !$past(rewind, 3) && !$past(rewind, 2) && !$past(rewind, 1)
       && $past(available, 3) && $past(ready_q, 1)
       && !$past(reset, 4) && !$past(reset, 3) && !$past(reset, 2) && !$past(reset, 1))

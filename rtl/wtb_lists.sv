@@ -24,6 +24,11 @@ module wtb_lists
   output logic                     head_unsupported [ALL_STREAMS]
 );
 
+  // Checks are armed once reset has been seen, since from an arbitrary power-up state the
+  // registers hold anything until the reset synchronizers have passed the reset on.
+  bit checks_armed = 1'b0;
+  always @(posedge clk) if (rst) checks_armed <= 1'b1;
+
   localparam int GLOBAL_STREAM_BITS = STREAM_BITS + 2;
   localparam int READ_GROUPS = 16;
   localparam int GROUP_BITS = $clog2(READ_GROUPS);
@@ -355,6 +360,6 @@ module wtb_lists
   end
 
   // the distributor pops only heads it was offered
-  assert property (@(posedge clk) disable iff (rst) !pop_valid || head_ready[pop_stream]);
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !pop_valid || head_ready[pop_stream]);
 
 endmodule

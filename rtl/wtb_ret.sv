@@ -42,6 +42,11 @@ module wtb_ret import wtb_pkg::*; (
   output logic                   faults
 );
 
+  // Checks are armed once reset has been seen, since from an arbitrary power-up state the
+  // registers hold anything until the reset synchronizers have passed the reset on.
+  bit checks_armed = 1'b0;
+  always @(posedge clk) if (rst) checks_armed <= 1'b1;
+
   localparam int BUFFER_DEPTH = 4;
   localparam int BUFFER_BITS = $clog2(BUFFER_DEPTH);
   localparam int RESPONSE_DEPTH = 4;
@@ -142,7 +147,7 @@ module wtb_ret import wtb_pkg::*; (
     assign eligible[c] = filled & (~head_ack[c] | ack_room) & (~head_inval[c] | inval_room);
 
     // the partition sends only under credit
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst || !checks_armed)
                      !(in_valid[c] && ((write_slot - read_slot) == (BUFFER_BITS+1)'(BUFFER_DEPTH))));
   end
 
@@ -332,9 +337,9 @@ module wtb_ret import wtb_pkg::*; (
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (rst) skid_valid |-> s_axi_bvalid);
-  assert property (@(posedge clk) disable iff (rst) response_count <= (RESPONSE_BITS+1)'(RESPONSE_DEPTH));
-  assert property (@(posedge clk) disable iff (rst) inval_count <= (INVAL_BITS+1)'(INVAL_DEPTH));
-  assert property (@(posedge clk) disable iff (rst) (take & (take - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) skid_valid |-> s_axi_bvalid);
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) response_count <= (RESPONSE_BITS+1)'(RESPONSE_DEPTH));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) inval_count <= (INVAL_BITS+1)'(INVAL_DEPTH));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) (take & (take - 1'b1)) == '0);
 
 endmodule

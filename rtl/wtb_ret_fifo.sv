@@ -11,6 +11,13 @@ module wtb_ret_fifo import wtb_pkg::*; (
   output logic [REC_BITS-1:0]             record
 );
 
+  // Checks are armed once reset has been seen, since from an arbitrary power-up state the
+  // registers hold anything until the reset synchronizers have passed the reset on.
+  bit checks_armed_link = 1'b0;
+  always @(posedge link_clock) if (link_ring_reset) checks_armed_link <= 1'b1;
+  bit checks_armed_fab = 1'b0;
+  always @(posedge fab_clock) if (fab_ring_reset) checks_armed_fab <= 1'b1;
+
   localparam int INDEX_BITS = $clog2(RET_FIFO_DEPTH);
   localparam int POINTER_BITS = INDEX_BITS + 1;
 
@@ -92,11 +99,10 @@ module wtb_ret_fifo import wtb_pkg::*; (
   end
 
   // pointer checks
-  assert property (@(posedge link_clock)
-    disable iff (link_ring_reset) !(push_valid && free_places == '0));
-  assert property (@(posedge link_clock)
+  assert property (@(posedge link_clock) disable iff (link_ring_reset || !checks_armed_link) !(push_valid && free_places == '0));
+  assert property (@(posedge link_clock) disable iff (!checks_armed_link)
     $past(link_ring_reset) || $countones(write_gray ^ $past(write_gray)) <= 1);
-  assert property (@(posedge fab_clock)
+  assert property (@(posedge fab_clock) disable iff (!checks_armed_fab)
     $past(fab_ring_reset) || $countones(read_gray ^ $past(read_gray)) <= 1);
 
 endmodule

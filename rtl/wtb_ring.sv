@@ -13,6 +13,13 @@ module wtb_ring import wtb_pkg::*; (
   output logic [RING_PTR_BITS-1:0] written_pointer
 );
 
+  // Checks are armed once reset has been seen, since from an arbitrary power-up state the
+  // registers hold anything until the reset synchronizers have passed the reset on.
+  bit checks_armed_fab = 1'b0;
+  always @(posedge fab_clock) if (fab_ring_reset) checks_armed_fab <= 1'b1;
+  bit checks_armed_link = 1'b0;
+  always @(posedge link_clock) if (link_ring_reset) checks_armed_link <= 1'b1;
+
   localparam int MACROS = FLIT_BITS / 64;
 
   function automatic logic [RING_PTR_BITS-1:0] to_gray(input logic [RING_PTR_BITS-1:0] binary);
@@ -122,11 +129,10 @@ module wtb_ring import wtb_pkg::*; (
   end
 
   // pointer checks
-  assert property (@(posedge fab_clock)
-    disable iff (fab_ring_reset) !(write_valid && !write_ready));
-  assert property (@(posedge fab_clock)
+  assert property (@(posedge fab_clock) disable iff (fab_ring_reset || !checks_armed_fab) !(write_valid && !write_ready));
+  assert property (@(posedge fab_clock) disable iff (!checks_armed_fab)
     $past(fab_ring_reset) || $countones(written_gray ^ $past(written_gray)) <= 1);
-  assert property (@(posedge link_clock)
+  assert property (@(posedge link_clock) disable iff (!checks_armed_link)
     $past(link_ring_reset) || $countones(free_gray ^ $past(free_gray)) <= 1);
 
 endmodule

@@ -13,6 +13,11 @@ module wtb_wbuf
   output logic [63:0]          rd_strb
 );
 
+  // Checks are armed once reset has been seen, since from an arbitrary power-up state the
+  // registers hold anything until the reset synchronizers have passed the reset on.
+  bit checks_armed = 1'b0;
+  always @(posedge clk) if (rst) checks_armed <= 1'b1;
+
   localparam int BANKS = 2;
   localparam int DATA_MACROS = 4;
   localparam int WORD_BITS = 128;
@@ -56,7 +61,7 @@ module wtb_wbuf
     );
 
     // the ingress steers every write away from the bank being read
-    assert property (@(posedge clk) disable iff (rst) !(read && write));
+    assert property (@(posedge clk) disable iff (rst || !checks_armed) !(read && write));
   end
 
   // read data register beside the macros

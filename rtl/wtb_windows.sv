@@ -15,6 +15,11 @@ module wtb_windows import wtb_pkg::*; (
   output logic [REC_BITS-1:0]    ret_data
 );
 
+  // Checks are armed once reset has been seen, since from an arbitrary power-up state the
+  // registers hold anything until the reset synchronizers have passed the reset on.
+  bit checks_armed = 1'b0;
+  always @(posedge clock) if (reset) checks_armed <= 1'b1;
+
   // A write takes its window place when the packer pops it. The distributor sees a credit
   // three cycles after the count it was computed from, so at most one more pop falls in
   // between, and up to four writes can be picked and not yet popped. The credit is therefore
@@ -174,8 +179,7 @@ module wtb_windows import wtb_pkg::*; (
   end
 
   // An ack above the oldest open tag would mean that the host skipped one.
-  assert property (@(posedge clock)
-    disable iff (reset)
+  assert property (@(posedge clock) disable iff (reset || !checks_armed)
     !(check_valid && check_is_ack && !check_oldest_match
       && ((check_tag - check_oldest_used) < (check_next - check_oldest_used))));
 

@@ -47,6 +47,11 @@ module wtb_xlate import wtb_pkg::*; (
   output logic                   inv_taken
 );
 
+  // Checks are armed once reset has been seen, since from an arbitrary power-up state the
+  // registers hold anything until the reset synchronizers have passed the reset on.
+  bit checks_armed = 1'b0;
+  always @(posedge clk) if (rst) checks_armed <= 1'b1;
+
   localparam int SOURCES = CHANNELS + 1;
   localparam int REQUEST_SOURCE = CHANNELS;
 
@@ -685,22 +690,18 @@ module wtb_xlate import wtb_pkg::*; (
   end
 
   // checks
-  // The history check is armed once reset has been seen: from an arbitrary power-up state,
-  // $past looks back at registers that the reset synchronizer has not yet cleared.
-  bit checks_armed = 1'b0;
-  always @(posedge clk) if (rst) checks_armed <= 1'b1;
-  assert property (@(posedge clk) disable iff (rst) !stage2_valid || result_onehot != '0);
-  assert property (@(posedge clk) disable iff (rst) (result_onehot & (result_onehot - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (rst) (allocate & stage1_match) == '0);
-  assert property (@(posedge clk) disable iff (rst) !(stage2_miss && second_needed) || (stage1_match & stage2_first) != '0);
-  assert property (@(posedge clk) disable iff (rst) (stage1_match & (stage1_match - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (rst) (inval_hit & (inval_hit - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (rst) !inval_new || (tag_open & inval_channel_onehot) == '0);
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !stage2_valid || result_onehot != '0);
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) (result_onehot & (result_onehot - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) (allocate & stage1_match) == '0);
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !(stage2_miss && second_needed) || (stage1_match & stage2_first) != '0);
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) (stage1_match & (stage1_match - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) (inval_hit & (inval_hit - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !inval_new || (tag_open & inval_channel_onehot) == '0);
   assert property (@(posedge clk) disable iff (rst || !checks_armed) !pick_valid || (($past(ent_valid, 2) >> pick_entry) & ENTRIES'(1)) != '0);
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_page_check
     for (genvar f = e + 1; f < ENTRIES; f++) begin : g_pair
-      assert property (@(posedge clk) disable iff (rst) !(live[e] && live[f] && page[e] == page[f]));
+      assert property (@(posedge clk) disable iff (rst || !checks_armed) !(live[e] && live[f] && page[e] == page[f]));
     end
   end
 

@@ -38,6 +38,11 @@ module wtb_xlate_entry import wtb_pkg::*; (
   output logic [CHANNELS-1:0]    drain_channels
 );
 
+  // Checks are armed once reset has been seen, since from an arbitrary power-up state the
+  // registers hold anything until the reset synchronizers have passed the reset on.
+  bit checks_armed = 1'b0;
+  always @(posedge clk) if (rst) checks_armed <= 1'b1;
+
   typedef enum logic [2:0] {
     FREE,
     PENDING,
@@ -240,19 +245,19 @@ module wtb_xlate_entry import wtb_pkg::*; (
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (rst) !(taken && queued_zero));
-  assert property (@(posedge clk) disable iff (rst) !(pick && answer));
-  assert property (@(posedge clk) disable iff (rst) !(result && !taken && queued == '1));
-  assert property (@(posedge clk) disable iff (rst) !(ack && sent_zero));
-  assert property (@(posedge clk) disable iff (rst) !(pick && !ack && sent == '1));
-  assert property (@(posedge clk) disable iff (rst) !(pick && !(valid || blocked)));
-  assert property (@(posedge clk) disable iff (rst) !(answer && !fault));
-  assert property (@(posedge clk) disable iff (rst) !(allocate && !allocatable));
-  assert property (@(posedge clk) disable iff (rst) !(allocate && matched));
-  assert property (@(posedge clk) disable iff (rst) !(result && !live && !allocate));
-  assert property (@(posedge clk) disable iff (rst) !(request_sent && !requesting));
-  assert property (@(posedge clk) disable iff (rst) !(pending && !sent_zero));
-  assert property (@(posedge clk) disable iff (rst) queued_zero == (queued == '0));
-  assert property (@(posedge clk) disable iff (rst) sent_zero == (sent == '0));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !(taken && queued_zero));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !(pick && answer));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !(result && !taken && queued == '1));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !(ack && sent_zero));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !(pick && !ack && sent == '1));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !(pick && !(valid || blocked)));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !(answer && !fault));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !(allocate && !allocatable));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !(allocate && matched));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !(result && !live && !allocate));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !(request_sent && !requesting));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !(pending && !sent_zero));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) queued_zero == (queued == '0));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) sent_zero == (sent == '0));
 
 endmodule

@@ -10,6 +10,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {[file exists $::env(RESULTS_DIR)/$::env(FLOW_STAGE).spef]} {
   read_spef $::env(RESULTS_DIR)/$::env(FLOW_STAGE).spef
 } else {
+  # before routing, clock wires as the flow estimates them, on M5
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 source_env_var_if_exists FLOW_DAMAGE_TCL

@@ -104,9 +104,9 @@ reason = "the PHY's rate request, taken by a synchronizer on each link clock in 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.written_gray*", "u_ring.free_gray*", "u_ret_fifo.write_gray*", "u_ret_fifo.read_gray*",
-        "u_ret_fifo.write_pointer[3]", "u_ret_fifo.read_pointer[3]"]
+        "u_ret_fifo.*_pointer[3]"]
 gated_by = ["fab_ring_reset", "link_ring_reset", "link_request", "u_ring_reset_sync.data_out"]
-reason = "Gray pointers that move one place per source cycle, each into a two-flop synchronizer; synthesis merges each return fifo pointer's top bit with its Gray code's"
+reason = "Gray pointers that move one place per source cycle, each into a two-flop synchronizer; synthesis may merge a return fifo pointer's top bit with its Gray code's"
 
 [[crossing]]
 scheme = "qualified"

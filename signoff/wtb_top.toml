@@ -81,3 +81,57 @@ reason = "four-phase request and acknowledge and the fab_clk reset state, each i
 scheme = "qualified"
 from = ["u_regs.we_pin", "u_regs.addr_pin*", "u_regs.wdata_pin*", "u_regs.read_hold*"]
 reason = "address, data and read data held while the request or acknowledge is open, sampled only after its synchronizer"
+
+# supplies from the microbumps, 50 um apart for each rail: VDD bumps over the M9 VDD straps
+# (x = 31.08 + 50k um) at y = 25, 75, 125 and 175 um, VSS bumps over the VSS straps
+# (x = 6.08 + 50k um) at y = 50, 100, 150 and 200 um, each bump's 16 um pad taken as three
+# points along its strap
+[power]
+sources.VDD = [
+  ["M9", 31.08, 18], ["M9", 31.08, 25], ["M9", 31.08, 32], ["M9", 31.08, 68], ["M9", 31.08, 75], ["M9", 31.08, 82],
+  ["M9", 31.08, 118], ["M9", 31.08, 125], ["M9", 31.08, 132], ["M9", 31.08, 168], ["M9", 31.08, 175], ["M9", 31.08, 182],
+  ["M9", 81.08, 18], ["M9", 81.08, 25], ["M9", 81.08, 32], ["M9", 81.08, 68], ["M9", 81.08, 75], ["M9", 81.08, 82],
+  ["M9", 81.08, 118], ["M9", 81.08, 125], ["M9", 81.08, 132], ["M9", 81.08, 168], ["M9", 81.08, 175], ["M9", 81.08, 182],
+  ["M9", 131.08, 18], ["M9", 131.08, 25], ["M9", 131.08, 32], ["M9", 131.08, 68], ["M9", 131.08, 75], ["M9", 131.08, 82],
+  ["M9", 131.08, 118], ["M9", 131.08, 125], ["M9", 131.08, 132], ["M9", 131.08, 168], ["M9", 131.08, 175], ["M9", 131.08, 182],
+  ["M9", 181.08, 18], ["M9", 181.08, 25], ["M9", 181.08, 32], ["M9", 181.08, 68], ["M9", 181.08, 75], ["M9", 181.08, 82],
+  ["M9", 181.08, 118], ["M9", 181.08, 125], ["M9", 181.08, 132], ["M9", 181.08, 168], ["M9", 181.08, 175], ["M9", 181.08, 182],
+  ["M9", 231.08, 18], ["M9", 231.08, 25], ["M9", 231.08, 32], ["M9", 231.08, 68], ["M9", 231.08, 75], ["M9", 231.08, 82],
+  ["M9", 231.08, 118], ["M9", 231.08, 125], ["M9", 231.08, 132], ["M9", 231.08, 168], ["M9", 231.08, 175], ["M9", 231.08, 182],
+  ["M9", 281.08, 18], ["M9", 281.08, 25], ["M9", 281.08, 32], ["M9", 281.08, 68], ["M9", 281.08, 75], ["M9", 281.08, 82],
+  ["M9", 281.08, 118], ["M9", 281.08, 125], ["M9", 281.08, 132], ["M9", 281.08, 168], ["M9", 281.08, 175], ["M9", 281.08, 182],
+  ["M9", 331.08, 18], ["M9", 331.08, 25], ["M9", 331.08, 32], ["M9", 331.08, 68], ["M9", 331.08, 75], ["M9", 331.08, 82],
+  ["M9", 331.08, 118], ["M9", 331.08, 125], ["M9", 331.08, 132], ["M9", 331.08, 168], ["M9", 331.08, 175], ["M9", 331.08, 182],
+  ["M9", 381.08, 18], ["M9", 381.08, 25], ["M9", 381.08, 32], ["M9", 381.08, 68], ["M9", 381.08, 75], ["M9", 381.08, 82],
+  ["M9", 381.08, 118], ["M9", 381.08, 125], ["M9", 381.08, 132], ["M9", 381.08, 168], ["M9", 381.08, 175], ["M9", 381.08, 182],
+  ["M9", 431.08, 18], ["M9", 431.08, 25], ["M9", 431.08, 32], ["M9", 431.08, 68], ["M9", 431.08, 75], ["M9", 431.08, 82],
+  ["M9", 431.08, 118], ["M9", 431.08, 125], ["M9", 431.08, 132], ["M9", 431.08, 168], ["M9", 431.08, 175], ["M9", 431.08, 182],
+  ["M9", 481.08, 18], ["M9", 481.08, 25], ["M9", 481.08, 32], ["M9", 481.08, 68], ["M9", 481.08, 75], ["M9", 481.08, 82],
+  ["M9", 481.08, 118], ["M9", 481.08, 125], ["M9", 481.08, 132], ["M9", 481.08, 168], ["M9", 481.08, 175], ["M9", 481.08, 182],
+  ["M9", 531.08, 18], ["M9", 531.08, 25], ["M9", 531.08, 32], ["M9", 531.08, 68], ["M9", 531.08, 75], ["M9", 531.08, 82],
+  ["M9", 531.08, 118], ["M9", 531.08, 125], ["M9", 531.08, 132], ["M9", 531.08, 168], ["M9", 531.08, 175], ["M9", 531.08, 182],
+]
+sources.VSS = [
+  ["M9", 6.08, 43], ["M9", 6.08, 50], ["M9", 6.08, 57], ["M9", 6.08, 93], ["M9", 6.08, 100], ["M9", 6.08, 107],
+  ["M9", 6.08, 143], ["M9", 6.08, 150], ["M9", 6.08, 157], ["M9", 6.08, 193], ["M9", 6.08, 200], ["M9", 6.08, 207],
+  ["M9", 56.08, 43], ["M9", 56.08, 50], ["M9", 56.08, 57], ["M9", 56.08, 93], ["M9", 56.08, 100], ["M9", 56.08, 107],
+  ["M9", 56.08, 143], ["M9", 56.08, 150], ["M9", 56.08, 157], ["M9", 56.08, 193], ["M9", 56.08, 200], ["M9", 56.08, 207],
+  ["M9", 106.08, 43], ["M9", 106.08, 50], ["M9", 106.08, 57], ["M9", 106.08, 93], ["M9", 106.08, 100], ["M9", 106.08, 107],
+  ["M9", 106.08, 143], ["M9", 106.08, 150], ["M9", 106.08, 157], ["M9", 106.08, 193], ["M9", 106.08, 200], ["M9", 106.08, 207],
+  ["M9", 156.08, 43], ["M9", 156.08, 50], ["M9", 156.08, 57], ["M9", 156.08, 93], ["M9", 156.08, 100], ["M9", 156.08, 107],
+  ["M9", 156.08, 143], ["M9", 156.08, 150], ["M9", 156.08, 157], ["M9", 156.08, 193], ["M9", 156.08, 200], ["M9", 156.08, 207],
+  ["M9", 206.08, 43], ["M9", 206.08, 50], ["M9", 206.08, 57], ["M9", 206.08, 93], ["M9", 206.08, 100], ["M9", 206.08, 107],
+  ["M9", 206.08, 143], ["M9", 206.08, 150], ["M9", 206.08, 157], ["M9", 206.08, 193], ["M9", 206.08, 200], ["M9", 206.08, 207],
+  ["M9", 256.08, 43], ["M9", 256.08, 50], ["M9", 256.08, 57], ["M9", 256.08, 93], ["M9", 256.08, 100], ["M9", 256.08, 107],
+  ["M9", 256.08, 143], ["M9", 256.08, 150], ["M9", 256.08, 157], ["M9", 256.08, 193], ["M9", 256.08, 200], ["M9", 256.08, 207],
+  ["M9", 306.08, 43], ["M9", 306.08, 50], ["M9", 306.08, 57], ["M9", 306.08, 93], ["M9", 306.08, 100], ["M9", 306.08, 107],
+  ["M9", 306.08, 143], ["M9", 306.08, 150], ["M9", 306.08, 157], ["M9", 306.08, 193], ["M9", 306.08, 200], ["M9", 306.08, 207],
+  ["M9", 356.08, 43], ["M9", 356.08, 50], ["M9", 356.08, 57], ["M9", 356.08, 93], ["M9", 356.08, 100], ["M9", 356.08, 107],
+  ["M9", 356.08, 143], ["M9", 356.08, 150], ["M9", 356.08, 157], ["M9", 356.08, 193], ["M9", 356.08, 200], ["M9", 356.08, 207],
+  ["M9", 406.08, 43], ["M9", 406.08, 50], ["M9", 406.08, 57], ["M9", 406.08, 93], ["M9", 406.08, 100], ["M9", 406.08, 107],
+  ["M9", 406.08, 143], ["M9", 406.08, 150], ["M9", 406.08, 157], ["M9", 406.08, 193], ["M9", 406.08, 200], ["M9", 406.08, 207],
+  ["M9", 456.08, 43], ["M9", 456.08, 50], ["M9", 456.08, 57], ["M9", 456.08, 93], ["M9", 456.08, 100], ["M9", 456.08, 107],
+  ["M9", 456.08, 143], ["M9", 456.08, 150], ["M9", 456.08, 157], ["M9", 456.08, 193], ["M9", 456.08, 200], ["M9", 456.08, 207],
+  ["M9", 506.08, 43], ["M9", 506.08, 50], ["M9", 506.08, 57], ["M9", 506.08, 93], ["M9", 506.08, 100], ["M9", 506.08, 107],
+  ["M9", 506.08, 143], ["M9", 506.08, 150], ["M9", 506.08, 157], ["M9", 506.08, 193], ["M9", 506.08, 200], ["M9", 506.08, 207],
+]

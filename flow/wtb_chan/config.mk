@@ -72,4 +72,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 
 # repair
+# Slew is repaired with a margin, since at 0% a fanout of 46 left 12 pins up to 9 ps over the
+# 320 ps limit once the wires were extracted (run chan-route-3).
 export HOLD_SLACK_MARGIN = 10
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15

@@ -54,15 +54,20 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/wtb_top/pdn.tcl
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# scan chains stitched by location once the cells are spread
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+# scan chains stitched by location once the cells are spread, and the link ports' buffers
+# taken out
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/wtb_top/global_place.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/connect.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/post_place.tcl
 
 # clock tree, with timing repair after the constraints are read again on the built tree
 # Each partition's fab_clk pin joins the top's tree by its own tree's insertion earlier than
 # the top's registers (the partition's registers at 278 to 341 ps at SS, run chan-cts-4).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -delay_buffer_derate 0
+# The tree builder pads the free registers to the clock gates' subtrees, which put seven delay
+# buffers (180 ps) ahead of them in run top-cts-2; with the padding off and the gates' clock
+# pins clustered in larger groups the latest register came 110 ps earlier.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+  -macro_clustering_size 16 -macro_clustering_max_diameter 50 -sink_clustering_max_diameter 40
 export BLOCK_CLOCK_LATENCY_PS ?= 310
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -74,7 +79,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # repair
+# Slew is repaired with a margin, since at 0% a fanout of 46 left 12 pins up to 9 ps over the
+# 320 ps limit once the wires were extracted (run chan-route-3).
 export HOLD_SLACK_MARGIN = 10
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 
 # The stage reports' power estimate crashes OpenSTA (signal 11 in Power::findActivity) on this
 # design, so the flow writes its own summary instead.

@@ -1,35 +1,31 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(RESULTS_DIR)/4_cts.odb
 
 # The flow repairs hold with its own constraints, which time full rate only, and it leaves a
-# few endpoints behind (RSZ-0064). Each mode's own constraints are read in a session of their
-# own, since a second read_sdc adds to the first rather than replacing it.
+# few endpoints behind (RSZ-0064), such as scan inputs whose first flop sits late on its tree.
+# After the tree is built, each mode's own constraints are read in a session of their own,
+# since a second read_sdc adds to the first rather than replacing it, and the endpoints left
+# get delay cells that repair may not take out again.
 set mode $::env(FLOW_MODE)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/$::env(DESIGN_NAME)/$mode.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_thread_count $::env(NUM_CORES)
-
-# extracted parasitics, written out and read back so that both corners get them
-proc extract {mode} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/eco_hold_$mode.spef
-  read_spef $::env(RESULTS_DIR)/eco_hold_$mode.spef
-}
-extract $mode
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 
 set margin 8
-set setup_reserve 20
-# delay cells by the hold deficit, each with a bound on its delay at the slow corner
+set setup_reserve 10
+# delay cells by the hold deficit, each about as slow as the deficit at FF, with its delay at SS
+# and 10 ps more as the setup it takes
 set delay_cells {
-  20 HB1xp67_ASAP7_75t_L 60
-  35 HB2xp67_ASAP7_75t_L 100
-  50 HB3xp67_ASAP7_75t_L 140
-  1e9 HB4xp67_ASAP7_75t_L 180
+  12 HB1xp67_ASAP7_75t_L 36
+  18 HB2xp67_ASAP7_75t_L 47
+  25 HB3xp67_ASAP7_75t_L 59
+  1e9 HB4xp67_ASAP7_75t_L 72
 }
-set report [open $::env(REPORTS_DIR)/eco_hold_$mode.txt w]
+set report [open $::env(REPORTS_DIR)/hold_pad_$mode.txt w]
 
 proc hold_violations {margin} {
   set found {}
@@ -41,27 +37,62 @@ proc hold_violations {margin} {
 
 # the pin that takes the delay cell: the register's input, or the output buffer's input ahead of
 # a port
+proc port_delay_pin {name} {
+  set port [[ord::get_db_block] findBTerm $name]
+  set driver [[$port getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return ""
+}
+
 proc delay_pin {endpoint} {
   if {[get_property $endpoint is_port]} {
-    set driver [get_pins -of_objects [get_nets -of_objects $endpoint] -filter "direction == output"]
-    if {[llength $driver] != 1} {
-      return ""
-    }
-    set cell [get_cells -of_objects $driver]
-    return [get_pins -of_objects $cell -filter "direction == input"]
+    return [port_delay_pin [get_full_name $endpoint]]
   }
   return $endpoint
+}
+
+# Setup slack is known only in the session's own mode, and a delay cell serves every mode. Each
+# session leaves the setup slack of every pin that could take a cell, and the later ones pad a
+# pin only within the least slack that any mode left.
+set setup_file $::env(RESULTS_DIR)/hold_pad_setup.tsv
+set recorded {}
+if {$mode eq [lindex $::env(FLOW_MODES) 0]} {
+  file delete $setup_file
+} elseif {[file exists $setup_file]} {
+  set file [open $setup_file]
+  while {[gets $file line] >= 0} {
+    lassign [split $line "\t"] name slack
+    dict set recorded $name $slack
+  }
+  close $file
+}
+
+proc setup_slack {pin} {
+  set slack [get_property $pin slack_max]
+  set name [get_full_name $pin]
+  if {[dict exists $::recorded $name]} {
+    set earlier [dict get $::recorded $name]
+    if {$slack eq "" || $earlier < $slack} {
+      set slack $earlier
+    }
+  }
+  return $slack
 }
 
 set block [ord::get_db_block]
 set before [llength [hold_violations 0]]
 puts $report "mode $mode: [llength [hold_violations $margin]] endpoints within $margin ps of hold, $before missing it"
-remove_fillers
-global_route -start_incremental
 
 set inserted 0
-set touched {}
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
   set changed 0
   foreach entry [hold_violations $margin] {
     lassign $entry endpoint slack
@@ -70,7 +101,7 @@ for {set round 1} {$round <= 4} {incr round} {
       puts $report "round $round: [get_full_name $endpoint] [format %.1f $slack] ps, no single pin to pad"
       continue
     }
-    set setup [get_property $pin slack_max]
+    set setup [setup_slack $pin]
     set deficit [expr {$margin - $slack}]
     foreach {bound cell slow_delay} $delay_cells {
       if {$deficit <= $bound} break
@@ -79,11 +110,10 @@ for {set round 1} {$round <= 4} {incr round} {
       puts $report "round $round: [get_full_name $endpoint] [format %.1f $slack] ps, setup slack [format %.1f $setup] ps too small to pad"
       continue
     }
-    set name "eco_hold_[incr inserted]"
+    set name "hold_pad_${mode}_[incr inserted]"
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net \
       -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
-    lappend touched [get_full_name [get_nets -of_objects $pin]]
     puts $report "round $round: [get_full_name $endpoint] [format %.1f $slack] ps, $cell as $name"
     incr changed
   }
@@ -91,12 +121,11 @@ for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -placement
 }
 
-# only the new cells move
+# only the new cells move, and repair leaves them in place
 if {$inserted} {
-  set new_cells {}
   foreach inst [$block getInsts] {
-    if {[string match eco_hold_* [$inst getName]]} {
-      lappend new_cells $inst
+    if {[string match hold_pad_* [$inst getName]]} {
+      $inst setDoNotTouch 1
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
@@ -107,38 +136,30 @@ if {$inserted} {
       $inst setPlacementStatus PLACED
     }
   }
-  foreach inst $new_cells {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        lappend touched [$net getName]
-      }
-    }
-  }
-  foreach name [lsort -unique $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  estimate_parasitics -placement
 }
-global_route -end_incremental
-if {$inserted} {
-  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $::env(REPORTS_DIR)/eco_hold_${mode}_drc.rpt -verbose 1
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
 
-# the result, on extracted parasitics again
-extract $mode
+set file [open $setup_file w]
+set candidates [concat [all_registers -data_pins] [get_pins -of_objects [get_cells -filter "is_macro"] -filter "direction == input"]]
+foreach port [all_outputs] {
+  set pin [port_delay_pin [get_full_name $port]]
+  if {[llength $pin] == 1} {
+    lappend candidates $pin
+  }
+}
+foreach pin $candidates {
+  set slack [setup_slack $pin]
+  if {$slack ne "" && $slack < 1e8} {
+    puts $file "[get_full_name $pin]\t$slack"
+  }
+}
+close $file
+
 set after [hold_violations 0]
 puts $report "mode $mode: $inserted delay cells, [llength $after] endpoints still missing hold"
 foreach entry [lrange $after 0 19] {
   lassign $entry endpoint slack
   puts $report "  [get_full_name $endpoint] [format %.1f $slack] ps"
 }
-report_worst_slack -max
-report_worst_slack -min
 close $report
-write_db $::env(RESULTS_DIR)/5_route.odb
+write_db $::env(RESULTS_DIR)/4_cts.odb
