@@ -92,8 +92,10 @@ Findings
      - Port registers planned at about 300 ps at SS within 30 ps of each other, each input
        padded by about 150 ps at SS and each output by about 35 ps, repaired at SS and FF
        (about 1,360 cells per partition).
-     - placed and clock-tree timing of ``wtb_chan`` at SS and FF in ``full`` and ``half`` on
-       the flit ports, and the project's insertion and skew script
+     - the partition's whole sign-off run at SS and FF in ``full`` and ``half`` on the flit
+       ports (``runs/chan-route-4``), the hold stage after the tree
+       (``flow/common/hold_pad.tcl``), and the project's insertion and skew script
+       (``scripts/clock_report.tcl``)
    * - R9
      - The line table (512 rows, then 27 bits) is about 13,800 flops because the SRAMs are
        full. With the pin registers, the tracker, the stream state and about five hold

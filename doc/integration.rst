@@ -162,7 +162,9 @@ shared as 2% in the top and 1% in each partition. The analysis takes 3 mW for ea
 Views
 -----
 
-The Makefile builds the hand-off views of both levels from the repository.
+``make views`` collects the hand-off views of both levels into ``build/views/wtb_chan`` and
+``build/views/wtb_top``, with a ``MANIFEST`` of their SHA-256 sums, and ``make signoff`` builds
+them from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -177,17 +179,20 @@ The Makefile builds the hand-off views of both levels from the repository.
      - LEF
      - LEF
    * - timing model
-     - Liberty, slow and fast corners, with arcs for both link clocks
-     - Liberty, slow and fast corners
+     - Liberty, slow, typical and fast corners, with arcs for both link clocks
+     - Liberty, slow, typical and fast corners
    * - netlist
      - final Verilog netlist
      - final Verilog netlist
    * - parasitics
-     - SPEF, slow and fast corners
-     - SPEF, slow and fast corners
+     - SPEF, SS, TT and FF, from the level's whole sign-off run on the same GDS
+     - SPEF, SS, TT and FF, from the level's whole sign-off run on the same GDS
    * - constraints
-     - SDC for ``full``, ``half`` and ``shift``
-     - SDC for ``full``, ``half`` and ``shift``
+     - SDC for ``full``, ``half`` and ``shift``, each with the files it sources inlined
+     - SDC for ``full``, ``half`` and ``shift``, each with the files it sources inlined
+
+The SDC views keep one line, ``source /opt/signoff/sdc.tcl``, for the procedure that states
+port budgets against the mean clock arrival; a tool without it needs that procedure.
 
 The partition's Liberty views are written from an SDC without ``set_driving_cell``, each in
 a session with one corner, and the top is built and timed on them. The SRAM and register

@@ -108,3 +108,33 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 0
      - 0
      - 4,002, 68.8%
+   * - :doc:`chan-cts-4`
+     - f775403
+     - ``wtb_chan``
+     - ``4_cts``
+     - -13.0 (flow only: a scan hop against a crossing bound)
+     - -18.2
+     - -41.0 (FF)
+     -
+     -
+     - 3,880, 66.4%
+   * - :doc:`top-cts-2`
+     - 2334d3b
+     - ``wtb_top``
+     - ``4_cts``
+     - not recorded
+     - not recorded
+     - not recorded
+     -
+     -
+     - not recorded
+   * - :doc:`chan-route-3`
+     - f775403
+     - ``wtb_chan``
+     - GDS, whole sign-off (FAIL)
+     - +16.4
+     - 0
+     - -46.5 (SS), -60.8 (shift, SS)
+     - 0
+     - 0
+     - 3,931, 67.8%

@@ -6,7 +6,7 @@ read_db $::env(RESULTS_DIR)/4_cts.odb
 # few endpoints behind (RSZ-0064), such as scan inputs whose first flop sits late on its tree.
 # After the tree is built, each mode's own constraints are read in a session of their own,
 # since a second read_sdc adds to the first rather than replacing it, and the endpoints left
-# get delay cells that repair may not take out again.
+# get delay cells.
 set mode $::env(FLOW_MODE)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/$::env(DESIGN_NAME)/$mode.sdc
@@ -52,9 +52,15 @@ proc port_delay_pin {name} {
   return ""
 }
 
+# A partition pin that a port drives straight is left alone: the partition fills the edge
+# below it, so a cell there stands beside the partition and the net runs sideways over it.
 proc delay_pin {endpoint} {
   if {[get_property $endpoint is_port]} {
     return [port_delay_pin [get_full_name $endpoint]]
+  }
+  set iterm [sta::sta_to_db_pin $endpoint]
+  if {[[[$iterm getInst] getMaster] isBlock] && [llength [[$iterm getNet] getBTerms]]} {
+    return ""
   }
   return $endpoint
 }
@@ -92,21 +98,25 @@ set before [llength [hold_violations 0]]
 puts $report "mode $mode: [llength [hold_violations $margin]] endpoints within $margin ps of hold, $before missing it"
 
 set inserted 0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 2} {incr round} {
   set changed 0
   foreach entry [hold_violations $margin] {
     lassign $entry endpoint slack
     set pin [delay_pin $endpoint]
     if {$pin eq "" || [llength $pin] != 1} {
-      puts $report "round $round: [get_full_name $endpoint] [format %.1f $slack] ps, no single pin to pad"
+      puts $report "round $round: [get_full_name $endpoint] [format %.1f $slack] ps, not padded"
       continue
     }
     set setup [setup_slack $pin]
     set deficit [expr {$margin - $slack}]
-    foreach {bound cell slow_delay} $delay_cells {
+    # the cell for the deficit, or the largest smaller one that the setup slack allows
+    set cell ""
+    foreach {bound candidate slow_delay} $delay_cells {
+      if {$setup ne "" && $setup < $setup_reserve + $slow_delay} break
+      set cell $candidate
       if {$deficit <= $bound} break
     }
-    if {$setup ne "" && $setup < $setup_reserve + $slow_delay} {
+    if {$cell eq ""} {
       puts $report "round $round: [get_full_name $endpoint] [format %.1f $slack] ps, setup slack [format %.1f $setup] ps too small to pad"
       continue
     }
@@ -121,12 +131,12 @@ for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
 }
 
-# only the new cells move, and repair leaves them in place
+# only the new cells move
+# They are not marked dont_touch: hold repair after global routing then stops with RSZ-3009 on
+# a register whose only load is such a cell.
 if {$inserted} {
   foreach inst [$block getInsts] {
-    if {[string match hold_pad_* [$inst getName]]} {
-      $inst setDoNotTouch 1
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    if {![string match hold_pad_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
