@@ -174,13 +174,13 @@ top-image:
 FLOW_CLOCK_STAGE ?= 4_cts
 .PHONY: chan-clocks top-clocks
 chan-clocks:
-	for mode in $(FLOW_MODES); do \
-	  $(call orfs_run,wtb_chan,scripts/clock_report.tcl,$(FLOW_CLOCK_STAGE),$$mode,,clocks_$$mode) CORNERS=slow || exit 1; \
-	done
+	failed=0; for mode in $(FLOW_MODES); do \
+	  $(call orfs_run,wtb_chan,scripts/clock_report.tcl,$(FLOW_CLOCK_STAGE),$$mode,,clocks_$$mode) CORNERS=slow || failed=1; \
+	done; exit $$failed
 top-clocks:
-	for mode in $(FLOW_MODES); do \
-	  $(call orfs_run,wtb_top,scripts/clock_report.tcl,$(FLOW_CLOCK_STAGE),$$mode,,clocks_$$mode) CORNERS=slow || exit 1; \
-	done
+	failed=0; for mode in $(FLOW_MODES); do \
+	  $(call orfs_run,wtb_top,scripts/clock_report.tcl,$(FLOW_CLOCK_STAGE),$$mode,,clocks_$$mode) CORNERS=slow || failed=1; \
+	done; exit $$failed
 
 # scan shift through every chain, and its failure on a damaged chain
 SCAN_STAGE ?= 3_place

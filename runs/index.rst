@@ -138,3 +138,13 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 0
      - 0
      - 3,931, 67.8%
+   * - :doc:`chan-route-4`
+     - 21e2ce3
+     - ``wtb_chan``
+     - GDS, whole sign-off (OPEN)
+     - +19.3
+     - 0
+     - -45.5 (SS), -58.9 (shift, SS)
+     - 0
+     - 0
+     - 3,938, 67.9%

@@ -134,6 +134,8 @@ set counts {LVT 0 RVT 0 SLVT 0}
 set total 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
+  # fill, decap and tap cells take no part in timing
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} continue
   if {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavour]} {
     set key [dict get {SL SLVT L LVT R RVT} $flavour]
     dict incr counts $key

@@ -42,6 +42,9 @@ module wtb_host #(
   localparam int RXACK_BOUND = 4;
   localparam int RESEND_CYCLES = 48;
   localparam int RESET_MARGIN = 5;
+  // The interface asks 16 cycles of the power-up reset, in which a netlist started from an
+  // arbitrary state brings its ring reset handshake to rest.
+  localparam int POWER_UP_RESET_MARGIN = 16;
 
   typedef struct packed {
     logic [255:0] data;
@@ -110,6 +113,7 @@ module wtb_host #(
   int unsigned nak_cycle = 0;
 
   bit in_reset = 0;
+  bit powered_up = 0;
   int reset_cycles = 0;
   bit [9:0] acked_through = '0;
 
@@ -493,12 +497,13 @@ module wtb_host #(
       end
       reset_cycles++;
       drive_idle();
-      if (reset_cycles > RESET_MARGIN) begin
+      if (reset_cycles > (powered_up ? RESET_MARGIN : POWER_UP_RESET_MARGIN)) begin
         check_idle("lrst_n");
       end
       return;
     end
     in_reset = 0;
+    powered_up = 1;
     if (idle_check) begin
       check_idle("fab_rst_n");
     end

@@ -73,6 +73,11 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 
+# Global routing brought the overflow at the descriptor bus's drop into the partitions (the
+# band's centre) from 7,442 places to 1 in 30 rounds, and then stopped (GRT-0116); detailed
+# routing takes the last one.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+
 # routing layers, M8 and M9 for the supply mesh only
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
