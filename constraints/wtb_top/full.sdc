@@ -55,7 +55,13 @@ source constraints/wtb_top/crossings.sdc
 # a link clock, and the partition's view carries those arcs. Only shift uses the scan pins, with
 # every register on scan_clk, so outside shift these are crossings with no functional transfer,
 # bounded like the others and with no hold requirement.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks fab_clk] -through [get_pins u_chan*/scan_in*] -to [get_clocks {lclk_f* lclk_h*}]
-set_false_path -hold -from [get_clocks fab_clk] -through [get_pins u_chan*/scan_in*] -to [get_clocks {lclk_f* lclk_h*}]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks {lclk_f* lclk_h*}] -through [get_pins u_chan*/scan_out*] -to [get_clocks fab_clk]
-set_false_path -hold -from [get_clocks {lclk_f* lclk_h*}] -through [get_pins u_chan*/scan_out*] -to [get_clocks fab_clk]
+# The chains are stitched on the placed database, which adds the scan_out port buffers; before
+# that the partitions' scan pins are tied and these bounds would match no path.
+if {[llength [get_cells -quiet scan_out_buffer_*]]} {
+  # fabric clock into a partition chain's first link-domain flop
+  set_max_delay 943 -ignore_clock_latency -from [get_clocks fab_clk] -through [get_pins u_chan*/scan_in*] -to [get_clocks {lclk_f* lclk_h*}]
+  set_false_path -hold -from [get_clocks fab_clk] -through [get_pins u_chan*/scan_in*] -to [get_clocks {lclk_f* lclk_h*}]
+  # a partition chain's last link-domain flop into the fabric clock
+  set_max_delay 943 -ignore_clock_latency -from [get_clocks {lclk_f* lclk_h*}] -through [get_pins u_chan*/scan_out*] -to [get_clocks fab_clk]
+  set_false_path -hold -from [get_clocks {lclk_f* lclk_h*}] -through [get_pins u_chan*/scan_out*] -to [get_clocks fab_clk]
+}

@@ -11,34 +11,35 @@ placed four times along the top's south edge, each copy with a replay ring of fo
 
 ![The top after placement](runs/wtb_top_place.png)
 
-The design is **not signed off**. Both levels are synthesized at full size and placed, with
-their setup at SS within 1% of the period (milestone 1). The partition has gone on through
-scan stitching, its clock trees and routing to GDS and a whole `signoff run`, which ends
-SIGNOFF OPEN: 21 checks pass, and gatesim, rtl, ir and slack are open in `signoff/pending`. The
-top has a first clock tree. RTL freeze is not declared. The figures
-below come from the runs named in the last column, recorded in `runs/` with their commits
-(c162805 to 99dfa05).
+The design is **not signed off**. Both levels are synthesized at full size and placed
+(milestone 1). The partition has been taken to GDS four times with a whole `signoff run`; the
+last complete one, run chan-route-4 (commit 21e2ce3), ends SIGNOFF OPEN with 24 checks passing
+and gatesim, ir and slack open in `signoff/pending`. The top has its clock tree and hold
+stage and is in global routing; its GDS, whole run, flat timing and IR drop are not yet run.
+RTL freeze is declared at commit 942f19a (below). The figures come from the runs named in the
+last column, recorded in `runs/` with their commits.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, every mode, `fab_clk` 0.943 ns | slack >= 0 after routing | placed, ideal clocks: partition +102.1 ps, top -8.1 ps; routed partition -34.9 ps full, +2.1 ps half | chan-place-1, top-place-2, chan-route-2 |
-| hold at SS and FF, every mode | slack >= 0 | routed partition: full +6.9 ps, half -75.8 ps, shift -45.6 ps; top not repaired | chan-route-2 |
-| `fab_clk` insertion and skew, top pin to any flop | <= 595 ps, <= 100 ps | top own registers 834 to 1,073 ps (missed); partition alone 323 to 391 ps | top-cts-1, chan-cts-3 |
-| `lclk` insertion and skew, partition pin through the mux | <= 350 ps, <= 80 ps | 331 to 414 ps, 83 ps skew (missed) | chan-cts-3 |
-| SLVT share of cells | <= 32% | partition 5.8%, top 6.6% | chan-cts-3, top-place-2 |
-| partition outline | 2:1, 54% utilization | 123.66 x 61.83 um, 54.9% | chan-place-1 |
-| top outline | partitions in a row, channels <= 12 um | 533.52 x 211.68 um, 12 um channels | top-place-2 |
+| setup at SS, every mode, `fab_clk` 0.943 ns | slack >= 0 after routing | routed partition: full +19.3 ps, half +29.0 ps, shift +491.9 ps; top not routed | chan-route-4 |
+| hold at SS and FF, every mode | slack >= 0 | routed partition: -45.5 ps (6 endpoints from `scan_in`), flit outputs -4.6 ps at FF; top not routed | chan-route-4 |
+| `fab_clk` insertion and skew, top pin to any flop | <= 595 ps, <= 100 ps | top's own registers 411 to 633 ps, 222 ps skew (missed); partition alone 261 to 297 ps, 36 ps skew; flat not run | top-cts-3, chan-route-4 (`make chan-clocks` on `6_final`) |
+| `lclk` insertion and skew, partition pin through the mux | <= 350 ps, <= 80 ps | 262 to 344 ps, 81.6 ps skew (missed by 1.6 ps, the clock switch's own synchronizers); flit-port registers within 22.0 ps | chan-route-4 |
+| SLVT share of cells | <= 32% | partition 4.9%, top 7.4% | chan-route-4, top-cts-3 |
+| partition outline | 2:1, 54% utilization | 123.66 x 61.83 um (7,645.9 um2), 54.9% placed, 67.9% routed | chan-place-1, chan-route-4 |
+| top outline | partitions in a row, channels <= 12 um | 533.52 x 211.68 um (112,935 um2), 12 um channels | top-place-2 |
 | size | about 101,000 instances, 26 macros | 124,001 cells at synthesis (66,549 top, 4 x 14,363), 26 macros | first synthesis |
-| full-rate throughput | >= 800 writes per 1,000 `fab_clk` cycles | 1,000 | bench `workload_full` |
-| half-rate throughput | >= 500 | 629 | bench `workload_half` |
-| nak to first replayed flit | <= 6 `lclk` cycles | 6 | bench `nak_replay` |
-| rate switch | clock stopped <= 8 `lclk_h` cycles, 20 switches lose nothing | 3.24 cycles; 20 switches, no write lost, duplicated or reordered | clock switch bench, bench `rate_switch` |
-| mutants caught | 85% of 30, 70% of 20 in control | top 96.7% and 100%; partition 90% and 90% | `make ci`, chan-route-2 |
-| static IR drop | <= 3% per rail (2% top, 1% partition) | partition 1.36% VDD, 1.22% VSS (missed); top not run | chan-route-2 |
-| DRC and LVS | clean | partition: 0 DRC violations, LVS passes; top not routed | chan-route-2 |
-| coverage | 90% of lines and branches | partition run: 100% and 100% | chan-route-2 |
+| full-rate throughput | >= 800 writes per 1,000 `fab_clk` cycles | 1,000 | bench `workload_full`, chan-route-4 |
+| half-rate throughput | >= 500 | 629 | bench `workload_half`, chan-route-4 |
+| nak to first replayed flit | <= 6 `lclk` cycles | 6 | bench `nak_replay`, chan-route-4 |
+| rate switch | clock stopped <= 8 `lclk_h` cycles, 20 switches lose nothing | 3.24 cycles; 20 switches, no write lost, duplicated or reordered | clock switch bench, bench `rate_switch`, chan-route-4 |
+| mutants caught | 85% of 30, 70% of 20 in control | top 96.7% and 100%; partition 90% and 90% | `make ci`, chan-route-4 |
+| static IR drop | <= 3% per rail (2% top, 1% partition) | partition VDD 0.60%, VSS 1.04% (missed); top not run | chan-route-4 |
+| DRC and LVS | clean | partition: 0 DRC violations, LVS passes; top not routed | chan-route-4 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | chan-route-4, `make ci` |
+| power | | partition 38.9 mW | chan-route-4 |
 
 ## Closed and open
 
@@ -50,35 +51,42 @@ Closed:
 - RTL of both levels at full size, `STREAMS` = 8, and the self-checking bench: 12 runs, all
   passing under `signoff`, with the throughput and rate-switch figures above.
 - Constraints of both levels in `full`, `half` and `shift`, held by `signoff run --early` in CI.
-- Both levels placed on their floorplans, with scan flops and clock gates, within 5% of the
-  period at SS (milestone 1).
 - Eight balanced scan chains per level, stitched by location with lockup latches, traced by the
-  floorplan check, and shifted through by `tests/scan/run.sh` (partition in CI; the top with
-  its partitions passed 8 of 8 chains outside CI).
+  floorplan check, and shifted through by `tests/scan/run.sh` (partition in CI).
 - The four-state power-up simulation of both netlists (`tests/xsim/run.sh`), in CI.
-- The partition routed to GDS with no DRC violation and LVS passing.
+- The partition to GDS with no DRC violation, LVS, equivalence, RTL comparison, crossings,
+  electrical rules and the `lclk` insertion limit passing, and setup met in every mode.
+- Coverage in CI at both levels.
 
 Open (each miss with its figure also stands in `signoff/pending`):
-- Clock trees: the partition's trees are about 60 ps over the `lclk` limit; the top's first tree
-  is far too long and is not yet balanced against the partitions.
-- The partition's whole run: full-mode setup at the flit outputs (-34.9 ps), half-mode and shift
-  hold, IR drop 0.36 points over its share, the gate-level bench's start, the RTL comparison of
-  one register array.
-- The top: routing, GDS, its whole `signoff run`, flat timing across the hierarchy and IR drop.
+- The partition: hold from `scan_in` and at the flit outputs at FF, VSS drop 0.04 points over its
+  share, the gate-level bench (its idle check now waits the 16-cycle power-up reset; not yet
+  rerun), `lclk` skew 1.6 ps over, `fab_clk` over the plan's 250 ps share.
+- The top: its tree misses 595 ps and 100 ps; it is not routed, so its GDS, whole `signoff run`,
+  flat timing across the hierarchy and IR drop are not run. Global routing needed 30 rounds
+  to clear the descriptor bus's drop into the partitions at the band's centre.
 - The bridge is 1.23 times the specification's 101,000 instances at synthesis, and the top's own
   logic is 66,549 cells against an estimate of 17,000; the line table and the tracker are most
   of it. The locked cell counts (42,000 and 34,000) are twice the specification's estimates.
 - `WINDOW` below 8 is not supported, and power-up resets must last 16 cycles.
-- `make signoff` (every level from a clean checkout through GDS and sign-off) and `make views`
-  (the hand-off views) are not written yet; the steps exist as the targets below.
-- RTL freeze is not declared, so coverage is not yet in CI.
+- `make signoff` has not been run from a clean checkout; its steps ran one by one (`runs/`).
+- The hand-off SDC keeps `source /opt/signoff/sdc.tcl` for its port budget procedure.
+- The flat timing script states the partition's own crossings again for each copy, so it must
+  follow `constraints/wtb_chan/crossings.sdc`.
+
+## RTL freeze
+
+The RTL is frozen at commit 942f19a: the last changes were a packed array in `wtb_windows`
+(the RTL comparison's naming, run chan-route-3) and the assertions' arming by reset (the
+gate-level bench, runs chan-route-2 and chan-route-3). From here the RTL changes only for a
+reason from a report, a review or a failing test, named in the commit.
 
 ## Use
 
 The test command is `make ci`. CI runs it from `.ci/run` on a clean checkout, in about
 25 minutes on 8 cores:
 
-- `signoff run --only lock,design,bench,mutants` on both levels (the top-level bench, 12 runs),
+- `signoff run --only lock,design,bench,coverage,mutants` on both levels (the top-level bench, 12 runs),
 - the partition through global placement, `signoff run --early` on it, the project's floorplan
   and scan chain check, the scan shift simulation and the four-state power-up simulation, each
   also run on a damaged input that must fail,
@@ -95,7 +103,12 @@ Other targets:
 | `make chan-place`, `make top-place` | each level through placement, in `build/flow` |
 | `make chan-abstract` | the partition's LEF and its Liberty views, one session a corner |
 | `make chan-timing`, `make top-timing` | every mode at both corners on the placed database |
+| `make chan-hold`, `make top-hold` | delay cells after the tree for the hold misses that repair left, each mode in a session of its own |
 | `make chan-route`, `make chan-final` | the partition through routing to GDS |
+| `make top-abstract` | the top's LEF and Liberty views, one session a corner |
+| `make flat-timing` | every mode and corner across the hierarchy in `sta`, from both levels' whole runs (`flat-timing-bad` must fail) |
+| `make views` | the hand-off views of both levels in `build/views`: GDS, LEF, netlist, Liberty and SPEF of each corner, one SDC per mode, a MANIFEST |
+| `make signoff` | every level from a clean build to GDS, its whole `signoff run` and the project's scripts, flat timing and the views (hours, outside CI) |
 | `make chan-clocks`, `make top-clocks` | the project's clock insertion, skew and Vt report on a built tree |
 | `make chan-scan`, `make top-scan` | the scan shift simulation through every chain |
 | `make chan-xsim`, `make top-xsim` | the four-state power-up simulation |
