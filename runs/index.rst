@@ -148,3 +148,23 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 0
      - 0
      - 3,938, 67.9%
+   * - :doc:`chan-route-5`
+     - 49b1302
+     - ``wtb_chan``
+     - GDS, whole sign-off (OPEN but a stale row)
+     - +20.9
+     - 0
+     - -23.8 (shift, TT)
+     - 0
+     - 0
+     - 3,939, 67.9%
+   * - :doc:`top-route-1`
+     - 942f19a
+     - ``wtb_top``
+     - global route (overflow 9 after 30 rounds), not detail-routed
+     - not recorded
+     - not recorded
+     - not recorded
+     - 9
+     -
+     - not recorded

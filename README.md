@@ -12,10 +12,12 @@ placed four times along the top's south edge, each copy with a replay ring of fo
 ![The top after placement](runs/wtb_top_place.png)
 
 The design is **not signed off**. Both levels are synthesized at full size and placed
-(milestone 1). The partition has been taken to GDS four times with a whole `signoff run`; the
-last complete one, run chan-route-4 (commit 21e2ce3), ends SIGNOFF OPEN with 24 checks passing
-and gatesim, ir and slack open in `signoff/pending`. The top has its clock tree and hold
-stage and is in global routing; its GDS, whole run, flat timing and IR drop are not yet run.
+(milestone 1). The partition has been taken to GDS five times with a whole `signoff run`; the
+last one, run chan-route-5 (commit 49b1302), passes 24 checks, with ir and slack open in
+`signoff/pending`, and gatesim failing only on its pending row, which this commit removes since
+the gate-level bench now passes. The top has its clock tree and hold
+stage; global routing left 9 overflowed places after 30 rounds (run top-route-1), and its
+detailed routing, GDS, whole run, flat timing and IR drop are not run.
 RTL freeze is declared at commit 942f19a (below). The figures come from the runs named in the
 last column, recorded in `runs/` with their commits.
 
@@ -23,23 +25,23 @@ last column, recorded in `runs/` with their commits.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, every mode, `fab_clk` 0.943 ns | slack >= 0 after routing | routed partition: full +19.3 ps, half +29.0 ps, shift +491.9 ps; top not routed | chan-route-4 |
-| hold at SS and FF, every mode | slack >= 0 | routed partition: -45.5 ps (6 endpoints from `scan_in`), flit outputs -4.6 ps at FF; top not routed | chan-route-4 |
-| `fab_clk` insertion and skew, top pin to any flop | <= 595 ps, <= 100 ps | top's own registers 411 to 633 ps, 222 ps skew (missed); partition alone 261 to 297 ps, 36 ps skew; flat not run | top-cts-3, chan-route-4 (`make chan-clocks` on `6_final`) |
-| `lclk` insertion and skew, partition pin through the mux | <= 350 ps, <= 80 ps | 262 to 344 ps, 81.6 ps skew (missed by 1.6 ps, the clock switch's own synchronizers); flit-port registers within 22.0 ps | chan-route-4 |
-| SLVT share of cells | <= 32% | partition 4.9%, top 7.4% | chan-route-4, top-cts-3 |
-| partition outline | 2:1, 54% utilization | 123.66 x 61.83 um (7,645.9 um2), 54.9% placed, 67.9% routed | chan-place-1, chan-route-4 |
+| setup at SS, every mode, `fab_clk` 0.943 ns | slack >= 0 after routing | routed partition: full +20.9 ps, half +29.1 ps, shift +492.8 ps; top not routed | chan-route-5 |
+| hold at SS and FF, every mode | slack >= 0 | routed partition: shift -23.8 ps (from `scan_in[6]`), flit outputs -4.7 ps (full) and -5.9 ps (half) at FF; full and half otherwise met; top not routed | chan-route-5 |
+| `fab_clk` insertion and skew, top pin to any flop | <= 595 ps, <= 100 ps | top's own registers 411 to 633 ps, 222 ps skew (missed); partition alone 260 to 295 ps, 35 ps skew; flat not run | top-cts-3, chan-route-5 (`make chan-clocks` on `6_final`) |
+| `lclk` insertion and skew, partition pin through the mux | <= 350 ps, <= 80 ps | full: 262 to 344 ps, 81.9 ps skew; half: 139 to 283 ps, 144 ps skew (both missed: the clock switch's own synchronizers on the pin nets are not balanced with the tree); flit-port registers within 18.9 ps | chan-route-5 |
+| SLVT share of cells | <= 32% | partition 4.8%, top 7.4% | chan-route-5, top-cts-3 |
+| partition outline | 2:1, 54% utilization | 123.66 x 61.83 um (7,645.9 um2), 54.9% placed, 67.9% routed | chan-place-1, chan-route-5 |
 | top outline | partitions in a row, channels <= 12 um | 533.52 x 211.68 um (112,935 um2), 12 um channels | top-place-2 |
 | size | about 101,000 instances, 26 macros | 124,001 cells at synthesis (66,549 top, 4 x 14,363), 26 macros | first synthesis |
-| full-rate throughput | >= 800 writes per 1,000 `fab_clk` cycles | 1,000 | bench `workload_full`, chan-route-4 |
-| half-rate throughput | >= 500 | 629 | bench `workload_half`, chan-route-4 |
-| nak to first replayed flit | <= 6 `lclk` cycles | 6 | bench `nak_replay`, chan-route-4 |
-| rate switch | clock stopped <= 8 `lclk_h` cycles, 20 switches lose nothing | 3.24 cycles; 20 switches, no write lost, duplicated or reordered | clock switch bench, bench `rate_switch`, chan-route-4 |
-| mutants caught | 85% of 30, 70% of 20 in control | top 96.7% and 100%; partition 90% and 90% | `make ci`, chan-route-4 |
-| static IR drop | <= 3% per rail (2% top, 1% partition) | partition VDD 0.60%, VSS 1.04% (missed); top not run | chan-route-4 |
-| DRC and LVS | clean | partition: 0 DRC violations, LVS passes; top not routed | chan-route-4 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | chan-route-4, `make ci` |
-| power | | partition 38.9 mW | chan-route-4 |
+| full-rate throughput | >= 800 writes per 1,000 `fab_clk` cycles | 1,000 | bench `workload_full`, chan-route-5 |
+| half-rate throughput | >= 500 | 629 | bench `workload_half`, chan-route-5 |
+| nak to first replayed flit | <= 6 `lclk` cycles | 6 | bench `nak_replay`, chan-route-5 |
+| rate switch | clock stopped <= 8 `lclk_h` cycles, 20 switches lose nothing | 3.24 cycles; 20 switches, no write lost, duplicated or reordered | clock switch bench, bench `rate_switch`, chan-route-5 |
+| mutants caught | 85% of 30, 70% of 20 in control | top 96.7% and 100%; partition 90% and 90% | `make ci`, chan-route-5 |
+| static IR drop | <= 3% per rail (2% top, 1% partition) | partition VDD 0.60%, VSS 1.04% (missed); top not run | chan-route-5 |
+| DRC and LVS | clean | partition: 0 DRC violations, LVS passes; top not routed | chan-route-5 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | chan-route-5, `make ci` |
+| power | | partition 38.9 mW | chan-route-5 |
 
 ## Closed and open
 
@@ -56,15 +58,18 @@ Closed:
 - The four-state power-up simulation of both netlists (`tests/xsim/run.sh`), in CI.
 - The partition to GDS with no DRC violation, LVS, equivalence, RTL comparison, crossings,
   electrical rules and the `lclk` insertion limit passing, and setup met in every mode.
+- The gate-level bench on the partition's final netlist from random, all-ones and zero starts
+  (run chan-route-5).
 - Coverage in CI at both levels.
 
 Open (each miss with its figure also stands in `signoff/pending`):
-- The partition: hold from `scan_in` and at the flit outputs at FF, VSS drop 0.04 points over its
-  share, the gate-level bench (its idle check now waits the 16-cycle power-up reset; not yet
-  rerun), `lclk` skew 1.6 ps over, `fab_clk` over the plan's 250 ps share.
+- The partition: shift hold from `scan_in[6]` and flit output hold at FF, VSS drop 0.04 points
+  over its share, `lclk` skew 1.9 ps over in full and 64 ps over in half (the switch's synchronizers),
+  `fab_clk` over the plan's 250 ps share.
 - The top: its tree misses 595 ps and 100 ps; it is not routed, so its GDS, whole `signoff run`,
-  flat timing across the hierarchy and IR drop are not run. Global routing needed 30 rounds
-  to clear the descriptor bus's drop into the partitions at the band's centre.
+  flat timing across the hierarchy and IR drop are not run. Global routing left 9 overflowed
+  places at the descriptor bus's drop into the partitions at the band's centre (run
+  top-route-1).
 - The bridge is 1.23 times the specification's 101,000 instances at synthesis, and the top's own
   logic is 66,549 cells against an estimate of 17,000; the line table and the tracker are most
   of it. The locked cell counts (42,000 and 34,000) are twice the specification's estimates.
@@ -78,13 +83,14 @@ Open (each miss with its figure also stands in `signoff/pending`):
 
 The RTL is frozen at commit 942f19a: the last changes were a packed array in `wtb_windows`
 (the RTL comparison's naming, run chan-route-3) and the assertions' arming by reset (the
-gate-level bench, runs chan-route-2 and chan-route-3). From here the RTL changes only for a
+gate-level bench, runs chan-route-2 and chan-route-3). The bench's idle check changed after
+that (commit 49b1302), since it asked more of the power-up reset than the interface does. From here the RTL changes only for a
 reason from a report, a review or a failing test, named in the commit.
 
 ## Use
 
-The test command is `make ci`. CI runs it from `.ci/run` on a clean checkout, in about
-25 minutes on 8 cores:
+The test command is `make ci`. CI runs it from `.ci/run` on a clean checkout; it passed on
+a clean clone of f31e415 with an empty `HOME` in 15 min 26 s on this machine:
 
 - `signoff run --only lock,design,bench,coverage,mutants` on both levels (the top-level bench, 12 runs),
 - the partition through global placement, `signoff run --early` on it, the project's floorplan
