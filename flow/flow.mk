@@ -29,13 +29,16 @@ top_results = $(FLOW_BUILD)/wtb_top/results/asap7/wtb_top/$(FLOW_VARIANT)
 chan_abstract = $(FLOW_BUILD)/wtb_chan/abstract
 
 # ORFS follows neither the files that the mode file sources nor its own settings and hooks, and
-# 1_synth.sdc holds what it read of the constraints. A change in any of them takes the flow back
-# to that point, after synthesis.
+# 1_synth.sdc holds what it read of the constraints. A change in the content of any of them
+# takes the flow back to that point, after synthesis; a fresh checkout with the same files
+# keeps the build.
 FLOW_SDC_PARTS = flow full clocks electrical ports crossings
-refresh_sdc = if [ -f $(2)/1_synth.sdc ] && [ -n "$$(find \
-  $(foreach part,$(FLOW_SDC_PARTS),$(FLOW_ROOT)/constraints/$(1)/$(part).sdc) \
-  $(FLOW_ROOT)/flow/$(1) $(FLOW_ROOT)/flow/common -newer $(2)/1_synth.sdc)" ]; then \
-  rm -f $(2)/1_synth.odb $(2)/1_synth.sdc; fi
+flow_inputs = $(wildcard $(foreach part,$(FLOW_SDC_PARTS),$(FLOW_ROOT)/constraints/$(1)/$(part).sdc)) \
+  $(sort $(wildcard $(FLOW_ROOT)/flow/$(1)/*) $(wildcard $(FLOW_ROOT)/flow/common/*))
+refresh_sdc = sum=$$(cat $(call flow_inputs,$(1)) | sha256sum | cut -d' ' -f1); \
+  if [ -f $(2)/1_synth.sdc ] && [ "$$sum" != "$$(cat $(2)/flow_inputs.sha256 2>/dev/null)" ]; then \
+    rm -f $(2)/1_synth.odb $(2)/1_synth.sdc; fi; \
+  mkdir -p $(2) && echo "$$sum" > $(2)/flow_inputs.sha256
 
 .PHONY: chan-synth chan-floorplan chan-place chan-cts chan-route chan-final chan-abstract
 chan-synth:
@@ -67,6 +70,19 @@ top-hold:
 	for mode in $(FLOW_MODES); do \
 	  $(call orfs_run,wtb_top,flow/common/hold_pad.tcl,4_cts,$$mode,,hold_pad_$$mode) || exit 1; \
 	done
+
+# hold padding and macro clock buffer moves on the routed partition, from its sign-off
+# parasitics, as the eco variant
+.PHONY: chan-eco
+chan-eco: FLOW_VARIANT = eco
+chan-eco:
+	mkdir -p $(chan_results)
+	cd $(FLOW_BUILD)/wtb_chan/results/asap7/wtb_chan/base && cp 5_route.odb 5_route.sdc 6_final.* 6_1_fill.* $(chan_results)/
+	for mode in $(FLOW_MODES) ""; do \
+	  $(call orfs_run,wtb_chan,flow/wtb_chan/eco.tcl,6_final,$$mode,,eco_$${mode:-route}) \
+	    CORNERS="slow typical fast" ECO_PARASITICS=$(FLOW_ROOT)/build/signoff/wtb_chan/parasitics || exit 1; \
+	done
+	$(call orfs,wtb_chan,do-6_report do-gds)
 
 # Each corner's timing view is written in a session of its own, since a session with both
 # corners gives the fast view the slow clock-to-output.
@@ -102,7 +118,8 @@ top-cts:
 	$(call orfs,wtb_top,cts)
 top-route:
 	$(call refresh_sdc,wtb_top,$(top_results))
-	$(call orfs,wtb_top,route)
+	$(call orfs_run,wtb_top,flow/wtb_top/global_route.tcl,,,,5_1_grt)
+	$(call orfs,wtb_top,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 top-final:
 	$(call refresh_sdc,wtb_top,$(top_results))
 	$(call orfs,wtb_top,finish)

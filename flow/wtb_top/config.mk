@@ -18,6 +18,8 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)
 RAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LIBS = $(RAM_LIBS) $(CHAN_ABSTRACT)/wtb_chan_slow.lib
 export GDS_ALLOW_EMPTY = fake.*
+CHAN_GDS ?= $(PROJECT_ROOT)/build/flow/wtb_chan/results/asap7/wtb_chan/base/6_final.gds
+export ADDITIONAL_GDS = $(CHAN_GDS)
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -73,10 +75,7 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 
-# Global routing brought the overflow at the descriptor bus's drop into the partitions (the
-# band's centre) from 7,442 places to 1 in 30 rounds, and then stopped (GRT-0116); detailed
-# routing takes the last one.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Global routing is the top's own stage, flow/wtb_top/global_route.tcl (make top-route).
 
 # routing layers, M8 and M9 for the supply mesh only
 export MIN_ROUTING_LAYER = M2
@@ -93,3 +92,6 @@ export CAP_MARGIN = 15
 # The stage reports' power estimate crashes OpenSTA (signal 11 in Power::findActivity) on this
 # design, so the flow writes its own summary instead.
 export SKIP_REPORT_METRICS = 1
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/wtb_top/final_report.tcl

@@ -1,0 +1,13 @@
+# The clock gates' copies made ahead of the tree leave their enable and test-enable nets
+# unbuffered (the tree's stage repairs timing only), and the flow's repair on global-route
+# parasitics took an hour for a quarter of the nets. Slew and load are therefore repaired on
+# placement parasitics, as in the placement stage, with the new cells routed incrementally.
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+detailed_placement
+check_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
