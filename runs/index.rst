@@ -168,3 +168,13 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 9
      -
      - not recorded
+   * - :doc:`top-route-2`
+     - 29100cf
+     - ``wtb_top``
+     - global route (no overflow) and its slew repair; detailed routing stopped in its second pass
+     - -5.0 (global route, flow constraints)
+     - not recorded
+     - -84.8 (global route, flow constraints)
+     - 0
+     - 118,112 (router, first pass)
+     - not recorded

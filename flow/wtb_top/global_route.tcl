@@ -4,8 +4,8 @@ load_design 4_cts.odb 4_cts.sdc
 # The overflow lies only at the partitions' north corners by the die's centre, in the cells of
 # the routing grid that straddle a partition's edge, where about 700 descriptor and return
 # wires a partition drop onto M5 pins 3.5 tracks apart; no layer is above 37% used. At the
-# platform's 25% layer adjustment 3 places were left after 30 rounds (run top-route-1), at 15%
-# none after 15 rounds (run top-route-2). Congestion is allowed, so that a place or two left
+# platform's 25% layer adjustment 30 rounds left an overflow of 3 (run top-route-1), at 15%
+# 15 rounds left none (run top-route-2). Congestion is allowed, so that a place or two left
 # goes to detailed routing, which meets the pins as they are; the flow's own stage stops at it
 # in its incremental steps.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15

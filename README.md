@@ -14,19 +14,20 @@ placed four times along the top's south edge, each copy with a replay ring of fo
 The design is **not signed off**. Both levels are synthesized at full size and placed
 (milestone 1). The partition has been taken to GDS five times with a whole `signoff run`; the
 last one, run chan-route-5 (commit 49b1302), passes 24 checks, with ir and slack open in
-`signoff/pending`, and gatesim failing only on its pending row, which this commit removes since
-the gate-level bench now passes. The top has its clock tree and hold
-stage; global routing left 9 overflowed places after 30 rounds (run top-route-1), and its
-detailed routing, GDS, whole run, flat timing and IR drop are not run.
-RTL freeze is declared at commit 942f19a (below). The figures come from the runs named in the
-last column, recorded in `runs/` with their commits.
+`signoff/pending` (its gatesim failure was only the stale pending row, since removed). The top
+has its clock tree, its hold stage and a global route without overflow, repaired for slew and
+load (run top-route-2, commit 29100cf); its detailed routing was stopped in its second pass
+(118,112 violations after the first, nine tenths of them on M2 to M4), so the top's GDS, whole
+`signoff run`, flat timing across the hierarchy and IR drop are not run. RTL freeze is declared
+at commit 942f19a (below). The figures come from the runs named in the last column, recorded in
+`runs/` with their commits.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, every mode, `fab_clk` 0.943 ns | slack >= 0 after routing | routed partition: full +20.9 ps, half +29.1 ps, shift +492.8 ps; top not routed | chan-route-5 |
-| hold at SS and FF, every mode | slack >= 0 | routed partition: shift -23.8 ps (from `scan_in[6]`), flit outputs -4.7 ps (full) and -5.9 ps (half) at FF; full and half otherwise met; top not routed | chan-route-5 |
+| setup at SS, every mode, `fab_clk` 0.943 ns | slack >= 0 after routing | routed partition: full +20.9 ps, half +29.1 ps, shift +492.8 ps; top -5.0 ps at global-route estimates with the flow's constraints, not detail-routed | chan-route-5, top-route-2 |
+| hold at SS and FF, every mode | slack >= 0 | routed partition: shift -23.8 ps (from `scan_in[6]`), flit outputs -4.7 ps (full) and -5.9 ps (half) at FF; full and half otherwise met; top -84.8 ps at global-route estimates with the flow's constraints | chan-route-5, top-route-2 |
 | `fab_clk` insertion and skew, top pin to any flop | <= 595 ps, <= 100 ps | top's own registers 411 to 633 ps, 222 ps skew (missed); partition alone 260 to 295 ps, 35 ps skew; flat not run | top-cts-3, chan-route-5 (`make chan-clocks` on `6_final`) |
 | `lclk` insertion and skew, partition pin through the mux | <= 350 ps, <= 80 ps | full: 262 to 344 ps, 81.9 ps skew; half: 139 to 283 ps, 144 ps skew (both missed: the clock switch's own synchronizers on the pin nets are not balanced with the tree); flit-port registers within 18.9 ps | chan-route-5 |
 | SLVT share of cells | <= 32% | partition 4.8%, top 7.4% | chan-route-5, top-cts-3 |
@@ -66,10 +67,23 @@ Open (each miss with its figure also stands in `signoff/pending`):
 - The partition: shift hold from `scan_in[6]` and flit output hold at FF, VSS drop 0.04 points
   over its share, `lclk` skew 1.9 ps over in full and 64 ps over in half (the switch's synchronizers),
   `fab_clk` over the plan's 250 ps share.
-- The top: its tree misses 595 ps and 100 ps; it is not routed, so its GDS, whole `signoff run`,
-  flat timing across the hierarchy and IR drop are not run. Global routing left 9 overflowed
-  places at the descriptor bus's drop into the partitions at the band's centre (run
-  top-route-1).
+- The top: its tree misses 595 ps and 100 ps. Its detailed routing was stopped in its second
+  pass: the first left 118,112 violations, nine tenths on M2 to M4 over the whole die, where
+  the global route's 15% layer adjustment filled the lower layers further than the router can
+  follow (run top-route-2). Its GDS, whole `signoff run`, flat timing across the hierarchy and
+  IR drop are not run.
+- The partition's ECO stage (`make chan-eco`, `flow/wtb_chan/eco.tcl`: delay cells from
+  sign-off's parasitics within every mode's setup slack, and the ring macros' clock buffers
+  moved onto a supply strap) has been run through its timing sessions but not to its end, so it
+  has no sign-off figures. Its sessions found that the two chains which start in the link
+  domain (`scan_in[6]` and `scan_in[7]`) cannot be closed by a delay cell: the same scan inputs
+  keep 42.3 and 38.2 ps of setup at SS in `full` and `half`, and a cell that gains 23 ps at FF
+  costs about 55 ps at SS.
+- The flow's own sessions in `shift` (the hold stage, `flow/common/hold_pad.tcl`) leave every
+  register behind a clock gate untimed: the ASAP7 clock gate's arc holds only
+  when `(ENA) + (!ENA * SE)`, which OpenSTA never takes as met with SE held at 1. The ECO
+  stage's sessions read copies of the sequential libraries without that condition; the hold
+  stage does not yet.
 - The bridge is 1.23 times the specification's 101,000 instances at synthesis, and the top's own
   logic is 66,549 cells against an estimate of 17,000; the line table and the tracker are most
   of it. The locked cell counts (42,000 and 34,000) are twice the specification's estimates.
@@ -111,6 +125,8 @@ Other targets:
 | `make chan-timing`, `make top-timing` | every mode at both corners on the placed database |
 | `make chan-hold`, `make top-hold` | delay cells after the tree for the hold misses that repair left, each mode in a session of its own |
 | `make chan-route`, `make chan-final` | the partition through routing to GDS |
+| `make chan-eco` | delay cells and clock buffer moves on the routed partition from its sign-off parasitics, in the flow variant `eco` (not yet run to its end) |
+| `make top-route` | the top's own global route stage with its slew and load repair, then the flow's detailed routing |
 | `make top-abstract` | the top's LEF and Liberty views, one session a corner |
 | `make flat-timing` | every mode and corner across the hierarchy in `sta`, from both levels' whole runs (`flat-timing-bad` must fail) |
 | `make views` | the hand-off views of both levels in `build/views`: GDS, LEF, netlist, Liberty and SPEF of each corner, one SDC per mode, a MANIFEST |
