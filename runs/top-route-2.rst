@@ -94,11 +94,12 @@ The first pass's violations by type and layer::
   Short                0  12198    865   6717    251   6838    192   1104     58    671     17     28
   eolKeepOut           0  15963      0   7729      0  11630      0   1882      0    466      0     45
 
-Nine tenths of them lie on M2 to M4 and their vias, spread over the whole die, and few on M5,
-where the global route's only tight places were; the wire on M5 to M7 (409 mm) is a quarter of
-the total (1,593 mm). The 15% adjustment let global routing fill the lower layers further than
-detailed routing can follow them; the partition, at the platform's 25%, left 6,570 after its
-first pass.
+Nine tenths of them lie on M2 to M4 and their vias, and few on M5, where the global route's
+only tight places were; the wire on M5 to M7 (409 mm) is a quarter of the total (1,593 mm).
+Where on the die they lie was not read, since the router writes its report only at the end.
+The likely cause, not yet tested, is the 15% adjustment, which lets global routing fill the
+lower layers further than detailed routing can follow them; the partition, at the platform's
+25%, left 6,570 after its first pass.
 
 Next: global routing with the platform's adjustment on M2 to M4 and a lower one only on the
 vertical layers where the partitions' pins take the wires (M5 and M7), then detailed routing with

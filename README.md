@@ -68,10 +68,10 @@ Open (each miss with its figure also stands in `signoff/pending`):
   over its share, `lclk` skew 1.9 ps over in full and 64 ps over in half (the switch's synchronizers),
   `fab_clk` over the plan's 250 ps share.
 - The top: its tree misses 595 ps and 100 ps. Its detailed routing was stopped in its second
-  pass: the first left 118,112 violations, nine tenths on M2 to M4 over the whole die, where
-  the global route's 15% layer adjustment filled the lower layers further than the router can
-  follow (run top-route-2). Its GDS, whole `signoff run`, flat timing across the hierarchy and
-  IR drop are not run.
+  pass: the first left 118,112 violations, nine tenths on M2 to M4 and their vias; the likely
+  cause, not yet tested, is the global route's 15% layer adjustment, which lets it fill the
+  lower layers further than the router can follow (run top-route-2). Its GDS, whole
+  `signoff run`, flat timing across the hierarchy and IR drop are not run.
 - The partition's ECO stage (`make chan-eco`, `flow/wtb_chan/eco.tcl`: delay cells from
   sign-off's parasitics within every mode's setup slack, and the ring macros' clock buffers
   moved onto a supply strap) has been run through its timing sessions but not to its end, so it
