@@ -74,8 +74,10 @@ Open (each miss with its figure also stands in `signoff/pending`):
   `signoff run`, flat timing across the hierarchy and IR drop are not run.
 - The partition's ECO stage (`make chan-eco`, `flow/wtb_chan/eco.tcl`: delay cells from
   sign-off's parasitics within every mode's setup slack, and the ring macros' clock buffers
-  moved onto a supply strap) has been run through its timing sessions but not to its end, so it
-  has no sign-off figures. Its sessions found that the two chains which start in the link
+  moved onto a supply strap) has been run to its detailed routing, which stopped in its second
+  pass with DRT-1231 on two register pins that the ECO did not touch
+  (`u_dsc_queue.entry_data[1366]/SI` and `[317]/D`, no access point); those nets' wires need
+  destroying too. It has no sign-off figures. Its sessions found that the two chains which start in the link
   domain (`scan_in[6]` and `scan_in[7]`) cannot be closed by a delay cell: the same scan inputs
   keep 42.3 and 38.2 ps of setup at SS in `full` and `half`, and a cell that gains 23 ps at FF
   costs about 55 ps at SS.
@@ -125,7 +127,7 @@ Other targets:
 | `make chan-timing`, `make top-timing` | every mode at both corners on the placed database |
 | `make chan-hold`, `make top-hold` | delay cells after the tree for the hold misses that repair left, each mode in a session of its own |
 | `make chan-route`, `make chan-final` | the partition through routing to GDS |
-| `make chan-eco` | delay cells and clock buffer moves on the routed partition from its sign-off parasitics, in the flow variant `eco` (not yet run to its end) |
+| `make chan-eco` | delay cells and clock buffer moves on the routed partition from its sign-off parasitics, in the flow variant `eco` (its detailed routing stops with DRT-1231 so far) |
 | `make top-route` | the top's own global route stage with its slew and load repair, then the flow's detailed routing |
 | `make top-abstract` | the top's LEF and Liberty views, one session a corner |
 | `make flat-timing` | every mode and corner across the hierarchy in `sta`, from both levels' whole runs (`flat-timing-bad` must fail) |
