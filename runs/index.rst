@@ -178,3 +178,13 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 0
      - 118,112 (router, first pass)
      - not recorded
+   * - :doc:`chan-eco-1`
+     - this commit
+     - ``wtb_chan``
+     - ECO on ``6_final`` (variant ``eco``), not adopted
+     - -3.3 (flit output, sign-off)
+     - -5.7
+     - -12.3 (shift, sign-off)
+     - 0
+     - 0
+     - not recorded

@@ -200,7 +200,12 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+
+# A new cell abutting a register left its D or SI pin without an access point (DRT-1231), so
+# the moving cells keep a site of space on each side.
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
@@ -220,6 +225,23 @@ set changed_nets [lsort -unique $changed_nets]
 foreach net $changed_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# The router stopped on these untouched pins without an access point (DRT-1231) while the
+# padding was rerouted, so their nets are rerouted too.
+foreach {name pin} {
+  {u_dsc_queue.entry_data\[1366\]$_DFFE_PP_} SI
+  {u_dsc_queue.entry_data\[317\]$_DFFE_PP_} D
+} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 951 "no instance $name"
+  }
+  set net [[$inst findITerm $pin] getNet]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    lappend changed_nets $net
   }
 }
 global_route -end_incremental
