@@ -17,11 +17,11 @@ Instances
      - place
      - macros
    * - ``wtb_top``
-     - top level, about 560 by 215 um
+     - top level, 533.52 by 233.28 um
      - one per chiplet
      - 8 ``fakeram_256x128``, 2 ``fakeram_256x64``
    * - ``u_chan0`` to ``u_chan3``
-     - ``wtb_chan``, about 128 by 64 um
+     - ``wtb_chan``, 123.66 by 61.83 um
      - in a row on the south edge of the top, west to east, 12 um apart
      - 4 ``fakeregfile_64x64`` each
 

@@ -1256,10 +1256,10 @@ M6.
 Top
 ~~~
 
-The top is about 560 by 215 um, to be corrected from the first synthesis. The four
+The top is 533.52 by 233.28 um, corrected from the first synthesis and the route. The four
 partitions sit in a row on the south edge with channels of 12 um (4 x 128 + 3 x 12 = 548 um).
-Above them lies the distributor band of about 40 um with the descriptor register at its
-centre and the return merge. The ten SRAMs stand in one row above the band, interleaved by
+Above them lies the distributor band of 60 um with the descriptor register at its centre
+and the return merge. The ten SRAMs stand in one row above the band, interleaved by
 bank (bank 0 macro 0, bank 1 macro 0 and so on) so that the bank mux is short, each with a
 6 um pin channel on its west side. The row is 10 x (16.72 + 6) = 227 um wide and 84 um tall.
 The line table and stream lists fill the space beside the SRAM row next to the distributor.
@@ -1360,8 +1360,10 @@ Descriptor bus width
 The header is 5 + 10 + 8 + 4 + 42 + 64 = 133 bits and the line 512 bits, so the bus is 645
 bits, and with four valids and two kind bits 651 wires run from the descriptor register to
 every partition. Horizontal tracks in the band are about 26 per um on M2, 21 on M4 and 16 on
-M6. With half of M4 and M6 and a quarter of M2 the bus needs about 26 um of the 40 um band,
-which leaves room for the return merge and the repeaters. The farthest partition pin is about
+M6. With half of M4 and M6 and a quarter of M2 the bus needs about 26 um of the band. The
+band was first 40 um, and there the bus, the return merge, the repeaters and the band's own
+cells took 60 to 100% of the M2 to M4 tracks along its whole length, beyond what detailed
+routing could follow (run top-route-2), so the band is 60 um and the die 233.28 um tall. The farthest partition pin is about
 300 um from the descriptor register. The partition's fabric ports give the top's side 60% of
 the period (566 ps) and the partition's side the remaining 377 ps.
 

@@ -179,7 +179,7 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 118,112 (router, first pass)
      - not recorded
    * - :doc:`chan-eco-1`
-     - this commit
+     - acb8208
      - ``wtb_chan``
      - ECO on ``6_final`` (variant ``eco``), not adopted
      - -3.3 (flit output, sign-off)

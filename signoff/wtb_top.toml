@@ -83,33 +83,44 @@ from = ["u_regs.we_pin", "u_regs.addr_pin*", "u_regs.wdata_pin*", "u_regs.read_h
 reason = "address, data and read data held while the request or acknowledge is open, sampled only after its synchronizer"
 
 # supplies from the microbumps, 50 um apart for each rail: VDD bumps over the M9 VDD straps
-# (x = 31.08 + 50k um) at y = 25, 75, 125 and 175 um, VSS bumps over the VSS straps
+# (x = 31.08 + 50k um) at y = 25, 75, 125, 175 and 225 um, VSS bumps over the VSS straps
 # (x = 6.08 + 50k um) at y = 50, 100, 150 and 200 um, each bump's 16 um pad taken as three
 # points along its strap
 [power]
 sources.VDD = [
   ["M9", 31.08, 18], ["M9", 31.08, 25], ["M9", 31.08, 32], ["M9", 31.08, 68], ["M9", 31.08, 75], ["M9", 31.08, 82],
   ["M9", 31.08, 118], ["M9", 31.08, 125], ["M9", 31.08, 132], ["M9", 31.08, 168], ["M9", 31.08, 175], ["M9", 31.08, 182],
+  ["M9", 31.08, 218], ["M9", 31.08, 225], ["M9", 31.08, 232],
   ["M9", 81.08, 18], ["M9", 81.08, 25], ["M9", 81.08, 32], ["M9", 81.08, 68], ["M9", 81.08, 75], ["M9", 81.08, 82],
   ["M9", 81.08, 118], ["M9", 81.08, 125], ["M9", 81.08, 132], ["M9", 81.08, 168], ["M9", 81.08, 175], ["M9", 81.08, 182],
+  ["M9", 81.08, 218], ["M9", 81.08, 225], ["M9", 81.08, 232],
   ["M9", 131.08, 18], ["M9", 131.08, 25], ["M9", 131.08, 32], ["M9", 131.08, 68], ["M9", 131.08, 75], ["M9", 131.08, 82],
   ["M9", 131.08, 118], ["M9", 131.08, 125], ["M9", 131.08, 132], ["M9", 131.08, 168], ["M9", 131.08, 175], ["M9", 131.08, 182],
+  ["M9", 131.08, 218], ["M9", 131.08, 225], ["M9", 131.08, 232],
   ["M9", 181.08, 18], ["M9", 181.08, 25], ["M9", 181.08, 32], ["M9", 181.08, 68], ["M9", 181.08, 75], ["M9", 181.08, 82],
   ["M9", 181.08, 118], ["M9", 181.08, 125], ["M9", 181.08, 132], ["M9", 181.08, 168], ["M9", 181.08, 175], ["M9", 181.08, 182],
+  ["M9", 181.08, 218], ["M9", 181.08, 225], ["M9", 181.08, 232],
   ["M9", 231.08, 18], ["M9", 231.08, 25], ["M9", 231.08, 32], ["M9", 231.08, 68], ["M9", 231.08, 75], ["M9", 231.08, 82],
   ["M9", 231.08, 118], ["M9", 231.08, 125], ["M9", 231.08, 132], ["M9", 231.08, 168], ["M9", 231.08, 175], ["M9", 231.08, 182],
+  ["M9", 231.08, 218], ["M9", 231.08, 225], ["M9", 231.08, 232],
   ["M9", 281.08, 18], ["M9", 281.08, 25], ["M9", 281.08, 32], ["M9", 281.08, 68], ["M9", 281.08, 75], ["M9", 281.08, 82],
   ["M9", 281.08, 118], ["M9", 281.08, 125], ["M9", 281.08, 132], ["M9", 281.08, 168], ["M9", 281.08, 175], ["M9", 281.08, 182],
+  ["M9", 281.08, 218], ["M9", 281.08, 225], ["M9", 281.08, 232],
   ["M9", 331.08, 18], ["M9", 331.08, 25], ["M9", 331.08, 32], ["M9", 331.08, 68], ["M9", 331.08, 75], ["M9", 331.08, 82],
   ["M9", 331.08, 118], ["M9", 331.08, 125], ["M9", 331.08, 132], ["M9", 331.08, 168], ["M9", 331.08, 175], ["M9", 331.08, 182],
+  ["M9", 331.08, 218], ["M9", 331.08, 225], ["M9", 331.08, 232],
   ["M9", 381.08, 18], ["M9", 381.08, 25], ["M9", 381.08, 32], ["M9", 381.08, 68], ["M9", 381.08, 75], ["M9", 381.08, 82],
   ["M9", 381.08, 118], ["M9", 381.08, 125], ["M9", 381.08, 132], ["M9", 381.08, 168], ["M9", 381.08, 175], ["M9", 381.08, 182],
+  ["M9", 381.08, 218], ["M9", 381.08, 225], ["M9", 381.08, 232],
   ["M9", 431.08, 18], ["M9", 431.08, 25], ["M9", 431.08, 32], ["M9", 431.08, 68], ["M9", 431.08, 75], ["M9", 431.08, 82],
   ["M9", 431.08, 118], ["M9", 431.08, 125], ["M9", 431.08, 132], ["M9", 431.08, 168], ["M9", 431.08, 175], ["M9", 431.08, 182],
+  ["M9", 431.08, 218], ["M9", 431.08, 225], ["M9", 431.08, 232],
   ["M9", 481.08, 18], ["M9", 481.08, 25], ["M9", 481.08, 32], ["M9", 481.08, 68], ["M9", 481.08, 75], ["M9", 481.08, 82],
   ["M9", 481.08, 118], ["M9", 481.08, 125], ["M9", 481.08, 132], ["M9", 481.08, 168], ["M9", 481.08, 175], ["M9", 481.08, 182],
+  ["M9", 481.08, 218], ["M9", 481.08, 225], ["M9", 481.08, 232],
   ["M9", 531.08, 18], ["M9", 531.08, 25], ["M9", 531.08, 32], ["M9", 531.08, 68], ["M9", 531.08, 75], ["M9", 531.08, 82],
   ["M9", 531.08, 118], ["M9", 531.08, 125], ["M9", 531.08, 132], ["M9", 531.08, 168], ["M9", 531.08, 175], ["M9", 531.08, 182],
+  ["M9", 531.08, 218], ["M9", 531.08, 225], ["M9", 531.08, 232],
 ]
 sources.VSS = [
   ["M9", 6.08, 43], ["M9", 6.08, 50], ["M9", 6.08, 57], ["M9", 6.08, 93], ["M9", 6.08, 100], ["M9", 6.08, 107],

@@ -1,5 +1,25 @@
 source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# ASAP7's clock gate times its clock arc only when "(ENA) + (!ENA * SE)", which OpenSTA never
+# takes as met with SE held at 1, so in shift every gated register went untimed. The session
+# reads copies of the sequential libraries without that condition.
+set library_dir $::env(OBJECTS_DIR)/hold_lib
+file mkdir $library_dir
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    if {[string match *_SEQ_* [file tail $library]]} {
+      set file [open $library]
+      set text [read $file]
+      close $file
+      set library $library_dir/[file tail $library]
+      set file [open $library w]
+      puts -nonewline $file [string map {{when : "(ENA) + (!ENA * SE)";} {}} $text]
+      close $file
+    }
+    read_liberty -corner $corner $library
+  }
+}
 read_db $::env(RESULTS_DIR)/4_cts.odb
 
 # The flow repairs hold with its own constraints, which time full rate only, and it leaves a
@@ -44,6 +64,11 @@ proc port_delay_pin {name} {
     return ""
   }
   set inst [$driver getInst]
+  # A partition's output that drives the port straight has no input of its own to pad: its
+  # first input pin took a chain of 300 cells that way in shift.
+  if {[[$inst getMaster] isBlock]} {
+    return ""
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
       return [get_pins [$inst getName]/[[$iterm getMTerm] getName]]

@@ -41,11 +41,13 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(RAM_LIBS) $(CHAN_ABSTRACT)/wtb
 
 # floorplan
 # Four partitions of 123.66 um in a row on the south edge with 12 um channels set the width.
-# Above them lie the 40 um distributor band, the 84 um SRAM row and 20 um for the ingress and
-# the tracker under the AXI pins, which set the height. The first synthesis at 8 streams has
-# 12,560 um2 of cells with their scan twins, a fifth of the space that the macros leave.
-export DIE_AREA ?= 0 0 533.52 211.68
-export CORE_AREA ?= 1.08 1.08 532.44 210.60
+# Above them lie the 60 um distributor band, the 84 um SRAM row and 20 um for the ingress and
+# the tracker under the AXI pins, which set the height. The band was first 40 um, where the
+# descriptor bus, the return merge and the band's own cells took 60 to 100% of the M2 to M4
+# tracks along its whole length, and detailed routing left 118,112 violations after its first
+# pass (run top-route-2).
+export DIE_AREA ?= 0 0 533.52 233.28
+export CORE_AREA ?= 1.08 1.08 532.44 232.20
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/wtb_top/footprint.tcl
@@ -53,7 +55,9 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/wtb_top/pdn.tcl
 
 # placement
-export PLACE_DENSITY = 0.68
+# At 0.68 the band's cells stood at up to 97% of their 10 um bins after repair (run top-route-2),
+# against 87% in the partition, which routes clean.
+export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # scan chains stitched by location once the cells are spread, and the link ports' buffers

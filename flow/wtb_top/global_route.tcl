@@ -1,14 +1,16 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 
-# The overflow lies only at the partitions' north corners by the die's centre, in the cells of
-# the routing grid that straddle a partition's edge, where about 700 descriptor and return
-# wires a partition drop onto M5 pins 3.5 tracks apart; no layer is above 37% used. At the
-# platform's 25% layer adjustment 30 rounds left an overflow of 3 (run top-route-1), at 15%
-# 15 rounds left none (run top-route-2). Congestion is allowed, so that a place or two left
-# goes to detailed routing, which meets the pins as they are; the flow's own stage stops at it
-# in its incremental steps.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
+# The overflow lay at the partitions' north corners by the die's centre, in the cells of the
+# routing grid that straddle a partition's edge, where about 700 descriptor and return wires a
+# partition drop onto M5 pins 3.5 tracks apart. At the platform's 25% layer adjustment 30 rounds
+# left an overflow of 3 (run top-route-1), at 15% 15 rounds left none but filled M2 to M4 in the
+# band beyond what detailed routing could follow (run top-route-2). The lower layers keep 25%,
+# and only M5 to M7, where the drops are, get 15%. Congestion is allowed, so that a place or two
+# left goes to detailed routing, which meets the pins as they are; the flow's own stage stops at
+# it in its incremental steps.
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.15
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose

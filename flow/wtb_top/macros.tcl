@@ -59,7 +59,7 @@ foreach entry $partitions {
 # The distributor band lies over the partitions and the SRAM row above it, centred on the
 # descriptor register, interleaved by bank so that the bank mux stays short. Each SRAM keeps a
 # channel on its west side, where all its pins are.
-set band 40.0
+set band 60.0
 set sram_channel 6.0
 set srams {}
 foreach k {0 1 2 3} {
