@@ -74,18 +74,20 @@ Open (each miss with its figure also stands in `signoff/pending`):
   `signoff run`, flat timing across the hierarchy and IR drop are not run.
 - The partition's ECO stage (`make chan-eco`, `flow/wtb_chan/eco.tcl`: delay cells from
   sign-off's parasitics within every mode's setup slack, and the ring macros' clock buffers
-  moved onto a supply strap) has been run to its detailed routing, which stopped in its second
-  pass with DRT-1231 on two register pins that the ECO did not touch
-  (`u_dsc_queue.entry_data[1366]/SI` and `[317]/D`, no access point); those nets' wires need
-  destroying too. It has no sign-off figures. Its sessions found that the two chains which start in the link
-  domain (`scan_in[6]` and `scan_in[7]`) cannot be closed by a delay cell: the same scan inputs
-  keep 42.3 and 38.2 ps of setup at SS in `full` and `half`, and a cell that gains 23 ps at FF
-  costs about 55 ps at SS.
-- The flow's own sessions in `shift` (the hold stage, `flow/common/hold_pad.tcl`) leave every
-  register behind a clock gate untimed: the ASAP7 clock gate's arc holds only
-  when `(ENA) + (!ENA * SE)`, which OpenSTA never takes as met with SE held at 1. The ECO
-  stage's sessions read copies of the sequential libraries without that condition; the hold
-  stage does not yet.
+  moved onto a supply strap) routes clean once the two nets whose pins lost their access point
+  (DRT-1231) are rerouted too (run chan-eco-1). It closes the flit output hold at FF but leaves
+  3.3 ps of output setup at SS on four flit outputs, brings the shift hold from `scan_in[6]` to
+  -12.3 ps, and leaves the VSS drop at 1.037%, whose worst point is a clock buffer that it did
+  not move. It is not adopted; its bench, equivalence and LVS were not run. Its sessions found
+  that the two chains which start in the link domain (`scan_in[6]` and `scan_in[7]`) cannot be
+  closed by a delay cell: the same scan inputs keep 42.3 and 38.2 ps of setup at SS in `full`
+  and `half`, and a cell that gains 23 ps at FF costs about 55 ps at SS.
+- In `shift`, OpenSTA leaves every register behind an ASAP7 clock gate untimed, since the
+  gate's arc holds only when `(ENA) + (!ENA * SE)`, which it never takes as met with SE held
+  at 1. The flow's hold stage and the ECO stage now read copies of the sequential libraries
+  without that condition. `signoff` reads the platform's libraries, and whether its shift
+  hold figures include those registers has not been checked. The partition's run chan-route-5
+  predates the change.
 - The bridge is 1.23 times the specification's 101,000 instances at synthesis, and the top's own
   logic is 66,549 cells against an estimate of 17,000; the line table and the tracker are most
   of it. The locked cell counts (42,000 and 34,000) are twice the specification's estimates.
@@ -127,7 +129,7 @@ Other targets:
 | `make chan-timing`, `make top-timing` | every mode at both corners on the placed database |
 | `make chan-hold`, `make top-hold` | delay cells after the tree for the hold misses that repair left, each mode in a session of its own |
 | `make chan-route`, `make chan-final` | the partition through routing to GDS |
-| `make chan-eco` | delay cells and clock buffer moves on the routed partition from its sign-off parasitics, in the flow variant `eco` (its detailed routing stops with DRT-1231 so far) |
+| `make chan-eco` | delay cells and clock buffer moves on the routed partition from its sign-off parasitics, in the flow variant `eco` |
 | `make top-route` | the top's own global route stage with its slew and load repair, then the flow's detailed routing |
 | `make top-abstract` | the top's LEF and Liberty views, one session a corner |
 | `make flat-timing` | every mode and corner across the hierarchy in `sta`, from both levels' whole runs (`flat-timing-bad` must fail) |
