@@ -188,3 +188,13 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 0
      - 0
      - not recorded
+   * - :doc:`top-route-3`
+     - 9794555
+     - ``wtb_top``
+     - global route (no overflow); first detailed-route pass
+     - -309.7 (global route, flow constraints)
+     - -129,709
+     - -62.8 (global route, flow constraints)
+     - 0
+     - 70,542 (router, first pass)
+     - not recorded, 46.1% placed

@@ -14,25 +14,25 @@ placed four times along the top's south edge, each copy with a replay ring of fo
 The design is **not signed off**. Both levels are synthesized at full size and placed
 (milestone 1). The partition has been taken to GDS five times with a whole `signoff run`; the
 last one, run chan-route-5 (commit 49b1302), passes 24 checks, with ir and slack open in
-`signoff/pending` (its gatesim failure was only the stale pending row, since removed). The top
-has its clock tree, its hold stage and a global route without overflow, repaired for slew and
-load (run top-route-2, commit 29100cf); its detailed routing was stopped in its second pass
-(118,112 violations after the first, nine tenths of them on M2 to M4), so the top's GDS, whole
-`signoff run`, flat timing across the hierarchy and IR drop are not run. RTL freeze is declared
-at commit 942f19a (below). The figures come from the runs named in the last column, recorded in
-`runs/` with their commits.
+`signoff/pending`. The top, now 233.28 um tall with a 60 um distributor band, has its clock
+tree, its hold stage and a global route without overflow (run top-route-3, commit 9794555);
+the first pass of its detailed routing left 70,542 violations (118,112 with the 40 um band),
+and the later passes have not been run, so the top's GDS, whole `signoff run`, flat timing
+across the hierarchy and IR drop are not run. RTL freeze is declared at commit 942f19a (below).
+The figures come from the runs named in the last column, recorded in `runs/` with their
+commits.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, every mode, `fab_clk` 0.943 ns | slack >= 0 after routing | routed partition: full +20.9 ps, half +29.1 ps, shift +492.8 ps; top -5.0 ps at global-route estimates with the flow's constraints, not detail-routed | chan-route-5, top-route-2 |
-| hold at SS and FF, every mode | slack >= 0 | routed partition: shift -23.8 ps (from `scan_in[6]`), flit outputs -4.7 ps (full) and -5.9 ps (half) at FF; full and half otherwise met; top -84.8 ps at global-route estimates with the flow's constraints | chan-route-5, top-route-2 |
+| setup at SS, every mode, `fab_clk` 0.943 ns | slack >= 0 after routing | routed partition: full +20.9 ps, half +29.1 ps, shift +492.8 ps; top -309.7 ps at global-route estimates with the flow's constraints (`link_req` across the die, clock gate enables), not detail-routed | chan-route-5, top-route-3 |
+| hold at SS and FF, every mode | slack >= 0 | routed partition: shift -23.8 ps (from `scan_in[6]`), flit outputs -4.7 ps (full) and -5.9 ps (half) at FF; full and half otherwise met; top -62.8 ps at global-route estimates with the flow's constraints, and 609 shift endpoints left by the hold stage at placement estimates | chan-route-5, top-route-3 |
 | `fab_clk` insertion and skew, top pin to any flop | <= 595 ps, <= 100 ps | top's own registers 411 to 633 ps, 222 ps skew (missed); partition alone 260 to 295 ps, 35 ps skew; flat not run | top-cts-3, chan-route-5 (`make chan-clocks` on `6_final`) |
 | `lclk` insertion and skew, partition pin through the mux | <= 350 ps, <= 80 ps | full: 262 to 344 ps, 81.9 ps skew; half: 139 to 283 ps, 144 ps skew (both missed: the clock switch's own synchronizers on the pin nets are not balanced with the tree); flit-port registers within 18.9 ps | chan-route-5 |
 | SLVT share of cells | <= 32% | partition 4.8%, top 7.4% | chan-route-5, top-cts-3 |
 | partition outline | 2:1, 54% utilization | 123.66 x 61.83 um (7,645.9 um2), 54.9% placed, 67.9% routed | chan-place-1, chan-route-5 |
-| top outline | partitions in a row, channels <= 12 um | 533.52 x 211.68 um (112,935 um2), 12 um channels | top-place-2 |
+| top outline | partitions in a row, channels <= 12 um | 533.52 x 233.28 um (124,459.5 um2), 12 um channels | top-route-3 |
 | size | about 101,000 instances, 26 macros | 124,001 cells at synthesis (66,549 top, 4 x 14,363), 26 macros | first synthesis |
 | full-rate throughput | >= 800 writes per 1,000 `fab_clk` cycles | 1,000 | bench `workload_full`, chan-route-5 |
 | half-rate throughput | >= 500 | 629 | bench `workload_half`, chan-route-5 |
@@ -67,11 +67,14 @@ Open (each miss with its figure also stands in `signoff/pending`):
 - The partition: shift hold from `scan_in[6]` and flit output hold at FF, VSS drop 0.04 points
   over its share, `lclk` skew 1.9 ps over in full and 64 ps over in half (the switch's synchronizers),
   `fab_clk` over the plan's 250 ps share.
-- The top: its tree misses 595 ps and 100 ps. Its detailed routing was stopped in its second
-  pass: the first left 118,112 violations, nine tenths on M2 to M4 and their vias; the likely
-  cause, not yet tested, is the global route's 15% layer adjustment, which lets it fill the
-  lower layers further than the router can follow (run top-route-2). Its GDS, whole
-  `signoff run`, flat timing across the hierarchy and IR drop are not run.
+- The top: its tree misses 595 ps and 100 ps (run top-cts-3), and the tree's hold repair adds
+  14,579 buffers. Its detailed routing has run only its first pass: 70,542 violations, 89% on
+  M2 to M4 and the vias between them, after the band was widened from 40 to 60 um (run top-route-3). The
+  next pass ran slower than the first (62,090 violations at 20% after 21 minutes). Its GDS,
+  whole `signoff run`, flat timing across the hierarchy and IR drop are not run. Setup at
+  global-route estimates is -309.7 ps (TNS -129.7 ns): the partitions' `link_req` into the
+  register file's status synchronizer runs 785 ps of wire across the die, and the clock gates'
+  copies reach their clock 107 ps ahead of the registers that drive their enables.
 - The partition's ECO stage (`make chan-eco`, `flow/wtb_chan/eco.tcl`: delay cells from
   sign-off's parasitics within every mode's setup slack, and the ring macros' clock buffers
   moved onto a supply strap) routes clean once the two nets whose pins lost their access point
