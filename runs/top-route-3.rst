@@ -94,6 +94,12 @@ register file's status synchronizer (a 943 ps maximum delay, of which 785 ps is 
 the die from ``u_chan3``), then the clock gates' enables (-265.5 ps, the gates' copies reach
 their clock 107 ps ahead of the launching registers). Total negative slack is -129,708.7 ps.
 
+The single pass ended as the first (70,542 violations, 58 min 38 s at 14 threads, 39.1 GB
+peak) and wrote ``5_route.odb`` and the router's report (48,061 markers). Binned by 20 um, the
+markers still lie along the band, y 60 to 120 um across the die's width, with up to 1,638 in one
+bin at x 100 um and under 100 in most bins above the SRAM row and in the channels; 7,579 of them
+(16%) involve a supply net. Which nets make the rest (the descriptor bus, its repeaters or the
+band's own logic) was not read.
+
 Not done: the route's later passes, the final stage, GDS, the whole sign-off run, flat timing
-and IR drop of the top. Where the remaining violations lie is in the router's report of the
-single-pass run, not yet read.
+and IR drop of the top.
