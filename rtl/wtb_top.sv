@@ -457,12 +457,14 @@ module wtb_top import wtb_pkg::*; (
   );
 
   // channel partitions
+  // Each partition's fab_clk pin is on the top's tree, after the top's test clock mux, as the
+  // clock plan has it; in shift the partition's own test mux takes its scan_clk pin.
   // Each scan chain runs through the four partitions and, once stitched, on through the top's
   // own flops, so scan_out is tied low here.
   logic [7:0] scan_chain [CHANNELS];
 
   wtb_chan u_chan0 (
-    .fab_clk         (fab_clk),
+    .fab_clk         (fab_clock),
     .fab_rst         (chan_rst[0]),
     .lclk_f          (lclk_f0),
     .lclk_h          (lclk_h0),
@@ -500,7 +502,7 @@ module wtb_top import wtb_pkg::*; (
   );
 
   wtb_chan u_chan1 (
-    .fab_clk         (fab_clk),
+    .fab_clk         (fab_clock),
     .fab_rst         (chan_rst[1]),
     .lclk_f          (lclk_f1),
     .lclk_h          (lclk_h1),
@@ -538,7 +540,7 @@ module wtb_top import wtb_pkg::*; (
   );
 
   wtb_chan u_chan2 (
-    .fab_clk         (fab_clk),
+    .fab_clk         (fab_clock),
     .fab_rst         (chan_rst[2]),
     .lclk_f          (lclk_f2),
     .lclk_h          (lclk_h2),
@@ -576,7 +578,7 @@ module wtb_top import wtb_pkg::*; (
   );
 
   wtb_chan u_chan3 (
-    .fab_clk         (fab_clk),
+    .fab_clk         (fab_clock),
     .fab_rst         (chan_rst[3]),
     .lclk_f          (lclk_f3),
     .lclk_h          (lclk_h3),
