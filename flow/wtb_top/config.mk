@@ -96,6 +96,11 @@ export CAP_MARGIN = 15
 # The stage reports' power estimate crashes OpenSTA (signal 11 in Power::findActivity) on this
 # design, so the flow writes its own summary instead.
 export SKIP_REPORT_METRICS = 1
+# The final report's drop analysis crashes OpenSTA in the same function (signal 11 in
+# Power::findActivity, run top-route-3's final stage), so the flow runs none; the sign-off
+# run's ir check gives the drop per rail.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/wtb_top/final_report.tcl
