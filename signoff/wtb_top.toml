@@ -49,6 +49,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches that the scan stitching puts at each hop between clock trees, transparent while the launching clock is low"
 
+# byte offset within a line
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_awaddr[2]", "s_axi_awaddr[3]", "s_axi_awaddr[4]", "s_axi_awaddr[5]"]
+reason = "a write covers one 64 B line and selects its bytes by s_axi_wstrb, so the byte offset within the line is not read"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -60,6 +66,28 @@ reason = "scan flops are swapped in on the floorplan and chained on the placed d
 scheme = "reset"
 from = ["fab_rst_n", "cfg_rst_n"]
 reason = "raw resets, each taken by the reset synchronizer of its clock"
+
+[[crossing]]
+scheme = "other"
+from = ["lrst_n*"]
+to = ["u_chan*.lrst_n"]
+reason = "each link reset into its partition, whose own reset synchronizer takes it; the partition's own run judges that synchronizer"
+
+# scan chain hops between clock trees
+# A partition's scan pins reach only the scan input of its first scan flop, or come from its
+# last; the partition's timing view shows them as data pins of its link clocks. In the
+# functional modes scan_en is 0 and no scan input is selected; in shift the hops are timed.
+[[crossing]]
+scheme = "other"
+from = ["scan_in*", "u_chan*.scan_out*"]
+to = ["u_chan*.scan_in*"]
+reason = "scan chain hop into a partition: the pin feeds the scan input of the partition's first scan flop, which scan_en = 0 leaves unselected in the functional modes"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.wdata_pin*"]
+to = ["scan_out*"]
+reason = "the last scan flop of a chain drives its scan_out port, which carries nothing in the functional modes"
 
 [[crossing]]
 scheme = "synchroniser"
