@@ -30,14 +30,27 @@ set file $::env(REPORTS_DIR)/clock_$::env(FLOW_STAGE)_$mode.txt
 set report [open $file w]
 puts $report "clock insertion and skew at the slow corner, mode $mode, stage $::env(FLOW_STAGE)"
 puts $report [format "%-10s %-10s %6s %9s %9s %9s" clock sinks count min_ps max_ps skew_ps]
-set failures {}
+set ::failures {}
 
-proc arrival_range {pins} {
+# A register's clock pin counts by its rising arrival. A pin that has only the falling one (a
+# lockup latch) counts by that less the half period, since every clock here has its falling
+# edge at half its period. A pin with neither is a failure.
+proc arrival_range {pins {half_period 0}} {
   set low 1e9
   set high -1e9
   foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival > 1e8} continue
+    set arrival ""
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if {$rise ne "" && abs($rise) < 1e8} {
+      set arrival $rise
+    } elseif {$fall ne "" && abs($fall) < 1e8} {
+      set arrival [expr {$fall - $half_period}]
+    }
+    if {$arrival eq ""} {
+      lappend ::failures "[get_full_name $pin] has no clock arrival"
+      continue
+    }
     set low [expr {min($low, $arrival)}]
     set high [expr {max($high, $arrival)}]
   }
@@ -64,12 +77,13 @@ foreach clock [get_clocks *] {
       lappend registers $pin
     }
   }
+  set half_period [expr {[get_property [get_clocks $name] period] / 2.0}]
   if {[llength $macros]} {
-    lassign [arrival_range $macros] low high
+    lassign [arrival_range $macros $half_period] low high
     puts $report [format "%-10s %-10s %6d %9.1f %9.1f %9.1f" $name macros [llength $macros] $low $high [expr {$high - $low}]]
   }
   if {[llength $registers] == 0} continue
-  lassign [arrival_range $registers] low high
+  lassign [arrival_range $registers $half_period] low high
   set skew [expr {$high - $low}]
   puts $report [format "%-10s %-10s %6d %9.1f %9.1f %9.1f" $name registers [llength $registers] $low $high $skew]
   foreach {pattern limit} $limits {

@@ -158,6 +158,12 @@ foreach line [split $annotation \n] {
   if {$section eq "" || ![regexp {^ (\S+)$} $line -> driver]} continue
   set pin [get_pins -quiet $driver]
   if {$section eq "unannotated" && [llength $pin] && [$pin net] eq "NULL"} continue
+  # an input port that nothing reads (the byte offset within a line) has no wire to annotate
+  set port [get_ports -quiet $driver]
+  if {$section eq "unannotated" && [llength $port]} {
+    set port_net [get_nets -quiet $driver]
+    if {![llength $port_net] || ![llength [get_pins -quiet -of_objects $port_net]]} continue
+  }
   set level [expr {[string match u_chan*/* $driver] ? "partition" : "top"}]
   dict incr bare $level,$section
   if {![dict exists $examples $level,$section] || [llength [dict get $examples $level,$section]] < 5} {
