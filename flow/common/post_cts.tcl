@@ -21,6 +21,62 @@ foreach {port gate} {lclk_f u_clk_switch.u_gate_f lclk_h u_clk_switch.u_gate_h} 
 }
 estimate_parasitics -placement
 
+# registers straight on their clock gate
+# The tree builder builds a subtree below every clock gate, three BUFx24 in two levels even for
+# a copy with seven registers. In the top these were some 3,000 BUFx24 and their nets in the
+# distributor band, where the router's first pass found 17% of its violations on clock nets,
+# and they put two buffer levels behind each gate. Where a gate's subtree holds at most
+# CTS_GATE_DIRECT_LOADS registers, the registers go onto the gate's own net and the subtree's
+# buffers go.
+if {[info exists ::env(CTS_GATE_DIRECT_LOADS)] && $::env(CTS_GATE_DIRECT_LOADS) > 0} {
+  set collapsed 0
+  set removed 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gclk [[$gate findITerm GCLK] getNet]
+    if {$gclk eq "NULL"} continue
+    set buffers {}
+    set buffer_nets {}
+    set sinks {}
+    set level [list $gclk]
+    while {[llength $level]} {
+      set next {}
+      foreach net $level {
+        foreach iterm [$net getITerms] {
+          if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+          set inst [$iterm getInst]
+          if {[string match BUF* [[$inst getMaster] getName]] && [string match clkbuf_* [$inst getName]]} {
+            lappend buffers $inst
+            set out [[$inst findITerm Y] getNet]
+            if {$out ne "NULL"} {
+              lappend next $out
+              lappend buffer_nets $out
+            }
+          } else {
+            lappend sinks $iterm
+          }
+        }
+      }
+      set level $next
+    }
+    if {![llength $buffers] || [llength $sinks] > $::env(CTS_GATE_DIRECT_LOADS)} continue
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $gclk
+    }
+    foreach inst $buffers {
+      odb::dbInst_destroy $inst
+    }
+    foreach net $buffer_nets {
+      odb::dbNet_destroy $net
+    }
+    incr collapsed
+    incr removed [llength $buffers]
+  }
+  utl::info FLW 937 "$collapsed clock gates drive their registers directly, $removed tree buffers removed"
+  estimate_parasitics -placement
+}
+
 # SRAM, ring and partition clock pins back on the tree
 # Each memory pin joins the ungated branch net nearest to it among those that arrive 40 to
 # 120 ps before the latest leaf of its tree, so that the macro is clocked a little ahead of the

@@ -56,8 +56,11 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/wtb_top/pdn.tcl
 
 # placement
 # At 0.68 the band's cells stood at up to 97% of their 10 um bins after repair (run top-route-2),
-# against 87% in the partition, which routes clean.
-export PLACE_DENSITY = 0.60
+# against 87% in the partition, which routes clean. At 0.60 they filled 58% of each 10 um row
+# of the band (y 70 to 90 um) while the rows beside the SRAMs stayed below 6%, and the router's
+# first pass left 70,542 violations there (run top-route-3); at 0.45 the band's rows hold 33 to
+# 42% and the M2 to M4 guide bins above 60% fall from 320 to 107 (run top-route-4).
+export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # scan chains stitched by location once the cells are spread, and the link ports' buffers
@@ -78,6 +81,9 @@ export BLOCK_CLOCK_LATENCY_PS ?= 310
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+# A clock gate copy drives at most 24 registers (flow/common/pre_cts.tcl), and drives them
+# itself once the tree is built (flow/common/post_cts.tcl).
+export CTS_GATE_DIRECT_LOADS ?= 24
 
 # Global routing is the top's own stage, flow/wtb_top/global_route.tcl (make top-route).
 
