@@ -38,6 +38,7 @@ module wtb_host #(
   localparam int RX_PIPE_DEPTH = 8;
   localparam int SENT_LIMIT = 256;
   localparam int REPLAY_BOUND = 6;
+  localparam int RING_FLITS = 64;
   localparam int OLD_ORDER_CYCLES = 3;
   localparam int RXACK_BOUND = 4;
   localparam int RESEND_CYCLES = 48;
@@ -209,6 +210,12 @@ module wtb_host #(
     if (sequence_distance(tx_seq, acked_through) < 512 && sequence_distance(tx_seq, acked_through) > model.ring_held_worst) begin
       model.ring_held_worst = sequence_distance(tx_seq, acked_through);
     end
+
+    // ring capacity
+    if (sequence_distance(tx_seq, acked_through) < 512 && sequence_distance(tx_seq, acked_through) > RING_FLITS) begin
+      model.fail($sformatf("channel %0d: flit %0d sent %0d places past the last acknowledged flit %0d, beyond the ring's %0d", CHANNEL, tx_seq, sequence_distance(tx_seq, acked_through), acked_through, RING_FLITS));
+    end
+
     // The rewind empties the skid, so a flit of the old order can follow a nak only from
     // the output register or the skid, at most three cycles after the nak.
     if (nak_open && nak_clean && tx_seq != nak_seq && int'(cycle - nak_cycle) > OLD_ORDER_CYCLES) begin

@@ -18,6 +18,8 @@ module wtb_tb;
   localparam int SCAN_LINK_CYCLES = 60;
   localparam int REUSE_FIRST_CYCLE = 11;
   localparam int REUSE_LAST_CYCLE = 18;
+  localparam int RING_FLITS = 64;
+  localparam int RING_FILL_CYCLES = 2000;
 
   // clocks
   real fab_period;
@@ -850,6 +852,8 @@ module wtb_tb;
   endtask
 
   task automatic run_reset_fab();
+    int channel;
+    int waited;
     use_all_ids();
     use_pages(8);
     model.traffic_on = 1;
@@ -874,6 +878,38 @@ module wtb_tb;
       join_none
       links_up();
     end
+
+    // fab reset at half rate, acks held
+    rate_switch(1'b1);
+    channel = int'($urandom_range(3));
+    fab_wait(200 + int'($urandom_range(200)));
+    model.ack_hold[channel] = 1;
+    fab_wait(200);
+    fab_edge();
+    fab_rst_n = 1'b0;
+    fab_wait(30);
+    @(posedge fab_clk);
+    #0.05;
+    fab_rst_n = 1'b1;
+    model.fab_reset();
+    links_up();
+
+    // With its acks still held, the channel must send exactly 64 flits after the reset and
+    // then stop, because the ring starts empty.
+    use_channel_ids(channel);
+    model.ring_held_worst = 0;
+    waited = 0;
+    while (model.ring_held_worst < RING_FLITS && waited < RING_FILL_CYCLES) begin
+      fab_wait(10);
+      waited += 10;
+    end
+    fab_wait(200);
+    $display("FIGURE ring_flits_after_fab_reset %0d", model.ring_held_worst);
+    if (model.ring_held_worst != RING_FLITS) begin
+      model.fail($sformatf("channel %0d: %0d flits sent with acks held after a fab reset, the ring holds %0d", channel, model.ring_held_worst, RING_FLITS));
+    end
+    model.ack_hold[channel] = 0;
+    use_all_ids();
     fab_wait(600);
     $display("FIGURE writes_dropped_by_fab_reset %0d", model.dropped_by_reset);
     drain();
