@@ -198,3 +198,13 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 0
      - 70,542 (router, first pass)
      - not recorded, 46.1% placed
+   * - :doc:`top-final-1`
+     - 9794555 (layout), ed8d000 (RTL)
+     - ``wtb_top``
+     - GDS from one detailed-route pass; whole sign-off run, flat timing, IR
+     - -438.0 (sign-off, full)
+     - -230,700
+     - -72.5 (sign-off, full)
+     - 0
+     - 10,034 shorts (sign-off routing)
+     - 17,786.8, 50.0%

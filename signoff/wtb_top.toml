@@ -90,9 +90,15 @@ to = ["scan_out*"]
 reason = "the last scan flop of a chain drives its scan_out port, which carries nothing in the functional modes"
 
 [[crossing]]
+scheme = "other"
+from = ["u_chan*.rate_ack"]
+to = ["phy_rate_ack*"]
+reason = "each partition's rate acknowledge leaves as a level to the PHY, which samples it at any phase"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["lrst_n*", "u_chan*.rate_ack", "u_chan*.link_req"]
-reason = "link resets and partition status levels, taken by the register file's status synchronizer"
+from = ["lrst_n*", "u_chan*.rate_ack"]
+reason = "link resets and the partitions' rate acknowledges, taken by the register file's status synchronizer; the link request leaves the partition's timing view on fab_clk and is no crossing here"
 
 [[crossing]]
 scheme = "other"
