@@ -9,40 +9,41 @@ the return merge and the register file. The channel partition `wtb_chan` is hard
 placed four times along the top's south edge, each copy with a replay ring of four
 `fakeregfile_64x64` macros.
 
-![The top after placement](runs/wtb_top_place.png)
+![The top at GDS, from one detailed-route pass](runs/wtb_top_final.png)
 
 The design is **not signed off**. Both levels are synthesized at full size and placed
 (milestone 1). The partition has been taken to GDS five times with a whole `signoff run`; the
 last one, run chan-route-5 (commit 49b1302), passes 24 checks, with ir and slack open in
-`signoff/pending`. The top, now 233.28 um tall with a 60 um distributor band, has its clock
-tree, its hold stage and a global route without overflow (run top-route-3, commit 9794555);
-the first pass of its detailed routing left 70,542 violations (118,112 with the 40 um band),
-and the later passes have not been run, so the top's GDS, whole `signoff run`, flat timing
-across the hierarchy and IR drop are not run. RTL freeze is declared at commit 942f19a (below).
-The figures come from the runs named in the last column, recorded in `runs/` with their
-commits.
+`signoff/pending`. The top reached GDS from a single detailed-route pass (70,542 router
+violations left) and has had its first whole `signoff run` in every mode, flat timing across
+the hierarchy and its IR drop (run top-final-1): 17 checks pass, and routing, LVS, DRC, IR,
+slack, clocks and electrical fail on that route. A sparser placement (density 0.45) with the clock
+gate copies driving their registers takes the band's M2 to M4 guide bins above 60% from 320 to
+107 at global routing (run top-route-4). RTL freeze is declared at commit 942f19a, with one
+change since (below). The figures come from the runs named in the last column, recorded in
+`runs/` with their commits; this README's figures stand at commit 67d54f4 and later.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, every mode, `fab_clk` 0.943 ns | slack >= 0 after routing | routed partition: full +20.9 ps, half +29.1 ps, shift +492.8 ps; top -309.7 ps at global-route estimates with the flow's constraints (`link_req` across the die, clock gate enables), not detail-routed | chan-route-5, top-route-3 |
-| hold at SS and FF, every mode | slack >= 0 | routed partition: shift -23.8 ps (from `scan_in[6]`), flit outputs -4.7 ps (full) and -5.9 ps (half) at FF; full and half otherwise met; top -62.8 ps at global-route estimates with the flow's constraints, and 609 shift endpoints left by the hold stage at placement estimates | chan-route-5, top-route-3 |
-| `fab_clk` insertion and skew, top pin to any flop | <= 595 ps, <= 100 ps | top's own registers 411 to 633 ps, 222 ps skew (missed); partition alone 260 to 295 ps, 35 ps skew; flat not run | top-cts-3, chan-route-5 (`make chan-clocks` on `6_final`) |
+| setup at SS, every mode, `fab_clk` 0.943 ns | slack >= 0 after routing | routed partition: full +20.9 ps, half +29.1 ps, shift +492.8 ps; top (one route pass) -438.0 ps in full and half (scan hops across the die), -323.7 ps in shift (`link_req` across the die); flat across the hierarchy -338.3 ps | chan-route-5, top-final-1 |
+| hold at SS and FF, every mode | slack >= 0 | routed partition: shift -23.8 ps (from `scan_in[6]`), flit outputs -4.7 ps (full) and -5.9 ps (half) at FF; full and half otherwise met; top (one route pass) -72.5 ps at FF in full and half (1,501 endpoints), -123.0 ps in shift | chan-route-5, top-final-1 |
+| `fab_clk` insertion and skew, top pin to any flop | <= 595 ps, <= 100 ps | flat 405.4 to 752.2 ps, 346.8 ps skew (missed) on the top's final database; partition alone 260 to 295 ps, 35 ps skew | top-final-1 (`make top-clocks`, `make flat-timing`), chan-route-5 |
 | `lclk` insertion and skew, partition pin through the mux | <= 350 ps, <= 80 ps | full: 262 to 344 ps, 81.9 ps skew; half: 139 to 283 ps, 144 ps skew (both missed: the clock switch's own synchronizers on the pin nets are not balanced with the tree); flit-port registers within 18.9 ps | chan-route-5 |
-| SLVT share of cells | <= 32% | partition 4.8%, top 7.4% | chan-route-5, top-cts-3 |
+| SLVT share of cells | <= 32% | partition 4.8%, top 5.3%, both levels flat 5.1% | chan-route-5, top-final-1 |
 | partition outline | 2:1, 54% utilization | 123.66 x 61.83 um (7,645.9 um2), 54.9% placed, 67.9% routed | chan-place-1, chan-route-5 |
-| top outline | partitions in a row, channels <= 12 um | 533.52 x 233.28 um (124,459.5 um2), 12 um channels | top-route-3 |
+| top outline | partitions in a row, channels <= 12 um | 533.52 x 233.28 um (124,459.5 um2), 12 um channels, 50.0% utilization | top-final-1 |
 | size | about 101,000 instances, 26 macros | 124,001 cells at synthesis (66,549 top, 4 x 14,363), 26 macros | first synthesis |
 | full-rate throughput | >= 800 writes per 1,000 `fab_clk` cycles | 1,000 | bench `workload_full`, chan-route-5 |
 | half-rate throughput | >= 500 | 629 | bench `workload_half`, chan-route-5 |
 | nak to first replayed flit | <= 6 `lclk` cycles | 6 | bench `nak_replay`, chan-route-5 |
 | rate switch | clock stopped <= 8 `lclk_h` cycles, 20 switches lose nothing | 3.24 cycles; 20 switches, no write lost, duplicated or reordered | clock switch bench, bench `rate_switch`, chan-route-5 |
-| mutants caught | 85% of 30, 70% of 20 in control | top 96.7% and 100%; partition 90% and 90% | `make ci`, chan-route-5 |
-| static IR drop | <= 3% per rail (2% top, 1% partition) | partition VDD 0.60%, VSS 1.04% (missed); top not run | chan-route-5 |
-| DRC and LVS | clean | partition: 0 DRC violations, LVS passes; top not routed | chan-route-5 |
+| mutants caught | 85% of 30, 70% of 20 in control | top 96.7% and 100% (one survivor that no legal input shows); partition 90% and 90% | top-final-1, chan-route-5 |
+| static IR drop | <= 3% per rail (2% top, 1% partition) | partition VDD 0.60%, VSS 1.04% (missed); top VSS 12.35%, VDD 10.35% (missed, worst inside the partitions' outlines) | chan-route-5, top-final-1 |
+| DRC and LVS | clean | partition: 0 DRC violations, LVS passes; top from one route pass: 10,034 shorts, 22 deck rules with markers, LVS 2,478 shorts | chan-route-5, top-final-1 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | chan-route-5, `make ci` |
-| power | | partition 38.9 mW | chan-route-5 |
+| power | | partition 38.9 mW; top 262.9 mW with its four partitions and SRAMs | chan-route-5, top-final-1 |
 
 ## Closed and open
 
@@ -62,19 +63,35 @@ Closed:
 - The gate-level bench on the partition's final netlist from random, all-ones and zero starts
   (run chan-route-5).
 - Coverage in CI at both levels.
+- The top to GDS (from one detailed-route pass) with its whole `signoff run` in `full`, `half`
+  and `shift`, flat timing across the hierarchy in every mode and corner, and IR drop (run
+  top-final-1); there the bench, coverage, mutants, gate-level bench, RTL comparison,
+  structure, constraints and the constraint audit pass, and crossings pass once the rate
+  acknowledge to the PHY is listed.
 
 Open (each miss with its figure also stands in `signoff/pending`):
 - The partition: shift hold from `scan_in[6]` and flit output hold at FF, VSS drop 0.04 points
   over its share, `lclk` skew 1.9 ps over in full and 64 ps over in half (the switch's synchronizers),
   `fab_clk` over the plan's 250 ps share.
-- The top: its tree misses 595 ps and 100 ps (run top-cts-3), and the tree's hold repair adds
-  14,579 buffers. Its detailed routing has run only its first pass: 70,542 violations, 89% on
-  M2 to M4 and the vias between them, after the band was widened from 40 to 60 um (run top-route-3). The
-  next pass ran slower than the first (62,090 violations at 20% after 21 minutes). Its GDS,
-  whole `signoff run`, flat timing across the hierarchy and IR drop are not run. Setup at
-  global-route estimates is -309.7 ps (TNS -129.7 ns): the partitions' `link_req` into the
-  register file's status synchronizer runs 785 ps of wire across the die, and the clock gates'
-  copies reach their clock 107 ps ahead of the registers that drive their enables.
+- The top, run top-final-1 (GDS from one detailed-route pass, layout of commit 9794555's flow):
+  routing 10,034 shorts, LVS 2,478 shorts, 22 DRC deck rules with markers; IR drop VSS 12.35%
+  and VDD 10.35% against 2%, worst inside the partitions' outlines (the path from the bumps
+  into a partition was not read); setup -438.0 ps in full and half on scan hops from a
+  partition to the line table across the die, -323.7 ps in shift on `link_req`; hold -72.5 ps
+  at FF (1,501 endpoints) and -123.0 ps in shift; the tree 405.4 to 752.2 ps with 346.8 ps
+  skew; clock slew 314.5 ps at TT on 234 pins; `scan_mode` unbuffered (3.27 ns slew), repaired
+  in the flow since; 8 scan hop exceptions of `full.sdc` and `half.sdc` match no path;
+  equivalence fails on the partitions' `fab_clk` pins until the next synthesis takes the RTL
+  change below. The whole run has not been recorded (`--record`), and the partition's whole run
+  must follow the RTL change (levels).
+- The top's routing: the router's violations of run top-route-3 lie 90% in the band; 57.5%
+  name a repeater net of the placement repair (the descriptor broadcast's 2,180 repeaters
+  most), 28.9% a clock net, four fifths of them below the line table's row gates. Run
+  top-route-4 (density 0.45, clock gate copies driving their registers) lowers the band's M2
+  to M4 guide bins above 60% from 320 to 107 and setup TNS at global routing from -129.7 to
+  -52.3 ns, but hold at global routing is -124.7 ps (was -62.8), the hold stage still adds
+  14,136 buffers, and at SS 806 of 1,535 clock gates drive their registers with more than
+  60 ps of slew, against the 60 ps limit at TT.
 - The partition's ECO stage (`make chan-eco`, `flow/wtb_chan/eco.tcl`: delay cells from
   sign-off's parasitics within every mode's setup slack, and the ring macros' clock buffers
   moved onto a supply strap) routes clean once the two nets whose pins lost their access point
@@ -96,6 +113,8 @@ Open (each miss with its figure also stands in `signoff/pending`):
   of it. The locked cell counts (42,000 and 34,000) are twice the specification's estimates.
 - `WINDOW` below 8 is not supported, and power-up resets must last 16 cycles.
 - `make signoff` has not been run from a clean checkout; its steps ran one by one (`runs/`).
+  The partition's build of run chan-route-5 predates the hold stage's change of commit 9794555,
+  so a clean build gives a different partition.
 - The hand-off SDC keeps `source /opt/signoff/sdc.tcl` for its port budget procedure.
 - The flat timing script states the partition's own crossings again for each copy, so it must
   follow `constraints/wtb_chan/crossings.sdc`.
@@ -107,6 +126,10 @@ The RTL is frozen at commit 942f19a: the last changes were a packed array in `wt
 gate-level bench, runs chan-route-2 and chan-route-3). The bench's idle check changed after
 that (commit 49b1302), since it asked more of the power-up reset than the interface does. From here the RTL changes only for a
 reason from a report, a review or a failing test, named in the commit.
+
+Since the freeze: commit ed8d000 connects the partitions' `fab_clk` pins to the top's clock
+after its test mux, as the clock plan has it and as the tree stage already built it; the top's
+whole run (top-final-1) found the pins differing from the synthesized netlist (equiv).
 
 ## Use
 
