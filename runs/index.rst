@@ -208,3 +208,13 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 0
      - 10,034 shorts (sign-off routing)
      - 17,786.8, 50.0%
+   * - :doc:`top-route-4`
+     - 6241f39
+     - ``wtb_top``
+     - global route (no overflow); first detailed-route pass stopped at 60%, not adopted
+     - -279.9 (global route, flow constraints)
+     - -52,314
+     - -124.7 (global route, flow constraints)
+     - 0
+     - 58,534 at 60% (router, first pass)
+     - 15,543

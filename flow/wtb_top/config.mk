@@ -58,9 +58,11 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/wtb_top/pdn.tcl
 # At 0.68 the band's cells stood at up to 97% of their 10 um bins after repair (run top-route-2),
 # against 87% in the partition, which routes clean. At 0.60 they filled 58% of each 10 um row
 # of the band (y 70 to 90 um) while the rows beside the SRAMs stayed below 6%, and the router's
-# first pass left 70,542 violations there (run top-route-3); at 0.45 the band's rows hold 33 to
-# 42% and the M2 to M4 guide bins above 60% fall from 320 to 107 (run top-route-4).
-export PLACE_DENSITY = 0.45
+# first pass left 70,542 violations there (run top-route-3). At 0.45, with the clock gates
+# driving their registers, the band's rows held 38 to 42% and the M2 to M4 guide bins above 60%
+# fell from 320 to 107, but the router's first pass had 58,534 violations at 60% of the die
+# against 36,763 (run top-route-4), so the density stays at 0.60.
+export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # scan chains stitched by location once the cells are spread, and the link ports' buffers
@@ -81,9 +83,10 @@ export BLOCK_CLOCK_LATENCY_PS ?= 310
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
-# A clock gate copy drives at most 24 registers (flow/common/pre_cts.tcl), and drives them
-# itself once the tree is built (flow/common/post_cts.tcl).
-export CTS_GATE_DIRECT_LOADS ?= 24
+# A clock gate copy drives at most 24 registers (flow/common/pre_cts.tcl). Driving them itself
+# once the tree is built (flow/common/post_cts.tcl) left 806 of 1,535 gates above 60 ps of slew
+# at SS (run top-route-4), so the tree's own buffers stay.
+export CTS_GATE_DIRECT_LOADS ?= 0
 
 # Global routing is the top's own stage, flow/wtb_top/global_route.tcl (make top-route).
 

@@ -18,8 +18,8 @@ last one, run chan-route-5 (commit 49b1302), passes 24 checks, with ir and slack
 violations left) and has had its first whole `signoff run` in every mode, flat timing across
 the hierarchy and its IR drop (run top-final-1): 17 checks pass, and routing, LVS, DRC, IR,
 slack, clocks and electrical fail on that route. A sparser placement (density 0.45) with the clock
-gate copies driving their registers takes the band's M2 to M4 guide bins above 60% from 320 to
-107 at global routing (run top-route-4). RTL freeze is declared at commit 942f19a, with one
+gate copies driving their registers lowered the band's guide usage at global routing, but not
+the router's violations (run top-route-4), and is not adopted. RTL freeze is declared at commit 942f19a, with one
 change since (below). The figures come from the runs named in the last column, recorded in
 `runs/` with their commits; this README's figures stand at commit 67d54f4 and later.
 
@@ -87,11 +87,12 @@ Open (each miss with its figure also stands in `signoff/pending`):
 - The top's routing: the router's violations of run top-route-3 lie 90% in the band; 57.5%
   name a repeater net of the placement repair (the descriptor broadcast's 2,180 repeaters
   most), 28.9% a clock net, four fifths of them below the line table's row gates. Run
-  top-route-4 (density 0.45, clock gate copies driving their registers) lowers the band's M2
+  top-route-4 (density 0.45, clock gate copies driving their registers) lowered the band's M2
   to M4 guide bins above 60% from 320 to 107 and setup TNS at global routing from -129.7 to
-  -52.3 ns, but hold at global routing is -124.7 ps (was -62.8), the hold stage still adds
-  14,136 buffers, and at SS 806 of 1,535 clock gates drive their registers with more than
-  60 ps of slew, against the 60 ps limit at TT.
+  -52.3 ns, but the router's first pass had 58,534 violations at 60% of the die against 36,763,
+  hold at global routing fell to -124.7 ps, and 806 of 1,535 clock gates drove their registers
+  with more than 60 ps of slew at SS; it is not adopted, and the cause of the router's
+  violations is still open.
 - The partition's ECO stage (`make chan-eco`, `flow/wtb_chan/eco.tcl`: delay cells from
   sign-off's parasitics within every mode's setup slack, and the ring macros' clock buffers
   moved onto a supply strap) routes clean once the two nets whose pins lost their access point
