@@ -48,8 +48,10 @@ goals, rtl.
      - the single detailed-route pass
    * - ir
      - VSS 12.35% (86.4 mV at u_chan2, 334.4, 30.8 um), VDD 10.35% (72.4 mV at u_chan0)
-     - worst inside the partitions' outlines; the path from the bumps into a partition's grid
-       was not read
+     - the worst points are the single node at each partition's centre where the run's voltage
+       file (build/signoff/wtb_top/ir) places the partition's supply current; elsewhere the top's
+       grid drops up to 34.4 mV on VSS (4.91%, in the channel between two partitions on the
+       south edge) and 31.1 mV on VDD (4.44%, just north of ``u_chan1``), also over 2%
    * - slack
      - full/half SS setup -438.0 ps (``u_chan3/scan_out[0]`` to a line-table scan input, 2,461
        endpoints); FF hold -72.5 ps (1,501 endpoints); shift SS setup -323.7 ps

@@ -40,7 +40,7 @@ change since (below). The figures come from the runs named in the last column, r
 | nak to first replayed flit | <= 6 `lclk` cycles | 6 | bench `nak_replay`, chan-route-5 |
 | rate switch | clock stopped <= 8 `lclk_h` cycles, 20 switches lose nothing | 3.24 cycles; 20 switches, no write lost, duplicated or reordered | clock switch bench, bench `rate_switch`, chan-route-5 |
 | mutants caught | 85% of 30, 70% of 20 in control | top 96.7% and 100% (one survivor that no legal input shows); partition 90% and 90% | top-final-1, chan-route-5 |
-| static IR drop | <= 3% per rail (2% top, 1% partition) | partition VDD 0.60%, VSS 1.04% (missed); top VSS 12.35%, VDD 10.35% (missed, worst inside the partitions' outlines) | chan-route-5, top-final-1 |
+| static IR drop | <= 3% per rail (2% top, 1% partition) | partition VDD 0.60%, VSS 1.04% (missed); top VSS 12.35%, VDD 10.35% at the node where each partition's current enters, 4.91% and 4.44% elsewhere (missed) | chan-route-5, top-final-1 |
 | DRC and LVS | clean | partition: 0 DRC violations, LVS passes; top from one route pass: 10,034 shorts, 22 deck rules with markers, LVS 2,478 shorts | chan-route-5, top-final-1 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | chan-route-5, `make ci` |
 | power | | partition 38.9 mW; top 262.9 mW with its four partitions and SRAMs | chan-route-5, top-final-1 |
@@ -75,8 +75,8 @@ Open (each miss with its figure also stands in `signoff/pending`):
   `fab_clk` over the plan's 250 ps share.
 - The top, run top-final-1 (GDS from one detailed-route pass, layout of commit 9794555's flow):
   routing 10,034 shorts, LVS 2,478 shorts, 22 DRC deck rules with markers; IR drop VSS 12.35%
-  and VDD 10.35% against 2%, worst inside the partitions' outlines (the path from the bumps
-  into a partition was not read); setup -438.0 ps in full and half on scan hops from a
+  and VDD 10.35% against 2% at the node where each partition's current enters the top's grid,
+  and up to 4.91% and 4.44% elsewhere, in and just north of the partition row; setup -438.0 ps in full and half on scan hops from a
   partition to the line table across the die, -323.7 ps in shift on `link_req`; hold -72.5 ps
   at FF (1,501 endpoints) and -123.0 ps in shift; the tree 405.4 to 752.2 ps with 346.8 ps
   skew; clock slew 314.5 ps at TT on 234 pins; `scan_mode` unbuffered (3.27 ns slew), repaired
