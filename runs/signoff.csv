@@ -11,6 +11,7 @@ wtb_chan,bench_nak_to_replay_cycles_worst,6
 wtb_chan,bench_naks,229
 wtb_chan,bench_rate_switches,20
 wtb_chan,bench_replays_measured,229
+wtb_chan,bench_ring_flits_after_fab_reset,64
 wtb_chan,bench_ring_flits_unacknowledged_worst,64
 wtb_chan,bench_rx_drops,17
 wtb_chan,bench_rx_ready_low_cycles,5229
@@ -18,7 +19,7 @@ wtb_chan,bench_rx_resend_timeouts,3
 wtb_chan,bench_saturated_channel_delivered_per_kcycle,315
 wtb_chan,bench_saturated_channel_writes_per_kcycle,315
 wtb_chan,bench_writes_delivered,3501
-wtb_chan,bench_writes_dropped_by_fab_reset,297
+wtb_chan,bench_writes_dropped_by_fab_reset,599
 wtb_chan,cell_area_um2,3939.22
 wtb_chan,core_area_um2,7249.9
 wtb_chan,die_area_um2,7645.9

@@ -95,6 +95,18 @@ which holds the packer, the record pop and the descriptor credit. No legal input
 shows it at a port; two bench checks added for it (ring capacity, a fab reset at half rate with
 acks held) pass on the design and on the mutant, and fail on a ring that reads full at 65.
 
+The partition's whole run again
+-------------------------------
+
+The top's levels check asks for the partition's whole run on the current RTL and bench, so
+``signoff run signoff/wtb_chan.toml -j 2 --record`` ran again on the partition's database of
+run chan-route-5 with the RTL of commit ed8d000 and the bench of commit 6b7430c (44 min):
+``SIGNOFF OPEN wtb_chan``, 25 passed, ir and slack open with the figures of run chan-route-5
+(VSS 1.037%; shift hold -23.8 ps at TT from ``scan_in[6]``, flit output hold -4.7 and -5.9 ps at
+FF). The new bench figure ``ring_flits_after_fab_reset`` is 64; ``writes_dropped_by_fab_reset``
+is 599 (297), since the fab reset run now resets twice at full rate and once at half rate.
+runs/signoff.csv holds these figures.
+
 Project scripts
 ---------------
 
