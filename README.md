@@ -13,8 +13,8 @@ placed four times along the top's south edge, each copy with a replay ring of fo
 
 The design is **not signed off**. Both levels are synthesized at full size and placed
 (milestone 1). The partition has been taken to GDS five times with a whole `signoff run`; the
-last one, run chan-route-5 (commit 49b1302), passes 24 checks, with ir and slack open in
-`signoff/pending`. The top reached GDS from a single detailed-route pass (70,542 router
+last one, run chan-route-5 (commit 49b1302), passes 24 checks, and its whole run again on the
+current RTL and bench passes 25, with ir and slack open in `signoff/pending` (run top-final-1). The top reached GDS from a single detailed-route pass (70,542 router
 violations left) and has had its first whole `signoff run` in every mode, flat timing across
 the hierarchy and its IR drop (run top-final-1): 17 checks pass, and routing, LVS, DRC, IR,
 slack, clocks and electrical fail on that route. A sparser placement (density 0.45) with the clock
