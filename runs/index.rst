@@ -218,3 +218,13 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 0
      - 58,534 at 60% (router, first pass)
      - 15,543
+   * - :doc:`top-route-5`
+     - fd4c781 (probe on top-route-3's tree)
+     - ``wtb_top``
+     - global route (no overflow); first detailed-route pass
+     - -312.1 (global route, flow constraints)
+     - not recorded
+     - -86.2 (global route, flow constraints)
+     - 0
+     - 58,877 (router, first pass)
+     - 17,788

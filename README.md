@@ -21,7 +21,8 @@ slack, clocks and electrical fail on that route. A sparser placement (density 0.
 gate copies driving their registers lowered the band's guide usage at global routing, but not
 the router's violations (run top-route-4), and is not adopted. RTL freeze is declared at commit 942f19a, with one
 change since (below). The figures come from the runs named in the last column, recorded in
-`runs/` with their commits; this README's figures stand at commit 67d54f4 and later.
+`runs/` with their commits; this README states them as of commit fd4c781 and the runs top-route-4
+and top-route-5 recorded after it.
 
 ## Targets and results
 
@@ -93,6 +94,10 @@ Open (each miss with its figure also stands in `signoff/pending`):
   hold at global routing fell to -124.7 ps, and 806 of 1,535 clock gates drove their registers
   with more than 60 ps of slew at SS; it is not adopted, and the cause of the router's
   violations is still open.
+- Global routing with M2 and M3 held back harder (adjustment 0.45 and 0.35) moves wires to
+  M5 to M7 and ends the router's first pass with 58,877 violations against 70,542 (run
+  top-route-5, a probe outside the flow); the whole detailed route is still to be run. The top's database
+  of the current commit (new RTL, density 0.60) stands at global routing, without overflow.
 - The partition's ECO stage (`make chan-eco`, `flow/wtb_chan/eco.tcl`: delay cells from
   sign-off's parasitics within every mode's setup slack, and the ring macros' clock buffers
   moved onto a supply strap) routes clean once the two nets whose pins lost their access point
