@@ -5,11 +5,16 @@ load_design 4_cts.odb 4_cts.sdc
 # routing grid that straddle a partition's edge, where about 700 descriptor and return wires a
 # partition drop onto M5 pins 3.5 tracks apart. At the platform's 25% layer adjustment 30 rounds
 # left an overflow of 3 (run top-route-1), at 15% 15 rounds left none but filled M2 to M4 in the
-# band beyond what detailed routing could follow (run top-route-2). The lower layers keep 25%,
-# and only M5 to M7, where the drops are, get 15%. Congestion is allowed, so that a place or two
-# left goes to detailed routing, which meets the pins as they are; the flow's own stage stops at
-# it in its incremental steps.
-set_global_routing_layer_adjustment M2-M4 0.25
+# band beyond what detailed routing could follow (run top-route-2). With 25% on M2 to M4 and
+# 15% above, the router's first pass left 70,542 violations, 89% of them on M2 to M4 (run
+# top-route-3). Holding M2 and M3 back harder moves wires up to M5 to M7, which carried a
+# quarter of the wire: 45% on M2, 35% on M3 and 25% on M4 left no overflow and a first pass of
+# 58,877 violations (run top-route-5). Congestion is allowed, so that a place or two left goes
+# to detailed routing, which meets the pins as they are; the flow's own stage stops at it in its
+# incremental steps.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.15
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
