@@ -58,10 +58,23 @@ source constraints/wtb_top/crossings.sdc
 # The chains are stitched on the placed database, which adds the scan_out port buffers; before
 # that the partitions' scan pins are tied and these bounds would match no path.
 if {[llength [get_cells -quiet scan_out_buffer_*]]} {
-  # fabric clock into a partition chain's first link-domain flop
-  set_max_delay 943 -ignore_clock_latency -from [get_clocks fab_clk] -through [get_pins u_chan*/scan_in*] -to [get_clocks {lclk_f* lclk_h*}]
-  set_false_path -hold -from [get_clocks fab_clk] -through [get_pins u_chan*/scan_in*] -to [get_clocks {lclk_f* lclk_h*}]
-  # a partition chain's last link-domain flop into the fabric clock
-  set_max_delay 943 -ignore_clock_latency -from [get_clocks {lclk_f* lclk_h*}] -through [get_pins u_chan*/scan_out*] -to [get_clocks fab_clk]
-  set_false_path -hold -from [get_clocks {lclk_f* lclk_h*}] -through [get_pins u_chan*/scan_out*] -to [get_clocks fab_clk]
+  # fabric clock into the first flop of a partition chain that starts in the link domain
+  # (scan_in[6] and scan_in[7]); the partition pin is the path's end point, so it is named by -to
+  set_max_delay 943 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_pins {u_chan*/scan_in[6] u_chan*/scan_in[7]}]
+  # a crossing with no functional transfer, so without a hold requirement
+  set_false_path -hold -from [get_clocks fab_clk] -to [get_pins {u_chan*/scan_in[6] u_chan*/scan_in[7]}]
+  # a partition chain's last link-domain flop (scan_out[5] to scan_out[7]) into the fabric clock;
+  # the partition's link clock pins launch it
+  set_max_delay 943 -ignore_clock_latency -from [get_pins {u_chan*/lclk_f u_chan*/lclk_h}] -through [get_pins {u_chan*/scan_out[5] u_chan*/scan_out[6] u_chan*/scan_out[7]}] -to [get_clocks fab_clk]
+  # a crossing with no functional transfer, so without a hold requirement
+  set_false_path -hold -from [get_pins {u_chan*/lclk_f u_chan*/lclk_h}] -through [get_pins {u_chan*/scan_out[5] u_chan*/scan_out[6] u_chan*/scan_out[7]}] -to [get_clocks fab_clk]
+  # A chain that ends in the partition's fabric domain (scan_out[0] to scan_out[4]) ends on a
+  # lockup latch open while fab_clk is low, and reaches only scan inputs: the next partition's
+  # scan_in, which goes to its first flop's SI alone, or a top scan flop's SI. Here scan_en is 0
+  # (case analysis above), and every scan flop's SE hangs on scan_en through buffers alone (the
+  # floorplan check traces it at both levels, and fails on a flop whose SE left scan_en), so no
+  # SI is selected and the hop carries nothing. The ASAP7 scan flop's Liberty keeps an SI setup
+  # arc with no condition beside those under SE, so the timer would time the hop at the fabric
+  # period from the falling edge; shift times it at the scan clock's. Its hold check stays.
+  set_false_path -setup -from [get_pins u_chan*/fab_clk] -through [get_pins {u_chan*/scan_out[0] u_chan*/scan_out[1] u_chan*/scan_out[2] u_chan*/scan_out[3] u_chan*/scan_out[4]}]
 }
