@@ -103,7 +103,7 @@ top-abstract:
 	    CORNERS=$$corner ABSTRACT_DIR=$(top_abstract) || exit 1; \
 	done
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
 top-synth:
 	$(call refresh_sdc,wtb_top,$(top_results))
 	$(call orfs,wtb_top,synth)
@@ -116,9 +116,11 @@ top-place:
 top-cts:
 	$(call refresh_sdc,wtb_top,$(top_results))
 	$(call orfs,wtb_top,cts)
-top-route:
+# global routing alone, where a change is judged before the hours of detailed routing
+top-grt:
 	$(call refresh_sdc,wtb_top,$(top_results))
 	$(call orfs_run,wtb_top,flow/wtb_top/global_route.tcl,,,,5_1_grt)
+top-route: top-grt
 	$(call orfs,wtb_top,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 top-final:
 	$(call refresh_sdc,wtb_top,$(top_results))

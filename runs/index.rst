@@ -228,3 +228,13 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 0
      - 58,877 (router, first pass)
      - 17,788
+   * - :doc:`chan-route-6`
+     - 8e53418
+     - ``wtb_chan``
+     - ``6_final`` from an empty build; whole sign-off run, 24 pass, electrical fails
+     - +19.8 (sign-off, full)
+     - 0
+     - -5.7 (sign-off, full); shift -28.3 at TT
+     - 0
+     - 0
+     - 3,929.5, 67.8%

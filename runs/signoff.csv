@@ -20,16 +20,16 @@ wtb_chan,bench_saturated_channel_delivered_per_kcycle,315
 wtb_chan,bench_saturated_channel_writes_per_kcycle,315
 wtb_chan,bench_writes_delivered,3501
 wtb_chan,bench_writes_dropped_by_fab_reset,599
-wtb_chan,cell_area_um2,3939.22
+wtb_chan,cell_area_um2,3929.46
 wtb_chan,core_area_um2,7249.9
 wtb_chan,die_area_um2,7645.9
 wtb_chan,excepted_endpoints,530
 wtb_chan,exceptions,28
-wtb_chan,hold_slack_ns,-0.023792
+wtb_chan,hold_slack_ns,-0.028254
 wtb_chan,max_delays_ns,0.943
 wtb_chan,period_ns,0.943
-wtb_chan,power_mw,38.9211
-wtb_chan,setup_slack_ns,0.020936
-wtb_chan,synth_cells,14379
+wtb_chan,power_mw,38.844
+wtb_chan,setup_slack_ns,0.019816
+wtb_chan,synth_cells,14344
 wtb_chan,timed_endpoints,38847
-wtb_chan,wire_length_um,127497
+wtb_chan,wire_length_um,126653
