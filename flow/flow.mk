@@ -103,7 +103,7 @@ top-abstract:
 	    CORNERS=$$corner ABSTRACT_DIR=$(top_abstract) || exit 1; \
 	done
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-drt top-route top-final
 top-synth:
 	$(call refresh_sdc,wtb_top,$(top_results))
 	$(call orfs,wtb_top,synth)
@@ -120,8 +120,14 @@ top-cts:
 top-grt:
 	$(call refresh_sdc,wtb_top,$(top_results))
 	$(call orfs_run,wtb_top,flow/wtb_top/global_route.tcl,,,,5_1_grt)
+# detailed routing from the global route; TOP_DRT_END_ITERATION=0 stops after the router's first
+# pass and keeps its database and report (the setting counts the passes after the first)
+TOP_DRT_END_ITERATION ?=
+top-drt:
+	$(call orfs,wtb_top,$(if $(TOP_DRT_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITERATION)) \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 top-route: top-grt
-	$(call orfs,wtb_top,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk top-drt
 top-final:
 	$(call refresh_sdc,wtb_top,$(top_results))
 	$(call orfs,wtb_top,finish)
