@@ -72,38 +72,49 @@ views-top:
 	scripts/views.sh --level wtb_top --results $(top_results) --abstract $(FLOW_BUILD)/wtb_top/abstract \
 	  --signoff $(TOP_SIGNOFF_OUT) --out $(VIEWS_DIR)/wtb_top
 
-# Every level is built again from the sources. A verdict of SIGNOFF OPEN exits 0 and the chain
-# goes on; FAIL and ERROR stop it. The top's levels check reads the partition's run in
+# Every level is built again from the sources. A build stage that fails stops the chain. A whole
+# run without SIGNOFF PASS (OPEN among them, which exits 0) and a project script that fails are
+# written to $(SIGNOFF_MISSES) and the chain goes on, so that every level is judged; the target
+# then lists them and fails. The top's levels check reads the partition's run in
 # build/signoff/wtb_chan, so the whole runs keep their default folders. SIGNOFF_FLAGS=--record
 # also writes their figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_MISSES ?= build/signoff/misses.txt
+# A whole run counts as passed only by its SIGNOFF PASS line; its verdict stays beside its folder.
+signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --out build/signoff/$(1) $(SIGNOFF_FLAGS) \
+  | tee build/signoff/$(1).verdict; grep -q '^SIGNOFF PASS' build/signoff/$(1).verdict || \
+  echo "signoff run $(1): $$(grep '^SIGNOFF' build/signoff/$(1).verdict || echo 'no verdict')" >> $(SIGNOFF_MISSES)
 .PHONY: signoff
 signoff:
-	rm -rf $(FLOW_BUILD)/wtb_chan $(FLOW_BUILD)/wtb_top build/signoff/wtb_chan build/signoff/wtb_top $(VIEWS_DIR)
+	rm -rf $(FLOW_BUILD)/wtb_chan $(FLOW_BUILD)/wtb_top build/signoff/wtb_chan build/signoff/wtb_top $(VIEWS_DIR) $(SIGNOFF_MISSES)
+	mkdir -p build/signoff
 
 # partition
 	for stage in synth floorplan place cts hold route final; do \
 	  $(MAKE) --no-print-directory chan-$$stage FLOW_CORES=$(FLOW_CORES) || exit 1; \
 	done
+	$(MAKE) --no-print-directory check-floorplan FLOW_CHECK_STAGE=3_place FLOW_CORES=$(FLOW_CORES) || echo "check-floorplan" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory chan-abstract CHAN_ABSTRACT_STAGE=6_final FLOW_CORES=$(FLOW_CORES)
-	$(SIGNOFF) run signoff/wtb_chan.toml -j $(SIGNOFF_CORES) --out build/signoff/wtb_chan $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory chan-clocks FLOW_CLOCK_STAGE=6_final FLOW_CORES=$(FLOW_CORES)
-	$(MAKE) --no-print-directory chan-scan SCAN_STAGE=6_final
-	$(MAKE) --no-print-directory chan-xsim
+	$(call signoff_level,wtb_chan)
+	$(MAKE) --no-print-directory chan-clocks FLOW_CLOCK_STAGE=6_final FLOW_CORES=$(FLOW_CORES) || echo "chan-clocks" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory chan-scan SCAN_STAGE=6_final || echo "chan-scan" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory chan-xsim || echo "chan-xsim" >> $(SIGNOFF_MISSES)
 
 # top
 	for stage in synth floorplan place cts hold route final; do \
 	  $(MAKE) --no-print-directory top-$$stage FLOW_CORES=$(FLOW_CORES) || exit 1; \
 	done
+	$(MAKE) --no-print-directory check-floorplan-top FLOW_CHECK_STAGE=3_place FLOW_CORES=$(FLOW_CORES) || echo "check-floorplan-top" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory top-abstract FLOW_CORES=$(FLOW_CORES)
-	$(SIGNOFF) run signoff/wtb_top.toml -j $(SIGNOFF_CORES) --out build/signoff/wtb_top $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory top-clocks FLOW_CLOCK_STAGE=6_final FLOW_CORES=$(FLOW_CORES)
-	$(MAKE) --no-print-directory top-scan SCAN_STAGE=6_final
-	$(MAKE) --no-print-directory top-xsim
+	$(call signoff_level,wtb_top)
+	$(MAKE) --no-print-directory top-clocks FLOW_CLOCK_STAGE=6_final FLOW_CORES=$(FLOW_CORES) || echo "top-clocks" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory top-scan SCAN_STAGE=6_final || echo "top-scan" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory top-xsim || echo "top-xsim" >> $(SIGNOFF_MISSES)
 
 # both levels
-	$(MAKE) --no-print-directory flat-timing FLOW_CORES=$(FLOW_CORES)
+	$(MAKE) --no-print-directory flat-timing FLOW_CORES=$(FLOW_CORES) || echo "flat-timing" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory views CHAN_SIGNOFF_OUT=build/signoff/wtb_chan TOP_SIGNOFF_OUT=build/signoff/wtb_top
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: every level rebuilt and collected; these did not pass:"; cat $(SIGNOFF_MISSES); exit 1; fi
 	@echo "signoff: every level rebuilt, judged and collected"
 
 .PHONY: clean
