@@ -12,9 +12,10 @@ placed four times along the top's south edge, each copy with a replay ring of fo
 ![The top at GDS, from one detailed-route pass](runs/wtb_top_final.png)
 
 The design is **not signed off**. Both levels are synthesized at full size and placed
-(milestone 1). The partition has been taken to GDS five times with a whole `signoff run`; the
-last one, run chan-route-5 (commit 49b1302), passes 24 checks, and its whole run again on the
-current RTL and bench passes 25, with ir and slack open in `signoff/pending` (run top-final-1). The top reached GDS from a single detailed-route pass (70,542 router
+(milestone 1). The partition has been taken to GDS six times with a whole `signoff run`; the
+last one, run chan-route-6 (commit 8e53418), rebuilt it from an empty build folder on the
+current RTL: 24 checks pass, electrical fails (one repeater net's slew, 326.9 ps against 320 ps
+at FF), and ir and slack stay open in `signoff/pending`. The top reached GDS from a single detailed-route pass (70,542 router
 violations left) and has had its first whole `signoff run` in every mode, flat timing across
 the hierarchy and its IR drop (run top-final-1): 17 checks pass, and routing, LVS, DRC, IR,
 slack, clocks and electrical fail on that route. A sparser placement (density 0.45) with the clock
@@ -28,23 +29,23 @@ and top-route-5 recorded after it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, every mode, `fab_clk` 0.943 ns | slack >= 0 after routing | routed partition: full +20.9 ps, half +29.1 ps, shift +492.8 ps; top (one route pass) -438.0 ps in full and half (scan hops across the die), -323.7 ps in shift (`link_req` across the die); flat across the hierarchy -338.3 ps | chan-route-5, top-final-1 |
-| hold at SS and FF, every mode | slack >= 0 | routed partition: shift -23.8 ps (from `scan_in[6]`), flit outputs -4.7 ps (full) and -5.9 ps (half) at FF; full and half otherwise met; top (one route pass) -72.5 ps at FF in full and half (1,501 endpoints), -123.0 ps in shift | chan-route-5, top-final-1 |
-| `fab_clk` insertion and skew, top pin to any flop | <= 595 ps, <= 100 ps | flat 405.4 to 752.2 ps, 346.8 ps skew (missed) on the top's final database; partition alone 260 to 295 ps, 35 ps skew | top-final-1 (`make top-clocks`, `make flat-timing`), chan-route-5 |
-| `lclk` insertion and skew, partition pin through the mux | <= 350 ps, <= 80 ps | full: 262 to 344 ps, 81.9 ps skew; half: 139 to 283 ps, 144 ps skew (both missed: the clock switch's own synchronizers on the pin nets are not balanced with the tree); flit-port registers within 18.9 ps | chan-route-5 |
-| SLVT share of cells | <= 32% | partition 4.8%, top 5.3%, both levels flat 5.1% | chan-route-5, top-final-1 |
-| partition outline | 2:1, 54% utilization | 123.66 x 61.83 um (7,645.9 um2), 54.9% placed, 67.9% routed | chan-place-1, chan-route-5 |
+| setup at SS, every mode, `fab_clk` 0.943 ns | slack >= 0 after routing | routed partition: full +19.8 ps, half +22.7 ps, shift +503.9 ps; top (one route pass) -438.0 ps in full and half (scan hops across the die), -323.7 ps in shift (`link_req` across the die); flat across the hierarchy -338.3 ps | chan-route-6, top-final-1 |
+| hold at SS and FF, every mode | slack >= 0 | routed partition: shift -28.3 ps at TT (from `scan_in[6]`, 2 endpoints), flit outputs -5.7 ps (full) and -6.6 ps (half) at FF; full and half otherwise met; top (one route pass) -72.5 ps at FF in full and half (1,501 endpoints), -123.0 ps in shift | chan-route-6, top-final-1 |
+| `fab_clk` insertion and skew, top pin to any flop | <= 595 ps, <= 100 ps | flat 405.4 to 752.2 ps, 346.8 ps skew (missed) on the top's final database; partition alone 253.5 to 288.6 ps, 35.1 ps skew | top-final-1 (`make top-clocks`, `make flat-timing`), chan-route-6 |
+| `lclk` insertion and skew, partition pin through the mux | <= 350 ps, <= 80 ps | full: 271.2 to 343.6 ps, 72.4 ps skew; half: 142.9 to 293.1 ps, 150.2 ps skew (missed: the clock switch's own synchronizers on the pin nets are not balanced with the tree); flit-port registers within 17.8 ps | chan-route-6 |
+| SLVT share of cells | <= 32% | partition 4.1%, top 5.3%, both levels flat 5.1% | chan-route-6, top-final-1 |
+| partition outline | 2:1, 54% utilization | 123.66 x 61.83 um (7,645.9 um2), 54.9% placed, 67.8% routed | chan-place-1, chan-route-6 |
 | top outline | partitions in a row, channels <= 12 um | 533.52 x 233.28 um (124,459.5 um2), 12 um channels, 50.0% utilization | top-final-1 |
 | size | about 101,000 instances, 26 macros | 124,001 cells at synthesis (66,549 top, 4 x 14,363), 26 macros | first synthesis |
-| full-rate throughput | >= 800 writes per 1,000 `fab_clk` cycles | 1,000 | bench `workload_full`, chan-route-5 |
-| half-rate throughput | >= 500 | 629 | bench `workload_half`, chan-route-5 |
-| nak to first replayed flit | <= 6 `lclk` cycles | 6 | bench `nak_replay`, chan-route-5 |
-| rate switch | clock stopped <= 8 `lclk_h` cycles, 20 switches lose nothing | 3.24 cycles; 20 switches, no write lost, duplicated or reordered | clock switch bench, bench `rate_switch`, chan-route-5 |
-| mutants caught | 85% of 30, 70% of 20 in control | top 96.7% and 100% (one survivor that no legal input shows); partition 90% and 90% | top-final-1, chan-route-5 |
-| static IR drop | <= 3% per rail (2% top, 1% partition) | partition VDD 0.60%, VSS 1.04% (missed); top VSS 12.35%, VDD 10.35% at the node where each partition's current enters, 4.91% and 4.44% elsewhere (missed) | chan-route-5, top-final-1 |
-| DRC and LVS | clean | partition: 0 DRC violations, LVS passes; top from one route pass: 10,034 shorts, 22 deck rules with markers, LVS 2,478 shorts | chan-route-5, top-final-1 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | chan-route-5, `make ci` |
-| power | | partition 38.9 mW; top 262.9 mW with its four partitions and SRAMs | chan-route-5, top-final-1 |
+| full-rate throughput | >= 800 writes per 1,000 `fab_clk` cycles | 1,000 | bench `workload_full`, chan-route-6 |
+| half-rate throughput | >= 500 | 629 | bench `workload_half`, chan-route-6 |
+| nak to first replayed flit | <= 6 `lclk` cycles | 6 | bench `nak_replay`, chan-route-6 |
+| rate switch | clock stopped <= 8 `lclk_h` cycles, 20 switches lose nothing | 3.24 cycles; 20 switches, no write lost, duplicated or reordered | clock switch bench, bench `rate_switch`, chan-route-6 |
+| mutants caught | 85% of 30, 70% of 20 in control | top 96.7% and 100% (one survivor that no legal input shows); partition 90% and 90% | top-final-1, chan-route-6 |
+| static IR drop | <= 3% per rail (2% top, 1% partition) | partition VSS 1.16% (missed), VDD under 1%; top VSS 12.35%, VDD 10.35% at the node where each partition's current enters, 4.91% and 4.44% elsewhere (missed) | chan-route-6, top-final-1 |
+| DRC and LVS | clean | partition: 0 DRC violations, LVS passes; top from one route pass: 10,034 shorts, 22 deck rules with markers, LVS 2,478 shorts | chan-route-6, top-final-1 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | chan-route-6, `make ci` |
+| power | | partition 38.8 mW; top 262.9 mW with its four partitions and SRAMs | chan-route-6, top-final-1 |
 
 ## Closed and open
 
@@ -59,10 +60,11 @@ Closed:
 - Eight balanced scan chains per level, stitched by location with lockup latches, traced by the
   floorplan check, and shifted through by `tests/scan/run.sh` (partition in CI).
 - The four-state power-up simulation of both netlists (`tests/xsim/run.sh`), in CI.
-- The partition to GDS with no DRC violation, LVS, equivalence, RTL comparison, crossings,
-  electrical rules and the `lclk` insertion limit passing, and setup met in every mode.
+- The partition to GDS from an empty build folder with no DRC violation, LVS, equivalence, RTL
+  comparison, crossings and the `lclk` insertion limit passing, and setup met in every mode
+  (run chan-route-6).
 - The gate-level bench on the partition's final netlist from random, all-ones and zero starts
-  (run chan-route-5).
+  (run chan-route-6).
 - Coverage in CI at both levels.
 - The top to GDS (from one detailed-route pass) with its whole `signoff run` in `full`, `half`
   and `shift`, flat timing across the hierarchy in every mode and corner, and IR drop (run
@@ -71,9 +73,10 @@ Closed:
   acknowledge to the PHY is listed.
 
 Open (each miss with its figure also stands in `signoff/pending`):
-- The partition: shift hold from `scan_in[6]` and flit output hold at FF, VSS drop 0.04 points
-  over its share, `lclk` skew 1.9 ps over in full and 64 ps over in half (the switch's synchronizers),
-  `fab_clk` over the plan's 250 ps share.
+- The partition: shift hold from `scan_in[6]` and flit output hold at FF, VSS drop 0.16 points
+  over its share (1.16%), `lclk_h` skew 70.2 ps over in half (the switch's synchronizers),
+  `fab_clk` over the plan's 250 ps share (288.6 ps), and one repeater net with 107 loads at
+  326.9 ps of slew at FF against 320 ps (run chan-route-6).
 - The top, run top-final-1 (GDS from one detailed-route pass, layout of commit 9794555's flow):
   routing 10,034 shorts, LVS 2,478 shorts, 22 DRC deck rules with markers; IR drop VSS 12.35%
   and VDD 10.35% against 2% at the node where each partition's current enters the top's grid,
@@ -112,15 +115,15 @@ Open (each miss with its figure also stands in `signoff/pending`):
   gate's arc holds only when `(ENA) + (!ENA * SE)`, which it never takes as met with SE held
   at 1. The flow's hold stage and the ECO stage now read copies of the sequential libraries
   without that condition. `signoff` reads the platform's libraries, and whether its shift
-  hold figures include those registers has not been checked. The partition's run chan-route-5
-  predates the change.
+  hold figures include those registers has not been checked. The partition's run chan-route-6
+  is the first built with the change.
 - The bridge is 1.23 times the specification's 101,000 instances at synthesis, and the top's own
   logic is 66,549 cells against an estimate of 17,000; the line table and the tracker are most
   of it. The locked cell counts (42,000 and 34,000) are twice the specification's estimates.
 - `WINDOW` below 8 is not supported, and power-up resets must last 16 cycles.
-- `make signoff` has not been run from a clean checkout; its steps ran one by one (`runs/`).
-  The partition's build of run chan-route-5 predates the hold stage's change of commit 9794555,
-  so a clean build gives a different partition.
+- `make signoff` has not been run as one command from a clean checkout. Its partition steps
+  ran one after another from an empty build folder (run chan-route-6); the top's followed with
+  a single detailed-route pass.
 - The hand-off SDC keeps `source /opt/signoff/sdc.tcl` for its port budget procedure.
 - The flat timing script states the partition's own crossings again for each copy, so it must
   follow `constraints/wtb_chan/crossings.sdc`.
