@@ -238,3 +238,13 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 0
      - 0
      - 3,929.5, 67.8%
+   * - :doc:`top-final-2`
+     - b08d9c3
+     - ``wtb_top``
+     - GDS from an empty build and one detailed-route pass; whole sign-off run, 18 pass
+     - -502.3 (sign-off, full)
+     - -361,500 (sign-off)
+     - -133.1 (sign-off, full)
+     - 320
+     - 65,806 (router, first pass); 10,169 shorts (sign-off routing)
+     - 17,738.6, 50.0%

@@ -9,28 +9,27 @@ the return merge and the register file. The channel partition `wtb_chan` is hard
 placed four times along the top's south edge, each copy with a replay ring of four
 `fakeregfile_64x64` macros.
 
-![The top at GDS, from one detailed-route pass](runs/wtb_top_final.png)
-
 The design is **not signed off**. Both levels are synthesized at full size and placed
 (milestone 1). The partition has been taken to GDS six times with a whole `signoff run`; the
 last one, run chan-route-6 (commit 8e53418), rebuilt it from an empty build folder on the
 current RTL: 24 checks pass, electrical fails (one repeater net's slew, 326.9 ps against 320 ps
-at FF), and ir and slack stay open in `signoff/pending`. The top reached GDS from a single detailed-route pass (70,542 router
-violations left) and has had its first whole `signoff run` in every mode, flat timing across
-the hierarchy and its IR drop (run top-final-1): 17 checks pass, and routing, LVS, DRC, IR,
-slack, clocks and electrical fail on that route. A sparser placement (density 0.45) with the clock
-gate copies driving their registers lowered the band's guide usage at global routing, but not
-the router's violations (run top-route-4), and is not adopted. RTL freeze is declared at commit 942f19a, with one
-change since (below). The figures come from the runs named in the last column, recorded in
-`runs/` with their commits; this README states them as of commit fd4c781 and the runs top-route-4
-and top-route-5 recorded after it.
+at FF), and ir and slack stay open in `signoff/pending`. The top was rebuilt from an empty build folder on the same RTL and reached GDS from a single
+detailed-route pass (65,806 router violations left) with its whole `signoff run` in every mode
+(run top-final-2): 18 checks pass; routing, LVS, DRC, IR, slack, clocks and electrical are open,
+and equivalence, exceptions and the record fail only on pending rows that this run cleared. The
+earlier top run, top-final-1, gave flat timing across the hierarchy. RTL freeze is declared at
+commit 942f19a, with one change since (below). The figures come from the runs named in the last
+column, recorded in `runs/` with their commits; this README states them as of commit 4f5fc12
+and the runs chan-route-6 and top-final-2 recorded after it.
+
+![The top at GDS, from one detailed-route pass (run top-final-2)](runs/wtb_top_final_2.png)
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, every mode, `fab_clk` 0.943 ns | slack >= 0 after routing | routed partition: full +19.8 ps, half +22.7 ps, shift +503.9 ps; top (one route pass) -438.0 ps in full and half (scan hops across the die), -323.7 ps in shift (`link_req` across the die); flat across the hierarchy -338.3 ps | chan-route-6, top-final-1 |
-| hold at SS and FF, every mode | slack >= 0 | routed partition: shift -28.3 ps at TT (from `scan_in[6]`, 2 endpoints), flit outputs -5.7 ps (full) and -6.6 ps (half) at FF; full and half otherwise met; top (one route pass) -72.5 ps at FF in full and half (1,501 endpoints), -123.0 ps in shift | chan-route-6, top-final-1 |
+| setup at SS, every mode, `fab_clk` 0.943 ns | slack >= 0 after routing | routed partition: full +19.8 ps, half +22.7 ps, shift +503.9 ps; top (one route pass) -502.3 ps in full and half (`u_lists` group select to a head offset), flit output -155.0 ps, -260.0 ps in shift (`link_req` across the die); flat across the hierarchy -338.3 ps (top-final-1) | chan-route-6, top-final-2 |
+| hold at SS and FF, every mode | slack >= 0 | routed partition: shift -28.3 ps at TT (from `scan_in[6]`, 2 endpoints), flit outputs -5.7 ps (full) and -6.6 ps (half) at FF; full and half otherwise met; top (one route pass) -133.1 ps at FF in full and half (2,587 endpoints), -138.5 ps in shift | chan-route-6, top-final-2 |
 | `fab_clk` insertion and skew, top pin to any flop | <= 595 ps, <= 100 ps | flat 405.4 to 752.2 ps, 346.8 ps skew (missed) on the top's final database; partition alone 253.5 to 288.6 ps, 35.1 ps skew | top-final-1 (`make top-clocks`, `make flat-timing`), chan-route-6 |
 | `lclk` insertion and skew, partition pin through the mux | <= 350 ps, <= 80 ps | full: 271.2 to 343.6 ps, 72.4 ps skew; half: 142.9 to 293.1 ps, 150.2 ps skew (missed: the clock switch's own synchronizers on the pin nets are not balanced with the tree); flit-port registers within 17.8 ps | chan-route-6 |
 | SLVT share of cells | <= 32% | partition 4.1%, top 5.3%, both levels flat 5.1% | chan-route-6, top-final-1 |
@@ -42,10 +41,10 @@ and top-route-5 recorded after it.
 | nak to first replayed flit | <= 6 `lclk` cycles | 6 | bench `nak_replay`, chan-route-6 |
 | rate switch | clock stopped <= 8 `lclk_h` cycles, 20 switches lose nothing | 3.24 cycles; 20 switches, no write lost, duplicated or reordered | clock switch bench, bench `rate_switch`, chan-route-6 |
 | mutants caught | 85% of 30, 70% of 20 in control | top 96.7% and 100% (one survivor that no legal input shows); partition 90% and 90% | top-final-1, chan-route-6 |
-| static IR drop | <= 3% per rail (2% top, 1% partition) | partition VSS 1.16% (missed), VDD under 1%; top VSS 12.35%, VDD 10.35% at the node where each partition's current enters, 4.91% and 4.44% elsewhere (missed) | chan-route-6, top-final-1 |
-| DRC and LVS | clean | partition: 0 DRC violations, LVS passes; top from one route pass: 10,034 shorts, 22 deck rules with markers, LVS 2,478 shorts | chan-route-6, top-final-1 |
+| static IR drop | <= 3% per rail (2% top, 1% partition) | partition VSS 1.16% (missed), VDD under 1%; top VSS 12.34%, VDD 10.33% at the node where each partition's current enters (top-final-2), 4.91% and 4.44% elsewhere (top-final-1) (missed) | chan-route-6, top-final-2 |
+| DRC and LVS | clean | partition: 0 DRC violations, LVS passes; top from one route pass: 10,169 shorts, 22 deck rules with markers, LVS 2,092 shorts | chan-route-6, top-final-2 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | chan-route-6, `make ci` |
-| power | | partition 38.8 mW; top 262.9 mW with its four partitions and SRAMs | chan-route-6, top-final-1 |
+| power | | partition 38.8 mW; top 262.9 mW with its four partitions and SRAMs | chan-route-6, top-final-2 |
 
 ## Closed and open
 
@@ -67,27 +66,29 @@ Closed:
   (run chan-route-6).
 - Coverage in CI at both levels.
 - The top to GDS (from one detailed-route pass) with its whole `signoff run` in `full`, `half`
-  and `shift`, flat timing across the hierarchy in every mode and corner, and IR drop (run
-  top-final-1); there the bench, coverage, mutants, gate-level bench, RTL comparison,
-  structure, constraints and the constraint audit pass, and crossings pass once the rate
-  acknowledge to the PHY is listed.
+  and `shift` and IR drop, from an empty build folder (run top-final-2), and flat timing across
+  the hierarchy in every mode and corner (run top-final-1); there the bench, coverage, mutants,
+  gate-level bench, equivalence, RTL comparison, structure, crossings, constraints and the
+  constraint audit pass, and every exception matches paths.
 
 Open (each miss with its figure also stands in `signoff/pending`):
 - The partition: shift hold from `scan_in[6]` and flit output hold at FF, VSS drop 0.16 points
   over its share (1.16%), `lclk_h` skew 70.2 ps over in half (the switch's synchronizers),
   `fab_clk` over the plan's 250 ps share (288.6 ps), and one repeater net with 107 loads at
   326.9 ps of slew at FF against 320 ps (run chan-route-6).
-- The top, run top-final-1 (GDS from one detailed-route pass, layout of commit 9794555's flow):
-  routing 10,034 shorts, LVS 2,478 shorts, 22 DRC deck rules with markers; IR drop VSS 12.35%
-  and VDD 10.35% against 2% at the node where each partition's current enters the top's grid,
-  and up to 4.91% and 4.44% elsewhere, in and just north of the partition row; setup -438.0 ps in full and half on scan hops from a
-  partition to the line table across the die, -323.7 ps in shift on `link_req`; hold -72.5 ps
-  at FF (1,501 endpoints) and -123.0 ps in shift; the tree 405.4 to 752.2 ps with 346.8 ps
-  skew; clock slew 314.5 ps at TT on 234 pins; `scan_mode` unbuffered (3.27 ns slew), repaired
-  in the flow since; 8 scan hop exceptions of `full.sdc` and `half.sdc` match no path;
-  equivalence fails on the partitions' `fab_clk` pins until the next synthesis takes the RTL
-  change below. The whole run has not been recorded (`--record`), and the partition's whole run
-  must follow the RTL change (levels).
+- The top, run top-final-2 (GDS from one detailed-route pass): routing 10,169 shorts, LVS
+  2,092 shorts, 22 DRC deck rules with markers; IR drop VSS 12.34% and VDD 10.33% against 2% at
+  the node where each partition's current enters the top's grid (run top-final-1 read up to
+  4.91% and 4.44% elsewhere, in and just north of the partition row); setup -502.3 ps in full
+  and half in the stream lists, flit output setup -155.0 ps, -260.0 ps in shift on `link_req`;
+  hold -133.1 ps at FF (2,587 endpoints) and -138.5 ps in shift; clock slew 367.8 ps at TT on
+  371 pins; port register skew 122.0 ps; slew 1.343 ns on the descriptor broadcast
+  (`u_chan2/dsc_data[397]`, 3,218 pins at SS); the partition's whole run fails (levels). The
+  tree at `4_cts` spans 373.0 to 608.6 ps (235.6 ps skew); run top-final-1 read it flat at
+  405.4 to 752.2 ps (346.8 ps skew) after routing.
+- Global routing at the adjustment of run top-route-5 left an overflow of 320 (312 on M3) on
+  this placement, at the die's west and east ends and on nets that climb over the partitions,
+  and the router's first pass 65,806 violations (run top-final-2).
 - The top's routing: the router's violations of run top-route-3 lie 90% in the band; 57.5%
   name a repeater net of the placement repair (the descriptor broadcast's 2,180 repeaters
   most), 28.9% a clock net, four fifths of them below the line table's row gates. Run
@@ -138,12 +139,14 @@ reason from a report, a review or a failing test, named in the commit.
 
 Since the freeze: commit ed8d000 connects the partitions' `fab_clk` pins to the top's clock
 after its test mux, as the clock plan has it and as the tree stage already built it; the top's
-whole run (top-final-1) found the pins differing from the synthesized netlist (equiv).
+whole run (top-final-1) found the pins differing from the synthesized netlist (equiv); on the
+next synthesis equivalence passes (run top-final-2).
 
 ## Use
 
 The test command is `make ci`. CI runs it from `.ci/run` on a clean checkout; it passed on
-a clean clone of f31e415 with an empty `HOME` in 15 min 26 s on this machine:
+a clean clone of 4f5fc12 with an empty `HOME` in 14 min 43 s on this machine (later commits
+change only records, `signoff/pending` and this file):
 
 - `signoff run --only lock,design,bench,coverage,mutants` on both levels (the top-level bench, 12 runs),
 - the partition through global placement, `signoff run --early` on it, the project's floorplan
@@ -165,7 +168,7 @@ Other targets:
 | `make chan-hold`, `make top-hold` | delay cells after the tree for the hold misses that repair left, each mode in a session of its own |
 | `make chan-route`, `make chan-final` | the partition through routing to GDS |
 | `make chan-eco` | delay cells and clock buffer moves on the routed partition from its sign-off parasitics, in the flow variant `eco` |
-| `make top-route` | the top's own global route stage with its slew and load repair, then the flow's detailed routing |
+| `make top-route` | the top's own global route stage with its slew and load repair (`make top-grt`), then the flow's detailed routing (`make top-drt`, `TOP_DRT_END_ITERATION=0` for the first pass alone) |
 | `make top-abstract` | the top's LEF and Liberty views, one session a corner |
 | `make flat-timing` | every mode and corner across the hierarchy in `sta`, from both levels' whole runs (`flat-timing-bad` must fail) |
 | `make views` | the hand-off views of both levels in `build/views`: GDS, LEF, netlist, Liberty and SPEF of each corner, one SDC per mode, a MANIFEST |
