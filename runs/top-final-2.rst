@@ -99,6 +99,34 @@ are written to runs/signoff.csv. The rows are removed.
      - 96,522, 17,786.8 um2, 50.0%, 262.9 mW
      - 96,054, 17,738.6 um2, 50.0%, 262.9 mW
 
+Project scripts
+---------------
+
+- ``make top-clocks FLOW_CLOCK_STAGE=6_final``: fab_clk registers 351.8 to 690.4 ps (338.6 ps
+  skew) at SS, SRAM and partition pins 204.0 to 599.9 ps; scan_clk registers up to 1,116.8 ps in
+  shift; SLVT 5.2% of 96,054 cells. The script fails on the misses.
+- ``make flat-timing FLAT_THREADS=2`` (build/flat/summary.txt, 2 to 3 min a session): FLAT TIMING
+  FAIL.
+
+  ======  ======  =========  ===========  =====  ========  =========  =====  =======  ========
+  mode    corner  setup WNS  setup TNS    viol   hold WNS  hold TNS   viol   fab max  fab skew
+  ======  ======  =========  ===========  =====  ========  =========  =====  =======  ========
+  full    SS      -502.3     -376,705.8   2,879  -91.6     -6,426.7   400    690.4    338.6
+  full    TT      -228.4     -41,269.8    499    -119.1    -32,646.6  1,399
+  full    FF      -68.5      -2,748.8     92     -133.1    -78,911.1  2,603
+  half    SS      -502.3     -375,288.9   2,866  -91.6     -6,426.7   400    690.4    338.6
+  half    TT      -228.4     -41,250.6    498    -119.1    -32,646.6  1,399
+  half    FF      -68.5      -2,748.8     92     -133.1    -78,933.9  2,625
+  shift   SS      -81.6      -81.6        1      -145.4    -17,284.4  222
+  shift   TT      +165.6     0            0      -142.0    -18,253.9  268
+  shift   FF      +289.3     0            0      -146.0    -21,307.1  372
+  ======  ======  =========  ===========  =====  ========  =========  =====  =======  ========
+
+  Inside the partitions, flat timing reads flit hold at FF 5.1 to 6.1 ps short, as the
+  partition's own run does. SLVT 4.7% of both levels' cells.
+- The top's scan shift and four-state simulations were not run on this database: the scan
+  shift takes about 33 min and was stopped to land; both passed on run top-final-1's.
+
 Passed: lock, design, structure, placement, bench (25 of 25), crossings (13 of 13), coverage,
 grid, rtl, power, gatesim, parasitics, corners, macros, mutants, constrained, sdc, goals.
 

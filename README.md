@@ -17,7 +17,7 @@ at FF), and ir and slack stay open in `signoff/pending`. The top was rebuilt fro
 detailed-route pass (65,806 router violations left) with its whole `signoff run` in every mode
 (run top-final-2): 18 checks pass; routing, LVS, DRC, IR, slack, clocks and electrical are open,
 and equivalence, exceptions and the record fail only on pending rows that this run cleared. The
-earlier top run, top-final-1, gave flat timing across the hierarchy. RTL freeze is declared at
+same run gave flat timing across the hierarchy. RTL freeze is declared at
 commit 942f19a, with one change since (below). The figures come from the runs named in the last
 column, recorded in `runs/` with their commits; this README states them as of commit 4f5fc12
 and the runs chan-route-6 and top-final-2 recorded after it.
@@ -28,11 +28,11 @@ and the runs chan-route-6 and top-final-2 recorded after it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, every mode, `fab_clk` 0.943 ns | slack >= 0 after routing | routed partition: full +19.8 ps, half +22.7 ps, shift +503.9 ps; top (one route pass) -502.3 ps in full and half (`u_lists` group select to a head offset), flit output -155.0 ps, -260.0 ps in shift (`link_req` across the die); flat across the hierarchy -338.3 ps (top-final-1) | chan-route-6, top-final-2 |
+| setup at SS, every mode, `fab_clk` 0.943 ns | slack >= 0 after routing | routed partition: full +19.8 ps, half +22.7 ps, shift +503.9 ps; top (one route pass) -502.3 ps in full and half (`u_lists` group select to a head offset), flit output -155.0 ps, -260.0 ps in shift (`link_req` across the die); flat across the hierarchy -502.3 ps | chan-route-6, top-final-2 |
 | hold at SS and FF, every mode | slack >= 0 | routed partition: shift -28.3 ps at TT (from `scan_in[6]`, 2 endpoints), flit outputs -5.7 ps (full) and -6.6 ps (half) at FF; full and half otherwise met; top (one route pass) -133.1 ps at FF in full and half (2,587 endpoints), -138.5 ps in shift | chan-route-6, top-final-2 |
-| `fab_clk` insertion and skew, top pin to any flop | <= 595 ps, <= 100 ps | flat 405.4 to 752.2 ps, 346.8 ps skew (missed) on the top's final database; partition alone 253.5 to 288.6 ps, 35.1 ps skew | top-final-1 (`make top-clocks`, `make flat-timing`), chan-route-6 |
+| `fab_clk` insertion and skew, top pin to any flop | <= 595 ps, <= 100 ps | flat 351.8 to 690.4 ps, 338.6 ps skew (missed) on the top's final database; partition alone 253.5 to 288.6 ps, 35.1 ps skew | top-final-2 (`make top-clocks`, `make flat-timing`), chan-route-6 |
 | `lclk` insertion and skew, partition pin through the mux | <= 350 ps, <= 80 ps | full: 271.2 to 343.6 ps, 72.4 ps skew; half: 142.9 to 293.1 ps, 150.2 ps skew (missed: the clock switch's own synchronizers on the pin nets are not balanced with the tree); flit-port registers within 17.8 ps | chan-route-6 |
-| SLVT share of cells | <= 32% | partition 4.1%, top 5.3%, both levels flat 5.1% | chan-route-6, top-final-1 |
+| SLVT share of cells | <= 32% | partition 4.1%, top 5.2%, both levels flat 4.7% | chan-route-6, top-final-2 |
 | partition outline | 2:1, 54% utilization | 123.66 x 61.83 um (7,645.9 um2), 54.9% placed, 67.8% routed | chan-place-1, chan-route-6 |
 | top outline | partitions in a row, channels <= 12 um | 533.52 x 233.28 um (124,459.5 um2), 12 um channels, 50.0% utilization | top-final-1 |
 | size | about 101,000 instances, 26 macros | 124,001 cells at synthesis (66,549 top, 4 x 14,363), 26 macros | first synthesis |
@@ -66,8 +66,8 @@ Closed:
   (run chan-route-6).
 - Coverage in CI at both levels.
 - The top to GDS (from one detailed-route pass) with its whole `signoff run` in `full`, `half`
-  and `shift` and IR drop, from an empty build folder (run top-final-2), and flat timing across
-  the hierarchy in every mode and corner (run top-final-1); there the bench, coverage, mutants,
+  and `shift`, IR drop and flat timing across the hierarchy in every mode and corner, from an
+  empty build folder (run top-final-2); there the bench, coverage, mutants,
   gate-level bench, equivalence, RTL comparison, structure, crossings, constraints and the
   constraint audit pass, and every exception matches paths.
 
@@ -84,8 +84,9 @@ Open (each miss with its figure also stands in `signoff/pending`):
   hold -133.1 ps at FF (2,587 endpoints) and -138.5 ps in shift; clock slew 367.8 ps at TT on
   371 pins; port register skew 122.0 ps; slew 1.343 ns on the descriptor broadcast
   (`u_chan2/dsc_data[397]`, 3,218 pins at SS); the partition's whole run fails (levels). The
-  tree at `4_cts` spans 373.0 to 608.6 ps (235.6 ps skew); run top-final-1 read it flat at
-  405.4 to 752.2 ps (346.8 ps skew) after routing.
+  tree spans 373.0 to 608.6 ps (235.6 ps skew) at `4_cts` and 351.8 to 690.4 ps (338.6 ps
+  skew) flat after routing. The top's scan shift and four-state simulations were not run on this
+  database (they passed on run top-final-1's).
 - Global routing at the adjustment of run top-route-5 left an overflow of 320 (312 on M3) on
   this placement, at the die's west and east ends and on nets that climb over the partitions,
   and the router's first pass 65,806 violations (run top-final-2).
