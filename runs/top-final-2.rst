@@ -122,8 +122,8 @@ Project scripts
   shift   FF      +289.3     0            0      -146.0    -21,307.1  372
   ======  ======  =========  ===========  =====  ========  =========  =====  =======  ========
 
-  Inside the partitions, flat timing reads flit hold at FF 5.1 to 6.1 ps short, as the
-  partition's own run does. SLVT 4.7% of both levels' cells.
+  Inside the partitions, flat timing reads flit hold at FF 5.1 to 6.1 ps short (the
+  partition's own run: 5.7 and 6.6 ps). SLVT 4.7% of both levels' cells.
 - The top's scan shift and four-state simulations were not run on this database: the scan
   shift takes about 33 min and was stopped to land; both passed on run top-final-1's.
 
