@@ -39,3 +39,9 @@ top_supply_layer = "M6"
 
 [power.macro_mw]
 fakeregfile_64x64 = 1.0
+
+# outline at RTL freeze: 2:1 at 54% utilization of the placed netlist
+[[goal]]
+figure = "die_area_um2"
+min = 7450
+max = 7850
