@@ -32,7 +32,7 @@ chan_abstract = $(FLOW_BUILD)/wtb_chan/abstract
 # 1_synth.sdc holds what it read of the constraints. A change in the content of any of them
 # takes the flow back to that point, after synthesis; a fresh checkout with the same files
 # keeps the build.
-FLOW_SDC_PARTS = flow full clocks electrical ports crossings
+FLOW_SDC_PARTS = flow full clocks electrical ports crossings resets
 flow_inputs = $(wildcard $(foreach part,$(FLOW_SDC_PARTS),$(FLOW_ROOT)/constraints/$(1)/$(part).sdc)) \
   $(sort $(wildcard $(FLOW_ROOT)/flow/$(1)/*) $(wildcard $(FLOW_ROOT)/flow/common/*))
 refresh_sdc = sum=$$(cat $(call flow_inputs,$(1)) | sha256sum | cut -d' ' -f1); \

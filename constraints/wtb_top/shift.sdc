@@ -19,6 +19,9 @@ source /opt/signoff/sdc.tcl
 set test [at_mean_arrival scan_clk]
 set test_inputs [concat $axi_inputs $register_inputs $scan_inputs]
 set test_outputs [concat $axi_outputs $register_outputs $scan_outputs]
+# The rate acknowledges and link requests leave on scan_clk in shift, like every other output,
+# so the functional crossings' bounds on them are not applied here.
+lappend test_outputs {*}[get_ports {phy_rate_ack* phy_link_req*}]
 foreach channel {0 1 2 3} {
   lappend test_inputs {*}$link_inputs($channel)
   lappend test_outputs {*}$link_outputs($channel)
@@ -28,4 +31,5 @@ set_input_delay {*}$test -min 0 $test_inputs
 set_output_delay {*}$test -max 4000 $test_outputs
 set_output_delay {*}$test -min 0 $test_outputs
 
-source constraints/wtb_top/crossings.sdc
+# The resets and the rate request still enter their synchronizers as asynchronous levels.
+source constraints/wtb_top/resets.sdc

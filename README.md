@@ -9,8 +9,8 @@ the return merge and the register file. The channel partition `wtb_chan` is hard
 placed four times along the top's south edge, each copy with a replay ring of four
 `fakeregfile_64x64` macros.
 
-The design is **not signed off**. Both levels are synthesized at full size and placed
-(milestone 1). The partition has been taken to GDS six times with a whole `signoff run`; the
+The design is **not signed off**. Both levels are synthesized at full size and placed.
+The partition has been taken to GDS six times with a whole `signoff run`; the
 last one, run chan-route-6 (commit 8e53418), rebuilt it from an empty build folder on the
 current RTL: 24 checks pass, electrical fails (one repeater net's slew, 326.9 ps against 320 ps
 at FF), and ir and slack stay open in `signoff/pending`. The top was rebuilt from an empty build folder on the same RTL and reached GDS from a single
