@@ -52,25 +52,98 @@ clk-switch:
 	tests/clk_switch/run.sh
 	if tests/clk_switch/run.sh --broken > /dev/null 2>&1; then echo "the clock switch bench passed a broken switch"; exit 1; fi
 
+# the bench on the final netlists: the top's with the partition's in each place, and the
+# partition's inside the top's RTL; each fails on a failed run or a figure missing or out of bound
+GATE_TOP_NETLIST ?= $(top_results)/6_final.v
+GATE_CHAN_NETLIST ?= $(chan_results)/6_final.v
+GATE_JOBS ?= 2
+.PHONY: gate-bench gate-bench-top gate-bench-chan gate-bench-bad
+gate-bench-top:
+	tests/gate/run.sh --level wtb_top --top-netlist $(GATE_TOP_NETLIST) --chan-netlist $(GATE_CHAN_NETLIST) --jobs $(GATE_JOBS)
+gate-bench-chan:
+	tests/gate/run.sh --level wtb_chan --chan-netlist $(GATE_CHAN_NETLIST) --jobs $(GATE_JOBS)
+
+# Every damaged log must fail on its own, and a partition whose half-rate clock never reaches
+# the link side must fail the rate switch run.
+gate-bench-bad:
+	mkdir -p build/gate
+	if tests/gate/run.sh --check-logs tests/cases/gate_logs_bad --out build/gate/check-bad > build/gate/check-bad.log 2>&1; then \
+	  echo "the gate-level bench check passed damaged logs"; exit 1; fi
+	if grep -v ' fail ' build/gate/check-bad/summary.txt; then echo "the gate-level bench check passed the logs above"; exit 1; fi
+	if tests/gate/run.sh --level wtb_chan --broken --chan-netlist $(GATE_CHAN_NETLIST) --runs rate_switch \
+	  --jobs 1 > build/gate/broken.log 2>&1; then echo "the gate-level bench passed a stopped clock switch"; exit 1; fi
+	grep -q '^rate_switch fail' build/gate/wtb_chan-broken/summary.txt
+
+gate-bench: gate-bench-top gate-bench-chan gate-bench-bad
+
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory -j 4 -O ci-function ci-chan-flow ci-top-early clk-switch
 	@echo "ci: all checks passed"
 
-# hand-off views of both levels
+# hand-off views of both levels, from each level's final database and the parasitics of its
+# whole sign-off run, then read back and checked
 VIEWS_DIR ?= build/views
+VIEWS_CHECK_DIR ?= $(VIEWS_DIR)/checks
 CHAN_SIGNOFF_OUT ?= build/signoff/wtb_chan
 TOP_SIGNOFF_OUT ?= build/signoff/wtb_top
-.PHONY: views views-chan views-top
-views: views-chan views-top
+CHAN_VIEWS_RESULTS ?= $(chan_results)
+TOP_VIEWS_RESULTS ?= $(top_results)
+CHAN_VIEWS_RUN ?=
+TOP_VIEWS_RUN ?=
+# the partition's views that the top's sign-off run read, for the SDC check against its figures
+TOP_SIGNOFF_CHAN_LIBS ?= $(abspath $(chan_abstract))/wtb_chan_{flow_corner}.lib
+.PHONY: views views-chan views-top views-check views-check-bad
+views:
+	$(MAKE) --no-print-directory views-chan
+	$(MAKE) --no-print-directory views-top
+	$(MAKE) --no-print-directory views-check
 views-chan:
-	scripts/views.sh --level wtb_chan --results $(chan_results) --abstract $(chan_abstract) \
-	  --signoff $(CHAN_SIGNOFF_OUT) --out $(VIEWS_DIR)/wtb_chan
+	scripts/views.sh --level wtb_chan --results $(CHAN_VIEWS_RESULTS) --signoff $(CHAN_SIGNOFF_OUT) \
+	  --out $(VIEWS_DIR)/wtb_chan $(if $(CHAN_VIEWS_RUN),--run $(CHAN_VIEWS_RUN))
 
-# The top's Liberty views and LEF are taken from its abstract folder.
+# The top's timing views take the partition's views of the same corner.
 views-top:
-	scripts/views.sh --level wtb_top --results $(top_results) --abstract $(FLOW_BUILD)/wtb_top/abstract \
-	  --signoff $(TOP_SIGNOFF_OUT) --out $(VIEWS_DIR)/wtb_top
+	scripts/views.sh --level wtb_top --results $(TOP_VIEWS_RESULTS) --signoff $(TOP_SIGNOFF_OUT) \
+	  --macro-libs '$(abspath $(VIEWS_DIR))/wtb_chan/wtb_chan_{corner}.lib' \
+	  --out $(VIEWS_DIR)/wtb_top $(if $(TOP_VIEWS_RUN),--run $(TOP_VIEWS_RUN))
+
+# Every check runs, and the target fails if any of them failed.
+views-check:
+	failed=0; \
+	for level in wtb_chan wtb_top; do \
+	  scripts/views_check.sh lef --views $(VIEWS_DIR)/$$level --out $(VIEWS_CHECK_DIR)/$$level || failed=1; \
+	done; \
+	scripts/views_check.sh sdc --views $(VIEWS_DIR)/wtb_chan --signoff $(CHAN_SIGNOFF_OUT) \
+	  --out $(VIEWS_CHECK_DIR)/wtb_chan || failed=1; \
+	scripts/views_check.sh sdc --views $(VIEWS_DIR)/wtb_top --signoff $(TOP_SIGNOFF_OUT) \
+	  --macro-libs '$(TOP_SIGNOFF_CHAN_LIBS)' --out $(VIEWS_CHECK_DIR)/wtb_top || failed=1; \
+	scripts/views_check.sh timing --views $(VIEWS_DIR)/wtb_top --chan-views $(VIEWS_DIR)/wtb_chan \
+	  --out $(VIEWS_CHECK_DIR)/wtb_top || failed=1; \
+	exit $$failed
+
+# Each check must fail on its damaged input, and name the damage.
+VIEWS_BAD_DIR ?= $(VIEWS_CHECK_DIR)/bad
+views-check-bad:
+	if scripts/views_check.sh lef --views $(VIEWS_DIR)/wtb_chan --damage tests/cases/lef_swapped_pins.sed \
+	  --out $(VIEWS_BAD_DIR)/lef > /dev/null; then echo "the LEF check passed a LEF with two pins swapped"; exit 1; fi
+	grep -q "label lnk_tx_valid .* lies on no LEF rectangle of lnk_tx_valid" $(VIEWS_BAD_DIR)/lef/lef.txt || \
+	  { echo "the LEF check missed the swapped pins"; exit 1; }
+	if scripts/views_check.sh sdc --views $(VIEWS_DIR)/wtb_chan --signoff $(CHAN_SIGNOFF_OUT) --modes full --corners FF \
+	  --damage tests/cases/handoff_sdc_no_reference.sed --out $(VIEWS_BAD_DIR)/sdc > /dev/null; then \
+	  echo "the SDC check passed budgets without their reference register"; exit 1; fi
+	grep -q "VIEWS CHECK FAIL: full FF hold" $(VIEWS_BAD_DIR)/sdc/sdc.txt || { echo "the SDC check missed the lost reference"; exit 1; }
+	mkdir -p $(VIEWS_BAD_DIR)/timing
+	FLOW_HOME=$(FLOW_HOME) VIEWS_CORNER=FF VIEWS_LEVEL=wtb_chan VIEWS_ODB=$(CHAN_VIEWS_RESULTS)/6_final.odb VIEWS_ROOT=$(CURDIR) \
+	  VIEWS_SDC=tests/cases/views_driving_cell.sdc VIEWS_SPEF=$(VIEWS_DIR)/wtb_chan/wtb_chan_FF.spef \
+	  VIEWS_LIB=$(VIEWS_BAD_DIR)/timing/wtb_chan_FF.lib openroad -no_init -no_splash -threads 1 -exit \
+	  scripts/views_abstract.tcl > $(VIEWS_BAD_DIR)/timing/abstract.log 2>&1
+	if scripts/views_check.sh timing --views $(VIEWS_DIR)/wtb_top --chan-views $(VIEWS_DIR)/wtb_chan --modes full --corners FF \
+	  --chan-lib $(VIEWS_BAD_DIR)/timing/wtb_chan_FF.lib --out $(VIEWS_BAD_DIR)/timing > /dev/null; then \
+	  echo "the timing check passed a partition view written with a driving cell"; exit 1; fi
+	grep -q "VIEWS TIMING FAIL: full FF: hold at u_chan" $(VIEWS_BAD_DIR)/timing/timing.txt || \
+	  { echo "the timing check missed the driving cell"; exit 1; }
+	@echo "each views check fails on its damaged input"
 
 # Every level is built again from the sources. A build stage that fails stops the chain. A whole
 # run without SIGNOFF PASS (OPEN among them, which exits 0) and a project script that fails are

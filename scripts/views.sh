@@ -3,29 +3,31 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
-usage="usage: $0 --level wtb_chan|wtb_top --results DIR --abstract DIR --signoff DIR --out DIR [--write-lef]"
+usage="usage: $0 --level wtb_chan|wtb_top --results DIR --signoff DIR --out DIR [--macro-libs PATTERN] [--run NAME]"
 level=
 results=
-abstract=
 signoff=
 out=
-write_lef=
+macro_libs=
+run=
 while [ $# -gt 0 ]; do
   case "$1" in
     --level) shift; level="$1" ;;
     --results) shift; results="$1" ;;
-    --abstract) shift; abstract="$1" ;;
     --signoff) shift; signoff="$1" ;;
     --out) shift; out="$1" ;;
-    --write-lef) write_lef=1 ;;
+    --macro-libs) shift; macro_libs="$1" ;;
+    --run) shift; run="$1" ;;
     *) echo "$usage" >&2; exit 2 ;;
   esac
   shift
 done
-for value in "$level" "$results" "$abstract" "$signoff" "$out"; do
+for value in "$level" "$results" "$signoff" "$out"; do
   [ -n "$value" ] || { echo "$usage" >&2; exit 2; }
 done
+[ "$level" = wtb_top ] && [ -z "$macro_libs" ] && { echo "$0: wtb_top needs --macro-libs, the partition's views" >&2; exit 2; }
 
 fail() {
   echo "views: FAIL $level: $*" >&2
@@ -38,80 +40,105 @@ need() {
   done
 }
 
+# one tool session, its log kept beside the views
+session() {
+  local log="$1"
+  shift
+  "$@" > "$log" 2>&1 || { tail -20 "$log" >&2; fail "$* failed, see $log"; }
+}
+
 # A failed run leaves its files in $out.part and no $out.
 part="$out.part"
-rm -rf "$out" "$part"
+logs="$out.logs"
+rm -rf "$out" "$part" "$logs"
+mkdir -p "$part" "$logs"
 
 odb="$results/6_final.odb"
 gds="$results/6_final.gds"
 netlist="$results/6_final.v"
 report="$signoff/report.json"
 need "$odb" "$gds" "$netlist" "$report"
-mkdir -p "$part"
 
-# layout and netlist
-cp "$gds" "$part/$level.gds"
-cp "$netlist" "$part/$level.v"
-
-# abstract and timing views
-if [ -n "$write_lef" ]; then
-  openroad -no_init -no_splash -threads 1 -exit \
-    <(echo "read_db $odb"; echo "write_abstract_lef -bloat_occupied_layers $part/$level.lef") \
-    > "$part.lef.log" 2>&1 || { cat "$part.lef.log" >&2; fail "write_abstract_lef on $odb failed"; }
-  need "$part/$level.lef"
-else
-  # A view older than the final database is of an earlier layout.
-  need "$abstract/$level.lef"
-  [ "$abstract/$level.lef" -nt "$odb" ] || fail "$abstract/$level.lef is older than $odb"
-  cp "$abstract/$level.lef" "$part/$level.lef"
-fi
-for corner in slow typical fast; do
-  lib="$abstract/${level}_$corner.lib"
-  need "$lib"
-  [ "$lib" -nt "$odb" ] || fail "$lib is older than $odb"
-  cp "$lib" "$part/${level}_$corner.lib"
+# The sign-off run records the hashes of the layout that it judged. Its parasitics are taken,
+# and the views written, only from that layout.
+gds_hash=$(sha256sum "$gds" | cut -d ' ' -f 1)
+odb_hash=$(sha256sum "$odb" | cut -d ' ' -f 1)
+grep -Eq "\"[^\"]*6_final\.gds\": *\"$gds_hash\"" "$report" || fail "$report is of another GDS than $gds"
+grep -Eq "\"[^\"]*6_final\.odb\": *\"$odb_hash\"" "$report" || fail "$report is of another database than $odb"
+verdict=$(grep -Eo '"verdict": *"[A-Z]+"' "$report" | cut -d '"' -f 4) || fail "$report has no verdict"
+corners="SS TT FF"
+for corner in $corners; do
+  need "$signoff/parasitics/$corner.spef"
 done
 
-# parasitics
-# The sign-off run records the hash of the GDS that it judged, so its SPEF is taken only when
-# that GDS is the one collected here.
-gds_hash=$(sha256sum "$gds" | cut -d ' ' -f 1)
-grep -Eq "\"[^\"]*6_final\.gds\": *\"$gds_hash\"" "$report" \
-  || fail "$report is of another GDS than $gds"
-verdict=$(grep -Eo '"verdict": *"[A-Z]+"' "$report" | cut -d '"' -f 4) || fail "$report has no verdict"
-for corner in SS TT FF; do
-  need "$signoff/parasitics/$corner.spef"
+# layout, netlist and parasitics
+cp "$gds" "$part/$level.gds"
+cp "$netlist" "$part/$level.v"
+for corner in $corners; do
   cp "$signoff/parasitics/$corner.spef" "$part/${level}_$corner.spef"
 done
 
-# constraints
-# Each mode's files are inlined in the order that they are sourced, each under a line naming
-# it. The sign-off command's own helper is installed with it, so its source line stays.
+# Each mode's files are inlined in the order that they are sourced, each under a line naming it.
+# A file outside the project (the sign-off helper) keeps its source line here.
 flatten() {
   local file="$1"
   local line sourced
   while IFS= read -r line || [ -n "$line" ]; do
     if [[ $line =~ ^[[:space:]]*source[[:space:]]+([^[:space:]]+)[[:space:]]*$ ]]; then
       sourced="${BASH_REMATCH[1]}"
-      need "$sourced"
       case "$sourced" in
         /*) echo "$line" ;;
-        *) echo "# $sourced"; flatten "$sourced" ;;
+        *) need "$sourced"; echo "# $sourced"; flatten "$sourced" ;;
       esac
     else
       echo "$line"
     fi
   done < "$file"
 }
+
+# abstract and timing views, one session a corner, from the sign-off parasitics
+abstract_sdc="$logs/abstract.sdc"
+need "constraints/$level/abstract.sdc"
+flatten "constraints/$level/abstract.sdc" > "$abstract_sdc"
+if grep -Eq '^[[:space:]]*(set_driving_cell|source[[:space:]])' "$abstract_sdc"; then
+  fail "constraints/$level/abstract.sdc sets a driving cell or sources a file outside the project"
+fi
+for corner in $corners; do
+  lef_variable=()
+  [ "$corner" = SS ] && lef_variable=(VIEWS_LEF="$part/$level.lef")
+  session "$logs/abstract_$corner.log" env VIEWS_CORNER=$corner VIEWS_LEVEL=$level VIEWS_ODB="$odb" VIEWS_ROOT="$root" \
+    VIEWS_SDC="$abstract_sdc" VIEWS_SPEF="$signoff/parasitics/$corner.spef" VIEWS_LIB="$part/${level}_$corner.lib" \
+    VIEWS_MACRO_LIBS="$macro_libs" "${lef_variable[@]}" \
+    openroad -no_init -no_splash -threads 1 -exit scripts/views_abstract.tcl
+  need "$part/${level}_$corner.lib"
+done
+need "$part/$level.lef"
+
+# constraints, with the sign-off helper's port budgets written out
 for mode in full half shift; do
   sdc="constraints/$level/$mode.sdc"
   need "$sdc"
-  flatten "$sdc" > "$part/${level}_$mode.sdc"
+  flatten "$sdc" > "$logs/${mode}_signoff.sdc"
+  header="Generated by scripts/handoff_sdc.tcl (make views) from $sdc and the files that it sources,
+with the reference register of each port budget taken from the layout whose GDS has SHA-256
+${gds_hash:0:16}${run:+ (run $run)} and its sign-off parasitics. Edit the sources, not this file."
+  session "$logs/sdc_$mode.log" env HANDOFF_SOURCE="$logs/${mode}_signoff.sdc" HANDOFF_OUT="$part/${level}_$mode.sdc" \
+    HANDOFF_ODB="$odb" HANDOFF_SPEF="$signoff/parasitics/{corner}.spef" HANDOFF_ROOT="$root" HANDOFF_HEADER="$header" \
+    VIEWS_MACRO_LIBS="$macro_libs" openroad -no_init -no_splash -threads 1 -exit scripts/handoff_sdc.tcl
+  need "$part/${level}_$mode.sdc"
+  if grep -Eq '^[[:space:]]*source[[:space:]]|at_mean_arrival|/opt/signoff' "$part/${level}_$mode.sdc"; then
+    fail "$part/${level}_$mode.sdc still sources a file or calls the sign-off helper"
+  fi
 done
 
-# manifest
+# provenance and manifest
+{
+  echo "level $level${run:+, run $run}"
+  echo "database $odb sha256 $odb_hash"
+  echo "layout $gds sha256 $gds_hash"
+  echo "parasitics $signoff/parasitics, from a sign-off run that ended SIGNOFF $verdict"
+} > "$part/PROVENANCE"
 (cd "$part" && find . -type f | sed 's|^\./||' | sort | xargs sha256sum) > "$part.manifest"
 mv "$part.manifest" "$part/MANIFEST"
-rm -f "$part.lef.log"
 mv "$part" "$out"
 echo "views: $level in $out, $(wc -l < "$out/MANIFEST") files, parasitics from a run that ended SIGNOFF $verdict"
