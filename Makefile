@@ -52,6 +52,30 @@ clk-switch:
 	tests/clk_switch/run.sh
 	if tests/clk_switch/run.sh --broken > /dev/null 2>&1; then echo "the clock switch bench passed a broken switch"; exit 1; fi
 
+# the bench on the final netlists: the top's with the partition's in each place, and the
+# partition's inside the top's RTL; each fails on a failed run or a figure missing or out of bound
+GATE_TOP_NETLIST ?= $(top_results)/6_final.v
+GATE_CHAN_NETLIST ?= $(chan_results)/6_final.v
+GATE_JOBS ?= 2
+.PHONY: gate-bench gate-bench-top gate-bench-chan gate-bench-bad
+gate-bench-top:
+	tests/gate/run.sh --level wtb_top --top-netlist $(GATE_TOP_NETLIST) --chan-netlist $(GATE_CHAN_NETLIST) --jobs $(GATE_JOBS)
+gate-bench-chan:
+	tests/gate/run.sh --level wtb_chan --chan-netlist $(GATE_CHAN_NETLIST) --jobs $(GATE_JOBS)
+
+# Every damaged log must fail on its own, and a partition whose half-rate clock never reaches
+# the link side must fail the rate switch run.
+gate-bench-bad:
+	mkdir -p build/gate
+	if tests/gate/run.sh --check-logs tests/cases/gate_logs_bad --out build/gate/check-bad > build/gate/check-bad.log 2>&1; then \
+	  echo "the gate-level bench check passed damaged logs"; exit 1; fi
+	if grep -v ' fail ' build/gate/check-bad/summary.txt; then echo "the gate-level bench check passed the logs above"; exit 1; fi
+	if tests/gate/run.sh --level wtb_chan --broken --chan-netlist $(GATE_CHAN_NETLIST) --runs rate_switch \
+	  --jobs 1 > build/gate/broken.log 2>&1; then echo "the gate-level bench passed a stopped clock switch"; exit 1; fi
+	grep -q '^rate_switch fail' build/gate/wtb_chan-broken/summary.txt
+
+gate-bench: gate-bench-top gate-bench-chan gate-bench-bad
+
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory -j 4 -O ci-function ci-chan-flow ci-top-early clk-switch

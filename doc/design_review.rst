@@ -294,3 +294,49 @@ unit test of ``wtb_xlate``.
 The longest stop of the muxed clock is measured by a unit bench of ``wtb_clk_switch`` in
 ``tests/clk_switch/``, which switches many times at random phases and checks for glitches.
 The message and tracker models are run by ``make model``.
+
+Gate-level bench
+~~~~~~~~~~~~~~~~
+
+``make gate-bench`` runs all twelve runs of the bench on the final netlists
+(``tests/gate/run.sh``), with cell models that Yosys writes from the typical Liberty of each
+threshold flavor, without delays, from a random start. Level ``wtb_top`` is the top's netlist
+with the partition's netlist in each of the four places, and level ``wtb_chan`` is the
+partition's netlist in the four places inside the top's RTL. A wrapper around the bench
+watches each partition's muxed link clock (``switched_clock``) from the first rate change
+outside scan mode, and prints its longest interval between rising edges in ``lclk_h`` cycles
+and its shortest phase. A run fails unless it ends with ``BENCH PASS`` and exit status 0,
+and also on a missing figure or one out of its bound:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - bound
+   * - ``full_rate_writes_per_kcycle``
+     - ``+test=workload_full``
+     - at least 800
+   * - ``half_rate_writes_per_kcycle``
+     - ``+test=workload_half``
+     - at least 500
+   * - ``rate_switches``, ``clock_switches``
+     - ``+test=rate_switch``
+     - at least 20
+   * - ``clock_stop_lclk_h_cycles``
+     - ``+test=rate_switch``, and every run that switches
+     - at most 8
+   * - ``clock_shortest_phase_ns``
+     - every run that switches
+     - at least 0.499
+   * - ``nak_to_replay_cycles_worst``
+     - ``+test=nak_replay``
+     - at most 6
+
+The reset cases are ``+test=reset_fab``, ``+test=reset_cfg`` and ``+test=reset_link``.
+``make gate-bench-bad`` must see the script fail on the damaged logs in
+``tests/cases/gate_logs_bad/`` and on a partition netlist whose half-rate clock never reaches
+the link side (``tests/cases/gate_switch_stopped.sed``). On the netlists of runs chan-route-6
+and top-final-2 every run passes at both levels with the RTL's figures: 1,000 and 629 writes
+per 1,000 ``fab_clk`` cycles, a stop of 3.24 ``lclk_h`` cycles over twenty switches, and 6
+``lclk`` cycles from a nak to the replayed flit.

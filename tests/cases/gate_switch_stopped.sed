@@ -1,0 +1,1 @@
+s/\.B\(\\u_clk_switch\.gated_h \)/.B(1'b0)/
