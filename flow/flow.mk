@@ -60,9 +60,13 @@ chan-final:
 	$(call refresh_sdc,wtb_chan,$(chan_results))
 	$(call orfs,wtb_chan,finish)
 
-# hold padding after the tree, one session a mode, ahead of routing
+# hold padding after the tree, one session a mode, ahead of routing; the partition's flit
+# outputs are padded first, each by its own slacks
 .PHONY: chan-hold top-hold
 chan-hold:
+	for mode in full half; do \
+	  $(call orfs_run,wtb_chan,flow/wtb_chan/output_hold.tcl,4_cts,$$mode,,output_hold_$$mode) || exit 1; \
+	done
 	for mode in $(FLOW_MODES); do \
 	  $(call orfs_run,wtb_chan,flow/common/hold_pad.tcl,4_cts,$$mode,,hold_pad_$$mode) || exit 1; \
 	done
@@ -206,6 +210,18 @@ top-clocks:
 	failed=0; for mode in $(FLOW_MODES); do \
 	  $(call orfs_run,wtb_top,scripts/clock_report.tcl,$(FLOW_CLOCK_STAGE),$$mode,,clocks_$$mode) CORNERS=slow || failed=1; \
 	done; exit $$failed
+
+# Two registers behind the partition's link clock mux are damaged, one late and one without its
+# clock; the report must fail on both.
+.PHONY: chan-clocks-bad
+chan-clocks-bad:
+	if $(call orfs_run,wtb_chan,scripts/clock_report.tcl,$(FLOW_CLOCK_STAGE),full,$(FLOW_ROOT)/tests/cases/clock_report_link_damage.tcl,clocks_bad) \
+	  CORNERS=slow > /dev/null 2>&1; then echo "the clock report passed a damaged link tree"; exit 1; fi
+	for fault in "lclk_f insertion .* above 350 ps" "lclk_f skew .* above 80 ps" "u_link_tx.lnk_tx_data.* at [0-9.]* ps" \
+	  "u_link_rx.* is behind the link clock mux but has no lclk_f arrival"; do \
+	  grep -q "CLOCK CHECK FAIL: $$fault" $(chan_logs)/clocks_bad.log || { echo "the clock report missed: $$fault"; exit 1; }; \
+	done
+	@echo "the clock report rejects the damaged link tree on both registers"
 
 # scan shift through every chain, and its failure on a damaged chain
 SCAN_STAGE ?= 3_place

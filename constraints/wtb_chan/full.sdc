@@ -32,8 +32,14 @@ set_output_delay -clock lclk_f -min -200 $link_outputs
 # the timer start and end points. scan_out leaves a lockup latch that opens on the falling edge,
 # so it gets 100 ps outside. A chain that ends in the link domain reaches scan_out from the link
 # clock, and nothing samples that path outside shift.
-set_input_delay {*}$fabric -max 566 $scan_inputs
-set_input_delay {*}$fabric -min 0 $scan_inputs
+set_input_delay {*}$fabric -max 566 $scan_fabric_inputs
+set_input_delay {*}$fabric -min 0 $scan_fabric_inputs
+# A chain that starts in the link domain takes scan_in into a link register, so its budget counts
+# from the link clock. On fab_clk the input was a crossing under the 943 ps bound, which left no
+# setup for the delay cells that shift hold needs on these inputs (run chan-route-6).
+set link [at_mean_arrival lclk_f]
+set_input_delay {*}$link -max 566 $scan_link_inputs
+set_input_delay {*}$link -min 0 $scan_link_inputs
 set_output_delay {*}$fabric -max 100 $scan_outputs
 set_output_delay {*}$fabric -min 0 $scan_outputs
 set_false_path -from [get_clocks {lclk_f lclk_h}] -to $scan_outputs
