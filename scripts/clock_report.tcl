@@ -17,16 +17,20 @@ if {[file exists $::env(RESULTS_DIR)/$::env(FLOW_STAGE).spef]} {
 source_env_var_if_exists FLOW_DAMAGE_TCL
 
 # limits by clock name: insertion and skew at SS, in ps
-# The partition's share of the fab_clk insertion is the plan's 200 ps with 50 ps of margin; the
-# specification's 595 ps counts from the top's pin and is judged flat.
+# The partition's fab_clk registers are listed without a limit: the specification's 595 ps and
+# 100 ps count from the top's pin to every flop, and are judged on the top (make top-clocks)
+# and flat.
 if {$::env(DESIGN_NAME) eq "wtb_chan"} {
-  set limits {fab_clk {250 100} lclk_f {350 80} lclk_h {350 80} scan_clk {1000 1000}}
+  set limits {lclk_f {350 80} lclk_h {350 80} scan_clk {1000 1000}}
 } else {
   set limits {fab_clk {595 100} cfg_clk {1000 1000} scan_clk {1000 1000}}
 }
 set port_group_spread 30
 
 set file $::env(REPORTS_DIR)/clock_$::env(FLOW_STAGE)_$mode.txt
+if {[info exists ::env(FLOW_DAMAGE_TCL)] && $::env(FLOW_DAMAGE_TCL) ne ""} {
+  set file $::env(REPORTS_DIR)/clock_$::env(FLOW_STAGE)_${mode}_damaged.txt
+}
 set report [open $file w]
 puts $report "clock insertion and skew at the slow corner, mode $mode, stage $::env(FLOW_STAGE)"
 puts $report [format "%-10s %-10s %6s %9s %9s %9s" clock sinks count min_ps max_ps skew_ps]
@@ -57,6 +61,77 @@ proc arrival_range {pins {half_period 0}} {
   return [list $low $high]
 }
 
+# the database's name of a timing pin, as the walk below records it
+proc odb_pin_name {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# registers behind the link clock mux
+# The lclk limits hold from the partition pin through the glitch-free mux, so they count
+# exactly the registers that the mux output reaches, through buffers, clock gates and the test
+# mux. The switch's own synchronizers sit on the pin nets ahead of the mux and are timed by STA.
+# In each functional mode every one of these registers must carry that mode's link clock.
+set link_mux [[ord::get_db_block] findInst u_clk_switch.u_merge]
+set behind_mux {}
+if {$link_mux ne "NULL"} {
+  set nets [list [[$link_mux findITerm Y] getNet]]
+  set seen {}
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[regexp {^(SDF|DFF|DLL|DHL)} $master]} {
+          if {$pin eq "CLK"} {
+            dict set behind_mux [$inst getName]/CLK 1
+          }
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] || ([string match ICG* $master] && $pin eq "CLK") \
+          || [string match *test_mux.u_mux [$inst getName]]} {
+          foreach output [$inst getITerms] {
+            if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  if {[dict size $behind_mux] == 0} {
+    lappend ::failures "no register behind the link clock mux u_clk_switch.u_merge"
+  }
+  set mode_clock [dict get {full lclk_f half lclk_h shift ""} $mode]
+  if {$mode_clock ne ""} {
+    set missing 0
+    foreach pin [all_registers -clock_pins] {
+      set name [odb_pin_name $pin]
+      if {![dict exists $behind_mux $name]} continue
+      set found 0
+      foreach clock [get_property $pin clocks] {
+        if {[get_full_name $clock] eq $mode_clock} {
+          set found 1
+        }
+      }
+      set rise [get_property $pin arrival_max_rise]
+      set fall [get_property $pin arrival_max_fall]
+      if {!$found || !(($rise ne "" && abs($rise) < 1e8) || ($fall ne "" && abs($fall) < 1e8))} {
+        if {[incr missing] <= 5} {
+          lappend ::failures "$name is behind the link clock mux but has no $mode_clock arrival"
+        }
+      }
+    }
+    if {$missing > 5} {
+      lappend ::failures "[expr {$missing - 5}] more registers behind the link clock mux have no $mode_clock arrival"
+    }
+  }
+}
+
 # registers and macros of each clock
 foreach clock [get_clocks *] {
   set name [get_name $clock]
@@ -82,6 +157,23 @@ foreach clock [get_clocks *] {
     lassign [arrival_range $macros $half_period] low high
     puts $report [format "%-10s %-10s %6d %9.1f %9.1f %9.1f" $name macros [llength $macros] $low $high [expr {$high - $low}]]
   }
+  # a link clock's registers ahead of the mux are listed apart, without limits
+  if {[string match lclk_* $name] && [dict size $behind_mux]} {
+    set switch_registers {}
+    set mux_registers {}
+    foreach pin $registers {
+      if {[dict exists $behind_mux [odb_pin_name $pin]]} {
+        lappend mux_registers $pin
+      } else {
+        lappend switch_registers $pin
+      }
+    }
+    if {[llength $switch_registers]} {
+      lassign [arrival_range $switch_registers $half_period] low high
+      puts $report [format "%-10s %-10s %6d %9.1f %9.1f %9.1f" $name ahead_mux [llength $switch_registers] $low $high [expr {$high - $low}]]
+    }
+    set registers $mux_registers
+  }
   if {[llength $registers] == 0} continue
   lassign [arrival_range $registers $half_period] low high
   set skew [expr {$high - $low}]
@@ -91,6 +183,13 @@ foreach clock [get_clocks *] {
     lassign $limit insertion_limit skew_limit
     if {$high > $insertion_limit} {
       lappend failures "$name insertion $high ps above $insertion_limit ps"
+      set late 0
+      foreach pin $registers {
+        set arrival [lindex [arrival_range [list $pin] $half_period] 1]
+        if {$arrival > $insertion_limit && [incr late] <= 5} {
+          lappend failures "[get_full_name $pin] at [format %.1f $arrival] ps"
+        }
+      }
     }
     if {$skew > $skew_limit} {
       lappend failures "$name skew $skew ps above $skew_limit ps"
