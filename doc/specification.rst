@@ -1078,11 +1078,24 @@ is planned at about 200 ps, and the top tree reaches the four partition clock pi
 that amount, so that every ``fab_clk`` flop at both levels sees at most 595 ps from the top
 pin with at most 100 ps of skew. The SRAM clock pins are joined to the tree after clock tree
 synthesis about 40 ps ahead of their input registers, to cut the hold buffers on the 1,252
-SRAM inputs while the read path keeps its room.
+SRAM inputs while the read path keeps its room. The partition's ``fab_clk`` registers count
+only through that limit from the top pin, so they are judged on the top and in flat timing
+(``make top-clocks``, ``make flat-timing``). The partition alone has no ``fab_clk`` limit,
+and its clock report lists their insertion and skew without judging them.
 
 Each partition's link clock tree starts at the switch, is planned at about 300 ps at SS
 with at most 350 ps, and has at most 80 ps of skew in both modes. The flit-port registers
-are held within 30 ps of each other. Clock trunks use M5 and above with a non-default rule
+are held within 30 ps of each other.
+
+The link clock limits count from the partition's ``lclk_f`` or ``lclk_h`` pin through the
+glitch-free mux, so they cover exactly the registers that the mux output clocks, through the
+link tree, its clock gates and the link test mux. The switch's own synchronizers and enable
+registers sit on the two pin nets ahead of the mux. They clock no data of the link layer, and
+their transfers are crossings that STA bounds (``crossings.sdc``), so they are not held to the
+insertion and skew limits. Balancing them with the tree would only add delay ahead of the mux.
+``scripts/clock_report.tcl`` counts the registers behind the mux by tracing the netlist from
+the mux output, and fails on any of them that lies outside the limits or has no arrival of
+the mode's link clock. Clock trunks use M5 and above with a non-default rule
 of double width and spacing.
 
 Resets
@@ -1236,6 +1249,11 @@ are stitched on the database and ordered so that no chain ends on the first stag
 synchronizer. A lockup element or hold repair covers each hop between clock trees, since in
 shift mode every tree carries ``scan_clk`` with a different insertion.
 
+In a partition the link domain is stitched last, so chains 6 and 7 start in it. Their scan
+inputs reach a link register first, so in the functional modes their budget counts from the
+link clock, and their shift hold against the earlier fabric tree is met by delay cells that
+the hold stage adds in shift.
+
 Floorplan
 ---------
 
@@ -1286,7 +1304,9 @@ Power is fed from microbumps on a 50 um pitch for each rail, which sign-off take
 points on the M9 straps under each bump. The top's mesh on M8 and M9 lands on each
 partition's M6 straps through via stacks. The partition grid has M1 and M2 rails under the
 cell rows and M5 and M6 straps, and its M6 straps are its supply pins. Each macro is joined
-to the straps above it.
+to the straps above it. The partition's M5 straps stand at a third of the ring macros' pitch
+(4.896 um), with a pair 2 um west of each macro. The macros' clock buffers stand there in
+the pin channels, out of the macros' halo, which cuts the straps next to a macro.
 
 The specification's static drop of 3% per rail is shared as 2% in the top and 1% in each
 partition, since the drops of the levels add. At 0.63 V that is 12.6 mV and 6.3 mV. For the
@@ -1419,7 +1439,15 @@ of the delay cells).
 Output setup at SS leaves 448 ps for insertion, clock-to-output, padding and the pin buffer,
 and output hold at FF needs 219 ps of the same at FF, or 384 ps at SS. With 35 ps of output
 padding the ``lclk`` insertion window at SS is therefore 269 to 333 ps. The planned 300 ps
-sits in its middle and the 30 ps spread of the port registers fits. No insertion in that
+sits in its middle and the 30 ps spread of the port registers fits.
+
+The built partition is faster at FF than the ratio above (run chan-route-6). Its link tree
+runs at 0.52 and its register-to-pin paths at 0.43 of their SS delays, so output hold at FF
+needs about 420 ps at SS of insertion, clock-to-output, padding and pin buffer, against the
+448 ps that setup leaves. The flit outputs' clock arrivals (276 to 293 ps at SS) and their
+register-to-pin paths (130 to 172 ps) spread over more than that window, so no common
+padding serves every output. Each output is padded by its own two slacks instead, in steps
+from an RVT pin buffer to one delay cell (``flow/wtb_chan/output_hold.tcl``). No insertion in that
 window meets input hold at SS without padding, so each input carries about 150 ps at SS
 (86 ps at FF) of delay cells.
 
@@ -1427,8 +1455,9 @@ Hold padding
 ~~~~~~~~~~~~
 
 The partition has 270 flit inputs and 280 flit outputs. With delay cells of about 38 ps at
-SS, each input takes four and each output one, about 1,360 cells per partition. They are
-repaired at both corners and kept with ``dont_touch``.
+SS, each input takes four and each output at most one, about 1,360 cells per partition. They
+are repaired at both corners. They are not marked ``dont_touch``, because hold repair after
+global routing stops (RSZ-3009) on a register whose only load is such a cell.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
