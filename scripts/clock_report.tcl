@@ -183,12 +183,16 @@ foreach clock [get_clocks *] {
     lassign $limit insertion_limit skew_limit
     if {$high > $insertion_limit} {
       lappend failures "$name insertion $high ps above $insertion_limit ps"
-      set late 0
+      # the five latest registers by name
+      set late {}
       foreach pin $registers {
         set arrival [lindex [arrival_range [list $pin] $half_period] 1]
-        if {$arrival > $insertion_limit && [incr late] <= 5} {
-          lappend failures "[get_full_name $pin] at [format %.1f $arrival] ps"
+        if {$arrival > $insertion_limit} {
+          lappend late [list [get_full_name $pin] $arrival]
         }
+      }
+      foreach entry [lrange [lsort -real -decreasing -index 1 $late] 0 4] {
+        lappend failures "[lindex $entry 0] at [format %.1f [lindex $entry 1]] ps"
       }
     }
     if {$skew > $skew_limit} {
