@@ -41,6 +41,7 @@ done
 [ -n "$views" ] && [ -n "$out" ] || { echo "$usage" >&2; exit 2; }
 level=${level:-$(basename "$views")}
 mkdir -p "$out"
+export VIEWS_LIB_COPIES="$out/liberty"
 summary="$out/$check.txt"
 : > "$summary"
 failures=0
@@ -125,7 +126,7 @@ sdc)
         fail "$mode $corner: the SDC read with messages, such as: $(grep -E '^(Error|Warning)' "$log" | grep -v STA-1212 | head -1)"
       fi
       for kind in setup hold; do
-        figure=$(grep -o "\"${kind}_slack_${mode}_${corner}_ns\": *-\?[0-9.e-]*" "$signoff/report.json" | awk -F: '{print $2 * 1000}')
+        figure=$(grep -o "\"${kind}_slack_${mode}_${corner}_ns\": *-\?[0-9.e-]*" "$signoff/report.json" | head -1 | awk -F: '{print $2 * 1000}')
         measured=$(awk -v kind=$kind '$1 == "VIEWS" && $2 == "SDC" && $3 == kind {print $4}' "$log")
         if [ -z "$figure" ] || [ -z "$measured" ] || [ $status != 0 ]; then
           fail "$mode $corner $kind: no figure (views '${measured}', sign-off '${figure}', sta status $status), see $log"

@@ -1,6 +1,7 @@
 import argparse
 import csv
 import math
+import re
 import sys
 
 
@@ -33,8 +34,9 @@ def main():
         failures.append(f"{key[0]}/{key[1]} is timed on one side only")
 
     # per check: pins timed on both sides, the largest difference, and the pins beyond the tolerance
-    print(f"{arguments.label}: {len(abstract)} boundary pins, slack on the views less flat slack (ps)")
-    print(f"{'check':6} {'timed':>6} {'untimed':>8} {'mean':>8} {'largest':>8} {'over':>5}  worst flat slack, views")
+    print(f"{arguments.label}: {len(abstract)} boundary pins, slack on the views less flat slack (ps); better: pins"
+          f" more than {arguments.tolerance} ps better on the views")
+    print(f"{'check':6} {'timed':>6} {'untimed':>8} {'mean':>8} {'largest':>8} {'better':>6}  worst flat slack, views")
     for check in ("setup", "hold"):
         differences = []
         untimed = 0
@@ -51,16 +53,27 @@ def main():
         if not differences:
             failures.append(f"no pin has a {check} slack on both sides")
             continue
-        over = [entry for entry in differences if abs(entry[0]) > arguments.tolerance]
+        # A view that reads worse than flat is safe at the top; one that reads better hides misses.
+        over = [entry for entry in differences if entry[0] > arguments.tolerance]
         largest = max(differences, key=lambda entry: abs(entry[0]))
         mean = sum(entry[0] for entry in differences) / len(differences)
         worst_flat = min(differences, key=lambda entry: entry[3])
-        print(f"{check:6} {len(differences):6d} {untimed:8d} {mean:8.2f} {largest[0]:8.2f} {len(over):5d}  "
+        print(f"{check:6} {len(differences):6d} {untimed:8d} {mean:8.2f} {largest[0]:8.2f} {len(over):6d}  "
               f"{worst_flat[3]:.2f}, {worst_flat[2]:.2f} at {worst_flat[1][0]}/{worst_flat[1][1]}")
-        for difference, key, left, right in sorted(over, key=lambda entry: -abs(entry[0]))[:10]:
-            failures.append(f"{check} at {key[0]}/{key[1]}: views {left:.2f}, flat {right:.2f}, difference {difference:.2f}")
+        for difference, key, left, right in sorted(over, key=lambda entry: -entry[0])[:10]:
+            failures.append(f"{check} at {key[0]}/{key[1]}: views {left:.2f}, flat {right:.2f}, {difference:.2f} better")
         if len(over) > 10:
-            failures.append(f"{check}: {len(over)} pins beyond {arguments.tolerance} ps in all")
+            failures.append(f"{check}: {len(over)} pins read more than {arguments.tolerance} ps better on the views in all")
+    # by port, the spread of the difference
+    print(f"{'port':18} {'check':6} {'pins':>5} {'least':>8} {'median':>8} {'most':>8}")
+    for port in sorted({re.sub(r"\[\d+\]$", "", key[1]) for key in abstract}):
+        for check in ("setup", "hold"):
+            values = sorted(number(abstract[key][check]) - number(flat[key][check])
+                            for key in set(abstract) & set(flat)
+                            if re.sub(r"\[\d+\]$", "", key[1]) == port
+                            and "inf" not in (abstract[key][check], flat[key][check]))
+            if values:
+                print(f"{port:18} {check:6} {len(values):5d} {values[0]:8.2f} {values[len(values) // 2]:8.2f} {values[-1]:8.2f}")
     for failure in failures:
         print(f"VIEWS TIMING FAIL: {arguments.label}: {failure}")
     return 1 if failures else 0

@@ -24,5 +24,32 @@ proc corner_libraries {corner} {
       error "Liberty file missing: $library"
     }
   }
-  return $libraries
+
+  # ASAP7's clock gate times its clock arc only when "(ENA) + (!ENA * SE)", which OpenSTA never
+  # takes as met with SE held at 1, so in shift every gated register would go untimed. The
+  # sequential libraries are read from copies without that condition, as the flow's hold stage
+  # reads them.
+  set copies [expr {[info exists ::env(VIEWS_LIB_COPIES)] ? $::env(VIEWS_LIB_COPIES) : "/tmp/wtb_views_liberty"}]
+  file mkdir $copies
+  set read {}
+  foreach library $libraries {
+    if {[string match *_SEQ_* [file tail $library]]} {
+      set copy $copies/[file tail $library]
+      if {![file exists $copy]} {
+        set file [open $library]
+        set text [read $file]
+        close $file
+        if {[string first {when : "(ENA) + (!ENA * SE)";} $text] < 0} {
+          error "$library has no clock gate condition to take out"
+        }
+        set file [open $copy.[pid] w]
+        puts -nonewline $file [string map {{when : "(ENA) + (!ENA * SE)";} {}} $text]
+        close $file
+        file rename -force $copy.[pid] $copy
+      }
+      set library $copy
+    }
+    lappend read $library
+  }
+  return $read
 }

@@ -3,7 +3,7 @@ set corner $::env(VIEWS_CORNER)
 source [file dirname [info script]]/views_libraries.tcl
 
 # the level's netlist, parasitics and hand-off SDC alone, as a tool outside the project reads them
-suppress_message STA 1212
+suppress_msg 1212
 foreach library [corner_libraries $corner] {
   read_liberty $library
 }

@@ -4,7 +4,7 @@ set side $::env(VIEWS_SIDE)
 source [file dirname [info script]]/views_libraries.tcl
 
 # the top with its partitions as Liberty views (abstract) or as their netlists (flat)
-suppress_message STA 1212
+suppress_msg 1212
 set libraries [corner_libraries $corner]
 if {$side eq "abstract"} {
   lappend libraries [string map [list "{corner}" $corner] $::env(VIEWS_CHAN_LIB)]
@@ -81,8 +81,8 @@ proc worst {pins property} {
 
 proc loads {net inside copy} {
   set found {}
-  foreach pin [get_pins -quiet -of_objects $net -leaf] {
-    if {[get_property $pin direction] ne "input"} continue
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} continue
     if {[string match $copy/* [get_full_name $pin]] != $inside} continue
     lappend found $pin
   }
@@ -103,7 +103,13 @@ set count 0
 foreach copy $copies {
   foreach pin [get_pins $copy/*] {
     set port [string range [get_full_name $pin] [string length $copy/] end]
-    if {[lsearch -glob $skipped $port] >= 0 || [lsearch -glob $skipped [regsub {\[\d+\]$} $port {}]] >= 0} continue
+    set skip 0
+    foreach pattern $skipped {
+      if {[string match $pattern $port]} {
+        set skip 1
+      }
+    }
+    if {$skip} continue
     set direction [get_property $pin direction]
     if {$direction eq "input"} {
       if {$side eq "abstract"} {
