@@ -64,7 +64,7 @@ gate-bench-chan:
 	tests/gate/run.sh --level wtb_chan --chan-netlist $(GATE_CHAN_NETLIST) --jobs $(GATE_JOBS)
 
 # Every damaged log must fail on its own, and a partition whose half-rate clock never reaches
-# the link side must fail the rate switch run.
+# the link side must fail the rate switch run with a stop out of bound.
 gate-bench-bad:
 	mkdir -p build/gate
 	if tests/gate/run.sh --check-logs tests/cases/gate_logs_bad --out build/gate/check-bad > build/gate/check-bad.log 2>&1; then \
@@ -72,7 +72,7 @@ gate-bench-bad:
 	if grep -v ' fail ' build/gate/check-bad/summary.txt; then echo "the gate-level bench check passed the logs above"; exit 1; fi
 	if tests/gate/run.sh --level wtb_chan --broken --chan-netlist $(GATE_CHAN_NETLIST) --runs rate_switch \
 	  --jobs 1 > build/gate/broken.log 2>&1; then echo "the gate-level bench passed a stopped clock switch"; exit 1; fi
-	grep -q '^rate_switch fail' build/gate/wtb_chan-broken/summary.txt
+	grep -q '^rate_switch fail.*clock_stop_lclk_h_cycles [0-9.]* against' build/gate/wtb_chan-broken/seed1/summary.txt
 
 gate-bench: gate-bench-top gate-bench-chan gate-bench-bad
 

@@ -300,7 +300,8 @@ Gate-level bench
 
 ``make gate-bench`` runs all twelve runs of the bench on the final netlists
 (``tests/gate/run.sh``), with cell models that Yosys writes from the typical Liberty of each
-threshold flavor, without delays, from a random start. Level ``wtb_top`` is the top's netlist
+threshold flavor, without delays, from a random start (``--seed N``, and ``--no-build`` to
+run again on the same build). Level ``wtb_top`` is the top's netlist
 with the partition's netlist in each of the four places, and level ``wtb_chan`` is the
 partition's netlist in the four places inside the top's RTL. A wrapper around the bench
 watches each partition's muxed link clock (``switched_clock``) from the first rate change
@@ -333,10 +334,16 @@ and also on a missing figure or one out of its bound:
      - ``+test=nak_replay``
      - at most 6
 
-The reset cases are ``+test=reset_fab``, ``+test=reset_cfg`` and ``+test=reset_link``.
+The reset cases are ``+test=reset_fab`` (``fab_rst_n`` alone in mid-traffic, with an AXI
+write and a register read from the first cycle after it), ``+test=reset_cfg`` (``cfg_rst_n``
+alone in mid-access, with an access in the first cycle after it) and ``+test=reset_link``
+(``lrst_nN`` alone inside writes, after which the host's resent flit waits from the first
+cycle for ``lnk_rx_ready``, as the interface asks).
 ``make gate-bench-bad`` must see the script fail on the damaged logs in
 ``tests/cases/gate_logs_bad/`` and on a partition netlist whose half-rate clock never reaches
 the link side (``tests/cases/gate_switch_stopped.sed``). On the netlists of runs chan-route-6
 and top-final-2 every run passes at both levels with the RTL's figures: 1,000 and 629 writes
 per 1,000 ``fab_clk`` cycles, a stop of 3.24 ``lclk_h`` cycles over twenty switches, and 6
-``lclk`` cycles from a nak to the replayed flit.
+``lclk`` cycles from a nak to the replayed flit. Two further starts at level ``wtb_top`` pass
+too, with stops of 3.23 and 3.09 cycles. A build at level ``wtb_top`` takes about 9 minutes
+and its twelve runs about 4.5 minutes on two processes.

@@ -11,6 +11,7 @@ jobs=2
 damage=
 work=
 check_only=
+build=1
 run_seconds=900
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -23,11 +24,15 @@ while [ $# -gt 0 ]; do
     --out) shift; work="$1" ;;
     --broken) damage="$root/tests/cases/gate_switch_stopped.sed" ;;
     --check-logs) shift; check_only="$1" ;;
+    --no-build) build= ;;
     *) echo "usage: $0 [--level wtb_top|wtb_chan|rtl] [--top-netlist FILE] [--chan-netlist FILE]" \
-         "[--runs \"NAME ...\"] [--seed N] [--jobs N] [--out DIR] [--broken] [--check-logs DIR]" >&2; exit 2 ;;
+         "[--runs \"NAME ...\"] [--seed N] [--jobs N] [--out DIR] [--broken] [--no-build] [--check-logs DIR]" >&2; exit 2 ;;
   esac
   shift
 done
+
+top_netlist=$(readlink -f "$top_netlist")
+chan_netlist=$(readlink -f "$chan_netlist")
 
 # bounds on the figures, as NAME RUN RELATION VALUE; run * is any run that prints the figure
 # A figure named for one run must be printed by it.
@@ -78,7 +83,10 @@ check_logs() {
             }
           }
         }
-        $2 == run || $2 == "*" {
+        $2 == run {
+          named[$1] = 1
+        }
+        ($2 == run || $2 == "*") && !($2 == "*" && $1 in named) {
           if (!($1 in value)) {
             if ($2 == run) {
               printf "missing %s; ", $1
@@ -130,7 +138,7 @@ if [ -n "$damage" ] && [ "$level" = rtl ]; then
 fi
 [ -n "$work" ] || work="$root/build/gate/$level"
 [ -n "$damage" ] && work="$work-broken"
-mkdir -p "$work/logs"
+mkdir -p "$work"
 
 # sources from the design files, the partition's RTL replaced by its netlist, and the top's
 # RTL by its own where the level asks
@@ -161,72 +169,90 @@ if [ "$level" != rtl ]; then
       exit 1
     fi
   done
-  cp "$chan_netlist" "$work/wtb_chan.v"
-  [ "$level" = wtb_top ] && cp "$top_netlist" "$work/wtb_top.v"
-  sha256sum "$chan_netlist" $([ "$level" = wtb_top ] && echo "$top_netlist") > "$work/netlists.sha256"
 fi
 
-# The damage stops the half-rate clock of every partition.
-if [ -n "$damage" ]; then
-  sed -E -f "$damage" "$work/wtb_chan.v" > "$work/wtb_chan_damaged.v"
-  if cmp -s "$work/wtb_chan.v" "$work/wtb_chan_damaged.v"; then
-    echo "FAIL $damage changed nothing in $chan_netlist" >&2
+# A reused build must have been made from the same netlists.
+if [ -z "$build" ]; then
+  if [ ! -x "$work/obj/bench" ]; then
+    echo "FAIL no build in $work to reuse" >&2
     exit 1
   fi
-  mv "$work/wtb_chan_damaged.v" "$work/wtb_chan.v"
-fi
+  if [ "$level" != rtl ] && ! sha256sum -c --status "$work/netlists.sha256"; then
+    echo "FAIL the netlists changed since the build in $work" >&2
+    exit 1
+  fi
+else
+  # copies of the netlists, and the sums that a reused build is held to
+  if [ "$level" != rtl ]; then
+    cp "$chan_netlist" "$work/wtb_chan.v"
+    [ "$level" = wtb_top ] && cp "$top_netlist" "$work/wtb_top.v"
+    sha256sum "$chan_netlist" $([ "$level" = wtb_top ] && echo "$top_netlist") > "$work/netlists.sha256"
+  fi
 
-# cell models from the typical Liberty of each flavor
-# read_liberty leaves out the integrated clock gates, so each gets a latch model here.
-lib="$FLOW_HOME/platforms/asap7/lib/NLDM"
-: > "$work/cells.ys"
-for flavor in RVT LVT SLVT; do
-  for group in AO INVBUF OA SEQ SIMPLE; do
-    file=$(ls "$lib"/asap7sc7p5t_${group}_${flavor}_TT_nldm_*.lib* 2>/dev/null | head -n 1)
-    if [ -z "$file" ]; then
-      echo "FAIL no $group $flavor typical Liberty in $lib" >&2
+  # The damage stops the half-rate clock of every partition.
+  if [ -n "$damage" ]; then
+    sed -E -f "$damage" "$work/wtb_chan.v" > "$work/wtb_chan_damaged.v"
+    if cmp -s "$work/wtb_chan.v" "$work/wtb_chan_damaged.v"; then
+      echo "FAIL $damage changed nothing in $chan_netlist" >&2
       exit 1
     fi
-    echo "read_liberty -ignore_miss_func $file" >> "$work/cells.ys"
-  done
-done
-echo "write_verilog -noattr $work/cells.v" >> "$work/cells.ys"
-yosys -q -s "$work/cells.ys" > "$work/cells.log" 2>&1 || {
-  echo "FAIL the cell models could not be written, see $work/cells.log" >&2
-  exit 1
-}
-cat "$lib"/asap7sc7p5t_SEQ_*_TT_nldm_*.lib | sed -n 's/^ *cell *(\(ICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]*\)).*/\1/p' | sort -u |
-while read -r cell; do
-  printf 'module %s (input CLK, input ENA, input SE, output GCLK);\n  reg open;\n  always @* if (!CLK) open = ENA | SE;\n  assign GCLK = CLK & open;\nendmodule\n\n' "$cell"
-done >> "$work/cells.v"
+    mv "$work/wtb_chan_damaged.v" "$work/wtb_chan.v"
+  fi
 
-# build
-start=$(date +%s)
-verilator --cc --exe --main --timing --build -j 2 --top-module wtb_gate_tb --timescale 1ns/1ps \
-  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -Wno-UNOPTFLAT \
-  --x-initial unique --x-assign unique -Mdir "$work/obj" -o bench \
-  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
-  "$work/cells.v" "$root/tests/gate/wtb_gate_rams.v" $netlists $rtl $bench \
-  "$root/tests/gate/wtb_gate_tb.sv" > "$work/build.log" 2>&1 || {
-  echo "FAIL the bench does not build, see $work/build.log" >&2
-  exit 1
-}
-echo "build $(( $(date +%s) - start )) s" > "$work/times.txt"
+  # cell models from the typical Liberty of each flavor
+  # read_liberty leaves out the integrated clock gates, so each gets a latch model here.
+  lib="$FLOW_HOME/platforms/asap7/lib/NLDM"
+  : > "$work/cells.ys"
+  for flavor in RVT LVT SLVT; do
+    for group in AO INVBUF OA SEQ SIMPLE; do
+      file=$(ls "$lib"/asap7sc7p5t_${group}_${flavor}_TT_nldm_*.lib* 2>/dev/null | head -n 1)
+      if [ -z "$file" ]; then
+        echo "FAIL no $group $flavor typical Liberty in $lib" >&2
+        exit 1
+      fi
+      echo "read_liberty -ignore_miss_func $file" >> "$work/cells.ys"
+    done
+  done
+  echo "write_verilog -noattr $work/cells.v" >> "$work/cells.ys"
+  yosys -q -s "$work/cells.ys" > "$work/cells.log" 2>&1 || {
+    echo "FAIL the cell models could not be written, see $work/cells.log" >&2
+    exit 1
+  }
+  cat "$lib"/asap7sc7p5t_SEQ_*_TT_nldm_*.lib | sed -n 's/^ *cell *(\(ICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]*\)).*/\1/p' | sort -u |
+  while read -r cell; do
+    printf 'module %s (input CLK, input ENA, input SE, output GCLK);\n  reg open;\n  always @* if (!CLK) open = ENA | SE;\n  assign GCLK = CLK & open;\nendmodule\n\n' "$cell"
+  done >> "$work/cells.v"
+
+  # build
+  start=$(date +%s)
+  verilator --cc --exe --main --timing --build -j 2 --top-module wtb_gate_tb --timescale 1ns/1ps \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -Wno-UNOPTFLAT \
+    --x-initial unique --x-assign unique -Mdir "$work/obj" -o bench \
+    -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
+    "$work/cells.v" "$root/tests/gate/wtb_gate_rams.v" $netlists $rtl $bench \
+    "$root/tests/gate/wtb_gate_tb.sv" > "$work/build.log" 2>&1 || {
+    echo "FAIL the bench does not build, see $work/build.log" >&2
+    exit 1
+  }
+  echo "build $(( $(date +%s) - start )) s" > "$work/times.txt"
+fi
 
 # runs, a few at a time, each from a random start
-rm -f "$work"/logs/*
+logs="$work/seed$seed"
+rm -rf "$logs"
+mkdir -p "$logs"
 start=$(date +%s)
 echo $runs | tr ' ' '\n' | xargs -P "$jobs" -I RUN sh -c '
   begin=$(date +%s)
   cd "$1"
   status=0
-  timeout "$2" "$3/obj/bench" +test=RUN +verilator+seed+"$4" +verilator+rand+reset+2 > "$3/logs/RUN.log" 2>&1 || status=$?
-  echo $status > "$3/logs/RUN.status"
-  echo "RUN $(( $(date +%s) - begin )) s" >> "$3/times.txt"
-' run "$root" "$run_seconds" "$work" "$seed"
-echo "runs $(( $(date +%s) - start )) s" >> "$work/times.txt"
+  timeout "$2" "$3/obj/bench" +test=RUN +verilator+seed+"$5" +verilator+rand+reset+2 > "$4/RUN.log" 2>&1 || status=$?
+  echo $status > "$4/RUN.status"
+  echo "RUN seed $5 $(( $(date +%s) - begin )) s" >> "$3/times.txt"
+' run "$root" "$run_seconds" "$work" "$logs" "$seed"
+echo "runs seed $seed $(( $(date +%s) - start )) s" >> "$work/times.txt"
 
-if check_logs "$work/logs" "$runs" "$work/summary.txt"; then
+if check_logs "$logs" "$runs" "$logs/summary.txt"; then
   echo PASS
 else
   echo "FAIL a run failed or a figure is missing or out of bound"
