@@ -186,6 +186,7 @@ signoff:
 
 # both levels
 	$(MAKE) --no-print-directory flat-timing FLOW_CORES=$(FLOW_CORES) || echo "flat-timing" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory gate-bench-top gate-bench-chan || echo "gate-bench" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory views CHAN_SIGNOFF_OUT=build/signoff/wtb_chan TOP_SIGNOFF_OUT=build/signoff/wtb_top
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: every level rebuilt and collected; these did not pass:"; cat $(SIGNOFF_MISSES); exit 1; fi
 	@echo "signoff: every level rebuilt, judged and collected"
