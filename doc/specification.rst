@@ -1283,7 +1283,12 @@ bank (bank 0 macro 0, bank 1 macro 0 and so on) so that the bank mux is short, e
 The line table and stream lists fill the space beside the SRAM row next to the distributor.
 The ingress and the tracker sit between the SRAMs and the AXI pins on the north edge, and the
 register front end at the west edge. Signals use M1 to M7, and the top crosses a partition
-only on M7. M8 and M9 carry power.
+only on M7, which runs north to south. A port wired to a partition pin therefore lies in line
+with it and reaches it by a straight stub without a buffer: the link ports under their
+partition on the south edge, and the scan inputs of the westmost partition on the west edge
+at its pins. Where such a port also feeds the top's logic (``lrst_nN``, ``phy_link_req``,
+``phy_rate_ack``), one buffer at the south end of the nearest channel takes that logic. M8 and
+M9 carry power.
 
 .. list-table:: Pin sides of the top
    :header-rows: 1
@@ -1301,7 +1306,8 @@ Power grid
 ----------
 
 Power is fed from microbumps on a 50 um pitch for each rail, which sign-off takes as feed
-points on the M9 straps under each bump. The top's mesh on M8 and M9 lands on each
+points on the M9 straps under each bump. The top's mesh has M7 straps every 5.4 um, M8
+straps every 12.5 um and M9 straps every 25 um for each rail, and it lands on each
 partition's M6 straps through via stacks. The partition grid has M1 and M2 rails under the
 cell rows and M5 and M6 straps, and its M6 straps are its supply pins. Each macro is joined
 to the straps above it. The partition's M5 straps stand at a third of the ring macros' pitch
@@ -1384,7 +1390,11 @@ M6. With half of M4 and M6 and a quarter of M2 the bus needs about 26 um of the 
 band was first 40 um, and there the bus, the return merge, the repeaters and the band's own
 cells took 60 to 100% of the M2 to M4 tracks along its whole length, beyond what detailed
 routing could follow (run top-route-2), so the band is 60 um and the die 233.28 um tall. The farthest partition pin is about
-300 um from the descriptor register. The partition's fabric ports give the top's side 60% of
+300 um from the descriptor register. Each descriptor net has one repeater for each pair of
+neighbouring partitions, above the pin of the partition nearer the register, which drives
+that pin and the outer partition's pin 135.6 um away. The bus so runs along the band once,
+647 wires over a pair's span, which is 39% of the M4 and M6 tracks left to signals in the
+band, and drops straight onto the pins. The partition's fabric ports give the top's side 60% of
 the period (566 ps) and the partition's side the remaining 377 ps.
 
 Flit-port windows

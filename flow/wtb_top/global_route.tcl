@@ -27,3 +27,15 @@ report_worst_slack -min
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+
+# descriptor broadcast at the partitions' pins, where run top-final-2 read 1.343 ns of slew
+set worst 0.0
+set worst_pin ""
+foreach pin [get_pins u_chan*/dsc_*] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+utl::info FLW 938 [format "descriptor pins: worst slew %.1f ps at %s" $worst $worst_pin]

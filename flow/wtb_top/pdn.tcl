@@ -13,9 +13,15 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # mesh, M7 over the partitions and M8 and M9 under the microbumps, 50 um apart for each rail
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 5.0
+# With M7 every 10.8 um and M8 every 50 um for each rail, M8 took half of the grid's
+# resistive loss and M7 a quarter, since each M7 strap carried its partition's current up to
+# 25 um to the next M8 strap. M8 every 12.5 um and M7 every 5.4 um bring the top's drop from
+# 3.8% to 1.3% with each partition's current spread over its pins (scripts/top_ir.sh, run
+# top-route-6). The second M9 set lies between the bump straps, which keep their places.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 17.5
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
