@@ -248,3 +248,13 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 320
      - 65,806 (router, first pass); 10,169 shorts (sign-off routing)
      - 17,738.6, 50.0%
+   * - :doc:`top-route-6`
+     - 51ff05b (eight repeater rows, old grid)
+     - ``wtb_top``
+     - global route (overflow 2); no detailed route
+     - -395.4 (global route, flow constraints)
+     - not recorded
+     - -97.8 (global route, flow constraints)
+     - 2
+     -
+     - 13,394.0 at placement, 46.1%
