@@ -153,7 +153,8 @@ timing)
   for mode in $modes; do
     need "$views/wtb_top_$mode.sdc"
     for corner in $corners; do
-      view_lib=${chan_lib:-$chan_views/wtb_chan_{corner}.lib}
+      view_lib="$chan_views/wtb_chan_{corner}.lib"
+      [ -n "$chan_lib" ] && view_lib="$chan_lib"
       view_lib=$(damaged "${view_lib//\{corner\}/$corner}")
       for side in abstract flat; do
         log="$out/timing_${mode}_${corner}_$side.log"
