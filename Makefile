@@ -113,6 +113,7 @@ views-check:
 	failed=0; \
 	for level in wtb_chan wtb_top; do \
 	  scripts/views_check.sh lef --views $(VIEWS_DIR)/$$level --out $(VIEWS_CHECK_DIR)/$$level || failed=1; \
+	  scripts/views_check.sh read --views $(VIEWS_DIR)/$$level --out $(VIEWS_CHECK_DIR)/$$level || failed=1; \
 	done; \
 	scripts/views_check.sh sdc --views $(VIEWS_DIR)/wtb_chan --signoff $(CHAN_SIGNOFF_OUT) \
 	  --out $(VIEWS_CHECK_DIR)/wtb_chan || failed=1; \
@@ -129,6 +130,10 @@ views-check-bad:
 	  --out $(VIEWS_BAD_DIR)/lef > /dev/null; then echo "the LEF check passed a LEF with two pins swapped"; exit 1; fi
 	grep -q "label lnk_tx_valid .* lies on no LEF rectangle of lnk_tx_valid" $(VIEWS_BAD_DIR)/lef/lef.txt || \
 	  { echo "the LEF check missed the swapped pins"; exit 1; }
+	if scripts/views_check.sh read --views $(VIEWS_DIR)/wtb_chan --damage tests/cases/liberty_renamed_pin.sed \
+	  --out $(VIEWS_BAD_DIR)/read > /dev/null; then echo "the read-back passed a timing model with a pin renamed"; exit 1; fi
+	grep -q "VIEWS READ FAIL: SS: 1 LEF pins without a pin in the model, such as dsc_pop$$" $(VIEWS_BAD_DIR)/read/read.txt || \
+	  { echo "the read-back missed the renamed pin"; exit 1; }
 	if scripts/views_check.sh sdc --views $(VIEWS_DIR)/wtb_chan --signoff $(CHAN_SIGNOFF_OUT) --modes full --corners FF \
 	  --damage tests/cases/handoff_sdc_no_reference.sed --out $(VIEWS_BAD_DIR)/sdc > /dev/null; then \
 	  echo "the SDC check passed budgets without their reference register"; exit 1; fi

@@ -63,9 +63,10 @@ proc reference_words {variable call indent} {
   set pin_name [get_full_name $pin]
   lassign [::clock_arrival::measure $clock] name registers means
   set reference [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $name]
-  lappend text "${indent}# The $name budgets below count from the mean arrival of $name at its [dict size $registers]"
-  lappend text "${indent}# registers on this layout. The register clock pin nearest that mean at every corner stands"
-  lappend text "${indent}# for it, so a delay of D against it is D plus the mean after the $name pin edge (ps):"
+  set count [regsub -all {(\d)(?=(\d{3})+$)} [dict size $registers] {\1,}]
+  lappend text "${indent}# The $name budgets below count from the mean arrival of $name at its $count registers"
+  lappend text "${indent}# on this layout. The register clock pin nearest that mean at every corner stands for it, so"
+  lappend text "${indent}# a delay of D against it is D plus the mean after the $name pin edge (ps):"
   lappend text "${indent}#   corner  mean arrival  reference pin"
   foreach corner $::corners {
     lappend text [format "%s#   %-6s  %12s  %13s" $indent $corner [ps [dict get $means $corner]] [ps [dict get $reference $corner]]]

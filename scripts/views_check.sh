@@ -6,7 +6,7 @@ cd "$root"
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 PYTHON_EXE=${PYTHON_EXE:-python3}
 
-usage="usage: $0 lef|sdc|timing --views DIR --out DIR [--level L] [--signoff DIR] [--macro-libs PATTERN]
+usage="usage: $0 lef|read|sdc|timing --views DIR --out DIR [--level L] [--signoff DIR] [--macro-libs PATTERN]
   [--chan-views DIR] [--chan-lib PATTERN] [--modes 'full half shift'] [--corners 'SS TT FF'] [--tolerance PS] [--damage FILE]"
 check="${1:-}"
 shift || true
@@ -70,20 +70,18 @@ need() {
   done
 }
 
-# A damage script (tests/cases) is applied to a copy of the view that the check reads.
+# A damage script (tests/cases) is applied to a copy of the view that the check reads, whose
+# path is left in $view.
 damaged() {
   local file="$1"
-  if [ -z "$damage" ]; then
-    echo "$file"
-    return
-  fi
-  local copy="$out/damaged_$(basename "$file")"
-  sed -f "$damage" "$file" > "$copy"
-  if cmp -s "$file" "$copy"; then
+  view="$file"
+  [ -n "$damage" ] || return 0
+  view="$out/damaged_$(basename "$file")"
+  sed -f "$damage" "$file" > "$view"
+  if cmp -s "$file" "$view"; then
     fail "the damage $damage changed nothing in $file"
     finish
   fi
-  echo "$copy"
 }
 
 case "$check" in
@@ -92,7 +90,8 @@ case "$check" in
 # against the netlist's ports, read by KLayout.
 lef)
   need "$views/$level.lef" "$views/$level.gds" "$views/$level.v"
-  lef=$(damaged "$views/$level.lef")
+  damaged "$views/$level.lef"
+  lef="$view"
   say "LEF $lef against GDS $views/$level.gds and netlist $views/$level.v"
   "$PYTHON_EXE" scripts/views_lef_check.py --lef "$lef" --gds "$views/$level.gds" --netlist "$views/$level.v" \
     > "$out/lef.log" 2>&1
@@ -100,6 +99,25 @@ lef)
   cat "$out/lef.log" >> "$summary"
   cat "$out/lef.log"
   grep -qx "LEF CHECK PASS" "$out/lef.log" && [ $status = 0 ] || fail "the LEF does not match the GDS or the netlist"
+  finish
+  ;;
+
+# The LEF and each corner's timing model, read back by OpenROAD: the macro's class, size and
+# supplies, and in every model the LEF's signal pins with their directions and an arc at each
+# output.
+read)
+  need "$views/$level.lef"
+  libraries="$views/${level}_{corner}.lib"
+  for corner in $corners; do
+    need "$views/${level}_$corner.lib"
+    damaged "$views/${level}_$corner.lib"
+    [ -n "$damage" ] && libraries="$out/damaged_${level}_{corner}.lib"
+  done
+  VIEWS_LEVEL=$level VIEWS_LEF="$views/$level.lef" VIEWS_LIB="$libraries" \
+    openroad -no_init -no_splash -threads 1 -exit scripts/views_read.tcl > "$out/read.log" 2>&1
+  status=$?
+  grep -E "^(LEF|SS|TT|FF|VIEWS READ)" "$out/read.log" | tee -a "$summary"
+  grep -qx "VIEWS READ PASS" "$out/read.log" && [ $status = 0 ] || fail "the LEF or a timing model does not read back whole"
   finish
   ;;
 
@@ -113,7 +131,8 @@ sdc)
   say "$(printf '%-6s %-6s %-6s %10s %10s %8s' mode corner check views signoff difference)"
   for mode in $modes; do
     need "$views/${level}_$mode.sdc"
-    sdc=$(damaged "$views/${level}_$mode.sdc")
+    damaged "$views/${level}_$mode.sdc"
+    sdc="$view"
     for corner in $corners; do
       need "$views/${level}_$corner.spef"
       log="$out/sdc_${mode}_$corner.log"
@@ -155,7 +174,8 @@ timing)
     for corner in $corners; do
       view_lib="$chan_views/wtb_chan_{corner}.lib"
       [ -n "$chan_lib" ] && view_lib="$chan_lib"
-      view_lib=$(damaged "${view_lib//\{corner\}/$corner}")
+      damaged "${view_lib//\{corner\}/$corner}"
+      view_lib="$view"
       for side in abstract flat; do
         log="$out/timing_${mode}_${corner}_$side.log"
         VIEWS_MODE=$mode VIEWS_CORNER=$corner VIEWS_SIDE=$side VIEWS_TOP_NETLIST="$views/wtb_top.v" \

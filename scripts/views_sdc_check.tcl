@@ -10,6 +10,26 @@ foreach library [corner_libraries $corner] {
 read_verilog $::env(VIEWS_NETLIST)
 link_design $level
 read_spef $::env(VIEWS_SPEF)
+
+# every driver of a net with a load has parasitics
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set bare {}
+foreach line [split $annotation "\n"] {
+  if {![regexp {^ (\S+)$} $line -> driver]} continue
+  set pin [get_pins -quiet $driver]
+  set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $driver]}]
+  if {![llength $net] || $net eq "NULL"} continue
+  set loads [llength [lsearch -all -inline [lmap pin [get_pins -quiet -of_objects $net] {get_property $pin direction}] input]]
+  incr loads [llength [lsearch -all -inline [lmap port [get_ports -quiet -of_objects $net] {get_property $port direction}] output]]
+  if {$loads} {
+    lappend bare $driver
+  }
+}
+if {[llength $bare]} {
+  error "[llength $bare] drivers of loaded nets have no parasitics, such as [join [lrange $bare 0 4] {, }]"
+}
 source $::env(VIEWS_SDC)
 foreach command {at_mean_arrival mean_clock_arrival} {
   if {[info commands $command] ne ""} {

@@ -1,0 +1,1 @@
+s/pin("dsc_pop")/pin("dsc_pop_renamed")/
