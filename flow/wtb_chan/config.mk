@@ -66,6 +66,9 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 
+# global routing, with the taps locked again after the hold stage
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/wtb_chan/lock_taps.tcl
+
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4

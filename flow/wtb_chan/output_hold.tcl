@@ -178,17 +178,17 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 set_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_*}]
 
-# only the new cells move
+# only the new cells move, and the cells locked here are released again, the taps staying locked
+set held {}
 foreach inst [$block getInsts] {
   if {![string match output_hold_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    lappend held $inst
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $held {
+  $inst setPlacementStatus PLACED
 }
 estimate_parasitics -placement
 
