@@ -53,12 +53,13 @@ chan-place:
 chan-cts:
 	$(call refresh_sdc,wtb_chan,$(chan_results))
 	$(call orfs,wtb_chan,cts)
-# Flit output hold is settled on the routed database by threshold swaps, on extracted wires,
-# the fast corner first and then the slow corner taking back what setup cannot afford.
+# Flit output hold is settled on the routed database by threshold swaps, on extracted wires:
+# the fast corner chooses them, the slow corner takes back what setup cannot afford, and the
+# last session applies the list.
 chan-route:
 	$(call refresh_sdc,wtb_chan,$(chan_results))
 	$(call orfs,wtb_chan,route)
-	for corner in fast slow; do \
+	for corner in fast slow apply; do \
 	  $(call orfs_run,wtb_chan,flow/wtb_chan/route_hold.tcl,5_route,,,route_hold_$$corner) ROUTE_HOLD_CORNER=$$corner || exit 1; \
 	done
 chan-final:

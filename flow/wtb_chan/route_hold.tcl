@@ -4,12 +4,30 @@ source $::env(SCRIPTS_DIR)/util.tcl
 # session: the placement and global-route estimates read the link tree about 5 ps late at FF
 # and the output paths slow at SS, so every earlier repair saw output hold 6 to 15 ps better
 # and output setup far worse than sign-off (run chan-route-7). Only thresholds change here:
-# cells keep their footprint and pins, so the routing stands.
+# cells keep their footprint and pins, so the routing stands. Extraction rewrites the wires in
+# the database (run chan-route-8), so the fast and slow sessions only write the list of swaps,
+# and a last session applies it to the routed database without extracting.
 set corner $::env(ROUTE_HOLD_CORNER)
+set swap_file $::env(RESULTS_DIR)/route_hold_swaps.tsv
+read_db $::env(RESULTS_DIR)/5_route.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+if {$corner eq "apply"} {
+  set file [open $swap_file]
+  set swapped 0
+  while {[gets $file line] >= 0} {
+    lassign [split $line "\t"] name inst from to
+    [$block findInst $inst] swapMaster [$db findMaster $to]
+    incr swapped
+  }
+  close $file
+  utl::info FLW 980 "$swapped threshold swaps applied"
+  write_db $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
 foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/5_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/$::env(DESIGN_NAME)/full.sdc
 set_propagated_clock [all_clocks]
@@ -24,10 +42,7 @@ source $::env(PROJECT_ROOT)/constraints/$::env(DESIGN_NAME)/ports.sdc
 # since half rate reads its outputs about 1 ps earlier. Setup at SS keeps 3 ps.
 set hold_target 7
 set setup_reserve 3
-set swap_file $::env(RESULTS_DIR)/route_hold_swaps.tsv
 set report [open $::env(REPORTS_DIR)/route_hold_$corner.txt w]
-set block [ord::get_db_block]
-set db [ord::get_db]
 
 proc port_slack {port side} {
   set path [lindex [find_timing_paths -to $port -path_delay $side] 0]
@@ -114,16 +129,18 @@ if {$corner eq "fast"} {
   close $file
   puts $report "$swapped threshold swaps"
 } else {
-  # An output whose setup fell below the reserve takes its swaps back, the last first, and so
-  # does a register with another path below it.
+  # The fast session's swaps are applied, and an output whose setup fell below the reserve
+  # takes them back, the last first, and so does a register with another path below it.
   set swaps {}
   set file [open $swap_file]
   while {[gets $file line] >= 0} {
     lassign [split $line "\t"] name inst from to
     dict lappend swaps $name [list $inst $from $to]
+    [$block findInst $inst] swapMaster [$db findMaster $to]
   }
   close $file
   set undone 0
+  set kept {}
   dict for {name entries} $swaps {
     set port [get_ports $name]
     set setup [port_slack $port max]
@@ -137,7 +154,10 @@ if {$corner eq "fast"} {
         set setup [port_slack $port max]
         continue
       }
-      if {$setup eq "" || $setup >= $setup_reserve} continue
+      if {$setup eq "" || $setup >= $setup_reserve} {
+        lappend kept [list $name $inst $from $to]
+        continue
+      }
       $cell swapMaster [$db findMaster $from]
       incr undone
       set setup [port_slack $port max]
@@ -147,6 +167,11 @@ if {$corner eq "fast"} {
     }
   }
   puts $report "$undone threshold swaps taken back"
+  set file [open $swap_file w]
+  foreach entry [lreverse $kept] {
+    puts $file [join $entry "\t"]
+  }
+  close $file
 }
 
 set worst_hold 1e9
@@ -167,4 +192,3 @@ if {$corner eq "fast"} {
   puts $report [format "flit output setup at SS %.1f ps" $worst_setup]
 }
 close $report
-write_db $::env(RESULTS_DIR)/5_route.odb
