@@ -1073,15 +1073,65 @@ through ``wtb_clk_gate`` for the line table rows, with the test enable tied to `
 Clock trees
 ~~~~~~~~~~~
 
-The ``fab_clk`` pin is at the north centre of the top. Each partition's own ``fab_clk`` tree
-is planned at about 200 ps, and the top tree reaches the four partition clock pins early by
-that amount, so that every ``fab_clk`` flop at both levels sees at most 595 ps from the top
-pin with at most 100 ps of skew. The SRAM clock pins are joined to the tree after clock tree
-synthesis about 40 ps ahead of their input registers, to cut the hold buffers on the 1,252
-SRAM inputs while the read path keeps its room. The partition's ``fab_clk`` registers count
-only through that limit from the top pin, so they are judged on the top and in flat timing
-(``make top-clocks``, ``make flat-timing``). The partition alone has no ``fab_clk`` limit,
-and its clock report lists their insertion and skew without judging them.
+The ``fab_clk`` pin is at the north centre of the top. A trunk runs from it to the middle of
+the distributor band, halfway between the outer partition clock pins, where the test mux
+stands. Two buffers beside the mux feed the partitions' branch and the top's own tree. The
+partitions' branch reaches a node halfway between each pair of partition clock pins and a
+buffer at each pin, so that each pin is reached early by the partition's own insertion.
+
+The top's own tree is planned from its sinks. Every clock gate is copied until each copy
+drives at most 16 registers within 24 um (width plus height), stands at their centre, is
+sized to their number and drives them with no tree below it. The gates' clock pins and the
+ungated registers are halved by count into 64 regions, and the regions form a tree of
+four-way nodes from the foot of the trunk, each node at the centre of its four children. A
+buffer in each region drives the region's taps, which serve its gates and its ungated
+registers apart, each tap within 40 um, and clock tree synthesis builds only below the taps.
+Once the tree is built, a gate whose registers come more than 6 ps away from the median of
+its tap takes the SLVT or the RVT cell, and each tap is delayed by buffers until the middle
+of its registers' arrivals meets that of the latest tap. The partitions' branch or the top's
+tree is then delayed by whole buffers for the least insertion with at most 70 ps of skew
+over both levels. Each SRAM clock pin gets a buffer of its own beside the nearest tap and is
+delayed to 40 ps before the middle of the top's registers, to cut the hold buffers on the
+1,252 SRAM inputs while the read path keeps its room.
+
+The tree's buffers are chosen for the 60 ps clock slew limit at TT: SLVT BUFx16f repeaters
+every 90 um on the planned branches, and BUFx12f or BUFx16f below the taps with at most 8
+sinks within 15 um on each leaf. The insertion from the ``fab_clk`` pin is budgeted at SS as
+follows, with clock wires estimated on M5.
+
+.. list-table:: ``fab_clk`` insertion budget at SS
+   :header-rows: 1
+
+   * - point
+     - insertion (ps)
+     - derived from
+   * - test mux output, at the foot of the trunk
+     - about 100
+     - the pin's driver and a repeater every 70 um over 200 um
+   * - partition ``fab_clk`` pins
+     - 280 to 295
+     - four buffers over 230 um from the foot, since the partition's own insertion of
+       253.5 to 288.6 ps (run chan-route-6) then ends inside the top's window
+   * - taps, before balancing
+     - 320 to 540
+     - three node levels, and the region buffer, at different distances from the foot
+   * - clock gate clock pins
+     - 470 to 540
+     - the gated registers less the gate's own delay of 20 to 50 ps
+   * - SRAM clock pins
+     - 480 to 530
+     - 40 ps before the middle of the top's registers
+   * - top registers
+     - 510 to 560
+     - the latest tap before balancing and the spread within a tap
+   * - every ``fab_clk`` register, top and partitions, flat
+     - 510 to 580, at most 70 of skew
+     - the specification's limits of 595 ps and 100 ps
+
+Every ``fab_clk`` register of both levels is held to those limits from the top pin. The
+partition's ``fab_clk`` registers count only through them, so they are judged on the top and
+in flat timing (``make top-clocks``, ``make flat-timing``). The partition alone has no
+``fab_clk`` limit, and its clock report lists their insertion and skew without judging them.
 
 Each partition's link clock tree starts at the switch, is planned at about 300 ps at SS
 with at most 350 ps, and has at most 80 ps of skew in both modes. The flit-port registers
@@ -1472,9 +1522,10 @@ global routing stops (RSZ-3009) on a register whose only load is such a cell.
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The ``fab_clk`` tree is planned at about 350 ps from the top pin to the partition clock pins
-and about 550 ps to every flop at both levels, 45 ps inside the 595 ps limit. The ``lclk``
-tree is planned at 300 ps against the 350 ps limit, within the window above.
+The ``fab_clk`` tree is planned at about 285 ps from the top pin to the partition clock pins
+and 510 to 580 ps to every flop at both levels, 15 ps inside the 595 ps limit (budget in
+Clock trees). The ``lclk`` tree is planned at 300 ps against the 350 ps limit, within the
+window above.
 
 Size
 ----

@@ -72,20 +72,20 @@ export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/connect.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/post_place.tcl
 
 # clock tree, with timing repair after the constraints are read again on the built tree
-# Each partition's fab_clk pin joins the top's tree by its own tree's insertion earlier than
-# the top's registers (the partition's registers at 278 to 341 ps at SS, run chan-cts-4).
-# The tree builder pads the free registers to the clock gates' subtrees, which put seven delay
-# buffers (180 ps) ahead of them in run top-cts-2; with the padding off and the gates' clock
-# pins clustered in larger groups the latest register came 110 ps earlier.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
-  -macro_clustering_size 16 -macro_clustering_max_diameter 50 -sink_clustering_max_diameter 40
-export BLOCK_CLOCK_LATENCY_PS ?= 310
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/pre_cts.tcl
+# The top's fab_clk trunk, distribution tree and taps are planned (flow/wtb_top/clock_tree.tcl),
+# and the tree builder builds only below the taps, whose nets the script adds here as -clk_nets.
+# Its leaves take at most 8 sinks within 15 um on BUFx12f or BUFx16f, since with BUFx4 among
+# them and 12 sinks within 30 um the clock gates saw 64 ps of clock slew at SS (run top-cts-4),
+# and the stock list put 4,785 BUFx24 in the tree (run top-final-2).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 15 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# the middle of the partition's own fab_clk insertion, 253.5 to 288.6 ps at SS (run chan-route-6)
+export BLOCK_CLOCK_LATENCY_PS ?= 271
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/wtb_top/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
-# A clock gate copy drives at most 24 registers (flow/common/pre_cts.tcl). Driving them itself
-# once the tree is built (flow/common/post_cts.tcl) left 806 of 1,535 gates above 60 ps of slew
-# at SS (run top-route-4), so the tree's own buffers stay.
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/wtb_top/post_cts.tcl
+# The top's clock gate copies drive their registers with no tree below them, so the common
+# hook's collapse of such trees has nothing to do.
 export CTS_GATE_DIRECT_LOADS ?= 0
 
 # Global routing is the top's own stage, flow/wtb_top/global_route.tcl (make top-route).
