@@ -1106,20 +1106,21 @@ follows, with clock wires estimated on M5.
      - insertion (ps)
      - derived from
    * - test mux output, at the foot of the trunk
-     - about 100
+     - about 125
      - the pin's driver and a repeater every 70 um over 200 um
    * - partition ``fab_clk`` pins
      - 280 to 295
      - four buffers over 230 um from the foot, since the partition's own insertion of
        253.5 to 288.6 ps (run chan-route-6) then ends inside the top's window
-   * - taps, before balancing
-     - 320 to 540
-     - three node levels, and the region buffer, at different distances from the foot
+   * - tap inputs
+     - 410 to 530
+     - three node levels and the region buffer at different distances from the foot,
+       and the buffers that balance the taps
    * - clock gate clock pins
-     - 470 to 540
+     - 485 to 535
      - the gated registers less the gate's own delay of 20 to 50 ps
    * - SRAM clock pins
-     - 480 to 530
+     - 480 to 525
      - 40 ps before the middle of the top's registers
    * - top registers
      - 510 to 560

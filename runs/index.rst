@@ -258,3 +258,53 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 2
      -
      - 13,394.0 at placement, 46.1%
+   * - :doc:`top-cts-4`
+     - scripts before 393958b (variant ``ct2``)
+     - ``wtb_top``
+     - ``4_cts``
+     - -168.4 (timing script); -149.4 (flow repair)
+     - -20,088.8
+     - -73.8 (FF)
+     -
+     -
+     - 15,943.7, 48.2%
+   * - :doc:`top-cts-4` (top-cts-5)
+     - scripts before 393958b (variant ``ct3``)
+     - ``wtb_top``
+     - ``4_cts``
+     - -124.1 (timing script); -99.8 (flow repair)
+     - -8,985.6
+     - -69.2 (FF)
+     -
+     -
+     - 15,914.6, 48.2%
+   * - :doc:`top-cts-4` (top-cts-6)
+     - scripts before 393958b (variant ``ct4``)
+     - ``wtb_top``
+     - ``4_cts``
+     - -130.2 (flow repair)
+     - not recorded
+     - -11.4 (flow repair)
+     -
+     -
+     - not recorded
+   * - :doc:`top-cts-4` (top-cts-7)
+     - scripts before 393958b (variant ``ct6``)
+     - ``wtb_top``
+     - tree only, stopped before timing repair
+     - not recorded
+     - not recorded
+     - not recorded
+     -
+     -
+     - not recorded
+   * - :doc:`top-cts-4` (top-cts-8)
+     - 393958b (variant ``ct7``)
+     - ``wtb_top``
+     - ``4_cts``
+     - -120.1 (timing script); -85.6 (flow repair)
+     - -12,675.7
+     - -69.8 (FF, timing script); +1.5 (flow repair)
+     -
+     -
+     - 16,137.9, 48.3%
