@@ -352,8 +352,14 @@ View checks
      - pass at both levels: 1,354 and 3,007 pin rectangles, 1,334 and 2,987 labels, 6 and 9
        metals
      - two flit pins' names swapped (``lef_swapped_pins.sed``)
+   * - read-back (OpenROAD)
+     - the LEF's macro class, size and supplies; in each corner's timing model, the LEF's
+       signal pins with their directions, and an arc at every output
+     - pass at both levels: 1,332 and 2,985 signal pins, 4,416 and 8,996 arc sets a corner
+     - a model pin renamed (``liberty_renamed_pin.sed``)
    * - SDC (sta)
-     - the level's netlist, parasitics and hand-off SDC alone, read without messages, against
+     - the level's netlist, parasitics and hand-off SDC alone, read without messages and with
+       every loaded net annotated, against
        the worst setup and hold slack of its sign-off run in each mode and corner, within 2 ps
      - pass: the partition within 1.0 ps, the top within 0.01 ps, in all 18 figures of each
      - budgets without their reference register (``handoff_sdc_no_reference.sed``)
@@ -403,7 +409,8 @@ In ``full`` and ``half`` the outputs' setup reads at most 10 ps better than flat
 flat timing across the hierarchy is the reference for the partition boundary, and the top's
 own models have the same properties at its ports.
 
-The damaged inputs fail their checks. The LEF check names both swapped pins, and the SDC
-check reads hold at FF 124.9 ps worse than sign-off without the reference register. The
+The damaged inputs fail their checks. The LEF check names both swapped pins, the read-back
+names the renamed pin at every corner, and the SDC check reads hold at FF 124.9 ps worse than
+sign-off without the reference register. The
 timing check fails on the model written with a driving cell, but it fails on the models of
 this run as well, so that case does not yet show that it tells a good model from a bad one.

@@ -308,3 +308,23 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      -
      -
      - 16,137.9, 48.3%
+   * - :doc:`chan-route-7`
+     - 199f1f2
+     - ``wtb_chan``
+     - ``6_final`` from an empty build; whole sign-off run, 24 pass, output hold and taps fail
+     - +20.0 (sign-off, full)
+     - 0
+     - -6.1 (sign-off, full); -6.7 in half
+     - 0
+     - 0
+     - 3,975.8, 68.4%
+   * - :doc:`chan-route-8`
+     - dac645b (on chan-route-7's routed database)
+     - ``wtb_chan``
+     - ``6_final`` after taps and threshold swaps on the routed database; whole sign-off run
+     - +3.0 (sign-off, full, flit output)
+     - 0
+     - +1.5 (sign-off, full); +0.9 in half
+     - 0
+     - 0
+     - 3,975.8, 68.4%

@@ -98,6 +98,12 @@ if {$::env(IR_STAGE) eq "split"} {
   foreach inst $partitions {
     set name [$inst getName]
     lassign [$inst getLocation] x y
+    # the nets kept from repair in the flow refuse to lose a pin
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+      }
+    }
     odb::dbInst_destroy $inst
     set view [odb::dbInst_create $block $split_master $name]
     $view setLocation $x $y
