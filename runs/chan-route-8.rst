@@ -3,8 +3,7 @@ Flit output hold settled on the routed partition, run chan-route-8
 
 Run chan-route-7's routed database (``5_2_route``, after detailed routing) taken on in the base
 variant by hand, with the steps that commits 995c2b9 and dac645b add to the flow, since a
-change to ``flow/wtb_chan`` takes ``make`` back to synthesis and a rebuild would not have met
-the day's deadline:
+change to ``flow/wtb_chan`` takes ``make`` back to synthesis and a rebuild takes hours:
 
 - ``flow/wtb_chan/tap_repair.tcl`` on ``5_2_route.odb``: 32 taps in free sites, so that every
   cell has a tap within 25 um in its row (chan-route-7 had 61 cells over 30 um).

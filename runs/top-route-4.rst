@@ -83,8 +83,8 @@ before this tree is adopted.
 Detailed routing
 ----------------
 
-The router's first pass was stopped at 60% of the die, with the session's time running out and
-the count already past that of run top-route-3 at the same point::
+The router's first pass was stopped at 60% of the die, since the count was already past that
+of run top-route-3 at the same point::
 
   top-route-4  Completing 60% with 58534 violations.  elapsed time = 00:35:44
   top-route-3  Completing 60% with 36763 violations.  elapsed time = 00:19:53
