@@ -328,3 +328,13 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 0
      - 0
      - 3,975.8, 68.4%
+   * - :doc:`chan-route-9`
+     - 4d3f48f
+     - ``wtb_chan``
+     - ``6_final`` from an empty build; whole sign-off run, SIGNOFF PASS
+     - +3.5 (sign-off, full)
+     - 0
+     - +1.4 (sign-off, full); +0.8 in half
+     - 0
+     - 0
+     - 3,976.0, 68.4%

@@ -20,19 +20,19 @@ wtb_chan,bench_saturated_channel_delivered_per_kcycle,315
 wtb_chan,bench_saturated_channel_writes_per_kcycle,315
 wtb_chan,bench_writes_delivered,3501
 wtb_chan,bench_writes_dropped_by_fab_reset,599
-wtb_chan,cell_area_um2,3975.82
+wtb_chan,cell_area_um2,3975.97
 wtb_chan,core_area_um2,7249.9
 wtb_chan,die_area_um2,7645.9
 wtb_chan,excepted_endpoints,522
 wtb_chan,exceptions,28
-wtb_chan,hold_slack_ns,0.000941
+wtb_chan,hold_slack_ns,0.000583
 wtb_chan,max_delays_ns,0.943
 wtb_chan,period_ns,0.943
-wtb_chan,power_mw,38.8748
-wtb_chan,setup_slack_ns,0.003005
+wtb_chan,power_mw,38.8757
+wtb_chan,setup_slack_ns,0.003461
 wtb_chan,synth_cells,14344
 wtb_chan,timed_endpoints,38847
-wtb_chan,wire_length_um,129010
+wtb_chan,wire_length_um,129101
 wtb_top,bench_aw_stall_cycles,3
 wtb_top,bench_buffer_writes_held,514
 wtb_top,bench_cycles,4577
