@@ -12,43 +12,42 @@ copy with a 64-flit replay ring of four `fakeregfile_64x64` macros.
 
 ## Targets and results
 
-The figures are those of the run records in `runs/` at commit 4d3f48f. Each row names its run
+The figures are those of the run records in `runs/` at commit 6525d38. Each row names its run
 and the commit that the run was built from ([runs/index.rst](runs/index.rst)). Figures that
 pass through the SRAM and register file macros rest on their typical view alone, with a 10%
 derate, and are estimates.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, partition, every mode | slack >= 0 | +3.0 ps, the run's worst (flit outputs in `full`) | chan-route-8 | dac645b |
-| hold at SS and FF, partition, every mode | slack >= 0 | +0.9 ps, the run's worst (flit outputs in `half` at FF), +1.5 ps in `full` | chan-route-8 | dac645b |
+| setup at SS, partition, every mode | slack >= 0 | +3.5 ps in `full`, +30.6 ps in `half`, +480.0 ps in `shift` | chan-route-9 | 4d3f48f |
+| hold at SS and FF, partition, every mode | slack >= 0 | +1.4 ps in `full`, +0.8 ps in `half` and +0.6 ps in `shift`, at FF | chan-route-9 | 4d3f48f |
 | setup at SS, top | slack >= 0 | -502.3 ps in `full` and `half` (stream lists), flit outputs -155.0 ps, -260.0 ps in `shift` | top-final-2 | b08d9c3 |
 | hold at SS and FF, top | slack >= 0 | -133.1 ps at FF in `full` and `half`, -138.5 ps in `shift` | top-final-2 | b08d9c3 |
 | timing across the hierarchy | slack >= 0 | setup -502.3 ps at SS, hold -133.1 ps at FF, partition flit hold 5.1 to 6.1 ps short at FF | top-final-2 (`make flat-timing`) | b08d9c3 |
 | `fab_clk` insertion and skew, top pin to any flop | <= 595 ps, <= 100 ps | 351.8 to 690.4 ps, 338.6 ps skew, flat after routing (missed) | top-final-2 | b08d9c3 |
 | the same, planned tree before routing | <= 595 ps, <= 100 ps | 515.2 to 577.0 ps, 61.7 ps skew, flat at `4_cts` | top-cts-8 | 393958b |
-| `lclk` insertion and skew, partition pin through the mux | <= 350 ps, <= 80 ps | `full` 271.2 to 343.6 ps with 72.4 ps skew, `half` 142.9 to 293.1 ps with 150.2 ps skew (missed) | chan-route-6 | 8e53418 |
-| SLVT share of cells | <= 32% | partition 4.1%, top 5.2%, both levels 4.7% | chan-route-6, top-final-2 | 8e53418, b08d9c3 |
-| partition outline | 2:1, 54% utilization, signals on M1 to M6 | 123.66 by 61.83 um, 55.6% placed and 68.4% routed, floorplan check passes | chan-place-1, chan-route-7 | c162805, 199f1f2 |
+| `lclk` insertion and skew, partition pin through the mux | <= 350 ps, <= 80 ps | registers behind the mux at 264.0 to 284.0 ps (20.0 ps skew) in `full` and 264.5 to 284.5 ps in `half` | chan-route-9 (`make chan-clocks`) | 4d3f48f |
+| SLVT share of cells | <= 32% | partition 4.4%, top 5.2%, both levels 4.7% | chan-route-9, top-final-2 | 4d3f48f, b08d9c3 |
+| partition outline | 2:1, 54% utilization, signals on M1 to M6 | 123.66 by 61.83 um, 55.6% placed and 68.4% routed, floorplan check passes | chan-route-9 | 4d3f48f |
 | top outline | partitions in a row, channels <= 12 um, signals on M1 to M7 | 533.52 by 233.28 um, 50.0% utilization, floorplan check passes | top-final-1, top-final-2 | 9794555, b08d9c3 |
 | size | about 101,000 instances, 26 macros | top 66,354 cells at synthesis and 96,054 placed, partition 21,310 placed in each of four copies, 26 macros | top-final-2, chan-route-7 | b08d9c3, 199f1f2 |
 | full-rate throughput | >= 800 writes per 1,000 `fab_clk` cycles | 1,000 | top-final-2 (bench, `runs/signoff.csv`) | b08d9c3 |
 | half-rate throughput | >= 500 writes per 1,000 `fab_clk` cycles | 629 | top-final-2 (bench) | b08d9c3 |
 | nak to first replayed flit | <= 6 `lclk` cycles | 6 | top-final-2 (bench) | b08d9c3 |
 | rate switch | clock stopped <= 8 `lclk_h` cycles, 20 switches lose, repeat or reorder no write | bench run `rate_switch` passes with 20 switches, stop of 3.24 cycles on the final netlists | top-final-2 (bench), gate-level bench on the netlists of chan-route-6 and top-final-2 | b08d9c3, ff0e640 |
-| static IR drop, partition | <= 1% a rail (its share of 3%) | VSS 0.59%, VDD 0.55% | chan-route-7 | 199f1f2 |
+| static IR drop, partition | <= 1% a rail (its share of 3%) | 0.58% on the worst rail | chan-route-9 | 4d3f48f |
 | static IR drop, top | <= 2% a rail (its share of 3%) | sign-off VSS 12.34% and VDD 10.33%, `scripts/top_ir.sh` VSS 1.24% and VDD 1.26% on the placement of top-final-2 with the current grid | top-final-2, top-route-6 | b08d9c3, 51ff05b |
 
 ## Status
 
-The design is not signed off. No whole `signoff run` of either level has ended in SIGNOFF
-PASS, and `make signoff` has not been run as one command.
+The design is not signed off. The top's whole `signoff run` has not ended in SIGNOFF PASS, and
+`make signoff` has not been run as one command.
 
-The partition's latest run, chan-route-8, lost its verdict and reports with the build folder.
-The reports, read before they were lost, showed slack, IR and electrical no longer failing.
-Whether any other check failed is not known, and the project's scripts were not run on it.
-Run chan-route-9, a rebuild from the committed flow, takes its place. The last run with a
-verdict, chan-route-7, ended SIGNOFF FAIL with 24 checks passing and placement failing on 61
-cells over 30 um from a tap (chan-route-8 added 32 taps, and its placement result was not kept).
+The partition is signed off. Run chan-route-9 rebuilt it from an empty build folder with the
+committed flow (commit 4d3f48f) and its whole `signoff run` gave SIGNOFF PASS with 28 checks
+passing. The project's floorplan, clock, scan shift and four-state checks pass on the same
+database. Its flit outputs meet hold at FF by +0.8 ps, less than the 4 to 6 ps by which flat
+timing read partition hold worse in run top-final-2, so flat timing may still show them short.
 
 The top's latest whole run, top-final-2, on the partition of run chan-route-6, ended SIGNOFF
 FAIL with 18 checks passing. Besides the misses marked above, these rows of `signoff/pending`
@@ -59,9 +58,8 @@ are open.
 | `wtb_top:routing`, `drc`, `lvs` | 10,169 shorts after one detailed-route pass, DRC markers in 22 of 25 deck items, LVS 2,092 shorts. Global routing now leaves an overflow of 2 (320 before), with no detailed route since | top-final-2, top-route-6 |
 | `wtb_top:clocks`, `top-clock-tree` | clock slew 367.8 ps at TT against 60 ps on 371 pins, `fab_clk` port registers 122.0 ps from the mean against 47.2 ps, `scan_clk` registers up to 1,116.8 ps in `shift` against the script's 1,000 ps | top-final-2 |
 | `wtb_top:electrical` | slew 1.343 ns on the descriptor broadcast (3,218 pins over at SS), 2,187 ports without a buffer, by design for the link ports and `scan_in` | top-final-2 |
-| `wtb_top:levels` | the partition's run chan-route-6 ended FAIL | top-final-2 |
+| `wtb_top:levels` | the partition's run chan-route-6 ended FAIL; the top has not been judged on chan-route-9 | top-final-2 |
 | `wtb_top:slack`, `flat-timing`, `top-shift-hold` | setup and hold as above, shift output hold -61.3 ps (`cfg_ack`), flat shift hold -146.0 ps at FF and shift setup -81.6 ps at SS (top-final-2), shift hold -135.6 ps at SS (top-final-1) | top-final-2, top-final-1 |
-| `chan-clock-tree` | `lclk_h` skew as above, `fab_clk` 288.6 ps against the plan's 250 ps share | chan-route-6 |
 | `mutant-19` | one surviving mutant (`rtl/wtb_sync.sv:14`), and no legal input was found that shows it | top-final-1 |
 
 The `wtb_top:ir` row is a `tool:` row. The sign-off command's ir check feeds each partition's
