@@ -338,3 +338,23 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 0
      - 0
      - 3,976.0, 68.4%
+   * - :doc:`top-route-7`
+     - 4d3f48f
+     - ``wtb_top``
+     - global route (overflow 0), flow settings and resistance-aware layers; no detailed route
+     - -281.1 and -211.4 (global route, flow constraints)
+     - -123,713 and -13,438
+     - -73.7 and -14.2 (global route, flow constraints)
+     - 0
+     -
+     - 16,691.3 at global route (taps left out)
+   * - :doc:`top-route-8`
+     - 4d3f48f with the B pin stage moved (not adopted)
+     - ``wtb_top``
+     - global route (overflow 0); no detailed route
+     - -370.3 (global route, flow constraints)
+     - -71,359
+     - -87.9 (global route, flow constraints)
+     - 0
+     -
+     -

@@ -17,7 +17,10 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.15
 pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
+# The critical nets take their layers by resistance, since on M2 and M3 a 300 um wire has three
+# to four times the resistance it has on M6 and M7: setup at global routing went from -281.1 ps
+# to -211.4 ps and hold from -73.7 ps to -14.2 ps, with no overflow either way (run top-route-7).
+global_route -resistance_aware -critical_nets_percentage 10 -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 source $::env(PROJECT_ROOT)/flow/wtb_top/global_route_repair.tcl
 
