@@ -57,7 +57,7 @@ Sign-off run
 Project scripts on this database
 --------------------------------
 
-All four pass.
+All pass.
 
 - ``make check-floorplan`` on ``3_place``: utilization 55.6%, SLVT 5.0% of cells.
 - ``make chan-clocks`` on ``6_final`` at SS:
@@ -76,6 +76,15 @@ All four pass.
   chain fails.
 - ``make chan-xsim``: no control output unknown after the power-up reset, and the damaged
   netlist fails.
+
+Gate-level bench
+----------------
+
+``make gate-bench-chan`` on this run's ``6_final.v``: all twelve runs pass, with the figures of
+the RTL bench. ``rate_switch`` makes 20 switches with no write lost, duplicated or reordered,
+and the clock stops for at most 3.24 ``lclk_h`` cycles. Full rate delivers 999 and half rate
+629 writes per 1,000 ``fab_clk`` cycles, and a nak reaches its first replayed flit in 6
+``lclk`` cycles. The reset cases (``reset_link``, ``reset_fab``, ``reset_cfg``) pass.
 
 What is left
 ------------
