@@ -21,11 +21,11 @@ derate, and are estimates.
 |---|---|---|---|---|
 | setup at SS, partition, every mode | slack >= 0 | +3.5 ps in `full`, +30.6 ps in `half`, +480.0 ps in `shift` | chan-route-9 | 4d3f48f |
 | hold at SS and FF, partition, every mode | slack >= 0 | +1.4 ps in `full`, +0.8 ps in `half` and +0.6 ps in `shift`, at FF | chan-route-9 | 4d3f48f |
-| setup at SS, top | slack >= 0 | -502.3 ps in `full` and `half` (stream lists), flit outputs -155.0 ps, -260.0 ps in `shift` | top-final-2 | b08d9c3 |
-| hold at SS and FF, top | slack >= 0 | -133.1 ps at FF in `full` and `half`, -138.5 ps in `shift` | top-final-2 | b08d9c3 |
+| setup at SS, top | slack >= 0 | after one detailed-route pass -502.3 ps in `full` and `half` (stream lists), flit outputs -155.0 ps, -260.0 ps in `shift`; at global routing of the current flow -211.4 ps (flow constraints, clock gate enables) | top-final-2, top-route-7 | b08d9c3, 4d3f48f |
+| hold at SS and FF, top | slack >= 0 | after one detailed-route pass -133.1 ps at FF in `full` and `half`, -138.5 ps in `shift`; at global routing of the current flow -14.2 ps (flow constraints) | top-final-2, top-route-7 | b08d9c3, 4d3f48f |
 | timing across the hierarchy | slack >= 0 | setup -502.3 ps at SS, hold -133.1 ps at FF, partition flit hold 5.1 to 6.1 ps short at FF | top-final-2 (`make flat-timing`) | b08d9c3 |
 | `fab_clk` insertion and skew, top pin to any flop | <= 595 ps, <= 100 ps | 351.8 to 690.4 ps, 338.6 ps skew, flat after routing (missed) | top-final-2 | b08d9c3 |
-| the same, planned tree before routing | <= 595 ps, <= 100 ps | 515.2 to 577.0 ps, 61.7 ps skew, flat at `4_cts` | top-cts-8 | 393958b |
+| the same, planned tree before routing | <= 595 ps, <= 100 ps | 515.2 to 577.0 ps, 61.7 ps skew, flat at `4_cts`; top registers 521.1 to 562.0 ps at `4_cts` of run top-route-7 | top-cts-8, top-route-7 | 393958b, 4d3f48f |
 | `lclk` insertion and skew, partition pin through the mux | <= 350 ps, <= 80 ps | registers behind the mux at 264.0 to 284.0 ps (20.0 ps skew) in `full` and 264.5 to 284.5 ps in `half` | chan-route-9 (`make chan-clocks`) | 4d3f48f |
 | SLVT share of cells | <= 32% | partition 4.4%, top 5.2%, both levels 4.7% | chan-route-9, top-final-2 | 4d3f48f, b08d9c3 |
 | partition outline | 2:1, 54% utilization, signals on M1 to M6 | 123.66 by 61.83 um, 55.6% placed and 68.4% routed, floorplan check passes | chan-route-9 | 4d3f48f |
@@ -55,7 +55,7 @@ are open.
 
 | row | figure | run |
 |---|---|---|
-| `wtb_top:routing`, `drc`, `lvs` | 10,169 shorts after one detailed-route pass, DRC markers in 22 of 25 deck items, LVS 2,092 shorts. Global routing now leaves an overflow of 2 (320 before), with no detailed route since | top-final-2, top-route-6 |
+| `wtb_top:routing`, `drc`, `lvs` | 10,169 shorts after one detailed-route pass, DRC markers in 22 of 25 deck items, LVS 2,092 shorts. Global routing of the current flow leaves no overflow (320 before, run top-route-7), with no detailed route since | top-final-2, top-route-6 |
 | `wtb_top:clocks`, `top-clock-tree` | clock slew 367.8 ps at TT against 60 ps on 371 pins, `fab_clk` port registers 122.0 ps from the mean against 47.2 ps, `scan_clk` registers up to 1,116.8 ps in `shift` against the script's 1,000 ps | top-final-2 |
 | `wtb_top:electrical` | slew 1.343 ns on the descriptor broadcast (3,218 pins over at SS), 2,187 ports without a buffer, by design for the link ports and `scan_in` | top-final-2 |
 | `wtb_top:levels` | the partition's run chan-route-6 ended FAIL; the top has not been judged on chan-route-9 | top-final-2 |
