@@ -93,6 +93,27 @@ drives at 47.9 fF, with 354.6 ps of slew at the last enable (above the 320 ps li
 The flow's own global routing stage repairs slew and load on placement parasitics only, so
 enable nets that the routed wires make slow keep their single driver.
 
+Setup repair on global-route parasitics
+---------------------------------------
+
+A third variant (``grc``) ran the flow's setup repair on the resistance-aware route, inside an
+incremental global route, ahead of the last estimate::
+
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+
+In 500 passes it took the 367 failing endpoints from -211.4 ps to -15.4 ps and their total
+from -13.4 ns to -54.3 ps, with 41 buffers inserted and 78 gates resized. The repair's own
+figures rest on its incremental estimate of the routes. The incremental route that follows
+then stopped with a fault of the router::
+
+  [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (690, 340) usage=65535 limit=3300
+
+so no database was written. The next run repairs on the global-route parasitics outside the
+incremental mode and routes globally again from the repaired placement.
+
 Not done
 --------
 
