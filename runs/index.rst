@@ -358,3 +358,13 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 0
      -
      -
+   * - :doc:`top-route-9`
+     - 3dea9ee with the cfg_clk balance, on top-route-8's placement
+     - ``wtb_top``
+     - hold stage; shift hold worst -395.4 to -221.9 ps
+     - -447.6 (tree stage, flow constraints)
+     -
+     - -221.9 in shift after the hold stage
+     -
+     -
+     -

@@ -205,6 +205,42 @@ estimate_parasitics -placement
 lassign [arrival_span $::all_sinks] low high
 utl::info FLW 943 "top registers [format %.1f $low] to [format %.1f $high] ps, partition pins at [join [lmap centre [pair_centres $pairs] {format %.1f $centre}] { and }] ps"
 
+# cfg_clk tree
+# In shift and capture scan_clk reaches the register file through the cfg_clk mux, whose tree
+# the builder makes short, and its registers then launched into the fab_clk registers about
+# 400 ps early (run top-route-7: 1,204 shift hold endpoints left after 1,360 delay cells). A
+# buffer at the mux takes its loads, and buffers ahead of it bring the cfg_clk registers to
+# the middle of the top's, which took the worst shift hold left by the hold stage from
+# -395.4 ps to -221.9 ps (run top-route-9). The register file's ports keep their budgets,
+# since its port registers all move together.
+set cfg_mux [$block findInst u_cfg_clk_mux.u_mux]
+set cfg_root [[$cfg_mux findITerm Y] getNet]
+set cfg_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] clkbuf_cfg_delay]
+set cfg_net [odb::dbNet_create $block clkbuf_cfg_delay_net]
+$cfg_net setSigType CLOCK
+foreach iterm [$cfg_root getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $cfg_net
+  }
+}
+[$cfg_buffer findITerm A] connect $cfg_root
+[$cfg_buffer findITerm Y] connect $cfg_net
+$cfg_buffer setLocation {*}[$cfg_mux getLocation]
+$cfg_buffer setPlacementStatus PLACED
+detailed_placement
+estimate_parasitics -placement
+set cfg_sinks [clock_sinks $cfg_net]
+lassign [arrival_span $cfg_sinks] cfg_low cfg_high
+set cfg_count [expr {int(round((($low + $high) - ($cfg_low + $cfg_high)) / 2 / $pad_delay))}]
+if {$cfg_count > 0} {
+  pad_input $cfg_buffer $cfg_count
+  detailed_placement
+  estimate_parasitics -placement
+}
+lassign [arrival_span $cfg_sinks] cfg_new_low cfg_new_high
+utl::info FLW 946 "[llength $cfg_sinks] cfg_clk registers from [format %.1f $cfg_low] to [format %.1f $cfg_high] ps, $cfg_count buffers added, now [format %.1f $cfg_new_low] to [format %.1f $cfg_new_high] ps"
+
 # SRAM clock pins
 # Each SRAM clock pin gets a buffer of its own beside the tap nearest it, fed from the tap's
 # input, and is delayed until it comes 40 ps before the middle of the top's registers. The
