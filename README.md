@@ -12,7 +12,7 @@ copy with a 64-flit replay ring of four `fakeregfile_64x64` macros.
 
 ## Targets and results
 
-The figures are those of the run records in `runs/` at commit 6525d38. Each row names its run
+The figures are those of the run records in `runs/` at commit 3d37b74. Each row names its run
 and the commit that the run was built from ([runs/index.rst](runs/index.rst)). Figures that
 pass through the SRAM and register file macros rest on their typical view alone, with a 10%
 derate, and are estimates.
@@ -50,8 +50,12 @@ database. Its flit outputs meet hold at FF by +0.8 ps, less than the 4 to 6 ps b
 timing read partition hold worse in run top-final-2, so flat timing may still show them short.
 
 The top's latest whole run, top-final-2, on the partition of run chan-route-6, ended SIGNOFF
-FAIL with 18 checks passing. Besides the misses marked above, these rows of `signoff/pending`
-are open.
+FAIL with 18 checks passing. The current top flow was built on the signed-off partition to
+global routing (runs top-route-7 to top-route-9). Global routing now has no overflow, and
+resistance-aware layers took setup there from -281.1 ps to -211.4 ps. Setup repair on those
+routes reached -15.4 ps by its own estimate, but the incremental route after it stopped on a
+router fault (GRT-0228), so the top has not been routed in detail since top-final-2. Besides
+the misses marked above, these rows of `signoff/pending` are open.
 
 | row | figure | run |
 |---|---|---|
@@ -59,7 +63,7 @@ are open.
 | `wtb_top:clocks`, `top-clock-tree` | clock slew 367.8 ps at TT against 60 ps on 371 pins, `fab_clk` port registers 122.0 ps from the mean against 47.2 ps, `scan_clk` registers up to 1,116.8 ps in `shift` against the script's 1,000 ps | top-final-2 |
 | `wtb_top:electrical` | slew 1.343 ns on the descriptor broadcast (3,218 pins over at SS), 2,187 ports without a buffer, by design for the link ports and `scan_in` | top-final-2 |
 | `wtb_top:levels` | the partition's run chan-route-6 ended FAIL; the top has not been judged on chan-route-9 | top-final-2 |
-| `wtb_top:slack`, `flat-timing`, `top-shift-hold` | setup and hold as above, shift output hold -61.3 ps (`cfg_ack`), flat shift hold -146.0 ps at FF and shift setup -81.6 ps at SS (top-final-2), shift hold -135.6 ps at SS (top-final-1) | top-final-2, top-final-1 |
+| `wtb_top:slack`, `flat-timing`, `top-shift-hold` | setup and hold as above, shift hold after the hold stage -221.9 ps with 1,213 endpoints short (top-route-9), shift output hold -61.3 ps (`cfg_ack`), flat shift hold -146.0 ps at FF and shift setup -81.6 ps at SS (top-final-2), shift hold -135.6 ps at SS (top-final-1) | top-final-2, top-final-1, top-route-9 |
 | `mutant-19` | one surviving mutant (`rtl/wtb_sync.sv:14`), and no legal input was found that shows it | top-final-1 |
 
 The `wtb_top:ir` row is a `tool:` row. The sign-off command's ir check feeds each partition's
