@@ -55,3 +55,12 @@ difference between the partitions' link clock paths, the AXI port budgets and th
 In ``full`` and ``half`` the stage leaves ``u_chan0/scan_in[0:3]`` at -24.8 to -28.7 ps
 (-6.3 to -10.2 ps in run top-route-7). These ports are wired straight to the partition's pins
 by design, so the stage does not pad them, and their hold now rests on the port budget alone.
+
+Global routing
+--------------
+
+With the resistance-aware layers, global routing has no overflow. Setup is -294.4 ps and hold
+-25.3 ps (flow constraints), against -370.3 ps and -87.9 ps on the same placement with the
+flow's former settings (run top-route-8). The worst setup paths are still those of the moved
+B pin stage, as in run top-route-8. The descriptor pins' worst slew is 704.7 ps. This database
+was not routed in detail.

@@ -80,7 +80,8 @@ what was not run.
 
 ## Build and test
 
-CI runs `make ci` through `.ci/run` on every landing, in about 20 minutes. It takes the bench,
+CI runs `make ci` through `.ci/run` on every landing, in about 20 minutes (21 min on a clean
+clone of commit 3d37b74 with an empty `HOME`, with other runs on the machine). It takes the bench,
 coverage and mutants of both levels under `signoff`, the partition through global placement
 and the top through synthesis, each with `signoff run --early` and the project's checks (the
 partition's also on damaged inputs, which must fail), and the clock switch's own bench.
