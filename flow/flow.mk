@@ -67,7 +67,8 @@ chan-final:
 	$(call orfs,wtb_chan,finish)
 
 # hold padding after the tree, one session a mode, ahead of routing; the partition's flit
-# outputs are padded first, each by its own slacks
+# outputs are padded first, each by its own slacks; at the top the partitions' scan_clk pins
+# are set first, in a shift session (flow/wtb_top/scan_clk.tcl)
 .PHONY: chan-hold top-hold
 chan-hold:
 	for mode in full half; do \
@@ -77,6 +78,7 @@ chan-hold:
 	  $(call orfs_run,wtb_chan,flow/common/hold_pad.tcl,4_cts,$$mode,,hold_pad_$$mode) || exit 1; \
 	done
 top-hold:
+	$(call orfs_run,wtb_top,flow/wtb_top/scan_clk.tcl,4_cts,shift,,scan_clk)
 	for mode in $(FLOW_MODES); do \
 	  $(call orfs_run,wtb_top,flow/common/hold_pad.tcl,4_cts,$$mode,,hold_pad_$$mode) || exit 1; \
 	done

@@ -24,6 +24,24 @@ global_route -resistance_aware -critical_nets_percentage 10 -congestion_report_f
   -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 source $::env(PROJECT_ROOT)/flow/wtb_top/global_route_repair.tcl
 
+# Timing repair on the routed wires, outside the router's incremental mode, then the global
+# route again from the repaired placement. Inside the incremental mode the setup repair reached
+# -15.4 ps from -211.4 ps, but the incremental route after it stopped with GRT-0228, a fault of
+# the router (run top-route-7). Outside it, on the same database, the repair took 42 buffers,
+# 93 resized gates and two clones, and the new route had no overflow and left setup at
+# -17.6 ps and hold at -16.9 ps (SRAM write data), from -211.4 ps and -14.2 ps (run top-route-10).
+# The hold repair that follows sees the same wires and keeps the setup slack.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0 -setup_margin 0 -verbose
+detailed_placement
+check_placement
+global_route -resistance_aware -critical_nets_percentage 10 \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_timing.rpt \
+  -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
