@@ -368,3 +368,13 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      -
      -
      -
+   * - :doc:`top-route-10`
+     - 4d3f48f, probes of the global-route repair and the scan clock pins (adopted in 78130c1)
+     - ``wtb_top``
+     - global route again after timing repair (overflow 0); no detailed route
+     - -17.6 (global route, flow constraints)
+     - -613
+     - -16.9 (global route, flow constraints)
+     - 0
+     -
+     -
