@@ -15,6 +15,7 @@ help:
 	@echo "make model       the Murphi models of the protocol (needs rumur)"
 	@echo "make signoff     every level from a clean build to GDS, its whole signoff run and the"
 	@echo "                 project's own scripts, then the views (hours, outside CI)"
+	@echo "make signoff-resume  the same run continued from its first unfinished step"
 	@echo "make views       the hand-off views of both levels from the final databases and the"
 	@echo "                 whole signoff runs, in $(VIEWS_DIR) (views-chan, views-top for one level)"
 
@@ -162,37 +163,45 @@ SIGNOFF_MISSES ?= build/signoff/misses.txt
 signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --out build/signoff/$(1) $(SIGNOFF_FLAGS) \
   | tee build/signoff/$(1).verdict; grep -q '^SIGNOFF PASS' build/signoff/$(1).verdict || \
   echo "signoff run $(1): $$(grep '^SIGNOFF' build/signoff/$(1).verdict || echo 'no verdict')" >> $(SIGNOFF_MISSES)
-.PHONY: signoff
+# A release run can take more than one working session, so each step leaves a stamp in
+# $(SIGNOFF_STAMPS) and make signoff-resume continues the same run from the first step without
+# one. A step that was stopped runs again from its start; the hold stages change their
+# database in place, so each first takes back the copy of its input made when it began.
+SIGNOFF_STAMPS ?= build/signoff/steps
+signoff_step = if [ -f $(SIGNOFF_STAMPS)/$(1) ]; then echo "signoff: step $(1) done before"; else { $(2); } && touch $(SIGNOFF_STAMPS)/$(1); fi
+keep_db = if [ -f $(1).start ]; then cp $(1).start $(1); else cp $(1) $(1).start; fi
+SIGNOFF_CHAN_STAGES = synth floorplan place cts hold route final
+SIGNOFF_TOP_STAGES = synth floorplan place cts hold route final
+.PHONY: signoff signoff-resume
 signoff:
-	rm -rf $(FLOW_BUILD)/wtb_chan $(FLOW_BUILD)/wtb_top build/signoff/wtb_chan build/signoff/wtb_top $(VIEWS_DIR) $(SIGNOFF_MISSES)
-	mkdir -p build/signoff
+	rm -rf $(FLOW_BUILD)/wtb_chan $(FLOW_BUILD)/wtb_top build/signoff/wtb_chan build/signoff/wtb_top $(VIEWS_DIR) \
+	  $(SIGNOFF_MISSES) $(SIGNOFF_STAMPS)
+	$(MAKE) --no-print-directory signoff-resume
+signoff-resume:
+	mkdir -p build/signoff $(SIGNOFF_STAMPS)
 
 # partition
-	for stage in synth floorplan place cts hold route final; do \
-	  $(MAKE) --no-print-directory chan-$$stage FLOW_CORES=$(FLOW_CORES) || exit 1; \
-	done
-	$(MAKE) --no-print-directory check-floorplan FLOW_CHECK_STAGE=3_place FLOW_CORES=$(FLOW_CORES) || echo "check-floorplan" >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory chan-abstract CHAN_ABSTRACT_STAGE=6_final FLOW_CORES=$(FLOW_CORES)
-	$(call signoff_level,wtb_chan)
-	$(MAKE) --no-print-directory chan-clocks FLOW_CLOCK_STAGE=6_final FLOW_CORES=$(FLOW_CORES) || echo "chan-clocks" >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory chan-scan SCAN_STAGE=6_final || echo "chan-scan" >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory chan-xsim || echo "chan-xsim" >> $(SIGNOFF_MISSES)
+	$(foreach stage,$(SIGNOFF_CHAN_STAGES),$(call signoff_step,chan-$(stage),$(if $(filter hold,$(stage)),$(call keep_db,$(chan_results)/4_cts.odb) && )$(MAKE) --no-print-directory chan-$(stage) FLOW_CORES=$(FLOW_CORES)$(if $(filter hold,$(stage)), && rm -f $(chan_results)/4_cts.odb.start)) || exit 1;)
+	$(call signoff_step,chan-check-floorplan,$(MAKE) --no-print-directory check-floorplan FLOW_CHECK_STAGE=3_place FLOW_CORES=$(FLOW_CORES) || echo "check-floorplan" >> $(SIGNOFF_MISSES))
+	$(call signoff_step,chan-abstract,$(MAKE) --no-print-directory chan-abstract CHAN_ABSTRACT_STAGE=6_final FLOW_CORES=$(FLOW_CORES))
+	$(call signoff_step,chan-signoff,$(call signoff_level,wtb_chan))
+	$(call signoff_step,chan-clocks,$(MAKE) --no-print-directory chan-clocks FLOW_CLOCK_STAGE=6_final FLOW_CORES=$(FLOW_CORES) || echo "chan-clocks" >> $(SIGNOFF_MISSES))
+	$(call signoff_step,chan-scan,$(MAKE) --no-print-directory chan-scan SCAN_STAGE=6_final || echo "chan-scan" >> $(SIGNOFF_MISSES))
+	$(call signoff_step,chan-xsim,$(MAKE) --no-print-directory chan-xsim || echo "chan-xsim" >> $(SIGNOFF_MISSES))
 
 # top
-	for stage in synth floorplan place cts hold route final; do \
-	  $(MAKE) --no-print-directory top-$$stage FLOW_CORES=$(FLOW_CORES) || exit 1; \
-	done
-	$(MAKE) --no-print-directory check-floorplan-top FLOW_CHECK_STAGE=3_place FLOW_CORES=$(FLOW_CORES) || echo "check-floorplan-top" >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory top-abstract FLOW_CORES=$(FLOW_CORES)
-	$(call signoff_level,wtb_top)
-	$(MAKE) --no-print-directory top-clocks FLOW_CLOCK_STAGE=6_final FLOW_CORES=$(FLOW_CORES) || echo "top-clocks" >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory top-scan SCAN_STAGE=6_final || echo "top-scan" >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory top-xsim || echo "top-xsim" >> $(SIGNOFF_MISSES)
+	$(foreach stage,$(SIGNOFF_TOP_STAGES),$(call signoff_step,top-$(stage),$(if $(filter hold,$(stage)),$(call keep_db,$(top_results)/4_cts.odb) && )$(MAKE) --no-print-directory top-$(stage) FLOW_CORES=$(FLOW_CORES)$(if $(filter hold,$(stage)), && rm -f $(top_results)/4_cts.odb.start)) || exit 1;)
+	$(call signoff_step,top-check-floorplan,$(MAKE) --no-print-directory check-floorplan-top FLOW_CHECK_STAGE=3_place FLOW_CORES=$(FLOW_CORES) || echo "check-floorplan-top" >> $(SIGNOFF_MISSES))
+	$(call signoff_step,top-abstract,$(MAKE) --no-print-directory top-abstract FLOW_CORES=$(FLOW_CORES))
+	$(call signoff_step,top-signoff,$(call signoff_level,wtb_top))
+	$(call signoff_step,top-clocks,$(MAKE) --no-print-directory top-clocks FLOW_CLOCK_STAGE=6_final FLOW_CORES=$(FLOW_CORES) || echo "top-clocks" >> $(SIGNOFF_MISSES))
+	$(call signoff_step,top-scan,$(MAKE) --no-print-directory top-scan SCAN_STAGE=6_final || echo "top-scan" >> $(SIGNOFF_MISSES))
+	$(call signoff_step,top-xsim,$(MAKE) --no-print-directory top-xsim || echo "top-xsim" >> $(SIGNOFF_MISSES))
 
 # both levels
-	$(MAKE) --no-print-directory flat-timing FLOW_CORES=$(FLOW_CORES) || echo "flat-timing" >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory gate-bench-top gate-bench-chan || echo "gate-bench" >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory views CHAN_SIGNOFF_OUT=build/signoff/wtb_chan TOP_SIGNOFF_OUT=build/signoff/wtb_top
+	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing FLOW_CORES=$(FLOW_CORES) || echo "flat-timing" >> $(SIGNOFF_MISSES))
+	$(call signoff_step,gate-bench,$(MAKE) --no-print-directory gate-bench-top gate-bench-chan || echo "gate-bench" >> $(SIGNOFF_MISSES))
+	$(call signoff_step,views,$(MAKE) --no-print-directory views CHAN_SIGNOFF_OUT=build/signoff/wtb_chan TOP_SIGNOFF_OUT=build/signoff/wtb_top)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: every level rebuilt and collected; these did not pass:"; cat $(SIGNOFF_MISSES); exit 1; fi
 	@echo "signoff: every level rebuilt, judged and collected"
 
