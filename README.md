@@ -91,6 +91,7 @@ partition's also on damaged inputs, which must fail), and the clock switch's own
 | `make bench` | the bench of both levels under `signoff` |
 | `make gate-bench` | the bench's twelve runs on the final netlists of both levels (`tests/gate/run.sh`), and its failure on damaged logs and a stopped clock switch |
 | `make signoff` | both levels rebuilt from an empty build folder to GDS, each level's whole `signoff run`, the project's floorplan, clock, scan and four-state checks, flat timing, the gate-level bench and the views, then every miss listed (hours, outside CI) |
+| `make signoff-resume` | a stopped `make signoff` continued from its first unfinished step (each step leaves a stamp in `build/signoff/steps`) |
 | `make views` | the hand-off views of both levels in `build/views`, read back and checked (`doc/integration.rst`) |
 | `make model` | the Murphi models of the link messages and the tracker pipeline, outside CI |
 
