@@ -12,6 +12,19 @@
 # what its link data outputs gain as its clock comes later. Those ports take no delay cell at
 # this level, so they set the pin. The other paths between the levels are left to the hold
 # stage, which runs after this session.
+#
+# The register file's cfg_clk mux sits by the cfg ports at the west edge, where scan_clk
+# enters, while the fab_clk mux sits by the fab_clk pin at the north edge, some 150 ps of wire
+# at FF further along the port's net. The tree stage brings the cfg_clk registers to the
+# fab_clk registers' middle with buffers, at SS and in the functional modes; in shift at FF
+# those buffers are faster than the wire, and the register file launched about 120 ps too
+# early (u_regs.req_level into u_regs.u_req_sync at -116.1 ps after the hold stage of run
+# top-route-11). Taken from the net where it enters the fab_clk mux, the cfg_clk mux's scan
+# input came 286 ps later and the register file captured 155 to 165 ps too late (probe on the
+# same database). The cfg_clk mux's scan input is therefore taken, through a buffer beside the
+# mux, from the point of the port's net that evens the worst shift hold of the paths that the
+# register file launches and of those that it captures. In the functional modes cfg_clk and
+# fab_clk are asynchronous, so the mux's scan input is timed only in shift.
 source $::env(SCRIPTS_DIR)/util.tcl
 
 # read as the hold stage reads them: the clock gate's arc condition leaves gated registers
@@ -93,6 +106,111 @@ proc pad_ahead {buffer count} {
   $iterm disconnect
   $iterm connect $net
 }
+
+proc scan_input {mux} {
+  foreach iterm [$mux getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [driving_port [$iterm getNet]] eq "scan_clk"} {
+      return $iterm
+    }
+  }
+  utl::error FLW 947 "[$mux getName] has no input on the scan_clk port's net"
+}
+proc driving_port {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+set fab_mux [$block findInst u_fab_clk_mux.u_mux]
+set cfg_mux [$block findInst u_cfg_clk_mux.u_mux]
+set fab_scan [scan_input $fab_mux]
+set cfg_scan [scan_input $cfg_mux]
+
+# the points of the port's net, from the port to the fab_clk mux
+set trunk {}
+set net [$fab_scan getNet]
+while {1} {
+  set trunk [linsert $trunk 0 $net]
+  if {[llength [$net getBTerms]] || [$net getFirstOutput] eq "NULL"} break
+  set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+}
+
+# the register file's registers, below the cfg_clk mux
+set cfg_registers {}
+set level [list [[$cfg_mux findITerm Y] getNet]]
+while {[llength $level]} {
+  set next {}
+  foreach net $level {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master]} {
+        set output [[$inst findITerm [expr {[string match BUF* $master] ? "Y" : "GCLK"}]] getNet]
+        if {$output ne "NULL"} {
+          lappend next $output
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend cfg_registers $inst
+      }
+    }
+  }
+  set level $next
+}
+set cfg_clocks [get_pins -quiet [lmap inst $cfg_registers {string cat [$inst getName] /CLK}]]
+set cfg_data [get_pins -quiet [lmap inst $cfg_registers {string cat [$inst getName] /D}]]
+if {![llength $cfg_clocks] || ![llength $cfg_data]} {
+  utl::error FLW 947 "no register was found below the cfg_clk mux"
+}
+proc worst_path_slack {args} {
+  set paths [find_timing_paths -path_delay min -group_path_count 1 {*}$args]
+  if {![llength $paths]} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set cfg_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] clkbuf_scan_cfg]
+set net [odb::dbNet_create $block clkbuf_scan_cfg_net]
+$net setSigType CLOCK
+set port_net [$cfg_scan getNet]
+$cfg_scan disconnect
+$cfg_scan connect $net
+[$cfg_buffer findITerm Y] connect $net
+[$cfg_buffer findITerm A] connect $port_net
+$cfg_buffer setLocation {*}[$cfg_mux getLocation]
+$cfg_buffer setPlacementStatus PLACED
+detailed_placement
+set best ""
+foreach point $trunk {
+  [$cfg_buffer findITerm A] disconnect
+  [$cfg_buffer findITerm A] connect $point
+  estimate_parasitics -placement
+  set launch [worst_path_slack -from $cfg_clocks]
+  set capture [worst_path_slack -to $cfg_data]
+  set worst [expr {min($launch, $capture)}]
+  utl::info FLW 949 [format "cfg_clk mux scan input on %s: worst shift hold %.1f ps launched by the register file, %.1f ps captured by it" \
+    [$point getName] $launch $capture]
+  if {$best eq "" || $worst > [lindex $best 1]} {
+    set best [list $point $worst]
+  }
+}
+[$cfg_buffer findITerm A] disconnect
+[$cfg_buffer findITerm A] connect [lindex $best 0]
+estimate_parasitics -placement
+utl::info FLW 949 "cfg_clk mux scan input on [[lindex $best 0] getName]"
 
 set partitions {}
 foreach inst [$block getInsts] {
