@@ -248,9 +248,10 @@ detailed_placement
 estimate_parasitics -placement
 
 # Each pad moves both slacks by its fast delay, about 13 ps. The first round takes 16 ps, so
-# that it falls short, and the later rounds each chain's measured step.
+# that it falls short, and up to five later rounds each chain's measured step (after four, run
+# top-route-11 left u_chan0's inputs at -60.5 ps and its outputs at -29.7 ps).
 set steps [lmap entry $entries {expr {16.0}}]
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
   set added 0
   set counts {}
   set gaps {}
