@@ -85,3 +85,23 @@ so the figures above are the new session's. The hold stage was not run after the
 register file's ``cfg_ack`` and ``u_regs.u_req_sync`` (-225.8 and -309.5 ps) are the
 ``cfg_clk`` class that commit 3d37b74 addresses in the tree stage, which this database
 predates.
+
+Detailed routing of the repaired route
+--------------------------------------
+
+The new global route of variant ``grf`` went on to the flow's detailed routing (``do-5_2_route``,
+6 threads) as a measure of the router's load; it is not the adopted tree or hold stage. The
+first pass took 1 h 58 min, with 35.7 GB at its peak, and left 47,819 violations (65,806 in
+run top-final-2, 58,877 in run top-route-5)::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0    726      0    845      0    682      0    793      0
+  EOL                  0   1052      0    329      0    871      0    131      0     60      0     25
+  Metal Spacing      629    594      0   3222      0   1530      0    434      0    501      0    113
+  Recheck             36   5545      0   3932      0   1960      0   1217      0    788      0    224
+  Short                0   1567     95    698     46   1947    193   1003    206   2067     96    699
+  eolKeepOut           0   6048      0   1131      0   4417      0    810      0    467      0     90
+
+The run was stopped in the second pass, to free the memory for the next build, so no report
+of where the violations lie was written. M2 to M4 carry 61% of them and of the wire
+(950,655 of 1,535,731 um); the 2,067 shorts on M6 are the largest class above M4.

@@ -27,20 +27,26 @@ source $::env(PROJECT_ROOT)/flow/wtb_top/global_route_repair.tcl
 # Timing repair on the routed wires, outside the router's incremental mode, then the global
 # route again from the repaired placement. Inside the incremental mode the setup repair reached
 # -15.4 ps from -211.4 ps, but the incremental route after it stopped with GRT-0228, a fault of
-# the router (run top-route-7). Outside it, on the same database, the repair took 42 buffers,
-# 93 resized gates and two clones, and the new route had no overflow and left setup at
-# -17.6 ps and hold at -16.9 ps (SRAM write data), from -211.4 ps and -14.2 ps (run top-route-10).
-# The hold repair that follows sees the same wires and keeps the setup slack.
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0 -setup_margin 0 -verbose
-detailed_placement
-check_placement
-global_route -resistance_aware -critical_nets_percentage 10 \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_timing.rpt \
-  -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+# the router (run top-route-7). Outside it, the repair and a new route left -17.6 ps on run
+# top-route-7's database (run top-route-10). The new route gives the resistance-aware layers to
+# 30% of the nets: it ranks them by their slack when it starts, and once repaired the stream
+# lists' nets, which the first route had put high, fell out of the first 10%, went lower and
+# left -277.0 ps where the repair had estimated -31.8 ps (run top-route-11). Routed again at 30%
+# the same database gave -32.0 ps, and a second repair and route -16.3 ps, both with no
+# overflow, so the repair and route run twice. The hold repair sees the same wires and keeps
+# the setup slack.
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin 0 -setup_margin 0 -verbose
+  detailed_placement
+  check_placement
+  global_route -resistance_aware -critical_nets_percentage 30 \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_timing_$round.rpt \
+    -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+}
 
 estimate_parasitics -global_routing
 report_worst_slack -max
