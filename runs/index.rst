@@ -378,3 +378,13 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 0
      -
      -
+   * - :doc:`top-route-11`
+     - 78130c1
+     - ``wtb_top``
+     - global route after timing repair (overflow 0); probes routing it again at 30%
+     - -277.0; -32.0 and -16.3 in the probes (global route, flow constraints)
+     - -35,672; -702 and -109
+     - -0.3 (global route); -116.1 in shift after the hold stage
+     - 0
+     -
+     -
