@@ -388,3 +388,13 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 0
      -
      -
+   * - :doc:`views-chan-1`
+     - 3ba95c8 on the database of chan-route-9
+     - ``wtb_chan``
+     - hand-off views; LEF, read-back and SDC checks pass
+     - +3.5 (hand-off SDC, as the sign-off run)
+     -
+     - +0.8 at FF (hand-off SDC)
+     -
+     -
+     -
