@@ -249,12 +249,16 @@ failed, because the partition's models read better than flat timing in four ways
 Until the models carry these effects, flat timing across the hierarchy is the reference at the
 partition boundary, and the top's own models have the same properties at its ports. The timing
 check fails on the good models too, so its damaged input does not yet show that it tells a good
-model from a bad one. No views have been written from the partition's later runs.
+model from a bad one. The partition's views were written again from run chan-route-9 (run
+views-chan-1): the LEF, read-back and SDC checks pass, the hand-off SDC giving the sign-off
+run's worst slacks within 2 ps in every mode and corner. The top's views and the timing check
+need a routed top and were not written since top-final-2.
 
 Sign-off status
 ---------------
 
-Neither level is signed off. The table gives the last whole sign-off run of each level.
+The partition is signed off; the top is not. The table gives the last whole sign-off run of
+each level.
 
 .. list-table::
    :header-rows: 1
@@ -265,15 +269,10 @@ Neither level is signed off. The table gives the last whole sign-off run of each
      - verdict
      - checks
    * - ``wtb_chan``
-     - chan-route-8
-     - lost with its reports
-     - slack, ir and electrical no longer failing in its reports, which were read before they
-       were lost, and the other checks not known
-   * - ``wtb_chan``
-     - chan-route-7
-     - FAIL
-     - 24 pass, ``placement`` fails on 61 cells over 30 um from a tap, ``ir`` and
-       ``electrical`` fail only on stale pending rows, ``slack`` open
+     - chan-route-9
+     - PASS
+     - 28 pass; ``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` do
+       not apply
    * - ``wtb_top``
      - top-final-2
      - FAIL
@@ -289,11 +288,11 @@ Neither level is signed off. The table gives the last whole sign-off run of each
      - value
      - run
    * - partition setup at SS and hold at FF
-     - +3.0 ps and +0.9 ps, each the run's worst, at the flit outputs
-     - chan-route-8
+     - +3.5 ps and +0.8 ps, each the run's worst, at the flit outputs
+     - chan-route-9
    * - partition static drop
-     - ``VSS`` 0.59%, ``VDD`` 0.55% against 1%
-     - chan-route-7
+     - 0.58% on the worst rail against 1%
+     - chan-route-9
    * - top setup at SS
      - -502.3 ps (``full``, ``half``), flit outputs -155.0 ps
      - top-final-2
