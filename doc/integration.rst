@@ -288,7 +288,7 @@ each level.
      - value
      - run
    * - partition setup at SS and hold at FF
-     - +3.5 ps and +0.8 ps, each the run's worst, at the flit outputs
+     - +3.5 ps in ``full`` and +0.6 ps in ``shift``, each the run's worst
      - chan-route-9
    * - partition static drop
      - 0.58% on the worst rail against 1%
