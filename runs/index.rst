@@ -398,3 +398,13 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      -
      -
      -
+   * - :doc:`top-route-12`
+     - 3ba95c8
+     - ``wtb_top``
+     - hold stage; global routing started
+     - -142.0 (tree stage, flow constraints)
+     -
+     - -51.2 in shift after the hold stage (449 endpoints)
+     -
+     -
+     -

@@ -1,0 +1,64 @@
+The top with the register file's scan clock point, run top-route-12
+====================================================================
+
+The top from an empty variant on commit 3ba95c8, 8 threads, ``make top-synth`` to
+``make top-hold``, then ``make top-grt``. It takes up the two changes that came from run
+top-route-11: the shift session takes the ``cfg_clk`` mux's scan input from a point of the
+``scan_clk`` port's net and sets the partitions' pins in up to six rounds (commit 3d39b23 and
+the one after it), and global routing repairs and routes twice at 30% (commit 3ba95c8).
+Synthesis, floorplan, placement and tree are those of run top-route-11 (same inputs, same
+thread count): the tree's figures repeat to the digit.
+
+Shift session
+-------------
+
+::
+
+  [INFO FLW-0949] cfg_clk mux scan input on scan_clk: worst shift hold -232.8 ps launched by the register file, 25.1 ps captured by it
+  [INFO FLW-0949] cfg_clk mux scan input on net24806: worst shift hold -212.5 ps launched by the register file, 25.1 ps captured by it
+  [INFO FLW-0949] cfg_clk mux scan input on net24805: worst shift hold -77.4 ps launched by the register file, 7.7 ps captured by it
+  [INFO FLW-0949] cfg_clk mux scan input on net24804: worst shift hold 10.4 ps launched by the register file, -90.8 ps captured by it
+  [INFO FLW-0949] cfg_clk mux scan input on net24803: worst shift hold 15.3 ps launched by the register file, -194.0 ps captured by it
+  [INFO FLW-0949] cfg_clk mux scan input on net24805
+  [INFO FLW-0948] u_chan0/scan_clk: 14 pads; worst shift hold of its straight inputs 287.8 to -46.8 ps, outputs -366.4 to -36.0 ps
+  [INFO FLW-0948] u_chan1/scan_clk: 10 pads; worst shift hold of its straight inputs 231.6 to -20.5 ps, outputs -269.1 to -22.2 ps
+  [INFO FLW-0948] u_chan2/scan_clk: 7 pads; worst shift hold of its straight inputs 133.6 to -14.7 ps, outputs -167.0 to -10.0 ps
+  [INFO FLW-0948] u_chan3/scan_clk: 2 pads; worst shift hold of its straight inputs 25.4 to -5.8 ps, outputs -40.8 to -10.8 ps
+
+On the tree before the hold stage the register file's paths read worse than on run
+top-route-11's held tree (-77.4 ps against -11.6 ps at the chosen point), since the hold
+stage's delay cells were not there yet. Six rounds bring ``u_chan0``'s straight ports from
+31 ps apart to 11 ps.
+
+Hold stage
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``shift``
+     - top-route-9
+     - top-route-11
+     - top-route-12
+   * - endpoints missing hold before the stage
+     - 1,767
+     - 753
+     - 969
+   * - delay cells
+     - 1,612
+     - 735
+     - 938
+   * - endpoints still missing, worst
+     - 1,213, -221.9 ps
+     - 456, -116.1 ps
+     - 449, -51.2 ps (``u_chan0/scan_in[3]``)
+
+In the stage's second round, 446 of the endpoints within its margin were the partitions'
+straight ports (116 at ``u_chan0``, 110 at each other partition), which take no delay cell at
+this level; the others it padded a second time were mostly AXI write data registers
+(``u_ingress.wr_data``, 44, and ``w_skid_data``, 22) and the register file's read data
+(``u_regs.cfg_rdata``, 31). How the 449 left divide between these was not counted. The worst
+left after ``u_chan0/scan_in[3]`` are ``u_ingress.aw_supported`` (-49.7 ps), whose setup
+leaves no room, and ``phy_rate_ack[0]`` (-31.6 ps). ``full`` and ``half`` are as
+in run top-route-11 (6 endpoints, ``u_ingress.aw_supported`` -21.4 ps, ``u_chan0/scan_in[0:3]``
+-4.0 to -0.1 ps).

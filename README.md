@@ -22,7 +22,7 @@ derate, and are estimates.
 | setup at SS, partition, every mode | slack >= 0 | +3.5 ps in `full`, +30.6 ps in `half`, +480.0 ps in `shift` | chan-route-9 | 4d3f48f |
 | hold at SS and FF, partition, every mode | slack >= 0 | +1.4 ps in `full`, +0.8 ps in `half` and +0.6 ps in `shift`, at FF | chan-route-9 | 4d3f48f |
 | setup at SS, top | slack >= 0 | after one detailed-route pass -502.3 ps in `full` and `half` (stream lists), flit outputs -155.0 ps, -260.0 ps in `shift`; at global routing -277.0 ps with the flow of 78130c1, -16.3 ps in a probe that routes again at 30% after a second repair, as the flow now does (flow constraints) | top-final-2, top-route-11 | b08d9c3, 78130c1 |
-| hold at SS and FF, top | slack >= 0 | after one detailed-route pass -133.1 ps at FF in `full` and `half`, -138.5 ps in `shift`; at global routing -1.2 ps (flow constraints); in `shift` after the hold stage -116.1 ps (register file), 456 endpoints | top-final-2, top-route-11 | b08d9c3, 78130c1 |
+| hold at SS and FF, top | slack >= 0 | after one detailed-route pass -133.1 ps at FF in `full` and `half`, -138.5 ps in `shift`; at global routing -1.2 ps (flow constraints); in `shift` after the hold stage -51.2 ps, 449 endpoints, most of them the partitions' straight ports | top-final-2, top-route-11, top-route-12 | b08d9c3, 78130c1, 3ba95c8 |
 | timing across the hierarchy | slack >= 0 | setup -502.3 ps at SS, hold -133.1 ps at FF, partition flit hold 5.1 to 6.1 ps short at FF | top-final-2 (`make flat-timing`) | b08d9c3 |
 | `fab_clk` insertion and skew, top pin to any flop | <= 595 ps, <= 100 ps | 351.8 to 690.4 ps, 338.6 ps skew, flat after routing (missed) | top-final-2 | b08d9c3 |
 | the same, planned tree before routing | <= 595 ps, <= 100 ps | 515.2 to 577.0 ps, 61.7 ps skew, flat at `4_cts`; top registers 521.1 to 562.0 ps at `4_cts` of run top-route-7 | top-cts-8, top-route-7 | 393958b, 4d3f48f |
@@ -55,9 +55,9 @@ FAIL with 18 checks passing. The current top flow was built on the signed-off pa
 global routing (runs top-route-7 to top-route-11). Global routing has no overflow. The stage
 now repairs setup and hold on the routed wires and routes again, which in probes left setup at
 -17.6 ps (top-route-10) and -16.3 ps (top-route-11). In shift the partitions' `scan_clk` pins
-are set by a shift session of their own, which took the hold stage's misses from 1,213 to 456
-(worst -221.9 to -116.1 ps); the register file's share of the rest is addressed by a change
-that a probe read at -11.6 ps. The router's first pass on a repaired global route left 47,819
+are set by a shift session of their own, and the register file's `cfg_clk` mux takes
+`scan_clk` from a point of the port's net chosen by its shift hold; the hold stage's misses
+in shift went from 1,213 (worst -221.9 ps) to 449 (worst -51.2 ps, top-route-12). The router's first pass on a repaired global route left 47,819
 violations (top-route-10), so the top has not been routed since top-final-2. Besides the
 misses marked above, these rows of `signoff/pending` are open.
 
@@ -67,7 +67,7 @@ misses marked above, these rows of `signoff/pending` are open.
 | `wtb_top:clocks`, `top-clock-tree` | clock slew 367.8 ps at TT against 60 ps on 371 pins, `fab_clk` port registers 122.0 ps from the mean against 47.2 ps, `scan_clk` registers up to 1,116.8 ps in `shift` against the script's 1,000 ps | top-final-2 |
 | `wtb_top:electrical` | slew 1.343 ns on the descriptor broadcast (3,218 pins over at SS), 2,187 ports without a buffer, by design for the link ports and `scan_in` | top-final-2 |
 | `wtb_top:levels` | the partition's run chan-route-6 ended FAIL; the top has not been judged on chan-route-9 | top-final-2 |
-| `wtb_top:slack`, `flat-timing`, `top-shift-hold` | setup and hold as above; shift hold after the hold stage -116.1 ps with 456 endpoints short (top-route-11), shift output hold -61.3 ps (`cfg_ack`), flat shift hold -146.0 ps at FF and shift setup -81.6 ps at SS (top-final-2) | top-final-2, top-route-11 |
+| `wtb_top:slack`, `flat-timing`, `top-shift-hold` | setup and hold as above; shift hold after the hold stage -51.2 ps with 449 endpoints short (top-route-12), shift output hold -61.3 ps (`cfg_ack`), flat shift hold -146.0 ps at FF and shift setup -81.6 ps at SS (top-final-2) | top-final-2, top-route-12 |
 | `mutant-19` | one surviving mutant (`rtl/wtb_sync.sv:14`), and no legal input was found that shows it | top-final-1 |
 
 The `wtb_top:ir` row is a `tool:` row. The sign-off command's ir check feeds each partition's
@@ -84,8 +84,8 @@ what was not run.
 
 ## Build and test
 
-CI runs `make ci` through `.ci/run` on every landing, in about 20 minutes (21 min on a clean
-clone of commit 3d37b74 with an empty `HOME`, with other runs on the machine). It takes the bench,
+CI runs `make ci` through `.ci/run` on every landing, in about 20 minutes (33 min on a clean
+clone of commit 104a200 with an empty `HOME`, with a top build on the machine beside it). It takes the bench,
 coverage and mutants of both levels under `signoff`, the partition through global placement
 and the top through synthesis, each with `signoff run --early` and the project's checks (the
 partition's also on damaged inputs, which must fail), and the clock switch's own bench.
