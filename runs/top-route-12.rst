@@ -62,3 +62,14 @@ left after ``u_chan0/scan_in[3]`` are ``u_ingress.aw_supported`` (-49.7 ps), who
 leaves no room, and ``phy_rate_ack[0]`` (-31.6 ps). ``full`` and ``half`` are as
 in run top-route-11 (6 endpoints, ``u_ingress.aw_supported`` -21.4 ps, ``u_chan0/scan_in[0:3]``
 -4.0 to -0.1 ps).
+
+Global routing
+--------------
+
+The first route has no overflow; on its wires setup is -144.1 ps and hold -20.1 ps (flow
+constraints). The first repair estimated -25.5 ps (74 buffers, 146 gates resized, 6 clones)
+and hold -1.8 ps (28 buffers). The route after it, at the 30% resistance-aware share, read
+-153.3 ps and hold -1.2 ps: on this database the wider share did not hold the repair's
+estimate as it did in probe ``g30`` of run top-route-11 (-32.0 ps). The second repair and route
+were still running when the session's runs stopped, so this run has no global-route database,
+and which paths made the -153.3 ps was not read.

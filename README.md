@@ -21,7 +21,7 @@ derate, and are estimates.
 |---|---|---|---|---|
 | setup at SS, partition, every mode | slack >= 0 | +3.5 ps in `full`, +30.6 ps in `half`, +480.0 ps in `shift` | chan-route-9 | 4d3f48f |
 | hold at SS and FF, partition, every mode | slack >= 0 | +1.4 ps in `full`, +0.8 ps in `half` and +0.6 ps in `shift`, at FF | chan-route-9 | 4d3f48f |
-| setup at SS, top | slack >= 0 | after one detailed-route pass -502.3 ps in `full` and `half` (stream lists), flit outputs -155.0 ps, -260.0 ps in `shift`; at global routing -277.0 ps with the flow of 78130c1, -16.3 ps in a probe that routes again at 30% after a second repair, as the flow now does (flow constraints) | top-final-2, top-route-11 | b08d9c3, 78130c1 |
+| setup at SS, top | slack >= 0 | after one detailed-route pass -502.3 ps in `full` and `half` (stream lists), flit outputs -155.0 ps, -260.0 ps in `shift`; at global routing -277.0 ps with the flow of 78130c1, -16.3 ps in a probe that routes again at 30% after a second repair; in the flow's own first round at 30% -153.3 ps, its second round not finished (flow constraints) | top-final-2, top-route-11, top-route-12 | b08d9c3, 78130c1, 3ba95c8 |
 | hold at SS and FF, top | slack >= 0 | after one detailed-route pass -133.1 ps at FF in `full` and `half`, -138.5 ps in `shift`; at global routing -1.2 ps (flow constraints); in `shift` after the hold stage -51.2 ps, 449 endpoints, most of them the partitions' straight ports | top-final-2, top-route-11, top-route-12 | b08d9c3, 78130c1, 3ba95c8 |
 | timing across the hierarchy | slack >= 0 | setup -502.3 ps at SS, hold -133.1 ps at FF, partition flit hold 5.1 to 6.1 ps short at FF | top-final-2 (`make flat-timing`) | b08d9c3 |
 | `fab_clk` insertion and skew, top pin to any flop | <= 595 ps, <= 100 ps | 351.8 to 690.4 ps, 338.6 ps skew, flat after routing (missed) | top-final-2 | b08d9c3 |
@@ -54,7 +54,8 @@ The top's latest whole run, top-final-2, on the partition of run chan-route-6, e
 FAIL with 18 checks passing. The current top flow was built on the signed-off partition to
 global routing (runs top-route-7 to top-route-11). Global routing has no overflow. The stage
 now repairs setup and hold on the routed wires and routes again, which in probes left setup at
--17.6 ps (top-route-10) and -16.3 ps (top-route-11). In shift the partitions' `scan_clk` pins
+-17.6 ps (top-route-10) and -16.3 ps (top-route-11), but in the flow's own first round
+-153.3 ps (top-route-12, second round not finished). In shift the partitions' `scan_clk` pins
 are set by a shift session of their own, and the register file's `cfg_clk` mux takes
 `scan_clk` from a point of the port's net chosen by its shift hold; the hold stage's misses
 in shift went from 1,213 (worst -221.9 ps) to 449 (worst -51.2 ps, top-route-12). The router's first pass on a repaired global route left 47,819
