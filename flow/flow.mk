@@ -115,7 +115,7 @@ top-abstract:
 	    CORNERS=$$corner ABSTRACT_DIR=$(top_abstract) || exit 1; \
 	done
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-drt top-route top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-drt top-route top-route-repair top-final
 top-synth:
 	$(call refresh_sdc,wtb_top,$(top_results))
 	$(call orfs,wtb_top,synth)
@@ -133,13 +133,18 @@ top-grt:
 	$(call refresh_sdc,wtb_top,$(top_results))
 	$(call orfs_run,wtb_top,flow/wtb_top/global_route.tcl,,,,5_1_grt)
 # detailed routing from the global route; TOP_DRT_END_ITERATION=0 stops after the router's first
-# pass and keeps its database and report (the setting counts the passes after the first)
+# pass and keeps its database and report (the setting counts the passes after the first); a
+# stopped route leaves the antennas to the route repair
 TOP_DRT_END_ITERATION ?=
 top-drt:
-	$(call orfs,wtb_top,$(if $(TOP_DRT_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITERATION)) \
+	$(call orfs,wtb_top,$(if $(TOP_DRT_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITERATION) SKIP_ANTENNA_REPAIR_POST_DRT=1) \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 top-route: top-grt
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk top-drt
+# timing repair on the extracted wires of the router's first pass, then the full route
+# (flow/wtb_top/route_repair.tcl); it reads 5_3_fillcell.odb and writes 5_route.odb
+top-route-repair:
+	$(call orfs_run,wtb_top,flow/wtb_top/route_repair.tcl,,,,5_4_route_repair)
 top-final:
 	$(call refresh_sdc,wtb_top,$(top_results))
 	$(call orfs,wtb_top,finish)

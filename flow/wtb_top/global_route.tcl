@@ -12,10 +12,7 @@ load_design 4_cts.odb 4_cts.sdc
 # 58,877 violations (run top-route-5). Congestion is allowed, so that a place or two left goes
 # to detailed routing, which meets the pins as they are; the flow's own stage stops at it in its
 # incremental steps.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.15
+source $::env(PROJECT_ROOT)/flow/wtb_top/route_layers.tcl
 pin_access
 # The critical nets take their layers by resistance, since on M2 and M3 a 300 um wire has three
 # to four times the resistance it has on M6 and M7: setup at global routing went from -281.1 ps
