@@ -45,6 +45,22 @@ for {set round 1} {$round <= 2} {incr round} {
     -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 }
 
+# Each new route undoes part of the repair before it: on run top-route-12's build the second
+# repair estimated +0.4 ps and the route after it read -92.2 ps, at clock gate copy enables
+# (_103263__copy*/ENA) and the stream lists. The last repair therefore sizes cells only, which
+# keeps every net, inside the router's incremental mode, which routes again only the nets that
+# the moved cells touch: on that route -92.2 ps went to -32.1 ps and TNS from -4,027 ps to
+# -137 ps, 160 cells resized and 5 nets routed again, hold -1.6 ps either way (probe grs of run
+# top-route-12).
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+detailed_placement
+check_placement
+global_route -end_incremental -allow_congestion -verbose
+
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
