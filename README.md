@@ -37,6 +37,7 @@ derate, and are estimates.
 | rate switch | clock stopped <= 8 `lclk_h` cycles, 20 switches lose, repeat or reorder no write | bench run `rate_switch` passes with 20 switches, stop of 3.24 cycles on the final netlists | top-final-2 (bench), gate-level bench on the netlists of chan-route-6 and top-final-2 | b08d9c3, ff0e640 |
 | static IR drop, partition | <= 1% a rail (its share of 3%) | 0.58% on the worst rail | chan-route-9 | 4d3f48f |
 | static IR drop, top | <= 2% a rail (its share of 3%) | sign-off VSS 12.34% and VDD 10.33%, `scripts/top_ir.sh` VSS 1.24% and VDD 1.26% on the placement of top-final-2 with the current grid | top-final-2, top-route-6 | b08d9c3, 51ff05b |
+| power at the sustained workload | none set | partition 38.9 mW (26.8 mW of it in the ring macros, an estimate), top 262.9 mW (the SRAMs on their typical view, an estimate), each from its level's whole sign-off run | chan-route-9, top-final-2 | 4d3f48f, b08d9c3 |
 
 ## Status
 
