@@ -399,12 +399,22 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      -
      -
    * - :doc:`top-route-12`
-     - 3ba95c8
+     - 3ba95c8 (global route ended at 95df504); probe grs the last step of 1550554
      - ``wtb_top``
-     - hold stage; global routing started
-     - -142.0 (tree stage, flow constraints)
+     - global route after two repairs (overflow 0); probe grs sizes cells on it
+     - -142.0 (tree stage); -92.2 at global routing, -32.1 after probe grs (flow constraints)
+     - -4,027; -137 after probe grs
+     - -51.2 in shift after the hold stage (449 endpoints); -1.6 at global routing
+     - 0
      -
-     - -51.2 in shift after the hold stage (449 endpoints)
      -
-     -
+   * - :doc:`top-route-13`
+     - 78130c1 with probe g30r's global route
+     - ``wtb_top``
+     - detailed route stopped in its fourth pass
+     - -16.3 (global route, flow constraints)
+     - -109
+     - -1.2 (global route)
+     - 0
+     - 50,125 (router, first pass), 11,159 and 8,870 after passes 1 and 2
      -

@@ -71,5 +71,34 @@ constraints). The first repair estimated -25.5 ps (74 buffers, 146 gates resized
 and hold -1.8 ps (28 buffers). The route after it, at the 30% resistance-aware share, read
 -153.3 ps and hold -1.2 ps: on this database the wider share did not hold the repair's
 estimate as it did in probe ``g30`` of run top-route-11 (-32.0 ps). The second repair and route
-were still running when the session's runs stopped, so this run has no global-route database,
-and which paths made the -153.3 ps was not read.
+were still running when the session's runs stopped.
+
+Global routing, completed from the held tree
+--------------------------------------------
+
+``make top-grt`` again from this run's held tree (commit 95df504, the same stage with its layer
+adjustments moved into ``flow/wtb_top/route_layers.tcl``), at 3 threads beside a detailed
+route, 2 h 04 min. The first round repeats the figures above to the digit. The second repair
+estimated +0.4 ps (51 buffers, 369 gates resized, 246 of them threshold swaps) and hold +0.3 ps;
+the route after it read -92.2 ps, TNS -4,027 ps, hold -1.6 ps, no overflow (M7 at 5.83%). The
+descriptor pins' worst slew is 463.8 ps (``u_chan3/dsc_data[272]``).
+
+The worst paths on that route (probe ``b12p``, ``build/probe/grt_paths.tcl``) end at the enables
+of the clock gate copies east of the band, ``_103263__copy1`` to ``copy7`` at x 372 to 413 um
+(-92.2 to -65.2 ps) and ``_103199`` at x 75 to 100 um (-65.9 ps), then at the stream lists
+(``u_lists.g_row`` 52 endpoints, ``head_offset`` 40, ``head_entry`` 21, ``load_part`` 20),
+``u_ret.response_record`` (20) and ``u_chan3/set_window`` (3). They are the nets that each
+repair sets right and each new route spreads over the layers afresh.
+
+Probe ``grs`` (``build/probe/grs_probe.tcl``) took that route and sized cells only, with no
+buffer, clone or removal, inside the router's incremental mode: 160 cells resized (111 threshold
+swaps), 5 nets routed again, no GRT-0228. Setup went from -92.2 to -32.1 ps and TNS from
+-4,027 to -137 ps, hold stayed at -1.6 ps; the worst is now ``u_chan3/set_window[8]``. The
+stage ends this way from commit 1550554. The probe's database is the build's next route
+start; the detailed route of this build has not been run.
+
+Four-state power-up
+-------------------
+
+``make top-xsim`` on this build's synthesized netlist (the same file as run top-route-11's),
+with the partition's of run chan-route-9: 10,260 samples, 0 unknown, 0 wrong, PASS.

@@ -21,8 +21,8 @@ derate, and are estimates.
 |---|---|---|---|---|
 | setup at SS, partition, every mode | slack >= 0 | +3.5 ps in `full`, +30.6 ps in `half`, +480.0 ps in `shift` | chan-route-9 | 4d3f48f |
 | hold at SS and FF, partition, every mode | slack >= 0 | +1.4 ps in `full`, +0.8 ps in `half` and +0.6 ps in `shift`, at FF | chan-route-9 | 4d3f48f |
-| setup at SS, top | slack >= 0 | after one detailed-route pass -502.3 ps in `full` and `half` (stream lists), flit outputs -155.0 ps, -260.0 ps in `shift`; at global routing -277.0 ps with the flow of 78130c1, -16.3 ps in a probe that routes again at 30% after a second repair; in the flow's own first round at 30% -153.3 ps, its second round not finished (flow constraints) | top-final-2, top-route-11, top-route-12 | b08d9c3, 78130c1, 3ba95c8 |
-| hold at SS and FF, top | slack >= 0 | after one detailed-route pass -133.1 ps at FF in `full` and `half`, -138.5 ps in `shift`; at global routing -1.2 ps (flow constraints); in `shift` after the hold stage -51.2 ps, 449 endpoints, most of them the partitions' straight ports | top-final-2, top-route-11, top-route-12 | b08d9c3, 78130c1, 3ba95c8 |
+| setup at SS, top | slack >= 0 | after one detailed-route pass -502.3 ps in `full` and `half` (stream lists), flit outputs -155.0 ps, -260.0 ps in `shift`; at global routing (flow constraints) -92.2 ps after the flow's two repairs, -32.1 ps after its last step that sizes cells in the router's incremental mode (probe grs) | top-final-2, top-route-12 | b08d9c3, 3ba95c8, 1550554 |
+| hold at SS and FF, top | slack >= 0 | after one detailed-route pass -133.1 ps at FF in `full` and `half`, -138.5 ps in `shift`; at global routing -1.6 ps (flow constraints); in `shift` after the hold stage -51.2 ps, 449 endpoints, most of them the partitions' straight ports | top-final-2, top-route-12 | b08d9c3, 3ba95c8 |
 | timing across the hierarchy | slack >= 0 | setup -502.3 ps at SS, hold -133.1 ps at FF, partition flit hold 5.1 to 6.1 ps short at FF | top-final-2 (`make flat-timing`) | b08d9c3 |
 | `fab_clk` insertion and skew, top pin to any flop | <= 595 ps, <= 100 ps | 351.8 to 690.4 ps, 338.6 ps skew, flat after routing (missed) | top-final-2 | b08d9c3 |
 | the same, planned tree before routing | <= 595 ps, <= 100 ps | 515.2 to 577.0 ps, 61.7 ps skew, flat at `4_cts`; top registers 521.1 to 562.0 ps at `4_cts` of run top-route-7 | top-cts-8, top-route-7 | 393958b, 4d3f48f |
@@ -53,19 +53,23 @@ timing read partition hold worse in run top-final-2, so flat timing may still sh
 
 The top's latest whole run, top-final-2, on the partition of run chan-route-6, ended SIGNOFF
 FAIL with 18 checks passing. The current top flow was built on the signed-off partition to
-global routing (runs top-route-7 to top-route-11). Global routing has no overflow. The stage
-now repairs setup and hold on the routed wires and routes again, which in probes left setup at
--17.6 ps (top-route-10) and -16.3 ps (top-route-11), but in the flow's own first round
--153.3 ps (top-route-12, second round not finished). In shift the partitions' `scan_clk` pins
+global routing (runs top-route-7 to top-route-12). Global routing has no overflow. The stage
+repairs setup and hold on the routed wires and routes again twice; each new route undid part
+of the repair before it (-92.2 ps after a repair that estimated +0.4 ps), so its last step now
+sizes cells only in the router's incremental mode, which left -32.1 ps (top-route-12, probe
+grs, commit 1550554). In shift the partitions' `scan_clk` pins
 are set by a shift session of their own, and the register file's `cfg_clk` mux takes
 `scan_clk` from a point of the port's net chosen by its shift hold; the hold stage's misses
-in shift went from 1,213 (worst -221.9 ps) to 449 (worst -51.2 ps, top-route-12). The router's first pass on a repaired global route left 47,819
-violations (top-route-10), so the top has not been routed since top-final-2. Besides the
+in shift went from 1,213 (worst -221.9 ps) to 449 (worst -51.2 ps, top-route-12). The detailed router converges on this placement but slowly: 50,125, 11,159 and 8,870
+violations after its first three passes (3 h 12 min at 12 threads), most of them in the
+distributor band and a quarter against the supply's via stacks under the 2.7 um M5 straps
+(top-route-13, stopped in its fourth pass). The top has not been routed to the end since
+top-final-2. Besides the
 misses marked above, these rows of `signoff/pending` are open.
 
 | row | figure | run |
 |---|---|---|
-| `wtb_top:routing`, `drc`, `lvs` | 10,169 shorts after one detailed-route pass, DRC markers in 22 of 25 deck items, LVS 2,092 shorts; the router's first pass on the current global route leaves 47,819 violations | top-final-2, top-route-10 |
+| `wtb_top:routing`, `drc`, `lvs` | 10,169 shorts after one detailed-route pass, DRC markers in 22 of 25 deck items, LVS 2,092 shorts; the full route of a current global route had 8,870 violations after its third pass when stopped | top-final-2, top-route-13 |
 | `wtb_top:clocks`, `top-clock-tree` | clock slew 367.8 ps at TT against 60 ps on 371 pins, `fab_clk` port registers 122.0 ps from the mean against 47.2 ps, `scan_clk` registers up to 1,116.8 ps in `shift` against the script's 1,000 ps | top-final-2 |
 | `wtb_top:electrical` | slew 1.343 ns on the descriptor broadcast (3,218 pins over at SS), 2,187 ports without a buffer, by design for the link ports and `scan_in` | top-final-2 |
 | `wtb_top:levels` | the partition's run chan-route-6 ended FAIL; the top has not been judged on chan-route-9 | top-final-2 |
@@ -77,8 +81,8 @@ whole current (55.5 mA) in at one node in the middle of each of its eleven M6 su
 no grid that leaves M7 to the signals over the partitions meets 2% that way.
 `scripts/top_ir.sh` stands in for the top's share, with each partition's current spread over
 its supply pins. It is run by hand, `make signoff` does not run it, and it has not been run on a
-routed database with the current grid. The top's scan shift and four-state simulations were not
-run on the database of top-final-2. The remaining rows of `signoff/pending` state limits of use
+routed database with the current grid. The top's scan shift was not run on the database of
+top-final-2; its four-state power-up passes on the current synthesized netlist (top-route-12). The remaining rows of `signoff/pending` state limits of use
 (`WINDOW` from 8 to 512, power-up resets of at least 16 cycles), the locked cell limits, and a
 branch of the clock report that has not been seen to fail. [runs/notes.rst](runs/notes.rst)
 gives the course of the runs, the probes that were not adopted, the flow's stage targets and
