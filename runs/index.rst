@@ -401,12 +401,12 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
    * - :doc:`top-route-12`
      - 3ba95c8 (global route ended at 95df504); probe grs the last step of 1550554
      - ``wtb_top``
-     - global route after two repairs (overflow 0); probe grs sizes cells on it
-     - -142.0 (tree stage); -92.2 at global routing, -32.1 after probe grs (flow constraints)
-     - -4,027; -137 after probe grs
-     - -51.2 in shift after the hold stage (449 endpoints); -1.6 at global routing
+     - global route after two repairs (overflow 0); probe grs sizes cells on it; the router's first pass
+     - -142.0 (tree stage); -92.2 at global routing, -32.1 after probe grs (flow constraints); +5.8 on the first pass's extracted wires
+     - -4,027; -137 after probe grs; 0 on the first pass
+     - -51.2 in shift after the hold stage (449 endpoints); -1.6 at global routing; -45.3 on the first pass's wires (1,228 endpoints)
      - 0
-     -
+     - 49,635 (router, first pass)
      -
    * - :doc:`top-route-13`
      - 78130c1 with probe g30r's global route

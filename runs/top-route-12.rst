@@ -102,3 +102,26 @@ Four-state power-up
 
 ``make top-xsim`` on this build's synthesized netlist (the same file as run top-route-11's),
 with the partition's of run chan-route-9: 10,260 samples, 0 unknown, 0 wrong, PASS.
+
+Router's first pass
+-------------------
+
+``make top-drt TOP_DRT_END_ITERATION=0`` on probe ``grs``'s global route, which the stage now
+ends with (commit 1550554, with probe ``grs``'s database as this build's ``5_1_grt.odb``), at
+12 threads: pin access and the first pass in 1 h 14 min, the pass itself 1 h 03 min, peak
+37.2 GB. It left 49,635 violations (M2 end-of-line keep-out 6,231 and rechecks 6,152, M3
+spacing 3,224, M4 keep-out 4,840 and shorts 2,274, M6 shorts 1,889). Of the report's 41,088
+marker shapes, 35,589 lie in the distributor band (y 60 to 120 um), 3,088 over the SRAM row,
+2,354 in the north strip and 57 south of the band; 9,505 have a supply net as one side. It is
+the picture of run top-route-13's first pass on another global route (50,125).
+
+Timing on the pass's wires, extracted by OpenRCX with the platform's rules (one extraction
+corner for both library corners, flow constraints, probe ``build/probe/rt_paths.tcl``): setup
++5.8 ps with no endpoint short; hold -45.3 ps with 1,228 endpoints short, the worst at
+``u_ingress.wr_strb[62]`` and the return buffer ``u_ret.g_buffer[2].slot`` (-42.3 to -34.5 ps)
+and a stream-list scan input. These are the route repair stage's inputs (its hold padding);
+sign-off's own extraction and its 5% OCV have not been applied to this database, and on run
+top-final-2 sign-off read setup 80 ps worse than its global route.
+
+This database (``5_route.odb``, first pass only) is the build's start for ``make
+top-route-repair``, which has not been run on it.

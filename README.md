@@ -21,8 +21,8 @@ derate, and are estimates.
 |---|---|---|---|---|
 | setup at SS, partition, every mode | slack >= 0 | +3.5 ps in `full`, +30.6 ps in `half`, +480.0 ps in `shift` | chan-route-9 | 4d3f48f |
 | hold at SS and FF, partition, every mode | slack >= 0 | +1.4 ps in `full`, +0.8 ps in `half` and +0.6 ps in `shift`, at FF | chan-route-9 | 4d3f48f |
-| setup at SS, top | slack >= 0 | after one detailed-route pass -502.3 ps in `full` and `half` (stream lists), flit outputs -155.0 ps, -260.0 ps in `shift`; at global routing (flow constraints) -92.2 ps after the flow's two repairs, -32.1 ps after its last step that sizes cells in the router's incremental mode (probe grs) | top-final-2, top-route-12 | b08d9c3, 3ba95c8, 1550554 |
-| hold at SS and FF, top | slack >= 0 | after one detailed-route pass -133.1 ps at FF in `full` and `half`, -138.5 ps in `shift`; at global routing -1.6 ps (flow constraints); in `shift` after the hold stage -51.2 ps, 449 endpoints, most of them the partitions' straight ports | top-final-2, top-route-12 | b08d9c3, 3ba95c8 |
+| setup at SS, top | slack >= 0 | after one detailed-route pass -502.3 ps in `full` and `half` (stream lists), flit outputs -155.0 ps, -260.0 ps in `shift`; at global routing (flow constraints) -92.2 ps after the flow's two repairs, -32.1 ps after its last step that sizes cells in the router's incremental mode (probe grs); on the router's first pass of that route, extracted by OpenRCX, +5.8 ps (flow constraints) | top-final-2, top-route-12 | b08d9c3, 3ba95c8, 1550554 |
+| hold at SS and FF, top | slack >= 0 | after one detailed-route pass -133.1 ps at FF in `full` and `half`, -138.5 ps in `shift`; at global routing -1.6 ps, on the router's first pass -45.3 ps with 1,228 endpoints (flow constraints); in `shift` after the hold stage -51.2 ps, 449 endpoints, most of them the partitions' straight ports | top-final-2, top-route-12 | b08d9c3, 3ba95c8 |
 | timing across the hierarchy | slack >= 0 | setup -502.3 ps at SS, hold -133.1 ps at FF, partition flit hold 5.1 to 6.1 ps short at FF | top-final-2 (`make flat-timing`) | b08d9c3 |
 | `fab_clk` insertion and skew, top pin to any flop | <= 595 ps, <= 100 ps | 351.8 to 690.4 ps, 338.6 ps skew, flat after routing (missed) | top-final-2 | b08d9c3 |
 | the same, planned tree before routing | <= 595 ps, <= 100 ps | 515.2 to 577.0 ps, 61.7 ps skew, flat at `4_cts`; top registers 521.1 to 562.0 ps at `4_cts` of run top-route-7 | top-cts-8, top-route-7 | 393958b, 4d3f48f |
@@ -90,8 +90,8 @@ what was not run.
 
 ## Build and test
 
-CI runs `make ci` through `.ci/run` on every landing, in about 20 minutes (33 min on a clean
-clone of commit 104a200 with an empty `HOME`, with a top build on the machine beside it). It takes the bench,
+CI runs `make ci` through `.ci/run` on every landing, in about 20 minutes (47 min on a clean
+clone of commit 8f8305e with an empty `HOME`, beside a detailed route at 12 threads). It takes the bench,
 coverage and mutants of both levels under `signoff`, the partition through global placement
 and the top through synthesis, each with `signoff run --early` and the project's checks (the
 partition's also on damaged inputs, which must fail), and the clock switch's own bench.
