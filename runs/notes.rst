@@ -140,6 +140,10 @@ Flow targets
      - the top's own global route stage with its slew and load repair (``make top-grt``), then
        the flow's detailed routing (``make top-drt``, ``TOP_DRT_END_ITERATION=0`` for the first
        pass alone)
+   * - ``make top-route-repair``
+     - after the top's first detailed-route pass: timing repair on its extracted wires (cell
+       sizing for setup, delay cells for hold), then the full detailed route; not yet part of
+       ``make signoff`` and not yet run on the top
    * - ``make top-final``
      - the top's final stage and GDS
    * - ``make chan-eco``
