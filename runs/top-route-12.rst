@@ -125,3 +125,13 @@ top-final-2 sign-off read setup 80 ps worse than its global route.
 
 This database (``5_route.odb``, first pass only) is the build's start for ``make
 top-route-repair``, which has not been run on it.
+
+Route repair, started
+---------------------
+
+``make top-route-repair`` at 12 threads on that first pass (commit 9d0b5f8) was stopped in its
+hold repair at the end of the working session, so it wrote nothing. Its extraction read the
+figures above (setup +5.7 ps, hold -45.3 ps); the setup repair found nothing to do, and after
+1,130 of its hold iterations (80 cells resized, a few buffers) hold stood at -22.4 ps (TNS from
+-14,966 to -486 ps by its own count), the worst ``u_lists.g_row[503].fields[3]`` SI. The
+incremental global route and the full detailed route after it were not reached.
