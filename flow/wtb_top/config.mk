@@ -89,6 +89,11 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/wtb_top/post_cts.tcl
 export CTS_GATE_DIRECT_LOADS ?= 0
 
 # Global routing is the top's own stage, flow/wtb_top/global_route.tcl (make top-route).
+# Once the global route stands, every second M5 strap pair of the core grid stops at the edges
+# of the distributor band, which halves the M2 to M5 via stacks in the band's M3 and M4
+# (flow/wtb_top/pdn_band.tcl). Placement and global routing see the whole grid, so they
+# reserve the tracks that the detailed router then finds free.
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/wtb_top/pdn_band.tcl
 
 # routing layers, M8 and M9 for the supply mesh only
 export MIN_ROUTING_LAYER = M2

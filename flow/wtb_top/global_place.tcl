@@ -140,8 +140,11 @@ foreach bterm [$block getBTerms] {
     if {[llength $logic] == 1 && [is_repeater [[lindex $logic 0] getInst]]} {
       set buffer [[lindex $logic 0] getInst]
     } else {
-      set buffer [odb::dbInst_create $block $logic_buffer port_logic_[string map {[ _ ] {}} [$bterm getName]]]
-      set feed [odb::dbNet_create $block port_logic_[string map {[ _ ] {}} [$bterm getName]]]
+      # The buffer and its output net take different names, since a netlist cannot hold a
+      # wire and an instance of one name.
+      set name port_logic_[string map {[ _ ] {}} [$bterm getName]]
+      set buffer [odb::dbInst_create $block $logic_buffer $name]
+      set feed [odb::dbNet_create $block ${name}_feed]
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $feed
       move_pins $logic $feed
