@@ -1359,7 +1359,12 @@ Power grid
 Power is fed from microbumps on a 50 um pitch for each rail, which sign-off takes as feed
 points on the M9 straps under each bump. The top's mesh has M7 straps every 5.4 um, M8
 straps every 12.5 um and M9 straps every 25 um for each rail, and it lands on each
-partition's M6 straps through via stacks. The partition grid has M1 and M2 rails under the
+partition's M6 straps through via stacks. Under it the top's standard cells have M1 and M2
+rails, M5 straps every 2.7 um for each rail, so that every 6 um pin channel beside an SRAM
+meets a strap of each, and M6 straps every 5.4 um. Over the distributor band, between the
+partitions and the SRAM row, every second M5 strap pair stops at the band's edges, so that
+each rail has an M5 strap every 5.4 um there: the M2-to-M5 via stacks under the straps take
+M3 and M4 tracks that the band's signals need. The partition grid has M1 and M2 rails under the
 cell rows and M5 and M6 straps, and its M6 straps are its supply pins. Each macro is joined
 to the straps above it. The partition's M5 straps stand at a third of the ring macros' pitch
 (4.896 um), with a pair 2 um west of each macro. The macros' clock buffers stand there in

@@ -418,3 +418,23 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 0
      - 50,125 (router, first pass), 11,159 and 8,870 after passes 1 and 2
      -
+   * - :doc:`top-final-3`
+     - 1550554 (first pass of top-route-12), finish stage
+     - ``wtb_top``
+     - ``6_final`` of the router's first pass; sign-off checks in part
+     - -124.8 (sign-off)
+     -
+     - -13.7 (sign-off); -27.2 in ``shift`` at SS
+     - 0
+     - 49,635 (router, first pass)
+     -
+   * - :doc:`top-route-14`
+     - 1550554's global route with the band's grid of 4c52b60
+     - ``wtb_top``
+     - ``5_route``, full detailed route
+     -
+     -
+     -
+     - 0
+     - 0 (router, after six passes)
+     -
