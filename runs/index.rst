@@ -438,3 +438,13 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 0
      - 0 (router, after six passes)
      -
+   * - :doc:`top-final-4`
+     - 3ba95c8 through the hold stage, global route of 1550554, band grid and net names of 4c52b60
+     - ``wtb_top``
+     - ``6_final``; sign-off checks in two parts; flat timing
+     - -100.0 (sign-off); -162.6 flat
+     - -14,930 (sign-off)
+     - -12.7 (sign-off and flat); -29.1 in ``shift`` at SS
+     - 0
+     - 0 (router); routing and LVS pass at sign-off
+     - 59,973, 49%

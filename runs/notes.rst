@@ -71,8 +71,16 @@ hold repair inserted 2,734 more buffers than in top-final-2, and the cause was n
 partitions' pins come at 287 to 288 ps by their own branch, so the flat latest cannot fall below
 about 576 ps with this trunk.
 
-No run has yet taken the top to routing with the pins, repeaters and grid of commit 51ff05b and
-the tree of commit 393958b together.
+Runs top-route-7 to top-route-12 took the top with those pins, repeaters, grid and tree to
+global routing with no overflow. The stage repairs on the routed estimate and routes again
+twice, and its last step sizes cells only inside the router's incremental mode (-32.1 ps at
+global routing, run top-route-12). The router's first pass still left about 50,000 violations,
+most in the distributor band and a quarter of the later ones against the supply's via stacks
+(runs top-route-12 and top-route-13). With every second M5 strap pair of the band's grid taken
+out ahead of detailed routing (commit 4c52b60), the full route ended with no violation after
+six passes in 3 h 03 min at 13 threads (run top-route-14). Run top-final-4 took that route to
+GDS: routing and LVS pass at sign-off, and setup (-100.0 ps), hold (-12.7 ps at FF) and slew
+(2,029 pins) stay open; flat ``fab_clk`` is 479.0 to 571.4 ps with 92.4 ps of skew.
 
 Size
 ----
@@ -102,14 +110,13 @@ Not run or not checked
 - ``make signoff`` has not been run as one command from a clean checkout. The partition's
   steps ran one after another from an empty build folder (runs chan-route-6 and chan-route-7),
   and the top's followed with a single detailed-route pass (run top-final-2).
-- ``make ci`` passed on a clean clone of commit 4f5fc12 with an empty ``HOME`` in 14 min 43 s.
-  Later commits changed the partition's flow and constraints, the top's shift constraints, the
-  locked limits and the clock report, and no later pass is recorded.
 - The clock report was last run on a routed partition in run chan-route-6, before commit
   c2aca92 changed which registers the link clock limits count. The ``lclk`` figures in the
   README are that run's.
-- ``scripts/top_ir.sh`` is not part of ``make signoff`` and has not been run on a routed
-  database with the adopted grid.
+- ``scripts/top_ir.sh`` is not part of ``make signoff``. It was run by hand on run
+  top-final-4's routed database with that run's workload power.
+- ``make signoff`` does not yet run the top's route repair stage (``make top-route-repair``),
+  and no run has taken it to its end.
 - In ``shift``, OpenSTA leaves every register behind an ASAP7 clock gate untimed, since the
   gate's arc holds only when ``(ENA) + (!ENA * SE)``, which it never takes as met with SE held
   at 1. The flow's hold stage, the ECO stage and the views read copies of the sequential
@@ -141,9 +148,10 @@ Flow targets
        the flow's detailed routing (``make top-drt``, ``TOP_DRT_END_ITERATION=0`` for the first
        pass alone)
    * - ``make top-route-repair``
-     - after the top's first detailed-route pass: timing repair on its extracted wires (cell
-       sizing for setup, delay cells for hold), then the full detailed route; not yet part of
-       ``make signoff`` and not yet run on the top
+     - after the top's detailed route: timing repair on its extracted wires (cell sizing for
+       setup, delay cells for hold), then the full detailed route again; not yet part of
+       ``make signoff``, and stopped in its hold repair on the one run that started it
+       (top-route-12)
    * - ``make top-final``
      - the top's final stage and GDS
    * - ``make chan-eco``

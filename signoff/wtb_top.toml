@@ -1,5 +1,8 @@
 include = "signoff/wtb_top.limits.toml"
 design = "design.json"
+# The SDC audits of the flat top (about 160,000 cells with the partitions) took over an hour
+# a mode at SS on a loaded machine (run top-final-4), past the time-out at the default patience.
+patience = 6
 
 [files]
 synth = "build/flow/wtb_top/results/asap7/wtb_top/base/1_2_yosys.v"
