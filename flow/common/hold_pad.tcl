@@ -1,25 +1,8 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 
-# ASAP7's clock gate times its clock arc only when "(ENA) + (!ENA * SE)", which OpenSTA never
-# takes as met with SE held at 1, so in shift every gated register went untimed. The session
-# reads copies of the sequential libraries without that condition.
-set library_dir $::env(OBJECTS_DIR)/hold_lib
-file mkdir $library_dir
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-  foreach library $::env([string toupper $corner]_LIB_FILES) {
-    if {[string match *_SEQ_* [file tail $library]]} {
-      set file [open $library]
-      set text [read $file]
-      close $file
-      set library $library_dir/[file tail $library]
-      set file [open $library w]
-      puts -nonewline $file [string map {{when : "(ENA) + (!ENA * SE)";} {}} $text]
-      close $file
-    }
-    read_liberty -corner $corner $library
-  }
-}
+# the sequential libraries without the clock gate's arc condition
+source $::env(PROJECT_ROOT)/flow/common/mode_libraries.tcl
+read_mode_libraries $::env(OBJECTS_DIR)/hold_lib
 read_db $::env(RESULTS_DIR)/4_cts.odb
 
 # The flow repairs hold with its own constraints, which time full rate only, and it leaves a
@@ -37,14 +20,7 @@ estimate_parasitics -placement
 
 set margin 8
 set setup_reserve 10
-# delay cells by the hold deficit, each about as slow as the deficit at FF, with its delay at SS
-# and 10 ps more as the setup it takes
-set delay_cells {
-  12 HB1xp67_ASAP7_75t_L 36
-  18 HB2xp67_ASAP7_75t_L 47
-  25 HB3xp67_ASAP7_75t_L 59
-  1e9 HB4xp67_ASAP7_75t_L 72
-}
+source $::env(PROJECT_ROOT)/flow/common/delay_cells.tcl
 set report [open $::env(REPORTS_DIR)/hold_pad_$mode.txt w]
 
 proc hold_violations {margin} {
@@ -134,13 +110,7 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     set setup [setup_slack $pin]
     set deficit [expr {$margin - $slack}]
-    # the cell for the deficit, or the largest smaller one that the setup slack allows
-    set cell ""
-    foreach {bound candidate slow_delay} $delay_cells {
-      if {$setup ne "" && $setup < $setup_reserve + $slow_delay} break
-      set cell $candidate
-      if {$deficit <= $bound} break
-    }
+    set cell [delay_cell $deficit [expr {$setup eq "" ? 1e9 : $setup - $setup_reserve}]]
     if {$cell eq ""} {
       puts $report "round $round: [get_full_name $endpoint] [format %.1f $slack] ps, setup slack [format %.1f $setup] ps too small to pad"
       continue

@@ -5,14 +5,7 @@ set hold_margin 3
 set parasitics $::env(ECO_PARASITICS)
 set corner_spef {slow SS typical TT fast FF}
 
-# delay cells by the hold deficit, each about as slow as the deficit at FF, with its delay at SS
-# and 10 ps more as the setup it takes
-set delay_cells {
-  12 HB1xp67_ASAP7_75t_L 36
-  18 HB2xp67_ASAP7_75t_L 47
-  25 HB3xp67_ASAP7_75t_L 59
-  1e9 HB4xp67_ASAP7_75t_L 72
-}
+source $::env(PROJECT_ROOT)/flow/common/delay_cells.tcl
 
 # the pin that takes the delay cell: the register's input, or the output buffer's input ahead of
 # a port
@@ -38,57 +31,7 @@ proc delay_pin {name} {
 # parasitics in a session of its own, which writes its hold misses and the setup slack of every
 # pin that could take a cell. The session without a mode pads within the least slack of any mode.
 if {$mode ne ""} {
-  # ASAP7's clock gate times its clock arc only when "(ENA) + (!ENA * SE)", which OpenSTA never
-  # takes as met with SE held at 1, so in shift every gated register went untimed. These
-  # sessions read copies of the sequential libraries without that condition.
-  set library_dir $::env(OBJECTS_DIR)/eco_lib
-  file mkdir $library_dir
-  define_corners {*}$::env(CORNERS)
-  foreach corner $::env(CORNERS) {
-    foreach library $::env([string toupper $corner]_LIB_FILES) {
-      if {[string match *_SEQ_* [file tail $library]]} {
-        set file [open $library]
-        set text [read $file]
-        close $file
-        set library $library_dir/[file tail $library]
-        set file [open $library w]
-        puts -nonewline $file [string map {{when : "(ENA) + (!ENA * SE)";} {}} $text]
-        close $file
-      }
-      read_liberty -corner $corner $library
-    }
-  }
-  read_db $::env(RESULTS_DIR)/6_final.odb
-  foreach {corner name} $corner_spef {
-    read_spef -corner $corner $parasitics/$name.spef
-  }
-  set ::clock_tree_built 1
-  read_sdc $::env(PROJECT_ROOT)/constraints/$::env(DESIGN_NAME)/$mode.sdc
-  set_propagated_clock [all_clocks]
-
-  set file [open $::env(RESULTS_DIR)/eco_hold_$mode.tsv w]
-  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
-    set endpoint [get_full_name [get_property $path endpoint]]
-    puts $file "[delay_pin $endpoint]\t[get_property $path slack]\t$endpoint"
-  }
-  close $file
-
-  set candidates [concat [all_registers -data_pins] [get_pins -of_objects [get_cells -filter "is_macro"] -filter "direction == input"]]
-  foreach port [all_outputs] {
-    set name [delay_pin [get_full_name $port]]
-    if {$name ne ""} {
-      lappend candidates [get_pins [string map {[ \\[ ] \\]} $name]]
-    }
-  }
-  set file [open $::env(RESULTS_DIR)/eco_setup_$mode.tsv w]
-  foreach pin $candidates {
-    set slack [get_property $pin slack_max]
-    if {$slack ne "" && $slack < 1e8} {
-      puts $file "[get_full_name $pin]\t$slack"
-    }
-  }
-  close $file
-  exit
+  source $::env(PROJECT_ROOT)/flow/common/eco_mode.tcl
 }
 
 load_design 6_final.odb 6_final.sdc
@@ -98,26 +41,10 @@ set dbu [$block getDbUnitsPerMicron]
 set report [open $::env(REPORTS_DIR)/eco.txt w]
 
 # worst hold and least setup over the modes
-set hold {}
-set setup {}
-foreach mode_name $::env(FLOW_MODES) {
-  set file [open $::env(RESULTS_DIR)/eco_hold_$mode_name.tsv]
-  while {[gets $file line] >= 0} {
-    lassign [split $line "\t"] pin slack endpoint
-    if {![dict exists $hold $pin] || $slack < [lindex [dict get $hold $pin] 0]} {
-      dict set hold $pin [list $slack $endpoint $mode_name]
-    }
-  }
-  close $file
-  set file [open $::env(RESULTS_DIR)/eco_setup_$mode_name.tsv]
-  while {[gets $file line] >= 0} {
-    lassign [split $line "\t"] pin slack
-    if {![dict exists $setup $pin] || $slack < [dict get $setup $pin]} {
-      dict set setup $pin $slack
-    }
-  }
-  close $file
+proc pin_as_listed {pin endpoint} {
+  return $pin
 }
+lassign [mode_lists pin_as_listed] hold setup
 
 remove_fillers
 global_route -start_incremental
@@ -127,19 +54,12 @@ set moved {}
 set inserted 0
 dict for {pin entry} $hold {
   lassign $entry slack endpoint mode_name
-  if {$pin eq ""} {
+  if {[string index $pin 0] eq "-"} {
     puts $report "$endpoint [format %.1f $slack] ps ($mode_name), no pin to pad"
     continue
   }
   set pin_setup [expr {[dict exists $setup $pin] ? [dict get $setup $pin] : 1e9}]
-  set deficit [expr {$hold_margin - $slack}]
-  # the cell for the deficit, or the largest smaller one that the setup slack allows
-  set cell ""
-  foreach {bound candidate slow_delay} $delay_cells {
-    if {$pin_setup < $slow_delay} break
-    set cell $candidate
-    if {$deficit <= $bound} break
-  }
+  set cell [delay_cell [expr {$hold_margin - $slack}] $pin_setup]
   if {$cell eq ""} {
     puts $report "$endpoint [format %.1f $slack] ps ($mode_name), setup slack [format %.1f $pin_setup] ps too small to pad"
     continue

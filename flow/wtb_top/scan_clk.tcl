@@ -27,25 +27,9 @@
 # fab_clk are asynchronous, so the mux's scan input is timed only in shift.
 source $::env(SCRIPTS_DIR)/util.tcl
 
-# read as the hold stage reads them: the clock gate's arc condition leaves gated registers
-# untimed in shift (flow/common/hold_pad.tcl)
-set library_dir $::env(OBJECTS_DIR)/hold_lib
-file mkdir $library_dir
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-  foreach library $::env([string toupper $corner]_LIB_FILES) {
-    if {[string match *_SEQ_* [file tail $library]]} {
-      set file [open $library]
-      set text [read $file]
-      close $file
-      set library $library_dir/[file tail $library]
-      set file [open $library w]
-      puts -nonewline $file [string map {{when : "(ENA) + (!ENA * SE)";} {}} $text]
-      close $file
-    }
-    read_liberty -corner $corner $library
-  }
-}
+# read as the hold stage reads them (flow/common/mode_libraries.tcl)
+source $::env(PROJECT_ROOT)/flow/common/mode_libraries.tcl
+read_mode_libraries $::env(OBJECTS_DIR)/hold_lib
 read_db $::env(RESULTS_DIR)/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/$::env(DESIGN_NAME)/shift.sdc
