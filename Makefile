@@ -151,6 +151,11 @@ views-check-bad:
 	  { echo "the timing check missed the driving cell"; exit 1; }
 	@echo "each views check fails on its damaged input"
 
+# the sign-off parasitics of the routed top ahead of its ECO
+.PHONY: top-eco-input
+top-eco-input:
+	$(SIGNOFF) run signoff/wtb_top.toml --only parasitics -j $(SIGNOFF_CORES) --out build/signoff/top-eco-input
+
 # Every level is built again from the sources. A build stage that fails stops the chain. A whole
 # run without SIGNOFF PASS (OPEN among them, which exits 0) and a project script that fails are
 # written to $(SIGNOFF_MISSES) and the chain goes on, so that every level is judged; the target
@@ -191,6 +196,7 @@ signoff-resume:
 
 # top
 	$(foreach stage,$(SIGNOFF_TOP_STAGES),$(call signoff_step,top-$(stage),$(if $(filter hold,$(stage)),$(call keep_db,$(top_results)/4_cts.odb) && )$(MAKE) --no-print-directory top-$(stage) FLOW_CORES=$(FLOW_CORES)$(if $(filter hold,$(stage)), && rm -f $(top_results)/4_cts.odb.start)) || exit 1;)
+	$(call signoff_step,top-eco,$(call keep_db,$(top_results)/6_final.odb) && $(MAKE) --no-print-directory top-eco-input && $(MAKE) --no-print-directory top-eco FLOW_CORES=$(FLOW_CORES) && rm -f $(top_results)/6_final.odb.start) || exit 1
 	$(call signoff_step,top-check-floorplan,$(MAKE) --no-print-directory check-floorplan-top FLOW_CHECK_STAGE=3_place FLOW_CORES=$(FLOW_CORES) || echo "check-floorplan-top" >> $(SIGNOFF_MISSES))
 	$(call signoff_step,top-abstract,$(MAKE) --no-print-directory top-abstract FLOW_CORES=$(FLOW_CORES))
 	$(call signoff_step,top-signoff,$(call signoff_level,wtb_top))
