@@ -146,8 +146,8 @@ top-route: top-grt
 top-route-repair:
 	$(call orfs_run,wtb_top,flow/wtb_top/route_repair.tcl,,,,5_4_route_repair)
 # timing and slew repair on the routed top from the sign-off parasitics of its final database
-# (flow/wtb_top/eco.tcl): one session a mode side by side, then the repair and the route in a
-# session each; the finish stage then writes the final database and GDS again
+# (flow/wtb_top/eco.tcl): one session a mode side by side, then the repair and the route in one
+# session; the finish stage then writes the final database and GDS again
 TOP_ECO_PARASITICS ?= $(FLOW_ROOT)/build/signoff/top-eco-input/parasitics
 .PHONY: top-eco
 top-eco:
@@ -155,9 +155,7 @@ top-eco:
 	  ( $(call orfs_run,wtb_top,flow/wtb_top/eco.tcl,6_final,$$mode,,eco_$$mode) NUM_CORES=1 \
 	    ECO_PARASITICS=$(TOP_ECO_PARASITICS) ) & pids="$$pids $$!"; \
 	done; for pid in $$pids; do wait $$pid || exit 1; done
-	for step in repair route; do \
-	  $(call orfs_run,wtb_top,flow/wtb_top/eco.tcl,6_final,$$step,,eco_$$step) ECO_PARASITICS=$(TOP_ECO_PARASITICS) || exit 1; \
-	done
+	$(call orfs_run,wtb_top,flow/wtb_top/eco.tcl,6_final,repair,,eco_repair) ECO_PARASITICS=$(TOP_ECO_PARASITICS)
 	$(call orfs,wtb_top,do-6_report do-gds)
 top-final:
 	$(call refresh_sdc,wtb_top,$(top_results))

@@ -6,10 +6,9 @@
 # slack, total negative slack and count of slew violations as sign-off. A session for each mode
 # writes that mode's hold misses and the setup slack of every pin that could take a delay cell.
 # The repair session then repairs slew and setup on the flow's constraints, pads hold within the
-# least setup slack of any mode and places only the new and resized cells. The route session
-# routes again the nets whose pins changed. The router's incremental mode is left out of the
-# repair session, since it refuses parasitics that were not estimated from its own routes
-# (EST-0104), and repair on its routes stopped on a net that they did not reach (RSZ-0074).
+# least setup slack of any mode, places only the new and resized cells and routes again the nets
+# whose pins changed, in the global router's incremental mode, which takes as changed only the
+# nets that the same session's repair changed.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set mode $::env(FLOW_MODE)
@@ -82,70 +81,22 @@ proc delay_pin {name} {
   return $name
 }
 
-if {$mode ni {repair route}} {
+if {$mode ne "repair"} {
   source $::env(PROJECT_ROOT)/flow/common/eco_mode.tcl
 }
 
-if {$mode eq "route"} {
-  load_design eco_placed.odb 6_final.sdc
-  set block [ord::get_db_block]
-  set report [open $::env(REPORTS_DIR)/eco.txt a]
-  source $::env(PROJECT_ROOT)/flow/wtb_top/route_layers.tcl
-  global_route -start_incremental
-  # each moved cell is stepped a site aside and back, so that the router takes its nets as changed
-  set file [open $::env(RESULTS_DIR)/eco_moved.txt]
-  set names [split [string trim [read $file]] "\n"]
-  close $file
-  set changed_nets {}
-  foreach name $names {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      utl::error FLW 984 "no instance $name"
-    }
-    lassign [$inst getLocation] x y
-    $inst setLocation [expr {$x + 54}] $y
-    $inst setLocation $x $y
-    foreach iterm [$inst getITerms] {
-      if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL"} {
-        lappend changed_nets [$iterm getNet]
-      }
-    }
-  }
-  set changed_nets [lsort -unique $changed_nets]
-  foreach net $changed_nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts $report "[llength $names] cells moved, [llength $changed_nets] nets routed again"
-  global_route -end_incremental -allow_congestion -verbose
-
-  set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
-  detailed_route -output_drc $drc_report -verbose 1
-  set antenna_rounds 0
-  while {[repair_antennas] && $antenna_rounds < 5} {
-    detailed_route -output_drc $drc_report -verbose 1
-    incr antenna_rounds
-  }
-  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-  if {![design_is_routed]} {
-    utl::error FLW 983 "the design has unrouted nets after the ECO"
-  }
-  filler_placement $::env(FILL_CELLS)
-  check_placement
-  global_connect
-  close $report
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-  exit
-}
-
-load_design 6_final.odb 6_final.sdc
+# The router's database, the same design as the final one, keeps the global route's guides,
+# which the route session's incremental global route starts from.
+load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 remove_fillers
-# New and split nets take placement estimates, every other net keeps sign-off's extraction.
-estimate_parasitics -placement
+source $::env(PROJECT_ROOT)/flow/wtb_top/route_layers.tcl
+global_route -start_incremental
+# Every net that the repair leaves as it was keeps sign-off's extraction, and a new or split net
+# is timed without its wire until sign-off extracts it. Estimates from the placement stop the
+# incremental global route (EST-0104), and those from its routes stopped the repair on a net
+# that they did not reach (RSZ-0074).
 read_parasitics
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -247,11 +198,108 @@ foreach inst [$block getInsts] {
 }
 check_placement
 
-set file [open $::env(RESULTS_DIR)/eco_moved.txt w]
+set changed_nets {}
 foreach inst $moving {
-  puts $file [$inst getName]
+  foreach iterm [$inst getITerms] {
+    if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL"} {
+      lappend changed_nets [$iterm getNet]
+    }
+  }
 }
-close $file
+set changed_nets [lsort -unique $changed_nets]
+foreach net $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts $report "[llength $changed_nets] nets routed again"
 slacks "placed"
+global_route -end_incremental -allow_congestion -verbose
+
+# The router stopped on an untouched register's pin beside the placed cells without an access
+# point (DRT-1231), as it had in the partition's ECO. The signal nets of every cell within half
+# a micron of a placed cell in its row are therefore routed again as well, along their guides.
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} continue
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [expr {round(0.5 * $dbu)}]
+set neighbour_nets {}
+foreach inst $moving {
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} continue
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x0 x1 other
+    if {$other eq $inst || $x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        lappend neighbour_nets $net
+      }
+    }
+  }
+}
+set neighbour_nets [lsort -unique $neighbour_nets]
+foreach net $neighbour_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts $report "[llength $neighbour_nets] nets of neighbouring cells routed again"
+
+# Should the router stop on such a pin all the same, that pin's net loses its wires and the
+# router runs again, three times at most.
+proc access_pins {} {
+  set log $::env(LOG_DIR)/eco_repair.log
+  if {![file exists $log]} {
+    utl::error FLW 986 "no session log $log to read the router's pins from"
+  }
+  set file [open $log]
+  set text [read $file]
+  close $file
+  return [lsort -unique [regexp -all -inline {Pin (\S+) does not have access point} $text]]
+}
+set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+set seen {}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} break
+  set pins {}
+  foreach {- pin} [access_pins] {
+    if {$pin ni $seen} {
+      lappend pins $pin
+      lappend seen $pin
+    }
+  }
+  if {$attempt > 3 || ![llength $pins]} {
+    utl::error FLW 987 "detailed routing stopped: $message"
+  }
+  foreach pin $pins {
+    set at [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$at - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 988 "no instance for the router's pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$at + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts $report "router stopped on $pin: [$net getName] routed again"
+  }
+}
+set antenna_rounds 0
+while {[repair_antennas] && $antenna_rounds < 5} {
+  detailed_route -output_drc $drc_report -verbose 1
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 983 "the design has unrouted nets after the ECO"
+}
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
 close $report
-orfs_write_db $::env(RESULTS_DIR)/eco_placed.odb
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
