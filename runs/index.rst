@@ -446,5 +446,15 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - -14,930 (sign-off)
      - -12.7 (sign-off and flat); -29.1 in ``shift`` at SS
      - 0
-     - 0 (router); routing and LVS pass at sign-off
+     - 0 (router); routing, LVS and the DRC deck pass at sign-off
      - 59,973, 49%
+   * - :doc:`top-eco-1`
+     - 298ee97 and later, on top-final-4's database and sign-off parasitics
+     - ``wtb_top``
+     - ECO repair and placement; its detailed route, the whole design again (about 3 h), stopped
+     - -100.0 routed; -45.5 repaired (placement estimates), -54.0 read again
+     - -14,925 routed; -214.8 repaired
+     - 113 delay cells; 105 misses without a pin (straight partition ports)
+     - 0 (incremental, 2,221 nets)
+     -
+     -

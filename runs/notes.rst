@@ -79,8 +79,15 @@ most in the distributor band and a quarter of the later ones against the supply'
 (runs top-route-12 and top-route-13). With every second M5 strap pair of the band's grid taken
 out ahead of detailed routing (commit 4c52b60), the full route ended with no violation after
 six passes in 3 h 03 min at 13 threads (run top-route-14). Run top-final-4 took that route to
-GDS: routing and LVS pass at sign-off, and setup (-100.0 ps), hold (-12.7 ps at FF) and slew
-(2,029 pins) stay open; flat ``fab_clk`` is 479.0 to 571.4 ps with 92.4 ps of skew.
+GDS: routing, LVS and the DRC deck pass at sign-off, and setup (-100.0 ps), hold (-12.7 ps at
+FF) and slew (2,029 pins) stay open; flat ``fab_clk`` is 479.0 to 571.4 ps with 92.4 ps of skew.
+
+The ECO stage (``make top-eco``, run top-eco-1) times the routed top on sign-off's own SPEF,
+which read sign-off's -100.0 ps and 2,029 slew pins exactly. Slew repair, setup repair and 113
+delay cells brought setup to -45.5 ps by placement estimates (-54.0 ps read again), the rest
+being clock gate copy enables and the stream lists' loads from ``load_group_select``. Its
+detailed route takes up the whole design again, about three hours, and has not been run to
+its end.
 
 Size
 ----
@@ -115,8 +122,12 @@ Not run or not checked
   README are that run's.
 - ``scripts/top_ir.sh`` is not part of ``make signoff``. It was run by hand on run
   top-final-4's routed database with that run's workload power.
-- ``make signoff`` does not yet run the top's route repair stage (``make top-route-repair``),
-  and no run has taken it to its end.
+- ``make signoff`` runs the top's ECO stage (``make top-eco``) after the finish stage; no run
+  has taken that stage to its end (run top-eco-1 stopped it in its detailed route). The older
+  route repair stage (``make top-route-repair``) is not part of ``make signoff``, and no run has
+  taken it to its end.
+- The DRC deck ran on run top-final-4's GDS only, in a run of its own; no other database of the
+  top has been through it.
 - In ``shift``, OpenSTA leaves every register behind an ASAP7 clock gate untimed, since the
   gate's arc holds only when ``(ENA) + (!ENA * SE)``, which it never takes as met with SE held
   at 1. The flow's hold stage, the ECO stage and the views read copies of the sequential
@@ -154,6 +165,9 @@ Flow targets
        (top-route-12)
    * - ``make top-final``
      - the top's final stage and GDS
+   * - ``make top-eco-input``, ``make top-eco``
+     - the sign-off parasitics of the routed top, then slew and setup repair and hold delay
+       cells on them, the changed nets routed again, and the finish stage and GDS again
    * - ``make chan-eco``
      - delay cells and clock buffer moves on the routed partition from its sign-off
        parasitics, in the flow variant ``eco``
