@@ -66,10 +66,11 @@ and ``rate_ack`` and ``link_req`` leave, as asynchronous levels. Each is bounded
 ``set_max_delay`` of 943 ps and has no hold requirement, since synchronizers take it at any
 phase.
 
-Timed flat across the hierarchy, the top's flit output ports miss setup by 158.3 ps at SS,
-the partitions' flit outputs miss hold by 5.1 to 6.1 ps at FF, and the descriptor broadcast
-reaches ``dsc_data`` with a transition of up to 1.343 ns at SS (run top-final-2, on the
-partition of run chan-route-6).
+Timed flat across the hierarchy, the top misses setup by 162.6 ps at SS at its clock gate
+copies and hold by 12.7 ps at FF, the partitions' flit outputs meet hold by 2.0 ps at FF, and
+``shift`` hold misses by 51.9 ps at FF (run top-final-4, on the partition of run chan-route-9).
+The descriptor broadcast reaches ``dsc_data`` with a transition of up to 506.6 ps at SS on the
+outer partitions' pins (run top-final-4).
 
 Clock latencies
 ---------------
@@ -251,14 +252,14 @@ partition boundary, and the top's own models have the same properties at its por
 check fails on the good models too, so its damaged input does not yet show that it tells a good
 model from a bad one. The partition's views were written again from run chan-route-9 (run
 views-chan-1): the LEF, read-back and SDC checks pass, the hand-off SDC giving the sign-off
-run's worst slacks within 2 ps in every mode and corner. The top's views and the timing check
-need a routed top and were not written since top-final-2.
+run's worst slacks within 2 ps in every mode and corner. The top's views were written again from run top-final-4's database (run top-final-5) with the
+partition's views of run chan-route-9; the checks of ``make views-check`` were not run on them.
 
 Sign-off status
 ---------------
 
-The partition is signed off; the top is not. The table gives the last whole sign-off run of
-each level.
+The partition is signed off; the top is not. The table gives the last sign-off run of each
+level. The top's checks were run in parts on one database (runs top-final-4 and top-final-5).
 
 .. list-table::
    :header-rows: 1
@@ -274,11 +275,11 @@ each level.
      - 28 pass; ``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` do
        not apply
    * - ``wtb_top``
-     - top-final-2
-     - FAIL
-     - 18 pass, ``equiv``, ``exceptions`` and ``record`` fail only on pending rows that the run
-       cleared, ``size``, ``routing``, ``ir``, ``drc``, ``lvs``, ``slack``, ``clocks``,
-       ``electrical`` and ``levels`` open
+     - top-final-4, top-final-5
+     - not signed off
+     - lock, design, size, placement, structure, crossings, equiv, rtl, gatesim, power, grid,
+       macros, parasitics, corners, levels, routing, ``lvs`` and ``drc`` pass; ``slack``,
+       ``electrical`` and ``ir`` open; the rest as in ``signoff/pending``
 
 .. list-table::
    :header-rows: 1
@@ -294,22 +295,24 @@ each level.
      - 0.58% on the worst rail against 1%
      - chan-route-9
    * - top setup at SS
-     - -502.3 ps (``full``, ``half``), flit outputs -155.0 ps
-     - top-final-2
-   * - top hold at FF
-     - -133.1 ps (``full``, ``half``), -138.5 ps (``shift``)
-     - top-final-2
+     - -100.0 ps (``full``, ``half``; clock gate copy enables, 610 endpoints)
+     - top-final-4
+   * - top hold
+     - -12.7 ps at FF (``full``, ``half``), -29.1 ps at SS in ``shift`` (``scan_in`` straight into
+       ``u_chan0``), output hold -54.7 ps at FF in ``shift`` (``phy_rate_ack[0]``)
+     - top-final-4
    * - top routing, DRC and LVS
-     - 10,169 shorts after one detailed-route pass, LVS 2,092 shorts
-     - top-final-2
+     - no router violation, open or short; DRC markers only in rules that stock blocks break too;
+       LVS traced clean
+     - top-final-4
    * - top static drop
-     - ``VSS`` 12.34%, ``VDD`` 10.33% against 2% with each partition's current at one node a
-       strap, and ``VSS`` 1.24%, ``VDD`` 1.26% from ``scripts/top_ir.sh`` on the placement of
-       top-final-2 with the current grid
-     - top-final-2, top-route-6
+     - ``VSS`` 5.72%, ``VDD`` 4.77% against 2% with each partition's current at one node a strap,
+       and ``VDD`` 1.179%, ``VSS`` 1.110% from ``scripts/top_ir.sh`` with each partition's
+       current over its supply pins
+     - top-final-4
    * - ``fab_clk`` insertion and skew, flat
-     - 351.8 to 690.4 ps, 338.6 ps skew, against 595 and 100 ps
-     - top-final-2
+     - 479.0 to 571.4 ps, 92.4 ps skew, against 595 and 100 ps
+     - top-final-4
 
 The sign-off command's ir check feeds each partition's current in at one node on each of its
 supply straps, and no grid that leaves M7 to the signals over the partitions meets 2% that way.

@@ -458,3 +458,13 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 0 (incremental, 2,221 nets)
      -
      -
+   * - :doc:`top-final-5`
+     - top-final-4's database, configuration of b67aaa3
+     - ``wtb_top``
+     - sign-off checks again (the SDC audits did not end), gate-level bench, views
+     - -100.0 (sign-off)
+     - -14,930 (sign-off)
+     - -12.7 (sign-off)
+     - 0
+     - LVS passes
+     - 59,973, 49%
