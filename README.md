@@ -12,7 +12,7 @@ copy with a 64-flit replay ring of four `fakeregfile_64x64` macros.
 
 ## Targets and results
 
-The figures are those of the run records in `runs/` at commit FIGCOMMIT. Each row names its run
+The figures are those of the run records in `runs/` at commit d97230d. Each row names its run
 and the commit that the run was built from ([runs/index.rst](runs/index.rst)). Figures that
 pass through the SRAM and register file macros rest on their typical view alone, with a 10%
 derate, and are estimates.
@@ -88,8 +88,9 @@ adopted, the flow's stage targets and what was not run.
 
 ## Build and test
 
-CI runs `make ci` through `.ci/run` on every landing, in about 20 minutes (32 min on a clean
-clone of commit 013c43b with an empty `HOME`, beside the top's sign-off runs). It takes the bench,
+CI runs `make ci` through `.ci/run` on every landing, in about 20 minutes (30 min on a clean
+clone of commit b67aaa3 with an empty `HOME` and no other environment, beside the top's
+sign-off runs). It takes the bench,
 coverage and mutants of both levels under `signoff`, the partition through global placement
 and the top through synthesis, each with `signoff run --early` and the project's checks (the
 partition's also on damaged inputs, which must fail), and the clock switch's own bench.
