@@ -171,12 +171,14 @@ signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --out build
 # A release run can take more than one working session, so each step leaves a stamp in
 # $(SIGNOFF_STAMPS) and make signoff-resume continues the same run from the first step without
 # one. A step that was stopped runs again from its start; the hold stages change their
-# database in place, so each first takes back the copy of its input made when it began.
+# database in place, so each first takes back the copy of its input made when it began. The
+# top's global route (about five hours with its repairs) and detailed route (about three) are
+# steps of their own, so that each fits a working session.
 SIGNOFF_STAMPS ?= build/signoff/steps
 signoff_step = if [ -f $(SIGNOFF_STAMPS)/$(1) ]; then echo "signoff: step $(1) done before"; else { $(2); } && touch $(SIGNOFF_STAMPS)/$(1); fi
 keep_db = if [ -f $(1).start ]; then cp $(1).start $(1); else cp $(1) $(1).start; fi
 SIGNOFF_CHAN_STAGES = synth floorplan place cts hold route final
-SIGNOFF_TOP_STAGES = synth floorplan place cts hold route final
+SIGNOFF_TOP_STAGES = synth floorplan place cts hold grt drt final
 .PHONY: signoff signoff-resume
 signoff:
 	rm -rf $(FLOW_BUILD)/wtb_chan $(FLOW_BUILD)/wtb_top build/signoff/wtb_chan build/signoff/wtb_top $(VIEWS_DIR) \
