@@ -253,7 +253,13 @@ check fails on the good models too, so its damaged input does not yet show that 
 model from a bad one. The partition's views were written again from run chan-route-9 (run
 views-chan-1): the LEF, read-back and SDC checks pass, the hand-off SDC giving the sign-off
 run's worst slacks within 2 ps in every mode and corner. The top's views were written again from run top-final-4's database (run top-final-5) with the
-partition's views of run chan-route-9; the checks of ``make views-check`` were not run on them.
+partition's views of run chan-route-9. On them (run views-top-1) the LEF and read-back checks
+pass, and the timing check fails at every mode and corner in the same ways: the views read up
+to 180.7 ps better for setup at SS, on descriptor pins that the top drives at up to 484.6 ps of
+transition, where the partition's input hold buffers take 302.8 ps and its model a scalar
+setup, and the flit outputs read 23.0 ps better for hold at SS and 12.5 ps at FF. The SDC check
+of the top did not run, as it needs a whole sign-off run of the top, and none has ended on this
+database.
 
 Sign-off status
 ---------------

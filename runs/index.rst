@@ -468,3 +468,14 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 0
      - LVS passes
      - 59,973, 49%
+   * - :doc:`views-top-1`
+     - dbb78dc on the views of top-final-5
+     - ``wtb_top``
+     - views read back: LEF and read-back pass; timing against flat fails (setup up to 180.7 ps
+       better on the views); SDC check not run
+     - -162.6 flat, -58.5 views (partition pins)
+     -
+     - hold up to 123.2 ps apart
+     -
+     -
+     -
