@@ -168,12 +168,12 @@ SIGNOFF_MISSES ?= build/signoff/misses.txt
 signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --out build/signoff/$(1) $(SIGNOFF_FLAGS) \
   | tee build/signoff/$(1).verdict; grep -q '^SIGNOFF PASS' build/signoff/$(1).verdict || \
   echo "signoff run $(1): $$(grep '^SIGNOFF' build/signoff/$(1).verdict || echo 'no verdict')" >> $(SIGNOFF_MISSES)
-# A release run can take more than one working session, so each step leaves a stamp in
+# A release run can take more than a day and be stopped, so each step leaves a stamp in
 # $(SIGNOFF_STAMPS) and make signoff-resume continues the same run from the first step without
 # one. A step that was stopped runs again from its start; the hold stages change their
 # database in place, so each first takes back the copy of its input made when it began. The
 # top's global route (about five hours with its repairs) and detailed route (about three) are
-# steps of their own, so that each fits a working session.
+# steps of their own, so that a stop costs at most one of them.
 SIGNOFF_STAMPS ?= build/signoff/steps
 signoff_step = if [ -f $(SIGNOFF_STAMPS)/$(1) ]; then echo "signoff: step $(1) done before"; else { $(2); } && touch $(SIGNOFF_STAMPS)/$(1); fi
 keep_db = if [ -f $(1).start ]; then cp $(1).start $(1); else cp $(1) $(1).start; fi

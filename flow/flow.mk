@@ -237,16 +237,17 @@ top-clocks:
 	done; exit $$failed
 
 # Two registers behind the partition's link clock mux are damaged, one late and one without its
-# clock; the report must fail on both.
+# clock, and a fabric register loses its only clock; the report must fail on all three.
 .PHONY: chan-clocks-bad
 chan-clocks-bad:
 	if $(call orfs_run,wtb_chan,scripts/clock_report.tcl,$(FLOW_CLOCK_STAGE),full,$(FLOW_ROOT)/tests/cases/clock_report_link_damage.tcl,clocks_bad) \
 	  CORNERS=slow > /dev/null 2>&1; then echo "the clock report passed a damaged link tree"; exit 1; fi
 	for fault in "lclk_f insertion .* above 350 ps" "lclk_f skew .* above 80 ps" "u_link_tx.lnk_tx_data.* at [0-9.]* ps" \
-	  "u_link_rx.* is behind the link clock mux but has no lclk_f arrival"; do \
+	  "u_link_rx.* is behind the link clock mux but has no lclk_f arrival" \
+	  "[0-9]* registers carry no clock in full, such as u_dsc_queue\.[^ ]*/CLK"; do \
 	  grep -q "CLOCK CHECK FAIL: $$fault" $(chan_logs)/clocks_bad.log || { echo "the clock report missed: $$fault"; exit 1; }; \
 	done
-	@echo "the clock report rejects the damaged link tree on both registers"
+	@echo "the clock report rejects the damaged tree on all three registers"
 
 # scan shift through every chain, and its failure on a damaged chain
 SCAN_STAGE ?= 3_place

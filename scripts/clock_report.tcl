@@ -201,6 +201,25 @@ foreach clock [get_clocks *] {
   }
 }
 
+# Every register of the level carries a clock in every mode, so a register that the tree or the
+# constraints leave without one fails here rather than drop out of the counts above. A block's
+# clock pin (a partition's view at the top) is counted apart, since a mode leaves off it the
+# clocks that the mode does not create, such as scan_clk outside shift and the link clocks in it.
+set clockless {}
+set clockless_blocks 0
+foreach pin [all_registers -clock_pins] {
+  if {[llength [get_property $pin clocks]]} continue
+  if {[[[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]] isBlock]} {
+    incr clockless_blocks
+  } else {
+    lappend clockless [get_full_name $pin]
+  }
+}
+puts $report "registers without a clock: [llength $clockless], block clock pins without one: $clockless_blocks"
+if {[llength $clockless]} {
+  lappend failures "[llength $clockless] registers carry no clock in $mode, such as [join [lrange [lsort $clockless] 0 2] {, }]"
+}
+
 # flit-port registers, planned within 30 ps of each other
 if {$::env(DESIGN_NAME) eq "wtb_chan" && $mode ne "shift"} {
   # ports are registered at the pins, behind the port and hold buffers that the flow adds

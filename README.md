@@ -56,7 +56,7 @@ that database. Its sign-off checks were run in parts and not as one whole run (r
 and top-final-5); `bench`, `coverage`, `mutants` and `faults` were left out there and run on
 every landing in CI. These pass: lock, design, size, placement, structure, crossings, equiv,
 rtl, gatesim, power, grid, macros, parasitics, corners, levels, routing, LVS and the DRC deck
-(whose markers lie only in rules that stock blocks break too). `clocks`, `sdc`, `constrained` and `exceptions` did not end: the SDC audits that they read ran for more than 100 minutes at the raised patience (run top-final-5) and were stopped with the working session. The project's
+(whose markers lie only in rules that stock blocks break too). `clocks`, `sdc`, `constrained` and `exceptions` did not end: the SDC audits that they read ran for more than 100 minutes at the raised patience (run top-final-5) and were stopped before they ended. The project's
 clock report, scan shift through all eight chains and floorplan check pass on it, and the
 gate-level bench passes all its runs on its netlist and the partition's.
 
