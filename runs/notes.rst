@@ -114,16 +114,16 @@ from the synthesized netlist. Equivalence passes on the next synthesis (run top-
 Not run or not checked
 ----------------------
 
-- ``make signoff`` has not been run as one command from a clean checkout. The partition's
-  steps ran one after another from an empty build folder (runs chan-route-6 and chan-route-7),
-  and the top's followed with a single detailed-route pass (run top-final-2).
-- The clock report was last run on a routed partition in run chan-route-6, before commit
-  c2aca92 changed which registers the link clock limits count. The ``lclk`` figures in the
-  README are that run's.
+- ``make signoff`` has not yet run to its end from a clean checkout. Run release-1 is that run,
+  continued across stops with ``make signoff-resume``; its record gives the steps it has taken.
+- The clock report was last run on the routed partition of run chan-route-9 and on the routed
+  top of run top-final-4, and again on both with commit 6b6976d, which fails a register left
+  without any clock (every mode passes on both).
 - ``scripts/top_ir.sh`` is not part of ``make signoff``. It was run by hand on run
   top-final-4's routed database with that run's workload power.
 - ``make signoff`` runs the top's ECO stage (``make top-eco``) after the finish stage; no run
-  has taken that stage to its end (run top-eco-1 stopped it in its detailed route). The older
+  has taken that stage to its end (run top-eco-1 stopped it in its detailed route). Should it
+  fail, ``make signoff`` takes back the finish stage's database, lists the miss and goes on. The older
   route repair stage (``make top-route-repair``) is not part of ``make signoff``, and no run has
   taken it to its end.
 - The DRC deck ran on run top-final-4's GDS only, in a run of its own; no other database of the
