@@ -479,3 +479,14 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      -
      -
      -
+   * - :doc:`release-1`
+     - 2aaf63b, then dbb78dc
+     - both
+     - ``make signoff`` from a clean checkout, under way: the partition's steps ended (SIGNOFF
+       PASS, its checks pass); the top's at placement
+     - +3.8 (partition)
+     - 0 (partition)
+     - +0.7 at FF (partition)
+     -
+     - 0 router violations, DRC pass (partition)
+     - partition 21,312 cells, 68.4% routed

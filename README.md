@@ -19,13 +19,13 @@ derate, and are estimates.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, partition, every mode | slack >= 0 | +3.5 ps in `full`, +30.6 ps in `half`, +480.0 ps in `shift` | chan-route-9 | 4d3f48f |
-| hold at SS and FF, partition, every mode | slack >= 0 | +1.4 ps in `full`, +0.8 ps in `half` and +0.6 ps in `shift`, at FF | chan-route-9 | 4d3f48f |
+| setup at SS, partition, every mode | slack >= 0 | +3.8 ps in `full`, +30.5 ps in `half`, +481.1 ps in `shift` | release-1 | dbb78dc |
+| hold at SS and FF, partition, every mode | slack >= 0 | +1.6 ps in `full`, +1.0 ps in `half` and +0.7 ps in `shift`, at FF | release-1 | dbb78dc |
 | setup at SS, top | slack >= 0 | -100.0 ps in `full` and `half` (610 endpoints, clock gate copy enables), met in `shift` | top-final-4 | 4c52b60 |
 | hold at SS and FF, top | slack >= 0 | -12.7 ps at FF in `full` and `half` (54 endpoints); in `shift` -29.1 ps at SS (`scan_in[3]` straight into `u_chan0`), -15.2 ps at FF, and output hold -54.7 ps at FF (`phy_rate_ack[0]`) | top-final-4 | 4c52b60 |
 | timing across the hierarchy | slack >= 0 | setup -162.6 ps at SS, hold -12.7 ps at FF, partition flit hold +2.0 ps at FF, `shift` hold -51.9 ps at FF; all of TT passes | top-final-4 (`make flat-timing`) | 4c52b60 |
 | `fab_clk` insertion and skew, top pin to any flop | <= 595 ps, <= 100 ps | 479.0 to 571.4 ps, 92.4 ps skew at SS, flat over 39,080 flops of both levels (met) | top-final-4 (`make flat-timing`) | 4c52b60 |
-| `lclk` insertion and skew, partition pin through the mux | <= 350 ps, <= 80 ps | registers behind the mux at 264.0 to 284.0 ps (20.0 ps skew) in `full` and 264.5 to 284.5 ps in `half` | chan-route-9 (`make chan-clocks`) | 4d3f48f |
+| `lclk` insertion and skew, partition pin through the mux | <= 350 ps, <= 80 ps | registers behind the mux at 264.1 to 284.3 ps (20.2 ps skew) in `full` and 264.4 to 284.6 ps in `half` | release-1 (`make chan-clocks`) | dbb78dc |
 | SLVT share of cells | <= 32% | partition 4.4%, top 7.1%, both levels 5.8% | chan-route-9, top-final-4 | 4d3f48f, 4c52b60 |
 | partition outline | 2:1, 54% utilization, signals on M1 to M6 | 123.66 by 61.83 um, 55.6% placed and 68.4% routed, floorplan check passes | chan-route-9 | 4d3f48f |
 | top outline | partitions in a row, channels <= 12 um, signals on M1 to M7 | 533.52 by 233.28 um, 49% utilization, floorplan check passes; routed with no router violation, open or short | top-final-4 | 4c52b60 |
@@ -34,19 +34,21 @@ derate, and are estimates.
 | half-rate throughput | >= 500 writes per 1,000 `fab_clk` cycles | 629 on the routed netlists | top-final-5 (gate-level bench) | b67aaa3 |
 | nak to first replayed flit | <= 6 `lclk` cycles | 6 on the routed netlists | top-final-5 (gate-level bench) | b67aaa3 |
 | rate switch | clock stopped <= 8 `lclk_h` cycles, 20 switches lose, repeat or reorder no write | run `rate_switch` passes with 20 switches and a stop of 3.24 cycles on the routed netlists of both levels | top-final-5 (`make gate-bench-top`, `make gate-bench-chan`) | b67aaa3 |
-| static IR drop, partition | <= 1% a rail (its share of 3%) | 0.58% on the worst rail | chan-route-9 | 4d3f48f |
+| static IR drop, partition | <= 1% a rail (its share of 3%) | 0.58% on the worst rail | release-1 | dbb78dc |
 | static IR drop, top | <= 2% a rail (its share of 3%) | `scripts/top_ir.sh` VDD 1.179% and VSS 1.110% with each partition's current over its supply pins; sign-off, which feeds each partition's current at one node a strap, VSS 5.72% and VDD 4.77% (`tool:` row) | top-final-4 | 4c52b60 |
 | power at the sustained workload | none set | partition 38.9 mW (26.8 mW of it in the ring macros, an estimate); top 274.4 mW with each partition at its own run's 38.88 mW and the SRAMs on their typical view (an estimate) | chan-route-9, top-final-4 | 4d3f48f, 4c52b60 |
 
 ## Status
 
-The design is not signed off. `make signoff` has not been run from a clean checkout; a stopped
-run is continued with `make signoff-resume`.
+The design is not signed off. The release run, `make signoff` from a clean checkout (run
+release-1, commit dbb78dc), is under way and is continued with `make signoff-resume`: its
+partition steps have ended, and its top steps had reached placement when this README was
+written.
 
-The partition is signed off. Run chan-route-9 rebuilt it from an empty build folder with the
-committed flow (commit 4d3f48f) and its whole `signoff run` gave SIGNOFF PASS with 28 checks
-passing. The project's floorplan, clock, scan shift and four-state checks pass on the same
-database.
+The partition is signed off. In run release-1 it was rebuilt from the sources and its whole
+`signoff run` gave SIGNOFF PASS with 28 checks passing; the project's floorplan, clock, scan
+shift and four-state checks pass on the same database. Its figures differ from those of run
+chan-route-9, the database that the top's figures below were built on, by at most 1.1 ps.
 
 The top is routed to GDS (run top-final-4). Its build is that of run top-route-12 (tree and
 hold stages of commit 3ba95c8, global route of commit 1550554), detail-routed with the
@@ -56,15 +58,19 @@ that database. Its sign-off checks were run in parts and not as one whole run (r
 and top-final-5); `bench`, `coverage`, `mutants` and `faults` were left out there and run on
 every landing in CI. These pass: lock, design, size, placement, structure, crossings, equiv,
 rtl, gatesim, power, grid, macros, parasitics, corners, levels, routing, LVS and the DRC deck
-(whose markers lie only in rules that stock blocks break too). `clocks`, `sdc`, `constrained` and `exceptions` did not end: the SDC audits that they read ran for more than 100 minutes at the raised patience (run top-final-5) and were stopped before they ended. The project's
-clock report, scan shift through all eight chains and floorplan check pass on it, and the
-gate-level bench passes all its runs on its netlist and the partition's.
+(whose markers lie only in rules that stock blocks break too). `clocks`, `sdc`, `constrained`
+and `exceptions` did not end: their SDC audits take about 100 minutes each (the audit of `full`
+at SS ended after 100 min in run top-final-5), and the run was stopped before the checks that
+read them ended. The project's clock report, scan shift through all eight chains and floorplan
+check pass on it, and the gate-level bench passes all its runs on its netlist and the
+partition's.
 
 The ECO stage (`make top-eco`, run top-eco-1) repairs the routed top on sign-off's own
 parasitics. It brought setup from -100.0 ps to -45.5 ps and the slew violations from 2,029 to
 19 before routing, and padded hold with 113 delay cells. Its detailed route takes up the whole
 design again (about three hours at 13 threads) and has not been run to its end, so no database
-of it is adopted. These rows of `signoff/pending` are open:
+of it is adopted. `make signoff` runs it after the finish stage, and should it fail, goes on with
+the finish stage's database and lists the miss. These rows of `signoff/pending` are open:
 
 | row | figure | run |
 |---|---|---|
@@ -89,11 +95,11 @@ adopted, the flow's stage targets and what was not run.
 ## Build and test
 
 CI runs `make ci` through `.ci/run` on every landing, in about 20 minutes (30 min on a clean
-clone of commit b67aaa3 with an empty `HOME` and no other environment, beside the top's
-sign-off runs). It takes the bench,
-coverage and mutants of both levels under `signoff`, the partition through global placement
-and the top through synthesis, each with `signoff run --early` and the project's checks (the
-partition's also on damaged inputs, which must fail), and the clock switch's own bench.
+clone of commit 5f677de with an empty `HOME` and no other environment, beside the release
+run). It takes the bench, coverage and mutants of both levels under `signoff`, the partition
+through global placement and the top through synthesis, each with `signoff run --early` and the
+project's checks (the partition's also on damaged inputs, which must fail), and the clock
+switch's own bench.
 
 | command | what it does |
 |---|---|
