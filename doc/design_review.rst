@@ -341,9 +341,11 @@ alone in mid-access, with an access in the first cycle after it) and ``+test=res
 cycle for ``lnk_rx_ready``, as the interface asks).
 ``make gate-bench-bad`` must see the script fail on the damaged logs in
 ``tests/cases/gate_logs_bad/`` and on a partition netlist whose half-rate clock never reaches
-the link side (``tests/cases/gate_switch_stopped.sed``). On the netlists of runs chan-route-6
-and top-final-2 every run passes at both levels with the RTL's figures: 1,000 and 629 writes
+the link side (``tests/cases/gate_switch_stopped.sed``). On the netlists of runs chan-route-9
+and top-final-4 (run top-final-5), as on those of runs chan-route-6 and top-final-2 before,
+every run passes at both levels with the RTL's figures: 1,000 and 629 writes
 per 1,000 ``fab_clk`` cycles, a stop of 3.24 ``lclk_h`` cycles over twenty switches, and 6
 ``lclk`` cycles from a nak to the replayed flit. Two further starts at level ``wtb_top`` pass
-too, with stops of 3.23 and 3.09 cycles. A build at level ``wtb_top`` takes about 9 minutes
-and its twelve runs about 4.5 minutes on two processes.
+too on those of top-final-2, with stops of 3.23 and 3.09 cycles. A build at level ``wtb_top``
+took about 9 minutes on top-final-2's netlist, with its twelve runs in about 4.5 minutes on two
+processes; on top-final-4's the build took 23 minutes and the whole target 42.
