@@ -483,7 +483,7 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 2aaf63b, then dbb78dc
      - both
      - ``make signoff`` from a clean checkout, under way: the partition's steps ended (SIGNOFF
-       PASS, its checks pass); the top's at placement
+       PASS, its checks pass); the top's through the hold stage, its global route stopped
      - +3.8 (partition)
      - 0 (partition)
      - +0.7 at FF (partition)

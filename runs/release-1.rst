@@ -48,9 +48,14 @@ Steps
        skew), in ``half`` ``lclk_h`` at 264.4 to 284.6 ps (20.2 ps), ``fab_clk`` 254.9 to 290.2
        ps; all eight chains shift; four-state power-up 3,464 samples, none unknown or wrong, and
        the damaged netlist fails
-   * - ``top-synth``, ``top-floorplan``
+   * - ``top-synth`` to ``top-hold``
      - dbb78dc
-     - ended
+     - ended: global placement 18 min, the tree stage 27 min (its setup repair left -110.7 ps by
+       the flow's estimates, as the flow's stages read it before routing), the hold stage's
+       three mode sessions
+   * - ``top-grt``
+     - dbb78dc
+     - stopped before its end; it runs again from its start with ``make signoff-resume``
 
 The partition
 -------------

@@ -42,8 +42,8 @@ derate, and are estimates.
 
 The design is not signed off. The release run, `make signoff` from a clean checkout (run
 release-1, commit dbb78dc), is under way and is continued with `make signoff-resume`: its
-partition steps have ended, and its top steps had reached placement when this README was
-written.
+partition steps have ended, and its top steps have ended through the hold stage; the top's
+global route step was stopped and runs again from its start.
 
 The partition is signed off. In run release-1 it was rebuilt from the sources and its whole
 `signoff run` gave SIGNOFF PASS with 28 checks passing; the project's floorplan, clock, scan
