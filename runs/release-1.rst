@@ -50,9 +50,8 @@ Steps
        the damaged netlist fails
    * - ``top-synth`` to ``top-hold``
      - dbb78dc
-     - ended: global placement 18 min, the tree stage 27 min (its setup repair left -110.7 ps by
-       the flow's estimates, as the flow's stages read it before routing), the hold stage's
-       three mode sessions
+     - ended: global placement 18 min, the tree stage 27 min (its setup repair ended at -110.7
+       ps by the flow's estimates), and the hold stage's three mode sessions
    * - ``top-grt``
      - dbb78dc
      - stopped before its end; it runs again from its start with ``make signoff-resume``
