@@ -12,7 +12,7 @@ copy with a 64-flit replay ring of four `fakeregfile_64x64` macros.
 
 ## Targets and results
 
-The figures are those of the run records in `runs/` at commit d97230d. Each row names its run
+The figures are those of the run records in `runs/` at commit 23a5eef. Each row names its run
 and the commit that the run was built from ([runs/index.rst](runs/index.rst)). Figures that
 pass through the SRAM and register file macros rest on their typical view alone, with a 10%
 derate, and are estimates.
