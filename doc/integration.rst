@@ -127,8 +127,9 @@ order.
    ``lrst_nN`` for at least 16 ``lclk_fN`` and 8 ``lclk_hN`` cycles, so that the link side
    sees its reset on the muxed clock before the fabric side leaves its own. With shorter
    resets ``phy_link_req`` and ``phy_rate_ack`` can stay unknown.
-3. Release ``fab_rst_n`` and ``cfg_rst_n``. Each ``phy_link_req[N]`` then rises, and stays 1
-   until the PHY has asserted and released ``lrst_nN`` after the fab reset ended.
+3. Release ``fab_rst_n`` and ``cfg_rst_n``. Each ``lrst_nN`` may be released before or after
+   them. Each ``phy_link_req[N]`` then rises, and stays 1 until the PHY has asserted and
+   released ``lrst_nN`` after the fab reset ended.
 4. Write ``WINDOW`` with the host's buffer depth per stream before the first write, if it
    differs from the reset value of 64.
 

@@ -285,9 +285,12 @@ of its write ack as ``s_axi_bresp``, and ``s_axi_bid`` is the ID that the ack ca
 write with all strobes 0 is carried like any other.
 
 Responses of one ID come in the order of their AWs. Responses of different IDs may come in
-any order. ``s_axi_awready`` is 0 in reset, while no line is free in the bank to be written,
-and while the tracker cannot take a lookup. ``s_axi_wready`` and ``s_axi_bvalid`` are 0 in
-reset.
+any order.
+
+AW and W each have two places at the pins. Once the readies have risen after a reset,
+``s_axi_awready`` is 1 while an AW place is free and ``s_axi_wready`` while a W place is free.
+A write leaves them once its AW and last beat are both there, a line is free in the bank to
+be written and the tracker can take a lookup (an unsupported write needs no lookup).
 
 Register port
 -------------
@@ -333,6 +336,8 @@ Acks and naks
 ack with sequence s acknowledges every flit up to and including s. A nak with sequence s asks
 for every flit from s again and acknowledges every flit before s. The first replayed flit
 is on the pins no later than 6 ``lclk`` cycles after the nak, while ``lnk_tx_ready`` stays 1.
+A nak that arrives before the replayed flit of an earlier nak rewinds again, and the bound
+counts from the later nak.
 Flits that follow the old order may leave between the nak and the replayed flit, and the
 host discards flits until the sequence it asked for arrives. A nak during a replay rewinds
 again, and repeated naks of one sequence are harmless. The host names only sequences between
@@ -341,7 +346,8 @@ the oldest unacknowledged flit and the last flit sent.
 ``lnk_rxack_*`` carries the partition's acks and naks for RX flits in the same form, and the
 adapter takes every one. Every good flit is covered by an ack no later than 4 ``lclk`` cycles
 after it was on the pins, and one ack may cover several flits. On a gap the partition naks the
-expected sequence once and drops flits until it arrives.
+expected sequence once, no later than 4 ``lclk`` cycles after the flit that shows the gap was
+on the pins, and drops flits until it arrives.
 
 The host
 ~~~~~~~~
@@ -462,7 +468,8 @@ one reset is asserted alone.
    * - reset
      - while asserted
    * - ``fab_rst_n``
-     - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_bvalid`` are 0, and ``cfg_ack`` is 0.
+     - Within 5 ``fab_clk`` cycles of the reset's fall, ``s_axi_awready``, ``s_axi_wready`` and
+       ``s_axi_bvalid`` are 0. ``cfg_ack`` is 0.
        Within 10 ``lclk`` cycles of the reset's fall, every channel's ``lnk_tx_valid``,
        ``lnk_rx_ready`` and ``lnk_rxack_valid`` are 0, and ``phy_link_req`` is 1. Writes in
        flight, records, tracker state, counters and registers are lost.
@@ -470,8 +477,10 @@ one reset is asserted alone.
      - ``cfg_ack`` is 0 and ``cfg_req`` is ignored. The registers keep their values. A write
        that had reached the ``fab_clk`` side may or may not take effect.
    * - ``lrst_nN``
-     - channel N's ``lnk_tx_valid``, ``lnk_rx_ready`` and ``lnk_rxack_valid`` are 0, and its
-       link inputs are ignored. Other channels and the AXI port go on, and channel N's writes
+     - Within 6 ``lclk`` cycles of the reset's fall, channel N's ``lnk_tx_valid``,
+       ``lnk_rx_ready`` and ``lnk_rxack_valid`` are 0 and its link inputs are ignored. A flit or
+       ack on the pins before then may still be taken.
+       Other channels and the AXI port go on, and channel N's writes
        collect in its ring and queue until they fill.
 
 After the reset ends:
@@ -515,6 +524,7 @@ these rules.
 2. From 4 ``lclk_f`` cycles before ``phy_rate_half`` changes until ``phy_rate_ack[N]`` has
    followed it, ``lnkN_tx_ready``, ``lnkN_rx_valid`` and ``lnkN_txack_valid`` are held at 0.
 3. ``phy_rate_half`` changes again only after every bit of ``phy_rate_ack`` has followed it.
+   ``phy_rate_ack[N]`` follows ``phy_rate_half`` within 10 ``lclk_h`` cycles.
 4. At power-up every clock runs, with ``phy_rate_half`` stable, while ``fab_rst_n`` is held low
    for at least 16 ``fab_clk`` cycles and each ``lrst_nN`` for at least 16 ``lclk_fN`` and 8
    ``lclk_hN`` cycles. The switch has no reset and settles within 6 cycles of ``lclk_h``, and

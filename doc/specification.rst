@@ -57,7 +57,8 @@ Ingress (``wtb_ingress``)
    The AW and W channels are registered at the north pins. The AW is paired with its W beat,
    and its ID is hashed onto a channel, a stream and a residual. The beat and its strobes are
    written into a free line of the bank that the distributor is not reading at the same
-   edge. A burst other than a single beat is checked here and marked unsupported.
+   edge. A write that is not a single beat of 64 bytes in an INCR burst is marked
+   unsupported here. An unsupported write takes no tracker lookup.
 
 Tracker lookup (``wtb_xlate``)
    The page number is compared with all 16 entries in two stages. The result names the
@@ -560,7 +561,9 @@ reads as zero and ignores writes.
      - WRITES_IN
      - RW
      - 0
-     - writes accepted, counted when an AW and its last W beat have both been taken
+     - writes accepted, counted when a write leaves the AXI pin registers, so up to two writes
+       whose AW and last W have been taken are not yet counted while the lookup or the wait
+       for a free line holds them
    * - 0x014
      - WRITES_DONE
      - RW
@@ -570,7 +573,8 @@ reads as zero and ignores writes.
      - XLATE_REQS
      - RW
      - 0
-     - translation requests sent on the descriptor bus
+     - translation requests sent, each counted when the distributor takes it from the tracker,
+       before it is on the descriptor bus
    * - 0x01C
      - INVALS
      - RW
@@ -584,8 +588,9 @@ reads as zero and ignores writes.
 
 Unused bits read as zero. The counters are 32 bits and wrap to zero. A write to a counter
 sets its value. When a register write and a counter update fall in the same cycle, the
-written value is kept and the event is not counted. A read in the cycle of an update returns
-either value.
+written value is kept and the event is not counted. A counter counts its event within two
+``fab_clk`` cycles, and a read returns the register as it stood in one ``fab_clk`` cycle
+between the rise of ``cfg_req`` and the rise of ``cfg_ack``.
 
 Translation tracker
 -------------------
@@ -663,8 +668,8 @@ A miss allocates a free entry, a valid entry whose queued and sent counts are bo
 a fault entry with no queued writes. An entry matched by a write in either stage is never
 chosen. The choice among the candidates is free. The allocated entry takes the page, enters
 state pending and asks for a translation request on the channel of the write that missed.
-With no candidate, stage 2 and stage 1 hold, ``lk_ready`` falls and the ingress lowers
-``s_axi_awready``. These are the only stalls of the lookup.
+With no candidate, stage 2 and stage 1 hold, ``lk_ready`` falls and the next write waits
+in the ingress pin registers. These are the only stalls of the lookup.
 
 Requests
 ~~~~~~~~
