@@ -171,6 +171,104 @@ Findings
        writes per stream. A smaller depth would need a second credit rule for little gain,
        since the credit margin needs at least 7 places.
      - ``+test=saturate_channel`` with ``WINDOW`` at 8
+   * - D1
+     - A fault entry whose writes wait behind an unacknowledged write of their stream is
+       invalidated on another channel and answered at once, but stays in state fault. A write
+       of the page taken after the done is on the pins is answered DECERR, and no request for
+       the page follows. In a second case 16 invalidations of a pending page leave 15 requests
+       outstanding, and after a link reset the host answers every request twice. The copies
+       are counted off too, a 16th request is sent while 15 are unanswered, the 4-bit numbers
+       come round, and a response fixed before an earlier invalidation is taken, so the write
+       leaves with a revoked physical page.
+     - critical
+     - An invalidation of a fault entry ends the fault in the cycle in which it is applied. The
+       entry becomes pending with a new request if writes are queued or matched in a lookup
+       stage, and is freed otherwise. Only writes already picked for their DECERR answer keep
+       it. A response is counted off only when it answers the oldest outstanding request, and
+       taken only when it also answers the newest. The request number has 10 bits, every
+       request of entry e goes on channel e mod 4, and the host keeps at most 512 flits
+       unacknowledged on a channel. When the host answers a copy of request n it has answered
+       at most 63 newer requests of the entry, all in one ring, and at most 511 records follow
+       the copy, so the oldest outstanding number lies between n + 1 and n + 575 and never
+       matches.
+     - ``+test=fault_pages`` and ``+test=model_cases`` (the cases also run alone as
+       ``+test=fault_inval`` and ``+test=response_copies``), tracker model with a fault entry
+       invalidated and a response copy
+   * - D2
+     - Every ``lrst_nN`` is released before ``fab_rst_n`` at power-up, or a few ns after it.
+       ``phy_link_req`` falls about 10 ns after the fab reset with no link reset after it, and
+       the PHY's link resets later fall into a running link. On channel 1 a link reset 6 to 18
+       ``lclk`` cycles after an ack of every flit taken resends up to 13 messages that were
+       acknowledged. With the ring full and ``lnk_tx_ready`` low, a nak of the oldest flit and
+       then an ack of every flit make the partition send three freed slots again under
+       sequences 1189 to 1191, one of them a data flit of a later write.
+     - critical
+     - After a fab reset the request to the link side is low for at least 27 cycles, and the
+       link side counts only a link reset that it sees released and then asserted while it
+       sees the request. A hold keeps the link outputs idle until the handshake ends. The
+       release of acknowledged slots goes on through a link reset, and the resend starts at
+       the header of the message that holds the first flit not acknowledged. An ack that passes
+       the send point moves the send point and its sequence on to the first flit not
+       acknowledged.
+     - ``+test=reset_fab``, ``+test=reset_link`` and ``+test=nak_replay`` (the cases also run
+       alone as ``+test=link_req_powerup``, ``+test=reset_acked_resend`` and
+       ``+test=rewind_ack``)
+   * - D3
+     - Entry 0 sends its first request, number 1, for page P, and the host is still walking
+       its tables for it when ``fab_rst_n`` pulses. The tracker starts its request numbers
+       again from 0. The host takes every translation of the bridge as void after the
+       requested link reset, remaps P without an invalidation, and then sends the old walk's
+       answer (physical page X) on channel 0, since the host rules discard only the records
+       unacknowledged at the reset. The first miss after the reset allocates entry 0 for P and
+       sends request 1 on channel 0. The old answer arrives first with the expected number
+       and page and is taken, the new answer is dropped, and writes of P go to X.
+     - major
+     - A host rule that after a link reset requested by ``phy_link_req`` the host answers no
+       translation request that it received before the reset. The specification's bound on
+       copies then covers link resets alone, as the request numbers start again at a fab
+       reset.
+     - bench test to be named
+   * - D4
+     - After a fab reset the PHY of channel 0 answers ``phy_link_req`` at once, and its link
+       reset falls 10 cycles after ``fab_rst_n`` rises, so it does not count and the PHY
+       resets the link again later. Channel 1's reset counts, and entry 1 takes page P with
+       physical page X. A host that took channel 0's first reset as the requested one, as its
+       rules allow, remaps P and sends the invalidation on channel 0, where it waits because
+       ``lnk0_rx_ready`` is 0. At the second reset the host discards its unacknowledged
+       records and takes every invalidation as answered, so it reuses X while writes of P
+       still leave with it. The integration notes' power-up steps still accept any link reset
+       after the fab reset ends.
+     - major
+     - Host rules stating that the actions of a requested link reset are taken at every link
+       reset while ``phy_link_req`` is 1, that an invalidation is sent on a channel only after
+       its ``phy_link_req`` has fallen, and that only invalidations sent before
+       ``phy_link_req`` rose are taken as answered. The integration notes follow the
+       interface, under which a link reset asserted when ``fab_rst_n`` rises never counts, so
+       every power-up needs a second link reset.
+     - bench test to be named
+   * - D5
+     - The PHY holds ``lrst_n0`` low for 10 us to retrain channel 0. A write on channel 1
+       misses page P, which takes entry 0, the lowest free entry, and its request waits in
+       channel 0's ring. The write and every later write of its stream wait for the retrain,
+       where before requests were fixed to channel e mod 4 they waited only for their own
+       channel. No loop forms, because responses and write acks never wait for a request, so
+       the stall ends with the retrain.
+     - minor
+     - State in the specification that a channel held in reset delays the misses of the four
+       entries that it carries. If that is not wanted, prefer a victim on the missing write's
+       own channel, which brings the lookup's channel back into the victim choice.
+     - bench test to be named
+   * - D6
+     - A replay after a nak runs with ``lnk_tx_ready`` at 1 when the host acknowledges every
+       flit sent (sequence 150, on the pins in cycle n). Flits 149 and 150, already read from
+       the ring, still leave in cycles n+2 and n+3, and the new flit 151 follows in n+4. Up to
+       three covered flits can leave in cycles n+1 to n+3 in this way. The interface says that
+       a covered flit that has not yet left is not sent, and that the next flit after an ack
+       of every flit sent is a new one.
+     - minor
+     - State for the ack, as for the nak, that flits already in the output register or the
+       skid may still leave, and that the host drops them by sequence.
+     - bench test to be named
 
 Bench plan
 ----------

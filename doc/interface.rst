@@ -252,7 +252,7 @@ number (``lnk_tx_data``, ``lclk_f``). The other ports follow.
      - one-cycle pulse for each descriptor taken from the queue
    * - ``ret_valid``, ``ret_data``
      - out
-     - 1, 86
+     - 1, 92
      - ``fab_clk``
      - return record
    * - ``ret_credit``
@@ -308,6 +308,12 @@ While neither domain is in reset, ``cfg_ack`` rises at most 16 ``cfg_clk`` cycle
 ``cfg_req``. ``cfg_ack`` is 0 while either the ``cfg_clk`` side or the ``fab_clk`` side is in
 reset. The value of ``cfg_rdata`` is not defined while ``cfg_ack`` is 0 or after a write.
 
+From the fourth ``cfg_clk`` rising edge after ``fab_rst_n`` falls, ``cfg_ack`` is 0 until it
+answers a request performed after the fab reset. A request that ``cfg_ack`` answers before
+that edge was performed before the reset, and is not performed again while ``cfg_req`` is
+held. Any other request held on the port is performed after the reset, on the reset values,
+and ``cfg_ack`` rises at most 16 ``cfg_clk`` cycles after ``fab_rst_n`` rises.
+
 Flit port
 ---------
 
@@ -335,13 +341,22 @@ Acks and naks
 ``lnk_txack_*`` carries at most one ack or nak per cycle for TX flits and has no ready. An
 ack with sequence s acknowledges every flit up to and including s. A nak with sequence s asks
 for every flit from s again and acknowledges every flit before s. The first replayed flit
-is on the pins no later than 6 ``lclk`` cycles after the nak, while ``lnk_tx_ready`` stays 1.
-A nak that arrives before the replayed flit of an earlier nak rewinds again, and the bound
-counts from the later nak.
+is on the pins no later than 6 ``lclk`` cycles after the nak, while ``lnk_tx_ready`` stays 1,
+unless an ack that covers it arrives first. A nak that arrives before the replayed flit of an
+earlier nak rewinds again, and the bound counts from the later nak.
 Flits that follow the old order may leave between the nak and the replayed flit, and the
 host discards flits until the sequence it asked for arrives. A nak during a replay rewinds
 again, and repeated naks of one sequence are harmless. The host names only sequences between
 the oldest unacknowledged flit and the last flit sent.
+
+An ack that covers the flit to be sent next, after a nak, moves the partition on to the first
+flit not acknowledged, because the slots of acknowledged messages may already hold new flits.
+A covered flit that has not yet left is then not sent, and after an ack of every flit sent
+the next flit is a new one with the next new sequence. A sequence always names the same
+contents until the next link reset. When ``lrst_nN`` falls, an ack or nak that the partition
+samples at its pins no later than the second ``lclk`` edge after the fall is honoured, so
+every one on the pins before the fall is. One sampled at the third edge may be honoured, and
+later ones are ignored.
 
 ``lnk_rxack_*`` carries the partition's acks and naks for RX flits in the same form, and the
 adapter takes every one. Every good flit is covered by an ack no later than 4 ``lclk`` cycles
@@ -358,10 +373,11 @@ The host must keep these rules for the bridge to deliver every write exactly onc
   the acks of each stream in tag order.
 - It gives a write ack the status that is to be the write's ``s_axi_bresp``.
 - It answers a translation request with the request's entry, request number and page, on
-  the channel that carried the request and in the order of the requests on that channel.
-  The bridge keeps every outstanding request of an entry on one channel and counts a response
-  off only while its number is outstanding, so that a copy resent after a link reset is not
-  counted twice.
+  the channel that carried the request and in the order of the requests on that channel, and
+  keeps at most 512 flits unacknowledged on a channel. The bridge sends every request of
+  entry e on channel e mod 4 and counts a response off only when it answers the entry's
+  oldest outstanding request, so that no copy resent after a link reset is counted twice or
+  taken (specification, Responses).
 - It numbers the invalidation tags of each channel consecutively (8 bits, wrapping), keeps at
   most one invalidation unanswered on each channel, and drops a repeated invalidation done.
 - It sends an invalidation only after its tables no longer hold the old translation, so that
@@ -397,14 +413,17 @@ Tracker entry hit, picked, acknowledged and invalidated in one cycle
    lookup is queued, and that write leaves with the new translation.
 
 AW and an invalidation of one page
-   If the page's entry is valid or pending when the invalidation is taken, the write takes
-   the entry, waits, and leaves only with a translation from a request sent after the
-   invalidation. If the write's lookup allocates a new entry in the cycle in which the
-   invalidation is taken, the order is free. The invalidation either finds no entry, or
-   finds the new pending entry. It is answered at once in both cases, and the entry's
-   request is sent after the done, so the write leaves with a translation that the host gave
-   after it sent the invalidation. An entry matched by a write in either lookup stage is
-   never freed by the invalidation.
+   If the page's entry is valid, pending or fault when the invalidation is taken, the write
+   takes the entry, waits, and leaves only with a translation from a request sent after the
+   invalidation. Only a write of a fault entry that the bridge had already picked for its
+   DECERR answer when the invalidation was applied keeps DECERR. Which of the writes queued
+   at the invalidation these are is free, and every write taken after the invalidation's
+   done is on the pins leaves with the new translation. If the write's lookup allocates a new
+   entry in the cycle in which the invalidation is taken, the order is free. The invalidation
+   either finds no entry, or finds the new pending entry. It is answered at once in both
+   cases, and the entry's request is sent after the done, so the write leaves with a
+   translation that the host gave after it sent the invalidation. An entry matched by a write
+   in either lookup stage is never freed by the invalidation.
 
 Two writes to one page back to back
    The second write takes the entry of the first by forwarding from stage 2, so a page never
@@ -469,13 +488,15 @@ one reset is asserted alone.
      - while asserted
    * - ``fab_rst_n``
      - Within 5 ``fab_clk`` cycles of the reset's fall, ``s_axi_awready``, ``s_axi_wready`` and
-       ``s_axi_bvalid`` are 0. ``cfg_ack`` is 0.
+       ``s_axi_bvalid`` are 0. From the fourth ``cfg_clk`` rising edge after the fall,
+       ``cfg_ack`` is 0.
        Within 10 ``lclk`` cycles of the reset's fall, every channel's ``lnk_tx_valid``,
        ``lnk_rx_ready`` and ``lnk_rxack_valid`` are 0, and ``phy_link_req`` is 1. Writes in
        flight, records, tracker state, counters and registers are lost.
    * - ``cfg_rst_n``
-     - ``cfg_ack`` is 0 and ``cfg_req`` is ignored. The registers keep their values. A write
-       that had reached the ``fab_clk`` side may or may not take effect.
+     - From the fourth ``cfg_clk`` rising edge after the reset's fall, ``cfg_ack`` is 0 and
+       ``cfg_req`` is ignored. The registers keep their values. A write that had reached the
+       ``fab_clk`` side may or may not take effect.
    * - ``lrst_nN``
      - Within 6 ``lclk`` cycles of the reset's fall, channel N's ``lnk_tx_valid``,
        ``lnk_rx_ready`` and ``lnk_rxack_valid`` are 0 and its link inputs are ignored. A flit or
@@ -489,11 +510,13 @@ After the reset ends:
    ``s_axi_awready`` and ``s_axi_wready`` rise no later than 16 ``fab_clk`` cycles after
    ``fab_rst_n`` rises. An AW or W presented in the first cycle after the reset waits until
    ready is 1. Accepted writes wait in the bridge until the links have been reset. Every
-   ``phy_link_req`` bit stays 1 until the PHY has asserted and released ``lrst_nN`` after the
-   fab reset ended and the partition has seen both edges. If ``lrst_nN`` rises too early to be
-   seen, the bit stays 1 and the PHY resets the link again. The link then starts with
-   sequence 0 in both directions and tags from 0 on every stream. A register access held on
-   the port during the reset is performed after it, on the reset values.
+   ``phy_link_req`` bit stays 1, and the channel's link outputs stay idle, until the PHY has
+   asserted and released ``lrst_nN`` after the fab reset ended and the partition has seen
+   both edges. A link reset counts if ``lrst_nN`` falls at least 30 ``fab_clk`` cycles and 4
+   ``lclk`` cycles after ``fab_rst_n`` rises, having been high for the 4 ``lclk`` cycles before
+   its fall. One that is asserted when ``fab_rst_n`` rises, or that falls before, never counts.
+   If a link reset does not count, the bit stays 1 and the PHY resets the link again. The
+   link then starts with sequence 0 in both directions and tags from 0 on every stream.
 
 ``cfg_rst_n``
    A request held on the port in the first cycle after the reset is performed once the

@@ -316,17 +316,17 @@ select the bytes.
      - 3:0
      - 7:4
    * - request number
-     - 4
-     - 7:4
-     - 11:8
+     - 10
+     - 13:4
+     - 17:8
    * - virtual page
      - 36
-     - 43:8
-     - 47:12
+     - 49:14
+     - 53:18
    * - (zero)
      -
-     - 644:44
-     - 255:48
+     - 644:50
+     - 255:54
 
 .. list-table:: Invalidation done (``inval_done_t``, kind 3)
    :header-rows: 1
@@ -356,7 +356,7 @@ RX flits and return records
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every RX flit carries one record. Its bits [9:0] are the flit's own link sequence and bits
-[13:10] the kind. The return record ``ret_data[85:0]`` is RX flit bits [95:10], so the kind
+[13:10] the kind. The return record ``ret_data[91:0]`` is RX flit bits [101:10], so the kind
 is ``ret_data[3:0]``. The host drives the unused bits to zero, and the bridge ignores them.
 The host sends no kind other than 1, 2 and 3.
 
@@ -406,21 +406,21 @@ The host sends no kind other than 1, 2 and 3.
      - 17:14
      - 7:4
    * - request number
-     - 4
-     - 21:18
-     - 11:8
+     - 10
+     - 27:18
+     - 17:8
    * - virtual page
      - 36
-     - 57:22
-     - 47:12
+     - 63:28
+     - 53:18
    * - physical page
      - 36
-     - 93:58
-     - 83:48
+     - 99:64
+     - 89:54
    * - status (0 translated, other values fault)
      - 2
-     - 95:94
-     - 85:84
+     - 101:100
+     - 91:90
 
 .. list-table:: Invalidation (``inval_t``, kind 3)
    :header-rows: 1
@@ -613,14 +613,14 @@ Each of the 16 entries holds the fields below.
      - 3
      - free, pending, valid, blocked or fault
    * - request number
-     - 4
+     - 10
      - number of the latest translation request
    * - request waiting
      - 1
      - a request is to be sent
    * - requests outstanding
      - 4
-     - requests sent whose responses have not arrived, saturating at 0
+     - requests sent whose responses have not been counted off, 0 to 15
    * - queued
      - 10
      - writes that hold the entry and have not been picked or answered
@@ -652,7 +652,7 @@ States
        invalidation done is sent when the sent count reaches zero.
    * - fault
      - the host has answered the request with a fault. The entry's writes are answered
-       DECERR by the bridge.
+       DECERR by the bridge until an invalidation of the page is applied.
 
 Lookup and allocation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -667,28 +667,44 @@ the result issues.
 A miss allocates a free entry, a valid entry whose queued and sent counts are both zero, or
 a fault entry with no queued writes. An entry matched by a write in either stage is never
 chosen. The choice among the candidates is free. The allocated entry takes the page, enters
-state pending and asks for a translation request on the channel of the write that missed.
+state pending and asks for a translation request.
 With no candidate, stage 2 and stage 1 hold, ``lk_ready`` falls and the next write waits
 in the ingress pin registers. These are the only stalls of the lookup.
 
 Requests
 ~~~~~~~~
 
-An entry's request number and outstanding count are incremented when its request is sent
-on the descriptor bus. Both are kept when the entry is freed and allocated again, so a
-response to an old page cannot match a new request by its number. A request waits while
-the outstanding count is 15, and while an invalidation done for the same page is still
-waiting to be sent, so that the host sees the done before the request on a channel. While a
-request waits, the entry stays pending and takes no response.
+Every request of entry e is sent on channel e mod 4, so the requests of an entry share one
+ring and one link. An entry's request number and outstanding count are incremented when its
+request is sent on the descriptor bus, and the request carries the new number. Both are kept
+when the entry is freed and allocated again. A request waits while the outstanding count is
+15, and while an invalidation done for the same page is still waiting to be sent, so that
+the host sees the done before the request on a channel. While a request waits, the entry
+stays pending and takes no response.
 
 Responses
 ~~~~~~~~~
 
-A translation response is taken only when its entry is pending with no request waiting, its
-page equals the entry's page and its request number equals the entry's request number. With
-status 0 the entry becomes valid with the physical page, and otherwise it enters state
-fault. Any other response is dropped. Every response, taken or dropped, decrements the
-outstanding count of the entry it names.
+The host answers the requests of a channel in their order, so the first response to arrive
+with a number answers the oldest outstanding request of its entry. A response is counted off
+only when its entry has a request outstanding and its number is that of the oldest one, the
+request number minus the outstanding count plus one (modulo 1024). The outstanding count is
+then decremented. Any other response is a copy of one already counted off and is dropped
+with no effect.
+
+A counted response is taken only when its number also equals the entry's request number, so
+that it answers the newest request, the entry is pending with no request waiting and its
+page equals the entry's page. With status 0 the entry becomes valid with the physical page,
+and otherwise it enters state fault. Any other counted response is dropped.
+
+Copies come from link resets, and the 10-bit number keeps every copy from matching. The host
+answers a request, or a resent copy of it, only while the request is in the ring, so the
+entry has then sent at most 63 newer requests, all in the same ring. After a link reset the
+host resends at most its 512 unacknowledged flits (interface, host rules), so a copy arrives
+after at most 511 records that followed it at the host. When a copy of the response to
+request n arrives, the oldest outstanding number therefore lies between n + 1 and n + 575,
+and never equals n modulo 1024. The bound rests only on the state at the copy's arrival, so
+it holds over any number of link resets in a row.
 
 A write ack decrements the sent count of its entry (``ack_valid``, ``ack_entry``). A write
 that the bridge answers itself decrements the queued count (``ans_valid``, ``ans_entry``).
@@ -717,8 +733,13 @@ tag advances, and the action depends on the entry that holds the page.
        after the done. Responses are dropped until the new request has been sent, and then
        match only its number, so the response already on its way is dropped.
    * - fault
-     - answered at once. The entry is freed when its queued writes have been answered (at
-       once if it has none), but not while a write in either lookup stage has matched it.
+     - answered at once. The entry leaves state fault in the cycle in which the invalidation
+       is applied. It becomes pending and asks for a new request, sent after the done, if its
+       queued count is not zero or a write in either lookup stage has matched it, and is
+       freed otherwise. A write that the distributor picked for its DECERR answer in that
+       cycle or earlier keeps the answer. The answer reaches the queued count two cycles after
+       the pick, so the count still holds the writes picked in that cycle and the one before.
+       Every other write of the entry leaves with the new request's translation.
    * - valid
      - the entry becomes blocked and records the tag for the channel
    * - blocked
@@ -827,9 +848,16 @@ to and including s. Ring slots are freed only at message boundaries, so a write'
 slots are freed when its last flit is acknowledged. A nak with sequence s acknowledges every
 flit before s and rewinds the send pointer to the flit that carried s. The first replayed
 flit is on the pins no later than 6 ``lclk`` cycles after the nak was on the pins, while
-``lnk_tx_ready`` stays 1. Flits already in the output register or the skid may still leave
+``lnk_tx_ready`` stays 1, unless an ack covers it meanwhile (below). Flits already in the output register or the skid may still leave
 before it. A nak during a replay rewinds again. A nak with the ring full rewinds in the same
 way, and the packer stays stopped until an ack frees slots.
+
+An ack that covers the flit at the send point, which happens only after a rewind, moves the
+send point and its sequence on to the first flit not acknowledged. It is checked in the cycle
+after the ack's input register and applied in the next, like a rewind, and the ring read and
+the skid are emptied in the same way. The freed slots behind it may already hold new flits,
+so a flit's sequence always names its contents, and after an ack of every flit sent the next
+flit is a new one with the next new sequence.
 
 The host naks every flit that it finds bad, not only the first of a gap, because the bad
 flit may be the replayed one. Repeated rewinds to one sequence are harmless. An ack or nak
@@ -861,6 +889,16 @@ link ack was lost in the reset, so the host also drops a repeated invalidation d
 partition drops write acks that its windows show as already acknowledged, and the tracker
 drops stale translation responses by their request numbers and repeated invalidations by
 their tags.
+
+The acks taken before the reset are honoured whatever the release of acknowledged slots has
+reached. An ack or nak is taken while its input register is not yet in reset, so one that the
+pin register samples no later than the second ``lclk`` edge after ``lrst_n`` falls is
+honoured, one sampled at the third edge may be, and later ones are ignored. Every ack on the
+pins before the fall is thus honoured. Through the reset the transmitter keeps its acknowledged
+count and goes on releasing one message per cycle. Each cycle it finds the header of the
+message that holds the first flit not acknowledged, from the write headers recorded when the
+flits were first read, and numbers that header 0. The wholly acknowledged flits before it
+count as sent and acknowledged until the release frees them.
 
 Return path and back-pressure
 -----------------------------
@@ -904,8 +942,11 @@ The tracker model (``model/wtb_tracker.m``) runs the lookup pipeline cycle by cy
 page, physical page, state, request number, queued and sent counts of every entry, the
 forwarding from stage 2 to stage 1, the victim choice, the distributor's pick one cycle
 ahead of the count update, and invalidations and responses in the same cycle as lookups and
-picks. It checks one entry per page, the translation of every write and freedom from
-deadlock.
+picks. Its host sends the first response again at any later cycle until the entry has sent
+three newer requests, which is the bound of Responses with numbers modulo 4. It checks one
+entry per page, the translation of every write, that no write is answered DECERR after the
+done of an invalidation of its page, that every request is counted off once by its first
+response and no copy is counted or taken, and freedom from deadlock.
 
 .. list-table:: Results of ``make model`` (2 threads)
    :header-rows: 1
@@ -919,21 +960,23 @@ deadlock.
    * - ``wtb_link``
      - 1 entry, 2 pages, 2 streams, 3 writes, 2 invalidations with at most one unanswered,
        1 link reset, 1 bad TX flit, 1 lost RX flit, no translation fault
-     - 19,054,353
-     - 121 s
+     - 18,879,705
+     - 139 s
      - no error
    * - ``wtb_tracker``
      - 2 entries, 3 pages, 2 streams with lists of 2, 3 writes, 2 invalidations, 1
-       translation fault
-     - 1,180,823
-     - 47 s
+       translation fault, 1 response copy
+     - 3,916,620
+     - 183 s
      - no error
 
-The message model is cut down to one entry to stay under five minutes. Runs of it outside
-``make model`` with two entries (53,636,982 states, 527 s) and with one translation fault
-(19,370,430 states, 249 s) found no error. A run with all the link faults and a translation
-fault together did not finish in 600 s. A copy of the tracker model without the rule of M4
-below fails, and each counterexample below is a failure of a model before its fix.
+The message model is cut down to one entry to stay under five minutes. Its runs outside
+``make model`` with two entries and with one translation fault found no error under the
+earlier response rule and have not been repeated under the present one. A run with all the
+link faults and a translation fault together did not finish in 600 s. Copies of the tracker
+model without the rule of M4 below, with a fault entry kept after its invalidation, or with
+every response counted off while a request is outstanding, fail. Each counterexample below
+is a failure of a model before its fix.
 
 The models leave out the following.
 
@@ -989,14 +1032,6 @@ the design review.
      - Stage 2 took as its victim the entry that the invalidation of the same cycle blocked,
        so a done was later sent for the wrong page.
      - An entry matched by the same cycle's invalidation is not a victim.
-
-One weakness is open and lies outside the bounds of the models. A copy of a translation
-response that the host resends after a link reset is counted off like the first copy, so the
-outstanding count of an entry can fall below the number of responses still on their way. The
-hold-back at 15 outstanding then no longer keeps a request number from being reused while an
-older response with that number can arrive, and such a response for the same page would be
-taken. Runs with request numbers modulo 2 and one or two link resets found no error, and no
-rule against it has been model-checked.
 
 Clocking
 --------
@@ -1188,12 +1223,35 @@ through two register stages placed near it, so that all four partitions leave re
 same cycle. The partition registers ``fab_rst`` at its pin like every other input.
 
 The ring pointers and the return FIFO pointers are reset only after a fab reset, and both
-sides reset together by a handshake. After ``fab_rst`` the fabric side raises ``link_req``
-and holds the link side in reset through a synchronizer. When ``lrst_n`` is asserted, the
-link side resets its pointers and reports this through a synchronizer, and the fabric side
-then resets its own. ``link_req`` falls, and the partition starts packing and forwarding,
-once the link side has left the link reset. Until then ``dsc_credit`` is 0, and tracker
-messages wait in the descriptor queue.
+sides reset together by a handshake. From ``fab_rst`` the fabric side raises ``link_req`` and
+a hold level that keeps the link side in reset through a synchronizer, and holds both until
+the handshake ends. Its request to the link side is 0 through the fab reset and for 24 cycles
+after it, at least 27 cycles (25.5 ns) in all. That is longer than the 8 ``lclk_h`` cycles
+(16 ns) for which the muxed link clock can stop plus two ``lclk_h`` cycles, so the link side
+always samples the request low and forgets any earlier request. The request then rises. The
+link side counts only a link reset that it sees begin while it sees the request. It must see
+``lrst_n`` released and then asserted, so a link reset that was asserted when the fab reset
+ended, or that began before, does not count. At that fall the link side resets its pointers
+and reports this through a synchronizer, and the fabric side then resets its own and lowers
+the request. ``link_req`` and the hold fall, and the partition starts packing and
+forwarding, once the link side has released its pointers and has seen ``lrst_n`` released.
+Until then ``dsc_credit`` is 0, and tracker messages wait in the descriptor queue.
+
+The request rises no later than 30 ``fab_clk`` cycles after ``fab_rst_n`` rises, six of
+them in the top's synchronizer, its two stages and the partition's pin register, and 24 in
+the handshake. With two ``lclk`` edges in the request's synchronizer and two in the reset
+synchronizer, a link reset counts if ``lrst_n`` falls at least 30 ``fab_clk`` cycles and 4
+``lclk`` cycles after ``fab_rst_n`` rises and was high for the 4 ``lclk`` cycles before its
+fall.
+
+The register front end also takes a fab reset by a handshake, since a reset shorter than a
+``cfg_clk`` period can fall between two ``cfg_clk`` edges. With ``fab_rst`` the fabric side
+raises a reset level, and holds it until the ``cfg_clk`` side reports through a synchronizer
+that it has seen it, and the request has fallen. While the ``cfg_clk`` side sees the level,
+its request and ``cfg_ack`` are held at 0, and while the level is 1 no access starts. A
+request that is still held on the port is then raised again, so the read data register is
+never written while the ``cfg_clk`` side can take it. The front end keeps through the fab
+reset whether the held request was answered, and does not raise an answered one again.
 
 Crossings
 ---------
@@ -1236,7 +1294,9 @@ changes by at most one bit per source clock edge.
      - Closed Loop aka Handshaking, Mux-recirculation
    * - register acknowledge and read data
      - ``fab_clk``, ``cfg_clk``
-     - four-phase acknowledge, read data held and qualified
+     - four-phase acknowledge, read data held and qualified. An access writes the read data
+       only after the ``cfg_clk`` side has lowered the previous request, also across a fab
+       reset.
      - Closed Loop aka Handshaking
    * - ``phy_rate_half``
      - PHY, ``lclk_f`` and ``lclk_h``
@@ -1250,22 +1310,28 @@ changes by at most one bit per source clock edge.
      - pin, own domain
      - reset synchronizer
      - Synchronising resets and IOs
-   * - link side in reset
+   * - link side resetting its pointers, link side in reset
      - ``lclk``, ``fab_clk``
-     - two-flop synchronizer, level held for the handshake
+     - two-flop synchronizer each, levels held for the handshake
      - Multi-Flop Synchroniser
-   * - fabric side in reset
+   * - fabric side hold, request for a link reset
      - ``fab_clk``, ``lclk``
-     - two-flop synchronizer
-     - Multi-Flop Synchroniser
+     - two-flop synchronizer each. The hold is held from the fab reset to the end of the
+       handshake, and the request is low for at least 27 cycles after a fab reset and then
+       held until the link side reports its pointers in reset.
+     - Closed Loop aka Handshaking
    * - ``lrst_nN``, ``phy_rate_ack``, ``phy_link_req`` for LINK
      - pin, ``fab_clk``
      - two-flop synchronizer on quasi-static levels
      - Multi-Flop Synchroniser
-   * - fabric side in reset for ``cfg_ack``
+   * - fabric side in reset, for the register front end
      - ``fab_clk``, ``cfg_clk``
+     - level held until the return below shows it seen, two-flop synchronizer
+     - Closed Loop aka Handshaking
+   * - fab reset seen by the register front end
+     - ``cfg_clk``, ``fab_clk``
      - two-flop synchronizer
-     - Multi-Flop Synchroniser
+     - Closed Loop aka Handshaking
 
 ``rate_ack`` and ``link_req`` leave the partition as asynchronous levels, which the PHY
 synchronizes.

@@ -77,7 +77,6 @@ type
     queued: queued_t;
     sent: queued_t;
     invtag: invtag_t;
-    release: boolean;
   end;
 
   host_inval_t: record
@@ -104,10 +103,11 @@ var
   answer_tag: invtag_t;
   answer_now: boolean;
 
-  -- replay ring, oldest message first
+  -- replay ring, oldest message first; the send point and the flits ever sent
   ring: array [0..RING-1] of flit_t;
   ring_used: fill_t;
   ring_sent: fill_t;
+  ring_high: fill_t;
   ring_acked: fill_t;
   ring_base: seq_t;
 
@@ -191,6 +191,7 @@ begin
     end;
     ring_used := ring_used - n;
     ring_sent := ring_sent - n;
+    ring_high := ring_high - n;
     ring_acked := ring_acked - n;
     ring_base := seq_add(ring_base, n);
   end;
@@ -268,7 +269,6 @@ begin
   undefine entries[e].phys_page;
   undefine entries[e].phys_version;
   undefine entries[e].invtag;
-  entries[e].release := false;
   entries[e].request := false;
 end;
 
@@ -334,7 +334,8 @@ begin
         if entries[e].queued = 0 then
           entry_free(e);
         else
-          entries[e].release := true;
+          entries[e].state := PENDING;
+          entries[e].request := true;
         end;
       else
         error "invalidation taken for a blocked entry";
@@ -348,9 +349,14 @@ var
   e: entry_t;
 begin
   e := f.entry;
-  if entries[e].outstanding > 0 then
-    entries[e].outstanding := entries[e].outstanding - 1;
+  -- counted off only as the answer to the oldest outstanding request, taken only for the newest
+  if entries[e].outstanding = 0 then
+    return;
   end;
+  if (f.number + entries[e].outstanding - 1) % NUMBERS != entries[e].number then
+    return;
+  end;
+  entries[e].outstanding := entries[e].outstanding - 1;
   if entries[e].state = PENDING & !entries[e].request then
     if entries[e].page = f.page & entries[e].number = f.number then
       if f.fault then
@@ -550,6 +556,7 @@ begin
   undefine ring;
   ring_used := 0;
   ring_sent := 0;
+  ring_high := 0;
   ring_acked := 0;
   ring_base := 0;
   rx_expected := 0;
@@ -673,9 +680,6 @@ ruleset s: stream_t do
     responded[s] := responded[s] + 1;
     undefine write_page[s][i];
     undefine write_entry[s][i];
-    if entries[e].release & entries[e].queued = 0 then
-      entry_free(e);
-    end;
   end;
 end;
 
@@ -750,6 +754,9 @@ ruleset bad: boolean do
   begin
     host_wire_push(ring[ring_sent], bad);
     ring_sent := ring_sent + 1;
+    if ring_sent > ring_high then
+      ring_high := ring_sent;
+    end;
     if bad then
       errors_left := errors_left - 1;
     end;
@@ -777,14 +784,15 @@ begin
   else
     k := seq_diff(seq_add(a.seq, 1), ring_base);
   end;
-  assert k <= ring_sent "ack or nak of a flit not sent";
+  assert k <= ring_high "ack or nak of a flit not sent";
   if k > ring_acked then
     ring_acked := k;
   end;
-  ring_free();
-  if a.nak then
+  -- a nak rewinds, and an ack that passes the send point moves it on before the slots are freed
+  if a.nak | ring_sent < ring_acked then
     ring_sent := ring_acked;
   end;
+  ring_free();
 end;
 
 -- host link receiver
@@ -951,6 +959,7 @@ rule "link reset"
 begin
   resets_left := resets_left - 1;
   ring_sent := 0;
+  ring_high := 0;
   ring_acked := 0;
   ring_base := 0;
   rx_expected := 0;
@@ -990,3 +999,5 @@ invariant "sent count matches the writes in flight"
     entries[e].sent = in_flight(e)
   end;
 
+invariant "the send point lies between the acknowledged flits and the flits held"
+  ring_acked <= ring_sent & ring_sent <= ring_high & ring_high <= ring_used;

@@ -9,6 +9,7 @@ const
   VERSIONS: 3;
   LINK: 2;
   FAULTS: 1;
+  COPIES: 1;
 
 type
   entry_t: scalarset(ENTRIES);
@@ -22,6 +23,7 @@ type
   version_t: 0..VERSIONS-1;
   link_fill_t: 0..LINK;
   budget_t: 0..FAULTS;
+  copies_t: 0..COPIES;
 
   state_t: enum { FREE, PENDING, VALID, BLOCKED, FAULT };
   kind_t: enum { XLATE_REQ, INVAL_DONE };
@@ -36,7 +38,6 @@ type
     queued: count_t;
     sent: count_t;
     invtag: invtag_t;
-    release: boolean;
   end;
 
   write_t: record
@@ -58,6 +59,7 @@ type
     page: page_t;
     phys_version: version_t;
     fault: boolean;
+    copy: boolean;
   end;
 
 var
@@ -119,6 +121,9 @@ var
   sent_writes: array [stream_t] of array [0..WRITES-1] of entry_t;
   sent_count: array [stream_t] of count_t;
   faults_left: budget_t;
+  copy_valid: boolean;
+  copy: response_t;
+  copies_left: copies_t;
 
 function holds(e: entry_t; p: page_t): boolean;
 begin
@@ -204,7 +209,6 @@ begin
   undefine r.page;
   undefine r.phys_version;
   undefine r.invtag;
-  r.release := false;
   r.request := false;
 end;
 
@@ -212,7 +216,7 @@ function quiet(): boolean;
 begin
   if accepted < WRITES | lk_valid | s1_valid | s2_valid | msg_valid | pick_valid | ans_valid
      | rsp_valid | inv_valid | ack_valid | answer_now | host_open
-     | to_host_count > 0 | responses_count > 0 then
+     | to_host_count > 0 | responses_count > 0 | copy_valid then
     return false;
   end;
   for s: stream_t do
@@ -285,6 +289,9 @@ begin
   undefine host_page;
   host_next_invtag := 0;
   faults_left := FAULTS;
+  copy_valid := false;
+  undefine copy;
+  copies_left := COPIES;
 end;
 
 startstate
@@ -377,7 +384,13 @@ ruleset victim: entry_t; pick: boolean; pick_stream: stream_t; chosen: entry_t d
               answer_now := true;
               answer_page := inv_page;
               answer_tag := inv_tag;
-              next[e].release := true;
+              undefine next[e].phys_version;
+              if next[e].queued > 0 | matched(e) then
+                next[e].state := PENDING;
+                next[e].request := true;
+              else
+                entry_free(next[e]);
+              end;
             end;
           end;
         end;
@@ -387,19 +400,23 @@ ruleset victim: entry_t; pick: boolean; pick_stream: stream_t; chosen: entry_t d
       undefine inv_tag;
     end;
 
-    -- translation response, dropped if an invalidation of its pending entry came this cycle
+    -- translation response, counted off only as the answer to the oldest outstanding
+    -- request, taken only for the newest, and dropped if an invalidation of its pending
+    -- entry came this cycle
     if rsp_valid then
-      if next[rsp.entry].outstanding > 0 then
+      if entries[rsp.entry].outstanding > 0
+         & (rsp.number + entries[rsp.entry].outstanding - 1) % NUMBERS = entries[rsp.entry].number then
+        assert !rsp.copy "a copy of a response counted off";
         next[rsp.entry].outstanding := next[rsp.entry].outstanding - 1;
-      end;
-      if entries[rsp.entry].state = PENDING & !next[rsp.entry].request
-         & entries[rsp.entry].page = rsp.page & entries[rsp.entry].number = rsp.number
-         & next[rsp.entry].state = PENDING then
-        if rsp.fault then
-          next[rsp.entry].state := FAULT;
-        else
-          next[rsp.entry].state := VALID;
+        if entries[rsp.entry].state = PENDING & !next[rsp.entry].request
+           & entries[rsp.entry].page = rsp.page & entries[rsp.entry].number = rsp.number
+           & next[rsp.entry].state = PENDING then
           next[rsp.entry].phys_version := rsp.phys_version;
+          if rsp.fault then
+            next[rsp.entry].state := FAULT;
+          else
+            next[rsp.entry].state := VALID;
+          end;
         end;
       end;
     end;
@@ -451,12 +468,12 @@ ruleset victim: entry_t; pick: boolean; pick_stream: stream_t; chosen: entry_t d
       next[chosen].request := false;
       msg.number := next[chosen].number;
       msg.page := entries[chosen].page;
-    end;
-
-    -- release of fault entries
-    for e: entry_t do
-      if next[e].state = FAULT & next[e].release & next[e].queued = 0 & !matched(e) then
-        entry_free(next[e]);
+      -- the specification's bound: no copy arrives once its entry has sent this many newer requests
+      if copy_valid then
+        if copy.entry = chosen & (next[chosen].number + NUMBERS - copy.number) % NUMBERS = NUMBERS - 1 then
+          copy_valid := false;
+          undefine copy;
+        end;
       end;
     end;
 
@@ -479,6 +496,8 @@ ruleset victim: entry_t; pick: boolean; pick_stream: stream_t; chosen: entry_t d
         sent_count[pick_stream] := sent_count[pick_stream] + 1;
         moved := true;
       elsif entries[head.entry].state = FAULT & unacked[pick_stream] = 0 then
+        assert entries[head.entry].page = head.page "write answered on another page's entry";
+        assert entries[head.entry].phys_version = host_version[head.page] "write answered with a revoked fault";
         ans_valid := true;
         ans_entry := head.entry;
         moved := true;
@@ -581,6 +600,7 @@ begin
     responses[responses_count].page := m.page;
     responses[responses_count].phys_version := host_version[m.page];
     responses[responses_count].fault := false;
+    responses[responses_count].copy := false;
     responses_count := responses_count + 1;
   else
     assert host_open & m.page = host_page & m.invtag + 1 = host_next_invtag "unexpected invalidation done";
@@ -597,7 +617,9 @@ begin
   responses[responses_count].entry := to_host[0].entry;
   responses[responses_count].number := to_host[0].number;
   responses[responses_count].page := to_host[0].page;
+  responses[responses_count].phys_version := host_version[to_host[0].page];
   responses[responses_count].fault := true;
+  responses[responses_count].copy := false;
   responses_count := responses_count + 1;
   faults_left := faults_left - 1;
   for i: 0..LINK-1 do
@@ -610,12 +632,20 @@ begin
   to_host_count := to_host_count - 1;
 end;
 
+-- the host sends the first response again after a link reset, at any later time within the
+-- bound
 rule "response presented"
   responses_count > 0 & !rsp_valid
 ==>
 begin
   rsp := responses[0];
   rsp_valid := true;
+  if !copy_valid & copies_left > 0 then
+    copy := responses[0];
+    copy.copy := true;
+    copy_valid := true;
+    copies_left := copies_left - 1;
+  end;
   for i: 0..LINK-1 do
     if i + 1 < LINK then
       responses[i] := responses[i + 1];
@@ -624,6 +654,16 @@ begin
     end;
   end;
   responses_count := responses_count - 1;
+end;
+
+rule "response copy presented"
+  copy_valid & !rsp_valid
+==>
+begin
+  rsp := copy;
+  rsp_valid := true;
+  copy_valid := false;
+  undefine copy;
 end;
 
 ruleset p: page_t do
@@ -681,4 +721,16 @@ invariant "stage 2 match names its page"
 invariant "sent count matches the writes in flight"
   forall e: entry_t do
     entries[e].sent + (pick_valid & pick_entry = e ? 1 : 0) = in_flight[e] + (ack_valid & ack_entry = e ? 1 : 0)
+  end;
+
+-- every request is counted off exactly once, by its first response
+invariant "outstanding count matches the requests unanswered"
+  forall e: entry_t do
+    entries[e].outstanding =
+      (msg_valid & msg.kind = XLATE_REQ & msg.entry = e ? 1 : 0)
+      + (to_host_count > 0 & to_host[0].kind = XLATE_REQ & to_host[0].entry = e ? 1 : 0)
+      + (to_host_count > 1 & to_host[1].kind = XLATE_REQ & to_host[1].entry = e ? 1 : 0)
+      + (responses_count > 0 & responses[0].entry = e ? 1 : 0)
+      + (responses_count > 1 & responses[1].entry = e ? 1 : 0)
+      + (rsp_valid & !rsp.copy & rsp.entry = e ? 1 : 0)
   end;

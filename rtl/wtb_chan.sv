@@ -38,6 +38,12 @@ module wtb_chan import wtb_pkg::*; (
 
   localparam int FREE_BITS = $clog2(RET_FIFO_DEPTH) + 1;
 
+  // The request to the link side stays low for this many cycles after a fab reset, so that
+  // it is low for longer than the muxed link clock can stop and the link side forgets any
+  // request of before the reset.
+  localparam int CLEAR_CYCLES = 24;
+  localparam int CLEAR_BITS = $clog2(CLEAR_CYCLES);
+
   logic fab_clock;
   logic switched_clock;
   logic link_clock;
@@ -49,15 +55,19 @@ module wtb_chan import wtb_pkg::*; (
   logic                ret_credit_q;
   logic [9:0]          set_window_q;
 
-  logic link_request;
-  logic link_release;
-  logic ring_reset_seen;
-  logic link_reset_seen;
-  logic fab_ring_reset;
-  logic run;
+  logic                   link_hold;
+  logic                   link_request;
+  logic                   link_release;
+  logic [CLEAR_BITS-1:0]  clear_count;
+  logic                   ring_reset_seen;
+  logic                   link_reset_seen;
+  logic                   fab_ring_reset;
+  logic                   run;
 
   logic link_rst;
+  logic hold_seen;
   logic request_seen;
+  logic link_armed;
   logic link_ring_reset;
   logic link_in_reset;
   logic link_reset;
@@ -122,26 +132,38 @@ module wtb_chan import wtb_pkg::*; (
     set_window_q <= set_window;
   end
 
-  // After a fab reset the ring and return FIFO pointers are kept until the link side
-  // reports that it holds its own pointers in reset, then both sides start from zero.
+  // After a fab reset the link layer is held idle, and the ring and return FIFO pointers
+  // are kept until the link side reports that it holds its own in reset for a link reset
+  // that began after the fab reset ended. Both sides then start from zero.
   always_ff @(posedge fab_clock) begin
     if (fab_reset) begin
-      link_request <= 1'b1;
+      link_hold <= 1'b1;
+      link_request <= 1'b0;
       link_release <= 1'b0;
+      clear_count <= '0;
       link_req <= 1'b1;
     end else if (link_request) begin
       if (ring_reset_seen) begin
         link_request <= 1'b0;
         link_release <= 1'b1;
       end
-    end else if (link_release & ~ring_reset_seen & ~link_reset_seen) begin
-      link_release <= 1'b0;
-      link_req <= 1'b0;
+    end else if (link_release) begin
+      if (~ring_reset_seen & ~link_reset_seen) begin
+        link_release <= 1'b0;
+        link_hold <= 1'b0;
+        link_req <= 1'b0;
+      end
+    end else if (link_hold) begin
+      if (clear_count != CLEAR_BITS'(CLEAR_CYCLES - 1)) begin
+        clear_count <= clear_count + 1'b1;
+      end else if (~ring_reset_seen) begin
+        link_request <= 1'b1;
+      end
     end
   end
 
   assign fab_ring_reset = link_request & ring_reset_seen;
-  assign run = ~link_request & ~link_release;
+  assign run = ~link_hold;
 
   wtb_sync u_ring_reset_sync (
     .clk      (fab_clock),
@@ -164,6 +186,13 @@ module wtb_chan import wtb_pkg::*; (
     .rst_out  (link_rst)
   );
 
+  wtb_sync u_hold_sync (
+    .clk      (link_clock),
+    .rst      (1'b0),
+    .data_in  (link_hold),
+    .data_out (hold_seen)
+  );
+
   wtb_sync u_request_sync (
     .clk      (link_clock),
     .rst      (1'b0),
@@ -171,11 +200,14 @@ module wtb_chan import wtb_pkg::*; (
     .data_out (request_seen)
   );
 
-  // The ring pointers are reset only by a link reset that the fab side has asked for.
+  // The ring pointers are reset only by a link reset that the fab side has asked for, and
+  // only at a fall of the link reset seen after the request, with the link out of reset in
+  // between.
   always_ff @(posedge link_clock) begin
-    link_ring_reset <= request_seen & (link_rst | link_ring_reset);
+    link_armed <= request_seen & (link_armed | ~link_rst);
+    link_ring_reset <= request_seen & (link_ring_reset | (link_armed & link_rst));
     link_in_reset <= link_rst;
-    link_reset <= link_rst | request_seen;
+    link_reset <= link_rst | hold_seen;
   end
 
   // descriptors

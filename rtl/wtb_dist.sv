@@ -16,7 +16,7 @@ module wtb_dist import wtb_pkg::*; (
   input  logic                     msg_valid,
   input  logic [1:0]               msg_kind,
   input  logic [1:0]               msg_channel,
-  input  logic [43:0]              msg_hdr,
+  input  logic [$bits(xlate_req_t)-1:0] msg_hdr,
 
   input  logic [511:0]             rd_data,
   input  logic [63:0]              rd_strb,

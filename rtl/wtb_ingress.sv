@@ -29,7 +29,6 @@ module wtb_ingress
 
   output logic                     lk_valid,
   output logic [PAGE_BITS-1:0]     lk_page,
-  output logic [1:0]               lk_channel,
 
   output logic                     wr_valid,
   output logic [LINE_BITS-1:0]     wr_line,
@@ -358,7 +357,6 @@ module wtb_ingress
   assign w_take = write_fire | drop_beat | unsupported_fire;
 
   assign lk_page = aw_page;
-  assign lk_channel = hashed_id[1:0];
 
   // buffer write
   assign wr_valid = write_fire;

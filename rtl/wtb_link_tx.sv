@@ -20,6 +20,8 @@ module wtb_link_tx import wtb_pkg::*; (
   // registers hold anything until the reset synchronizers have passed the reset on.
   bit checks_armed = 1'b0;
   always @(posedge clock) if (reset) checks_armed <= 1'b1;
+  bit ring_checks_armed = 1'b0;
+  always @(posedge clock) if (ring_reset) ring_checks_armed <= 1'b1;
 
   localparam int SLOTS = 64;
 
@@ -47,6 +49,17 @@ module wtb_link_tx import wtb_pkg::*; (
   logic [RING_PTR_BITS-1:0] release_length;
   logic                     release_step;
   logic [RING_PTR_BITS-1:0] released;
+
+  logic [RING_PTR_BITS-1:0] acked_slot;
+  logic [5:0]               previous_slot;
+  logic [5:0]               second_slot;
+  logic [RING_PTR_BITS-1:0] restart_back;
+  logic [RING_PTR_BITS-1:0] restart_pointer;
+  logic [RING_PTR_BITS-1:0] restart_count;
+
+  logic [RING_PTR_BITS-1:0] acked_next;
+  logic [RING_PTR_BITS-1:0] send_offset;
+  logic                     skip_taken;
 
   logic                     rewind;
   logic [RING_PTR_BITS-1:0] rewind_pointer;
@@ -82,14 +95,32 @@ module wtb_link_tx import wtb_pkg::*; (
   // the next one. A nak acknowledges every flit before its sequence.
   assign offset = txack_seq_q[RING_PTR_BITS-1:0] - release_index;
   assign in_range = txack_nak_q ? (offset <= sent_count) : (offset < sent_count);
-  assign nak_taken = txack_valid_q & txack_nak_q & in_range;
+  assign nak_taken = ~reset & txack_valid_q & txack_nak_q & in_range;
   assign acked_new = txack_nak_q ? offset : offset + 1'b1;
-  assign ack_advance = txack_valid_q & in_range & (acked_new > acked_count);
+  assign ack_advance = ~reset & txack_valid_q & in_range & (acked_new > acked_count);
 
-  // slots are released a whole message at a time
+  // Slots are released a whole message at a time. The release goes on through a link
+  // reset, so that every acknowledged message is freed whatever the reset interrupts.
   assign release_length = write_start[release_pointer[5:0]] ? RING_PTR_BITS'(3) : RING_PTR_BITS'(1);
-  assign release_step = ~reset & (acked_count >= release_length);
+  assign release_step = ~ring_reset & (acked_count >= release_length);
   assign released = release_step ? release_length : '0;
+
+  // restart point, the header of the message that holds the first flit not acknowledged
+  assign acked_slot = release_pointer + acked_count;
+  assign previous_slot = acked_slot[5:0] - 6'd1;
+  assign second_slot = acked_slot[5:0] - 6'd2;
+
+  always_comb begin
+    restart_back = '0;
+    if (acked_count >= RING_PTR_BITS'(1) && write_start[previous_slot]) begin
+      restart_back = RING_PTR_BITS'(1);
+    end else if (acked_count >= RING_PTR_BITS'(2) && write_start[second_slot]) begin
+      restart_back = RING_PTR_BITS'(2);
+    end
+  end
+
+  assign restart_pointer = acked_slot - restart_back;
+  assign restart_count = acked_count - released - restart_back;
 
   always_ff @(posedge clock) begin
     if (ring_reset) begin
@@ -99,24 +130,37 @@ module wtb_link_tx import wtb_pkg::*; (
     end
   end
 
+  // A link reset numbers the restart point 0, so the wholly acknowledged flits before it
+  // count as sent and acknowledged until they are released.
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (ring_reset) begin
       release_index <= '0;
       sent_count <= '0;
       acked_count <= '0;
+    end else if (reset) begin
+      release_index <= '0 - restart_count;
+      sent_count <= restart_count;
+      acked_count <= restart_count;
     end else begin
       release_index <= release_index + released;
       sent_count <= sent_count + RING_PTR_BITS'(out_new) - released;
-      acked_count <= (ack_advance ? acked_new : acked_count) - released;
+      acked_count <= acked_next - released;
     end
   end
 
-  // A nak is checked in the cycle after its input register and applied in the next.
+  // An ack that passes the send point, after a rewind, moves the send point on to the first
+  // flit not acknowledged, since the slots behind it may be freed before the replay reads them.
+  assign acked_next = ack_advance ? acked_new : acked_count;
+  assign send_offset = send_seq[RING_PTR_BITS-1:0] - release_index;
+  assign skip_taken = ~reset & ~rewind & (send_offset < acked_next);
+
+  // A nak, or an ack that passes the send point, is checked in the cycle after its input
+  // register and applied in the next.
   always_ff @(posedge clock) begin
     if (reset) begin
       rewind <= 1'b0;
     end else begin
-      rewind <= nak_taken;
+      rewind <= nak_taken | skip_taken;
     end
   end
 
@@ -124,10 +168,13 @@ module wtb_link_tx import wtb_pkg::*; (
     if (nak_taken) begin
       rewind_pointer <= release_pointer + offset;
       rewind_seq <= txack_seq_q;
+    end else if (skip_taken) begin
+      rewind_pointer <= release_pointer + acked_next;
+      rewind_seq <= send_seq + SEQ_BITS'(acked_next - send_offset);
     end
   end
 
-  // send pointer, restarted at the oldest message by a link reset
+  // send pointer, restarted at the oldest message not wholly acknowledged by a link reset
   assign available = send_pointer != written_pointer;
   assign room = (3'(skid_count) + 3'(read_valid)) <= (3'd1 + 3'(send_out));
   assign issue = available & room;
@@ -136,7 +183,7 @@ module wtb_link_tx import wtb_pkg::*; (
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      send_pointer <= release_pointer;
+      send_pointer <= restart_pointer;
       send_seq <= '0;
     end else if (rewind) begin
       send_pointer <= rewind_pointer;
@@ -169,7 +216,7 @@ module wtb_link_tx import wtb_pkg::*; (
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      frontier <= release_pointer;
+      frontier <= restart_pointer;
       frame_remaining <= 2'd0;
     end else if (frame_new) begin
       frontier <= frontier + 1'b1;
@@ -236,8 +283,17 @@ module wtb_link_tx import wtb_pkg::*; (
   // acks and naks of sent flits only
   assert property (@(posedge clock) disable iff (reset || !checks_armed) !(txack_valid_q && !in_range));
 
-  // A nak in the input register puts its flit on the pins five cycles later, provided the
-  // flit is in the ring and the registered ready is high.
+  // every ring read is of a slot that the ring still holds
+  assert property (@(posedge clock) disable iff (reset || !ring_checks_armed)
+    !(issue && !rewind
+      && (RING_PTR_BITS'(send_pointer - release_pointer) >= RING_PTR_BITS'(written_pointer - release_pointer))));
+
+  // the release never passes the restart point of a link reset
+  assert property (@(posedge clock) disable iff (ring_reset || !ring_checks_armed)
+    !(reset && (restart_back + released > acked_count)));
+
+  // A rewind puts the flit that it names on the pins four cycles later, provided the flit is
+  // in the ring and the registered ready is high.
   assert property (@(posedge clock) disable iff (!checks_armed)
     !($past(rewind, 4) && !$past(rewind, 3) && !$past(rewind, 2) && !$past(rewind, 1)
       && $past(available, 3) && $past(ready_q, 1)

@@ -21,7 +21,8 @@ package wtb_pkg;
   // translation tracker
   localparam int ENTRIES = 16;
   localparam int ENTRY_BITS = 4;
-  localparam int REQNUM_BITS = 4;
+  localparam int REQNUM_BITS = 10;
+  localparam int OUTSTANDING_BITS = 4;
   localparam int INVTAG_BITS = 8;
   localparam int COUNT_BITS = 10;
 
@@ -44,8 +45,8 @@ package wtb_pkg;
   localparam int HDR_BITS = 133;
   localparam int DSC_BITS = HDR_BITS + 512;
 
-  // return record: RX flit bits [95:10]
-  localparam int REC_BITS = 86;
+  // return record: RX flit bits [101:10]
+  localparam int REC_BITS = 92;
 
   // AXI responses
   localparam logic [1:0] RESP_OKAY = 2'b00;

@@ -36,14 +36,25 @@ module wtb_regs import wtb_pkg::*; (
   localparam logic [11:0] ADDR_LINK = 12'h00C;
   localparam logic [11:0] ADDR_COUNTERS = 12'h010;
 
+  // Checks are armed once reset has been seen, since from an arbitrary power-up state the
+  // registers hold anything until the reset synchronizers have passed the reset on.
+  bit checks_armed = 1'b0;
+  always @(posedge cfg_clk) if (cfg_rst) checks_armed <= 1'b1;
+
   // cfg_clk pin registers, held while a request is open
   logic        req_pin;
   logic        we_pin;
   logic [11:0] addr_pin;
   logic [31:0] wdata_pin;
   logic        req_level;
+  logic        answered;
   logic        ack_sync;
+  logic        ack_taken;
   logic        fab_in_reset;
+  logic        fab_reset_seen;
+  logic        front_reset;
+  logic        fab_reset_level;
+  logic        reset_seen_sync;
   logic        req_sync;
   logic        ack_level;
   logic [31:0] read_hold;
@@ -77,22 +88,25 @@ module wtb_regs import wtb_pkg::*; (
   wtb_sync u_fab_reset_sync (
     .clk      (cfg_clk),
     .rst      (1'b0),
-    .data_in  (fab_rst),
+    .data_in  (fab_reset_level),
     .data_out (fab_in_reset)
   );
 
   // four-phase handshake, cfg_clk side
+  assign front_reset = cfg_rst | fab_in_reset;
+  assign ack_taken = req_level & ack_sync & ~front_reset;
+
   always_ff @(posedge cfg_clk) begin
-    if (cfg_rst | fab_in_reset) begin
+    if (front_reset) begin
       req_level <= 1'b0;
       cfg_ack <= 1'b0;
     end else begin
-      if (~req_level & ~cfg_ack & req_pin & ~ack_sync) begin
+      if (~req_level & ~answered & req_pin & ~ack_sync) begin
         req_level <= 1'b1;
-      end else if (req_level & ack_sync) begin
+      end else if (ack_taken) begin
         req_level <= 1'b0;
       end
-      if (req_level & ack_sync) begin
+      if (ack_taken) begin
         cfg_ack <= 1'b1;
       end else if (~req_pin) begin
         cfg_ack <= 1'b0;
@@ -100,14 +114,32 @@ module wtb_regs import wtb_pkg::*; (
     end
   end
 
+  // A fab_clk reset clears cfg_ack but not this, so a request answered before the reset is
+  // not performed again while cfg_req stays high.
   always_ff @(posedge cfg_clk) begin
-    if (req_level & ack_sync) begin
+    if (cfg_rst) begin
+      answered <= 1'b0;
+    end else if (ack_taken) begin
+      answered <= 1'b1;
+    end else if (~req_pin) begin
+      answered <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (ack_taken) begin
       cfg_rdata <= read_hold;
     end
   end
 
+  // req_level is 0 whenever this is 1
+  always_ff @(posedge cfg_clk) begin
+    fab_reset_seen <= fab_in_reset;
+  end
+
   // four-phase handshake, fab_clk side
   logic        access;
+  logic        access_start;
   logic        access_we;
   logic [11:0] access_addr;
   logic [31:0] access_wdata;
@@ -119,12 +151,33 @@ module wtb_regs import wtb_pkg::*; (
     .data_out (req_sync)
   );
 
+  wtb_sync u_reset_seen_sync (
+    .clk      (fab_clk),
+    .rst      (fab_rst),
+    .data_in  (fab_reset_seen),
+    .data_out (reset_seen_sync)
+  );
+
+  // The fab_clk reset is held as a level until the cfg_clk side has seen it and dropped its
+  // request, because a shorter pulse can fall between two cfg_clk edges. Until then no access
+  // starts, so read_hold is never written while the cfg_clk side may still take it for a
+  // request of before the reset.
+  always_ff @(posedge fab_clk) begin
+    if (fab_rst) begin
+      fab_reset_level <= 1'b1;
+    end else if (reset_seen_sync & ~req_sync) begin
+      fab_reset_level <= 1'b0;
+    end
+  end
+
+  assign access_start = req_sync & ~ack_level & ~access & ~fab_reset_level;
+
   always_ff @(posedge fab_clk) begin
     if (fab_rst) begin
       access <= 1'b0;
       ack_level <= 1'b0;
     end else begin
-      access <= req_sync & ~ack_level & ~access;
+      access <= access_start;
       if (access) begin
         ack_level <= 1'b1;
       end else if (~req_sync) begin
@@ -134,7 +187,7 @@ module wtb_regs import wtb_pkg::*; (
   end
 
   always_ff @(posedge fab_clk) begin
-    if (req_sync & ~ack_level & ~access) begin
+    if (access_start) begin
       access_we <= we_pin;
       access_addr <= addr_pin;
       access_wdata <= wdata_pin;
@@ -209,5 +262,9 @@ module wtb_regs import wtb_pkg::*; (
       read_hold <= read_value;
     end
   end
+
+  // read_hold steady from before the acknowledge synchronizer can take the acknowledge
+  assert property (@(posedge cfg_clk) disable iff (cfg_rst || !checks_armed)
+    !ack_taken || (read_hold == $past(read_hold) && $past(read_hold) == $past(read_hold, 2)));
 
 endmodule

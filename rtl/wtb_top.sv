@@ -156,7 +156,6 @@ module wtb_top import wtb_pkg::*; (
   // ingress to tracker, buffer and lists
   logic                     lk_valid;
   logic [PAGE_BITS-1:0]     lk_page;
-  logic [1:0]               lk_channel;
   logic                     lk_ready;
   logic                     res_valid;
   logic [ENTRY_BITS-1:0]    res_entry;
@@ -189,7 +188,7 @@ module wtb_top import wtb_pkg::*; (
   logic                     msg_valid;
   logic [1:0]               msg_kind;
   logic [1:0]               msg_channel;
-  logic [43:0]              msg_hdr;
+  logic [$bits(xlate_req_t)-1:0] msg_hdr;
   logic                     msg_ready;
   logic                     pick_valid;
   logic [ENTRY_BITS-1:0]    pick_entry;
@@ -266,7 +265,6 @@ module wtb_top import wtb_pkg::*; (
     .s_axi_wready   (s_axi_wready),
     .lk_valid       (lk_valid),
     .lk_page        (lk_page),
-    .lk_channel     (lk_channel),
     .wr_valid       (wr_valid),
     .wr_line        (wr_line),
     .wr_data        (wr_data),
@@ -286,7 +284,6 @@ module wtb_top import wtb_pkg::*; (
     .rst         (fab_rst),
     .lk_valid    (lk_valid),
     .lk_page     (lk_page),
-    .lk_channel  (lk_channel),
     .pick_valid  (pick_valid),
     .pick_entry  (pick_entry),
     .ans_valid   (ans_valid),

@@ -4,7 +4,6 @@ module wtb_xlate import wtb_pkg::*; (
 
   input  logic                   lk_valid,
   input  logic [PAGE_BITS-1:0]   lk_page,
-  input  logic [1:0]             lk_channel,
 
   input  logic                   pick_valid,
   input  logic [ENTRY_BITS-1:0]  pick_entry,
@@ -38,7 +37,7 @@ module wtb_xlate import wtb_pkg::*; (
   output logic                   msg_valid,
   output logic [1:0]             msg_kind,
   output logic [1:0]             msg_channel,
-  output logic [43:0]            msg_hdr,
+  output logic [$bits(xlate_req_t)-1:0] msg_hdr,
 
   output logic                   inv_ready,
 
@@ -54,6 +53,7 @@ module wtb_xlate import wtb_pkg::*; (
 
   localparam int SOURCES = CHANNELS + 1;
   localparam int REQUEST_SOURCE = CHANNELS;
+  localparam int MESSAGE_BITS = $bits(xlate_req_t);
 
   // lowest set bit
   function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] bits);
@@ -144,7 +144,6 @@ module wtb_xlate import wtb_pkg::*; (
   logic [CHANNELS-1:0]    inval_channel_onehot;
 
   logic [PAGE_BITS-1:0]   stage2_page;
-  logic [1:0]             stage2_channel;
   logic                   response1_page_ok;
   logic [REQNUM_BITS-1:0] response1_reqnum;
   logic [PAGE_BITS-1:0]   response1_phys;
@@ -161,7 +160,6 @@ module wtb_xlate import wtb_pkg::*; (
       .rst              (rst),
       .allocate         (allocate[e]),
       .allocate_page    (stage2_page),
-      .allocate_channel (stage2_channel),
       .result           (result_onehot[e]),
       .matched          (stage1_match[e]),
       .pick             (pick_onehot[e]),
@@ -186,9 +184,12 @@ module wtb_xlate import wtb_pkg::*; (
       .page             (page[e]),
       .phys             (ent_phys[e]),
       .reqnum           (reqnum[e]),
-      .channel          (channel[e]),
       .drain_channels   (drain_channels[e])
     );
+
+    // Every request of an entry goes on one fixed channel, so that its copies resent after a
+    // link reset come from one ring and one host buffer.
+    assign channel[e] = 2'(e % CHANNELS);
   end
 
   // lookup compare on the port
@@ -198,7 +199,6 @@ module wtb_xlate import wtb_pkg::*; (
   logic                 port_same_older;
   logic                 stage1_valid;
   logic [PAGE_BITS-1:0] stage1_page;
-  logic [1:0]           stage1_channel;
   logic [ENTRIES-1:0]   stage1_raw;
   logic                 stage1_forward;
   logic                 stage1_same_older;
@@ -231,7 +231,6 @@ module wtb_xlate import wtb_pkg::*; (
   // these load every cycle, so the late take reaches only the valid bit
   always_ff @(posedge clk) begin
     stage1_page <= lk_page;
-    stage1_channel <= lk_channel;
     stage1_raw <= port_match;
     stage1_forward <= port_same_ahead;
     stage1_same_older <= port_same_older;
@@ -306,7 +305,6 @@ module wtb_xlate import wtb_pkg::*; (
   always_ff @(posedge clk) begin
     if (stage1_valid) begin
       stage2_page <= stage1_page;
-      stage2_channel <= stage1_channel;
       stage2_match <= stage1_match;
       stage2_hit <= stage1_match != '0;
       stage2_forward <= stage1_forward;
@@ -685,7 +683,7 @@ module wtb_xlate import wtb_pkg::*; (
   always_ff @(posedge clk) begin
     if (sources != '0) begin
       msg_reqnum <= request_hdr.reqnum;
-      msg_hdr <= candidate_offered ? 44'(request_hdr) : 44'(done_hdr);
+      msg_hdr <= candidate_offered ? MESSAGE_BITS'(request_hdr) : MESSAGE_BITS'(done_hdr);
     end
   end
 

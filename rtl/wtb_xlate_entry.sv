@@ -4,7 +4,6 @@ module wtb_xlate_entry import wtb_pkg::*; (
 
   input  logic                   allocate,
   input  logic [PAGE_BITS-1:0]   allocate_page,
-  input  logic [1:0]             allocate_channel,
   input  logic                   result,
   input  logic                   matched,
 
@@ -34,7 +33,6 @@ module wtb_xlate_entry import wtb_pkg::*; (
   output logic [PAGE_BITS-1:0]   page,
   output logic [PAGE_BITS-1:0]   phys,
   output logic [REQNUM_BITS-1:0] reqnum,
-  output logic [1:0]             channel,
   output logic [CHANNELS-1:0]    drain_channels
 );
 
@@ -51,16 +49,15 @@ module wtb_xlate_entry import wtb_pkg::*; (
     FAULT
   } state_t;
 
-  state_t                 state;
-  state_t                 state_next;
-  logic [COUNT_BITS-1:0]  queued;
-  logic [COUNT_BITS-1:0]  sent;
-  logic [REQNUM_BITS-1:0] outstanding;
-  logic                   request_waiting;
-  logic                   release_pending;
-  logic                   settled;
-  logic                   drain;
-  logic [CHANNELS-1:0]    waiting;
+  state_t                      state;
+  state_t                      state_next;
+  logic [COUNT_BITS-1:0]       queued;
+  logic [COUNT_BITS-1:0]       sent;
+  logic [OUTSTANDING_BITS-1:0] outstanding;
+  logic                        request_waiting;
+  logic                        settled;
+  logic                        drain;
+  logic [CHANNELS-1:0]         waiting;
 
   assign live = state != FREE;
   assign pending = state == PENDING;
@@ -121,12 +118,21 @@ module wtb_xlate_entry import wtb_pkg::*; (
   assign drain = closing & sent_next_zero & (queued_left_zero | (blocked & settled));
   assign drain_channels = {CHANNELS{drain}} & (waiting | (inval_channel & {CHANNELS{inval}}));
 
-  // response
-  logic take_response;
+  // Responses come back in request order, so only one that answers the oldest outstanding
+  // request is counted off. A copy resent after a link reset never has that number.
+  logic [REQNUM_BITS-1:0] response_age;
+  logic [REQNUM_BITS-1:0] oldest_age;
+  logic                   counted;
+  logic                   take_response;
 
-  assign take_response = response
+  assign response_age = reqnum - response_reqnum;
+  assign oldest_age = REQNUM_BITS'(outstanding - 1'b1);
+  assign counted = response & (outstanding != '0) & (response_age == oldest_age);
+
+  // only a response to the newest request is taken
+  assign take_response = counted
+                       & (response_age == '0)
                        & response_page_ok
-                       & (response_reqnum == reqnum)
                        & pending
                        & ~request_waiting
                        & ~inval;
@@ -160,7 +166,8 @@ module wtb_xlate_entry import wtb_pkg::*; (
         end
       end
       FAULT: begin
-        if (release_pending | inval) begin
+        if (inval) begin
+          state_held = PENDING;
           state_idle = FREE;
         end
       end
@@ -187,7 +194,6 @@ module wtb_xlate_entry import wtb_pkg::*; (
     if (rst) begin
       state <= FREE;
       request_waiting <= 1'b0;
-      release_pending <= 1'b0;
       waiting <= '0;
       settled <= 1'b0;
     end else begin
@@ -195,11 +201,9 @@ module wtb_xlate_entry import wtb_pkg::*; (
       settled <= blocked & ~drain;
       if (allocate) begin
         request_waiting <= 1'b1;
-        release_pending <= 1'b0;
         waiting <= '0;
       end else begin
-        request_waiting <= (request_waiting & ~request_sent) | (pending & inval) | (drain & busy);
-        release_pending <= release_pending | (fault & inval);
+        request_waiting <= (request_waiting & ~request_sent) | (pending & inval) | ((drain | (fault & inval)) & busy);
         if (drain) begin
           waiting <= '0;
         end else if (closing) begin
@@ -209,27 +213,19 @@ module wtb_xlate_entry import wtb_pkg::*; (
     end
   end
 
-  // the requests of an entry stay on one channel while any is outstanding, so that their
-  // responses come back in order
   always_ff @(posedge clk) begin
     if (allocate) begin
       page <= allocate_page;
-    end
-    if (allocate & (outstanding == '0)) begin
-      channel <= allocate_channel;
     end
     if (take_response & ~response_fault) begin
       phys <= response_phys;
     end
   end
 
-  // requests, kept across allocations; responses come back in order, so one is counted off
-  // only while its number is outstanding, and a copy resent after a link reset is not
-  logic [REQNUM_BITS-1:0] outstanding_left;
-  logic [REQNUM_BITS-1:0] response_age;
+  // requests, kept across allocations
+  logic [OUTSTANDING_BITS-1:0] outstanding_left;
 
-  assign response_age = reqnum - response_reqnum;
-  assign outstanding_left = (response & (response_age < outstanding)) ? outstanding - 1'b1 : outstanding;
+  assign outstanding_left = counted ? outstanding - 1'b1 : outstanding;
   assign requesting = pending & request_waiting & (outstanding != '1);
 
   always_ff @(posedge clk) begin
@@ -251,7 +247,7 @@ module wtb_xlate_entry import wtb_pkg::*; (
   assert property (@(posedge clk) disable iff (rst || !checks_armed) !(ack && sent_zero));
   assert property (@(posedge clk) disable iff (rst || !checks_armed) !(pick && !ack && sent == '1));
   assert property (@(posedge clk) disable iff (rst || !checks_armed) !(pick && !(valid || blocked)));
-  assert property (@(posedge clk) disable iff (rst || !checks_armed) !(answer && !fault));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !(answer && !fault && !$past(fault) && !$past(fault, 2)));
   assert property (@(posedge clk) disable iff (rst || !checks_armed) !(allocate && !allocatable));
   assert property (@(posedge clk) disable iff (rst || !checks_armed) !(allocate && matched));
   assert property (@(posedge clk) disable iff (rst || !checks_armed) !(result && !live && !allocate));

@@ -111,8 +111,8 @@ reason = "taken only by the synchronizers inside each partition, which the parti
 # register port
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.req_level", "u_regs.ack_level", "u_fab_rst_sync.sync_q2"]
-reason = "four-phase request and acknowledge and the fab_clk reset state, each into a two-flop synchronizer"
+from = ["u_regs.req_level", "u_regs.ack_level", "u_regs.fab_reset_level", "u_regs.fab_reset_seen"]
+reason = "four-phase request and acknowledge, the fab_clk reset level held until the cfg_clk side has seen it, and its return, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
