@@ -3,7 +3,8 @@ Chilkat-WTB design review
 
 The plan was reviewed against the requirements before design work. Each finding below was
 shown with a failing case worked through the plan, and the plan was then fixed. Findings R1
-to R9 come from the first review of the plan, and C1 to C6 from a second review. The fixes are
+to R9 come from the first review of the plan, C1 to C6 from a second review, and D1 to D6
+from a review of the mends of six defects that the testbench had missed. The fixes are
 part of the specification and the interface. The last column names the testbench run
 (``+test=NAME``), model or flow run planned to show each finding. The runs are described in
 the bench plan below.
@@ -224,10 +225,10 @@ Findings
        and page and is taken, the new answer is dropped, and writes of P go to X.
      - major
      - A host rule that after a link reset requested by ``phy_link_req`` the host answers no
-       translation request that it received before the reset. The specification's bound on
-       copies then covers link resets alone, as the request numbers start again at a fab
-       reset.
-     - bench test to be named
+       translation request that it received before the reset (interface, The host). The
+       specification's bound on copies then covers link resets alone, as the request numbers
+       start again at a fab reset.
+     - none: a host rule, which the bench's host model keeps
    * - D4
      - After a fab reset the PHY of channel 0 answers ``phy_link_req`` at once, and its link
        reset falls 10 cycles after ``fab_rst_n`` rises, so it does not count and the PHY
@@ -244,20 +245,20 @@ Findings
        its ``phy_link_req`` has fallen, and that only invalidations sent before
        ``phy_link_req`` rose are taken as answered. The integration notes follow the
        interface, under which a link reset asserted when ``fab_rst_n`` rises never counts, so
-       every power-up needs a second link reset.
-     - bench test to be named
+       every power-up needs a second link reset. Both are written so (interface, The host;
+       integration notes, power-up step 3).
+     - none: host rules, which the bench's host model keeps
    * - D5
      - The PHY holds ``lrst_n0`` low for 10 us to retrain channel 0. A write on channel 1
        misses page P, which takes entry 0, the lowest free entry, and its request waits in
        channel 0's ring. The write and every later write of its stream wait for the retrain,
-       where before requests were fixed to channel e mod 4 they waited only for their own
-       channel. No loop forms, because responses and write acks never wait for a request, so
+       where a request on the missing write's own channel would wait only for that channel.
+       No loop forms, because responses and write acks never wait for a request, so
        the stall ends with the retrain.
      - minor
-     - State in the specification that a channel held in reset delays the misses of the four
-       entries that it carries. If that is not wanted, prefer a victim on the missing write's
-       own channel, which brings the lookup's channel back into the victim choice.
-     - bench test to be named
+     - Stated in the specification (Requests): a channel held in reset delays the misses of
+       the four entries that it carries.
+     - none: a stated cost
    * - D6
      - A replay after a nak runs with ``lnk_tx_ready`` at 1 when the host acknowledges every
        flit sent (sequence 150, on the pins in cycle n). Flits 149 and 150, already read from
@@ -266,9 +267,10 @@ Findings
        a covered flit that has not yet left is not sent, and that the next flit after an ack
        of every flit sent is a new one.
      - minor
-     - State for the ack, as for the nak, that flits already in the output register or the
-       skid may still leave, and that the host drops them by sequence.
-     - bench test to be named
+     - Stated in the interface (Acks and naks): up to three flits already read from the ring
+       may still leave, and the host drops them by sequence.
+     - none in the bench, whose ``+test=rewind_ack`` holds ``lnk_tx_ready`` at 0; a directed
+       run outside the bench showed the three flits
 
 Bench plan
 ----------

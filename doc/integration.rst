@@ -129,7 +129,10 @@ order.
    resets ``phy_link_req`` and ``phy_rate_ack`` can stay unknown.
 3. Release ``fab_rst_n`` and ``cfg_rst_n``. Each ``lrst_nN`` may be released before or after
    them. Each ``phy_link_req[N]`` then rises, and stays 1 until the PHY has asserted and
-   released ``lrst_nN`` after the fab reset ended.
+   released ``lrst_nN`` after the fab reset ended. Such a link reset counts only if it falls
+   at least 30 ``fab_clk`` cycles and 4 ``lclk`` cycles after ``fab_rst_n`` rises, having
+   been high for the 4 ``lclk`` cycles before (interface, Resets), so a link reset held
+   through the fab reset is always followed by a second one.
 4. Write ``WINDOW`` with the host's buffer depth per stream before the first write, if it
    differs from the reset value of 64.
 
@@ -144,7 +147,8 @@ these rules.
    ``phy_rate_ack[N]`` has followed it. Afterwards the clock not in use may stop, and
    ``lclk_fN`` runs again before ``phy_rate_half`` falls.
 2. From 4 ``lclk_f`` cycles before the change until ``phy_rate_ack[N]`` has followed it,
-   ``lnkN_tx_ready``, ``lnkN_rx_valid`` and ``lnkN_txack_valid`` are held at 0.
+   ``lnkN_tx_ready``, ``lnkN_rx_valid`` and ``lnkN_txack_valid`` are held at 0, and
+   ``lrst_nN`` does not fall.
 3. ``phy_rate_half`` changes again only after every bit of ``phy_rate_ack`` has followed it.
 
 The muxed clock then stops for at most 8 ``lclk_h`` cycles, and no write is lost, repeated or

@@ -351,8 +351,9 @@ the oldest unacknowledged flit and the last flit sent.
 
 An ack that covers the flit to be sent next, after a nak, moves the partition on to the first
 flit not acknowledged, because the slots of acknowledged messages may already hold new flits.
-A covered flit that has not yet left is then not sent, and after an ack of every flit sent
-the next flit is a new one with the next new sequence. A sequence always names the same
+A covered flit still in the ring is then not sent. Up to three flits already read from the
+ring may still leave, and the host drops them by sequence. After an ack of every flit sent,
+the flits that follow them carry new sequences. A sequence always names the same
 contents until the next link reset. When ``lrst_nN`` falls, an ack or nak that the partition
 samples at its pins no later than the second ``lclk`` edge after the fall is honoured, so
 every one on the pins before the fall is. One sampled at the third edge may be honoured, and
@@ -391,10 +392,13 @@ The host must keep these rules for the bridge to deliver every write exactly onc
 - After a link reset it drops a partial message and every write whose tag is below its next
   expected tag for the stream, and resends its own unacknowledged flits from sequence 0. A
   write whose tag is above the expected one would mean a lost write and does not occur.
-- After a link reset requested by ``phy_link_req`` it discards its unacknowledged records and
-  its per-stream tag state, expects tags from 0, starts its invalidation tags from 0, and
-  takes every invalidation of the bridge as answered once every channel's requested reset
-  has ended.
+- A link reset of channel N is requested while ``phy_link_req[N]`` is 1. At every link reset
+  of the channel while the bit is 1, the host discards its unacknowledged records and its
+  per-stream tag state of the channel, expects tags from 0, starts the channel's invalidation
+  tags from 0, and answers no translation request that it received before the reset. It
+  sends an invalidation on a channel only while the channel's ``phy_link_req`` bit is 0, and
+  once every channel's requested reset has ended it takes as answered the invalidations that
+  it sent before ``phy_link_req`` rose.
 
 Where requests meet
 -------------------
@@ -545,7 +549,8 @@ these rules.
    ``phy_rate_ack[N]`` has followed it. Afterwards the clock not in use may stop, and
    ``lclk_fN`` runs again before ``phy_rate_half`` falls.
 2. From 4 ``lclk_f`` cycles before ``phy_rate_half`` changes until ``phy_rate_ack[N]`` has
-   followed it, ``lnkN_tx_ready``, ``lnkN_rx_valid`` and ``lnkN_txack_valid`` are held at 0.
+   followed it, ``lnkN_tx_ready``, ``lnkN_rx_valid`` and ``lnkN_txack_valid`` are held at 0,
+   and ``lrst_nN`` does not fall, since a link reset inside the clock's stop can go unseen.
 3. ``phy_rate_half`` changes again only after every bit of ``phy_rate_ack`` has followed it.
    ``phy_rate_ack[N]`` follows ``phy_rate_half`` within 10 ``lclk_h`` cycles.
 4. At power-up every clock runs, with ``phy_rate_half`` stable, while ``fab_rst_n`` is held low

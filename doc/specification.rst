@@ -675,11 +675,13 @@ Requests
 ~~~~~~~~
 
 Every request of entry e is sent on channel e mod 4, so the requests of an entry share one
-ring and one link. An entry's request number and outstanding count are incremented when its
+ring and one link. A channel held in reset therefore delays the misses of the four entries
+that it carries, and the later writes of their streams, until the link is up again. An
+entry's request number and outstanding count are incremented when its
 request is sent on the descriptor bus, and the request carries the new number. Both are kept
 when the entry is freed and allocated again. A request waits while the outstanding count is
 15, and while an invalidation done for the same page is still waiting to be sent, so that
-the host sees the done before the request on a channel. While a request waits, the entry
+the host sees the done before the request where both travel on one channel. While a request waits, the entry
 stays pending and takes no response.
 
 Responses
