@@ -962,8 +962,8 @@ response and no copy is counted or taken, and freedom from deadlock.
    * - ``wtb_link``
      - 1 entry, 2 pages, 2 streams, 3 writes, 2 invalidations with at most one unanswered,
        1 link reset, 1 bad TX flit, 1 lost RX flit, no translation fault
-     - 18,879,705
-     - 139 s
+     - 22,118,611
+     - 172 s
      - no error
    * - ``wtb_tracker``
      - 2 entries, 3 pages, 2 streams with lists of 2, 3 writes, 2 invalidations, 1
@@ -1097,9 +1097,8 @@ cycles (16 ns).
 The switch has no reset, because a reset must never stop a running link clock. Its enables
 settle from ``phy_rate_half`` within 6 cycles of ``lclk_h`` once both clocks run, so a link
 reset does not change the rate. The power-up resets are therefore held for at least 16 cycles
-(interface, rate switch rule 4). A four-state simulation of the netlist showed ``phy_link_req``
-unknown after shorter ones, because the link side's ring reset flag has no reset of its own and
-the link side never saw ``lrst_n`` before the switch had settled.
+(interface, rate switch rule 4). With shorter ones the link side may never see ``lrst_n`` on
+the muxed clock before the switch has settled, and its handshake flags stay unknown.
 
 Test clock muxes and gating
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

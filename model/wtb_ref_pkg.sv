@@ -7,6 +7,8 @@ package wtb_ref_pkg;
   localparam int STREAM_BITS = $clog2(STREAMS);
   localparam int ALL_STREAMS = CHANNELS * STREAMS;
   localparam int ENTRIES = 16;
+  localparam int REQNUM_BITS = 10;
+  localparam int REQUESTS_OUTSTANDING = 15;
 
   localparam bit [1:0] RESP_OKAY = 2'b00;
   localparam bit [1:0] RESP_SLVERR = 2'b10;
@@ -93,6 +95,7 @@ package wtb_ref_pkg;
     bit [35:0] phys = '0;
     bit delivered = 0;
     bit answered = 0;
+    bit either = 0;
 
     function bit supported();
       return len == 8'd0 && size == 3'd6 && burst == 2'd1;
@@ -112,6 +115,8 @@ package wtb_ref_pkg;
     bit [9:0] seq = '0;
     int transmissions = 0;
     bit left = 0;
+    bit [35:0] page = '0;
+    int request = -1;
   endclass
 
   class wtb_inval;
@@ -123,14 +128,15 @@ package wtb_ref_pkg;
     bit done = 0;
     int copies = 0;
     int dones = 0;
+    real sent_ns = 0.0;
     real done_ns = 0.0;
+    bit ends_fault = 0;
   endclass
 
   class wtb_ref_model;
 
     function new();
       for (int s = 0; s < ALL_STREAMS; s++) begin
-        bridge_tag[s] = '0;
         host_tag[s] = '0;
       end
       for (int c = 0; c < CHANNELS; c++) begin
@@ -141,6 +147,9 @@ package wtb_ref_pkg;
         nak_next[c] = 0;
         last_ack_due[c] = 0.0;
         next_invtag[c] = '0;
+        rewind_ack[c] = 0;
+        release_link[c] = 0;
+        link_answer_ns[c] = 0.0;
       end
       for (int e = 0; e < ENTRIES; e++) begin
         entry_page[e] = '0;
@@ -175,6 +184,10 @@ package wtb_ref_pkg;
     bit stop_idle_clock = 1;
     bit bready_low = 0;
     int window = 64;
+    int ack_honoured_cycles = 0;
+    bit rewind_ack [CHANNELS];
+    bit release_link [CHANNELS];
+    real link_answer_ns [CHANNELS];
 
     // traffic generator
     bit traffic_on = 0;
@@ -188,7 +201,6 @@ package wtb_ref_pkg;
     // bridge side prediction
     wtb_write stream_queue [ALL_STREAMS][$];
     wtb_write id_queue [256][$];
-    bit [9:0] bridge_tag [ALL_STREAMS];
 
     // host side
     bit [9:0] host_tag [ALL_STREAMS];
@@ -203,10 +215,21 @@ package wtb_ref_pkg;
     int page_version [bit [35:0]];
     bit allowed [bit [71:0]];
     int page_requests [bit [35:0]];
-    bit [3:0] request_numbers [bit [35:0]][$];
+    bit [REQNUM_BITS-1:0] request_numbers [bit [35:0]][$];
     real request_times [bit [35:0]][$];
     bit hold_response [bit [35:0]];
     wtb_record held_response [bit [35:0]];
+    bit fault_lifted [bit [35:0]];
+
+    // every response of a page held in arrival order, and the page's requests told apart from copies
+    bit hold_all [bit [35:0]];
+    int request_channel [bit [35:0]];
+    wtb_record held_queue [bit [35:0]][$];
+    bit [REQNUM_BITS-1:0] next_request [bit [35:0]];
+    bit [REQNUM_BITS-1:0] request_number [bit [35:0]][$];
+    bit [35:0] request_phys [bit [35:0]][$];
+    bit request_answered [bit [35:0]][$];
+    int copies_received = 0;
     bit [35:0] entry_page [ENTRIES];
     bit entry_known [ENTRIES];
     wtb_inval invals [$];
@@ -258,6 +281,11 @@ package wtb_ref_pkg;
     function void map_page(bit [35:0] page, bit fault);
       if (!phys_now.exists(page)) begin
         page_version[page] = 0;
+      end
+
+      // until an invalidation of the page is done, the bridge may still hold its fault entry
+      if (faulting.exists(page) && faulting[page] && !fault) begin
+        fault_lifted[page] = 1;
       end
       phys_now[page] = fault ? 36'd0 : mapped_phys(page, page_version[page]);
       faulting[page] = fault;
@@ -325,11 +353,42 @@ package wtb_ref_pkg;
         w.resp = RESP_DECERR;
       end else begin
         w.resp = RESP_OKAY;
-        w.tag = bridge_tag[w.stream];
-        bridge_tag[w.stream]++;
+        w.either = fault_lifted.exists(w.page);
         stream_queue[w.stream].push_back(w);
       end
       id_queue[w.id].push_back(w);
+    endfunction
+
+    // Writes that an invalidation finds queued on a fault entry leave with the new
+    // translation, except those already picked for their DECERR answer. Which these are is
+    // free, so each may end either way.
+    function void fault_writes_either(bit [35:0] page);
+      for (int id = 0; id < 256; id++) begin
+        foreach (id_queue[id][k]) begin
+          wtb_write w;
+          w = id_queue[id][k];
+          if (w.page == page && w.supported() && w.resp == RESP_DECERR && !w.either) begin
+            int place;
+            w.either = 1;
+            place = stream_queue[w.stream].size();
+            for (int i = stream_queue[w.stream].size() - 1; i >= 0; i--) begin
+              if (stream_queue[w.stream][i].number > w.number) begin
+                place = i;
+              end
+            end
+            stream_queue[w.stream].insert(place, w);
+          end
+        end
+      end
+    endfunction
+
+    function void leave_stream(wtb_write w);
+      foreach (stream_queue[w.stream][i]) begin
+        if (stream_queue[w.stream][i] == w) begin
+          stream_queue[w.stream].delete(i);
+          return;
+        end
+      end
     endfunction
 
     function void b_response(bit [7:0] id, bit [1:0] resp);
@@ -343,6 +402,14 @@ package wtb_ref_pkg;
       writes_done++;
       if (resp == RESP_SLVERR || resp == RESP_DECERR) begin
         faults++;
+      end
+      if (w.either && !w.delivered && resp == RESP_DECERR) begin
+        leave_stream(w);
+        return;
+      end
+      if (w.either && !w.delivered) begin
+        fail($sformatf("id %h write %0d to %h: BRESP %b, neither DECERR nor the host's ack", id, w.number, w.addr, resp));
+        return;
       end
       if (resp != w.resp) begin
         fail($sformatf("id %h write %0d to %h: BRESP %b, expected %b", id, w.number, w.addr, resp, w.resp));
@@ -411,15 +478,21 @@ package wtb_ref_pkg;
         return;
       end
 
-      // new write
+      // new write, past writes that may have been answered DECERR instead
       w = stream_queue[stream].pop_front();
+      while (w.either && stream_queue[stream].size() > 0
+             && (w.id != id || w.offset != line[5:0] || w.strobes != strobes || !entry_known[entry] || entry_page[entry] != w.page)) begin
+        w.resp = RESP_DECERR;
+        w = stream_queue[stream].pop_front();
+      end
       host_tag[stream]++;
       delivered++;
       w.delivered = 1;
-      w.phys = line[41:6];
-      if (w.tag != tag) begin
-        fail($sformatf("channel %0d stream %0d: write %0d carries tag %0d, expected %0d", channel, local_stream, w.number, tag, w.tag));
+      w.tag = tag;
+      if (w.either) begin
+        w.resp = RESP_OKAY;
       end
+      w.phys = line[41:6];
       if (w.id != id) begin
         fail($sformatf("channel %0d stream %0d tag %0d: id %h, expected %h (order or id)", channel, local_stream, tag, id, w.id));
       end
@@ -483,16 +556,18 @@ package wtb_ref_pkg;
     // host, translation request
     function void host_xlate(int channel, bit [255:0] flit, real now);
       bit [3:0] entry;
-      bit [3:0] reqnum;
+      bit [REQNUM_BITS-1:0] reqnum;
       bit [35:0] page;
       bit [35:0] phys;
       bit fault;
+      int request;
+      int unanswered;
       wtb_record response;
 
       entry = flit[7:4];
-      reqnum = flit[11:8];
-      page = flit[47:12];
-      if (flit[255:48] != '0) begin
+      reqnum = flit[8 +: REQNUM_BITS];
+      page = flit[8 + REQNUM_BITS +: 36];
+      if ((flit >> (44 + REQNUM_BITS)) != '0) begin
         fail($sformatf("channel %0d: translation request has bits set above its fields", channel));
       end
       if (!phys_now.exists(page)) begin
@@ -505,6 +580,7 @@ package wtb_ref_pkg;
       end
       page_requests[page]++;
       request_numbers[page].push_back(reqnum);
+      request_channel[page] = channel;
       request_times[page].push_back(now);
       entry_page[entry] = page;
       entry_known[entry] = 1;
@@ -513,16 +589,52 @@ package wtb_ref_pkg;
       if (!fault) begin
         allowed[{page, phys}] = 1;
       end
+
+      // A request carries the next number of its entry, and a copy resent after a link reset an
+      // older one, so the distinct requests still unanswered can be counted.
+      request = -1;
+      if (hold_all.exists(page)) begin
+        if (request_number[page].size() == 0 || reqnum == next_request[page]) begin
+          request = request_number[page].size();
+          request_number[page].push_back(reqnum);
+          request_phys[page].push_back(phys);
+          request_answered[page].push_back(0);
+          next_request[page] = reqnum + 1'b1;
+        end else begin
+          copies_received++;
+          for (int i = request_number[page].size() - 1; i >= 0 && request < 0; i--) begin
+            if (request_number[page][i] == reqnum) begin
+              request = i;
+            end
+          end
+          if (request < 0) begin
+            fail($sformatf("channel %0d: request number %0d for page %h is neither the next one nor a copy", channel, reqnum, page));
+          end
+        end
+        unanswered = 0;
+        for (int i = 0; i < request_answered[page].size(); i++) begin
+          unanswered += !request_answered[page][i];
+        end
+        if (unanswered > REQUESTS_OUTSTANDING) begin
+          fail($sformatf("channel %0d: request %0d for page %h sent while %0d distinct requests of it are unanswered", channel, reqnum, page, unanswered - 1));
+        end
+      end
+
       response = new();
       response.kind = RX_XLATE;
+      response.page = page;
+      response.request = request;
       response.flit = '0;
       response.flit[13:10] = RX_XLATE;
       response.flit[17:14] = entry;
-      response.flit[21:18] = reqnum;
-      response.flit[57:22] = page;
-      response.flit[93:58] = phys;
-      response.flit[95:94] = fault ? 2'($urandom_range(3, 1)) : 2'b00;
-      if (hold_response.exists(page) && hold_response[page]) begin
+      response.flit[18 +: REQNUM_BITS] = reqnum;
+      response.flit[18 + REQNUM_BITS +: 36] = page;
+      response.flit[54 + REQNUM_BITS +: 36] = phys;
+      response.flit[90 + REQNUM_BITS +: 2] = fault ? 2'($urandom_range(3, 1)) : 2'b00;
+      if (hold_all.exists(page)) begin
+        response.due = 1.0e12;
+        held_queue[page].push_back(response);
+      end else if (hold_response.exists(page) && hold_response[page]) begin
         response.due = 1.0e12;
         held_response[page] = response;
         hold_response[page] = 0;
@@ -541,6 +653,16 @@ package wtb_ref_pkg;
       end
       held_response[page].due = now;
       held_response.delete(page);
+    endfunction
+
+    // the oldest held response of the page leaves the host
+    function void release_next(bit [35:0] page, real now);
+      wtb_record response;
+      response = held_queue[page].pop_front();
+      response.due = now;
+      if (response.request >= 0) begin
+        request_answered[page][response.request] = 1;
+      end
     endfunction
 
     // host, invalidation
@@ -570,6 +692,9 @@ package wtb_ref_pkg;
         if (!inval.sent && !busy[inval.channel]) begin
           busy[inval.channel] = 1;
           inval.sent = 1;
+          inval.sent_ns = now;
+          inval.ends_fault = fault_lifted.exists(inval.page);
+          fault_writes_either(inval.page);
           inval.tag = next_invtag[inval.channel];
           next_invtag[inval.channel]++;
           for (int v = 0; v <= page_version[inval.page]; v++) begin
@@ -627,6 +752,9 @@ package wtb_ref_pkg;
       end
       inval.done = 1;
       inval.done_ns = now;
+      if (inval.ends_fault && fault_lifted.exists(page)) begin
+        fault_lifted.delete(page);
+      end
       foreach (inval.revoked[v]) begin
         for (int s = 0; s < ALL_STREAMS; s++) begin
           foreach (host_unacked[s][k]) begin
@@ -662,8 +790,8 @@ package wtb_ref_pkg;
       dropped_by_reset += outstanding();
       for (int s = 0; s < ALL_STREAMS; s++) begin
         stream_queue[s].delete();
-        bridge_tag[s] = '0;
       end
+      fault_lifted.delete();
       for (int id = 0; id < 256; id++) begin
         id_queue[id].delete();
       end

@@ -130,5 +130,5 @@ reason = "a chain's last flop or lockup latch reaches scan_out from its own cloc
 # RX flit bits above the record
 [[allow]]
 what = "unread_input"
-names = ["lnk_rx_data[96]", "lnk_rx_data[97]", "lnk_rx_data[98]", "lnk_rx_data[99]", "lnk_rx_data[100]", "lnk_rx_data[101]", "lnk_rx_data[102]", "lnk_rx_data[103]", "lnk_rx_data[104]", "lnk_rx_data[105]", "lnk_rx_data[106]", "lnk_rx_data[107]", "lnk_rx_data[108]", "lnk_rx_data[109]", "lnk_rx_data[110]", "lnk_rx_data[111]", "lnk_rx_data[112]", "lnk_rx_data[113]", "lnk_rx_data[114]", "lnk_rx_data[115]", "lnk_rx_data[116]", "lnk_rx_data[117]", "lnk_rx_data[118]", "lnk_rx_data[119]", "lnk_rx_data[120]", "lnk_rx_data[121]", "lnk_rx_data[122]", "lnk_rx_data[123]", "lnk_rx_data[124]", "lnk_rx_data[125]", "lnk_rx_data[126]", "lnk_rx_data[127]", "lnk_rx_data[128]", "lnk_rx_data[129]", "lnk_rx_data[130]", "lnk_rx_data[131]", "lnk_rx_data[132]", "lnk_rx_data[133]", "lnk_rx_data[134]", "lnk_rx_data[135]", "lnk_rx_data[136]", "lnk_rx_data[137]", "lnk_rx_data[138]", "lnk_rx_data[139]", "lnk_rx_data[140]", "lnk_rx_data[141]", "lnk_rx_data[142]", "lnk_rx_data[143]", "lnk_rx_data[144]", "lnk_rx_data[145]", "lnk_rx_data[146]", "lnk_rx_data[147]", "lnk_rx_data[148]", "lnk_rx_data[149]", "lnk_rx_data[150]", "lnk_rx_data[151]", "lnk_rx_data[152]", "lnk_rx_data[153]", "lnk_rx_data[154]", "lnk_rx_data[155]", "lnk_rx_data[156]", "lnk_rx_data[157]", "lnk_rx_data[158]", "lnk_rx_data[159]", "lnk_rx_data[160]", "lnk_rx_data[161]", "lnk_rx_data[162]", "lnk_rx_data[163]", "lnk_rx_data[164]", "lnk_rx_data[165]", "lnk_rx_data[166]", "lnk_rx_data[167]", "lnk_rx_data[168]", "lnk_rx_data[169]", "lnk_rx_data[170]", "lnk_rx_data[171]", "lnk_rx_data[172]", "lnk_rx_data[173]", "lnk_rx_data[174]", "lnk_rx_data[175]", "lnk_rx_data[176]", "lnk_rx_data[177]", "lnk_rx_data[178]", "lnk_rx_data[179]", "lnk_rx_data[180]", "lnk_rx_data[181]", "lnk_rx_data[182]", "lnk_rx_data[183]", "lnk_rx_data[184]", "lnk_rx_data[185]", "lnk_rx_data[186]", "lnk_rx_data[187]", "lnk_rx_data[188]", "lnk_rx_data[189]", "lnk_rx_data[190]", "lnk_rx_data[191]", "lnk_rx_data[192]", "lnk_rx_data[193]", "lnk_rx_data[194]", "lnk_rx_data[195]", "lnk_rx_data[196]", "lnk_rx_data[197]", "lnk_rx_data[198]", "lnk_rx_data[199]", "lnk_rx_data[200]", "lnk_rx_data[201]", "lnk_rx_data[202]", "lnk_rx_data[203]", "lnk_rx_data[204]", "lnk_rx_data[205]", "lnk_rx_data[206]", "lnk_rx_data[207]", "lnk_rx_data[208]", "lnk_rx_data[209]", "lnk_rx_data[210]", "lnk_rx_data[211]", "lnk_rx_data[212]", "lnk_rx_data[213]", "lnk_rx_data[214]", "lnk_rx_data[215]", "lnk_rx_data[216]", "lnk_rx_data[217]", "lnk_rx_data[218]", "lnk_rx_data[219]", "lnk_rx_data[220]", "lnk_rx_data[221]", "lnk_rx_data[222]", "lnk_rx_data[223]", "lnk_rx_data[224]", "lnk_rx_data[225]", "lnk_rx_data[226]", "lnk_rx_data[227]", "lnk_rx_data[228]", "lnk_rx_data[229]", "lnk_rx_data[230]", "lnk_rx_data[231]", "lnk_rx_data[232]", "lnk_rx_data[233]", "lnk_rx_data[234]", "lnk_rx_data[235]", "lnk_rx_data[236]", "lnk_rx_data[237]", "lnk_rx_data[238]", "lnk_rx_data[239]", "lnk_rx_data[240]", "lnk_rx_data[241]", "lnk_rx_data[242]", "lnk_rx_data[243]", "lnk_rx_data[244]", "lnk_rx_data[245]", "lnk_rx_data[246]", "lnk_rx_data[247]", "lnk_rx_data[248]", "lnk_rx_data[249]", "lnk_rx_data[250]", "lnk_rx_data[251]", "lnk_rx_data[252]", "lnk_rx_data[253]", "lnk_rx_data[254]", "lnk_rx_data[255]"]
-reason = "an RX flit carries one record in bits [95:0]; the bits above it are reserved and not read"
+names = ["lnk_rx_data[102]", "lnk_rx_data[103]", "lnk_rx_data[104]", "lnk_rx_data[105]", "lnk_rx_data[106]", "lnk_rx_data[107]", "lnk_rx_data[108]", "lnk_rx_data[109]", "lnk_rx_data[110]", "lnk_rx_data[111]", "lnk_rx_data[112]", "lnk_rx_data[113]", "lnk_rx_data[114]", "lnk_rx_data[115]", "lnk_rx_data[116]", "lnk_rx_data[117]", "lnk_rx_data[118]", "lnk_rx_data[119]", "lnk_rx_data[120]", "lnk_rx_data[121]", "lnk_rx_data[122]", "lnk_rx_data[123]", "lnk_rx_data[124]", "lnk_rx_data[125]", "lnk_rx_data[126]", "lnk_rx_data[127]", "lnk_rx_data[128]", "lnk_rx_data[129]", "lnk_rx_data[130]", "lnk_rx_data[131]", "lnk_rx_data[132]", "lnk_rx_data[133]", "lnk_rx_data[134]", "lnk_rx_data[135]", "lnk_rx_data[136]", "lnk_rx_data[137]", "lnk_rx_data[138]", "lnk_rx_data[139]", "lnk_rx_data[140]", "lnk_rx_data[141]", "lnk_rx_data[142]", "lnk_rx_data[143]", "lnk_rx_data[144]", "lnk_rx_data[145]", "lnk_rx_data[146]", "lnk_rx_data[147]", "lnk_rx_data[148]", "lnk_rx_data[149]", "lnk_rx_data[150]", "lnk_rx_data[151]", "lnk_rx_data[152]", "lnk_rx_data[153]", "lnk_rx_data[154]", "lnk_rx_data[155]", "lnk_rx_data[156]", "lnk_rx_data[157]", "lnk_rx_data[158]", "lnk_rx_data[159]", "lnk_rx_data[160]", "lnk_rx_data[161]", "lnk_rx_data[162]", "lnk_rx_data[163]", "lnk_rx_data[164]", "lnk_rx_data[165]", "lnk_rx_data[166]", "lnk_rx_data[167]", "lnk_rx_data[168]", "lnk_rx_data[169]", "lnk_rx_data[170]", "lnk_rx_data[171]", "lnk_rx_data[172]", "lnk_rx_data[173]", "lnk_rx_data[174]", "lnk_rx_data[175]", "lnk_rx_data[176]", "lnk_rx_data[177]", "lnk_rx_data[178]", "lnk_rx_data[179]", "lnk_rx_data[180]", "lnk_rx_data[181]", "lnk_rx_data[182]", "lnk_rx_data[183]", "lnk_rx_data[184]", "lnk_rx_data[185]", "lnk_rx_data[186]", "lnk_rx_data[187]", "lnk_rx_data[188]", "lnk_rx_data[189]", "lnk_rx_data[190]", "lnk_rx_data[191]", "lnk_rx_data[192]", "lnk_rx_data[193]", "lnk_rx_data[194]", "lnk_rx_data[195]", "lnk_rx_data[196]", "lnk_rx_data[197]", "lnk_rx_data[198]", "lnk_rx_data[199]", "lnk_rx_data[200]", "lnk_rx_data[201]", "lnk_rx_data[202]", "lnk_rx_data[203]", "lnk_rx_data[204]", "lnk_rx_data[205]", "lnk_rx_data[206]", "lnk_rx_data[207]", "lnk_rx_data[208]", "lnk_rx_data[209]", "lnk_rx_data[210]", "lnk_rx_data[211]", "lnk_rx_data[212]", "lnk_rx_data[213]", "lnk_rx_data[214]", "lnk_rx_data[215]", "lnk_rx_data[216]", "lnk_rx_data[217]", "lnk_rx_data[218]", "lnk_rx_data[219]", "lnk_rx_data[220]", "lnk_rx_data[221]", "lnk_rx_data[222]", "lnk_rx_data[223]", "lnk_rx_data[224]", "lnk_rx_data[225]", "lnk_rx_data[226]", "lnk_rx_data[227]", "lnk_rx_data[228]", "lnk_rx_data[229]", "lnk_rx_data[230]", "lnk_rx_data[231]", "lnk_rx_data[232]", "lnk_rx_data[233]", "lnk_rx_data[234]", "lnk_rx_data[235]", "lnk_rx_data[236]", "lnk_rx_data[237]", "lnk_rx_data[238]", "lnk_rx_data[239]", "lnk_rx_data[240]", "lnk_rx_data[241]", "lnk_rx_data[242]", "lnk_rx_data[243]", "lnk_rx_data[244]", "lnk_rx_data[245]", "lnk_rx_data[246]", "lnk_rx_data[247]", "lnk_rx_data[248]", "lnk_rx_data[249]", "lnk_rx_data[250]", "lnk_rx_data[251]", "lnk_rx_data[252]", "lnk_rx_data[253]", "lnk_rx_data[254]", "lnk_rx_data[255]"]
+reason = "an RX flit carries one record in bits [101:0]; the bits above it are reserved and not read"

@@ -15,6 +15,10 @@ module wtb_cfg_master (
 
   localparam int ACK_LIMIT = 16;
 
+  // a slow master keeps cfg_req high for a while after it has taken cfg_ack
+  int hold_after_ack = 0;
+  real ack_ns = 0.0;
+
   initial begin
     req = 1'b0;
     we = 1'b0;
@@ -62,6 +66,11 @@ module wtb_cfg_master (
       end
     end
     result = rdata;
+    ack_ns = $realtime;
+    repeat (hold_after_ack) begin
+      @(posedge clk);
+      #1.0;
+    end
     req = 1'b0;
     count = 0;
     forever begin

@@ -118,6 +118,22 @@ module wtb_host #(
   int reset_cycles = 0;
   bit [9:0] acked_through = '0;
 
+  // flit contents by sequence
+  bit [255:0] seq_content [1024];
+  bit seq_known [1024];
+
+  // messages since the last link reset, and when an ack on the pins covered each
+  bit [255:0] message_header [$];
+  bit [9:0] message_last [$];
+  real message_acked_ns [$];
+  real link_reset_ns = 0.0;
+  bit [255:0] honoured_header [$];
+  real honoured_age [$];
+  bit resend_open = 0;
+
+  // flits already read when an ack covered the replay point, which may still leave
+  int covered_left = 0;
+
   initial begin
     tx_ready = 1'b0;
     rx_valid = 1'b0;
@@ -148,6 +164,10 @@ module wtb_host #(
     end
   end
 
+  always @(posedge link_reset) begin
+    link_reset_ns = $realtime;
+  end
+
   function automatic void drive_idle();
     tx_ready = 1'b0;
     rx_valid = 1'b0;
@@ -157,6 +177,26 @@ module wtb_host #(
   endfunction
 
   function automatic void flush(bit after_fab);
+    real period;
+
+    // messages acknowledged on the pins before lrst_n fell are not sent again
+    period = use_half ? 2.0 : 1.0;
+    honoured_header.delete();
+    honoured_age.delete();
+    resend_open = !after_fab;
+    foreach (message_header[i]) begin
+      if (message_acked_ns[i] > 0.0 && link_reset_ns - message_acked_ns[i] >= real'(model.ack_honoured_cycles) * period) begin
+        honoured_header.push_back(message_header[i]);
+        honoured_age.push_back((link_reset_ns - message_acked_ns[i]) / period);
+      end
+    end
+    message_header.delete();
+    message_last.delete();
+    message_acked_ns.delete();
+    for (int s = 0; s < 1024; s++) begin
+      seq_known[s] = 0;
+    end
+
     tx_pipe.delete();
     ack_pipe.delete();
     rxack_pipe.delete();
@@ -170,6 +210,7 @@ module wtb_host #(
     ack_timer = 0;
     parts = 0;
     nak_open = 0;
+    covered_left = 0;
     dropped_last = 0;
     bridge_expect = '0;
     bridge_dropping = 0;
@@ -207,6 +248,26 @@ module wtb_host #(
       model.fail($sformatf("channel %0d: flit %0d sent two cycles after tx_ready was low", CHANNEL, tx_seq));
     end
     tx_pipe.push_back('{data: tx_data, seq: tx_seq, due: cycle + TX_DELAY});
+
+    // a sequence names one flit until it is 512 sequences old
+    if (seq_known[tx_seq] && seq_content[tx_seq] != tx_data) begin
+      model.fail($sformatf("channel %0d: flit %0d carries other content than when first sent (kind %0d, first sent as kind %0d)", CHANNEL, tx_seq, tx_data[3:0], seq_content[tx_seq][3:0]));
+    end else if (!seq_known[tx_seq]) begin
+      seq_known[tx_seq] = 1;
+      seq_content[tx_seq] = tx_data;
+      seq_known[tx_seq + 10'd512] = 0;
+    end
+
+    // the resend after a link reset starts at the oldest message not wholly acknowledged
+    if (resend_open) begin
+      resend_open = 0;
+      for (int i = honoured_header.size() - 1; i >= 0; i--) begin
+        if (honoured_header[i] == tx_data) begin
+          model.fail($sformatf("channel %0d: resend after the link reset starts with a message (kind %0d) whose ack was on the pins %.1f cycles before lrst_n fell", CHANNEL, tx_data[3:0], honoured_age[i]));
+          break;
+        end
+      end
+    end
     if (sequence_distance(tx_seq, acked_through) < 512 && sequence_distance(tx_seq, acked_through) > model.ring_held_worst) begin
       model.ring_held_worst = sequence_distance(tx_seq, acked_through);
     end
@@ -285,8 +346,22 @@ module wtb_host #(
     ack_pipe.push_back('{nak: nak, seq: seq, due: cycle + ACK_DELAY + extra});
   endfunction
 
-  function automatic void deliver(bit [255:0] data);
+  function automatic void message_end(bit [255:0] header, bit [9:0] seq);
+    message_header.push_back(header);
+    message_last.push_back(seq);
+    message_acked_ns.push_back(0.0);
+    if (message_header.size() > 256) begin
+      void'(message_header.pop_front());
+      void'(message_last.pop_front());
+      void'(message_acked_ns.pop_front());
+    end
+  endfunction
+
+  function automatic void deliver(bit [255:0] data, bit [9:0] seq);
     if (parts == 0) begin
+      if (data[3:0] != TX_WRITE) begin
+        message_end(data, seq);
+      end
       case (data[3:0])
         TX_WRITE: begin
           first_flit = data;
@@ -301,6 +376,7 @@ module wtb_host #(
       parts = 2;
     end else begin
       parts = 0;
+      message_end(first_flit, seq);
       model.host_write(CHANNEL, first_flit, {data, low_flit}, $realtime);
     end
   endfunction
@@ -318,6 +394,10 @@ module wtb_host #(
         return;
       end
       discarding = 0;
+    end
+    if (seq != expect_seq && covered_left > 0 && sequence_distance(expect_seq, seq) < 512) begin
+      covered_left--;
+      return;
     end
     if (seq != expect_seq) begin
       model.fail($sformatf("channel %0d: flit %0d received, %0d expected", CHANNEL, seq, expect_seq));
@@ -339,7 +419,7 @@ module wtb_host #(
     last_good = seq;
     expect_seq = seq + 1'b1;
     ack_owed = 1;
-    deliver(data);
+    deliver(data, seq);
   endfunction
 
   function automatic void receive_rxack(bit nak, bit [9:0] seq);
@@ -380,6 +460,15 @@ module wtb_host #(
     while (rxack_pipe.size() > 0 && rxack_pipe[0].due <= cycle) begin
       ack = rxack_pipe.pop_front();
       receive_rxack(ack.nak, ack.seq);
+    end
+
+    // a nak of the oldest unacknowledged flit, then an ack of every flit taken one cycle later
+    if (model.rewind_ack[CHANNEL] && ack_pipe.size() == 0) begin
+      model.rewind_ack[CHANNEL] = 0;
+      push_ack(1'b1, acked_through + 1'b1, 0);
+      push_ack(1'b0, last_good, 1);
+      ack_owed = 0;
+      ack_timer = 0;
     end
 
     // link acks with latency
@@ -469,11 +558,19 @@ module wtb_host #(
       txack_nak = ack.nak;
       txack_seq = ack.seq;
       acked_through = ack.nak ? ack.seq - 1'b1 : ack.seq;
+      foreach (message_last[i]) begin
+        if (message_acked_ns[i] == 0.0 && sequence_distance(acked_through, message_last[i]) < 512) begin
+          message_acked_ns[i] = $realtime;
+        end
+      end
       if (ack.nak) begin
         nak_open = 1;
         nak_clean = 1;
         nak_seq = ack.seq;
         nak_cycle = cycle;
+      end else if (nak_open && sequence_distance(ack.seq, nak_seq) < 512) begin
+        nak_open = 0;
+        covered_left = 3;
       end
     end
 

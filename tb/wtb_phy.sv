@@ -49,6 +49,8 @@ module wtb_phy #(
   bit reset_request_seen = 0;
   bit link_req_high = 0;
   int steps = 0;
+  real answer_ns = 0.0;
+  bit power_seen = 1;
 
   // link clocks, each with its own phase
   initial begin
@@ -119,8 +121,9 @@ module wtb_phy #(
     end
   end
 
+  // every link reset while phy_link_req is 1 counts as requested
   function automatic void start_reset(bit after_fab);
-    fab_link_reset = after_fab;
+    fab_link_reset = after_fab || link_req === 1'b1;
     lrst_n = 1'b0;
     link_reset = 1'b1;
     resetting = 1'b1;
@@ -141,6 +144,21 @@ module wtb_phy #(
       model.fail($sformatf("channel %0d: phy_link_req fell while lrst_n was still asserted", CHANNEL));
     end
     link_req_high = (link_req === 1'b1);
+
+    // a power-up reset of every domain, and a link reset released at a time the test sets
+    if (power_on && !power_seen) begin
+      start_reset(1'b1);
+      answer_ns = 0.0;
+    end
+    power_seen = power_on;
+    if (resetting && model.release_link[CHANNEL]) begin
+      model.release_link[CHANNEL] = 0;
+      lrst_n = 1'b1;
+      link_reset = 1'b0;
+      resetting = 1'b0;
+      settle = SETTLE_CYCLES;
+      return;
+    end
 
     // link reset
     if (resetting) begin
@@ -163,6 +181,18 @@ module wtb_phy #(
     end
     if (settle > 0) begin
       settle--;
+    end
+
+    // a slow PHY answers phy_link_req a fixed time after it first sees it, whatever the bit does meanwhile
+    if (model.link_answer_ns[CHANNEL] > 0.0) begin
+      if (answer_ns == 0.0 && link_req === 1'b1 && !power_on) begin
+        answer_ns = $realtime + model.link_answer_ns[CHANNEL];
+      end
+      if (answer_ns > 0.0 && $realtime >= answer_ns && switch_state == IDLE) begin
+        answer_ns = 0.0;
+        start_reset(1'b1);
+      end
+      return;
     end
     request_seen = (link_req === 1'b1) ? request_seen + 1 : 0;
     if (request_seen >= ANSWER_CYCLES && settle == 0 && switch_state == IDLE) begin

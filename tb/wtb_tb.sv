@@ -5,6 +5,7 @@ module wtb_tb;
   import wtb_ref_pkg::*;
 
   localparam real CFG_PERIOD = 8.0;
+  localparam real CFG_PHASE = 3.1;
   localparam int WATCHDOG_NS = 20000;
   localparam int DRAIN_CYCLES = 8000;
   localparam int FAB_RESET_MARGIN = 4;
@@ -15,11 +16,13 @@ module wtb_tb;
   localparam int AW_QUIET_CYCLES = 100;
   localparam real SCAN_PERIOD = 10.0;
   localparam int SCAN_SWITCH_CYCLES = 8;
-  localparam int SCAN_LINK_CYCLES = 60;
+  localparam int SCAN_LINK_CYCLES = 120;
   localparam int REUSE_FIRST_CYCLE = 11;
   localparam int REUSE_LAST_CYCLE = 18;
   localparam int RING_FLITS = 64;
   localparam int RING_FILL_CYCLES = 2000;
+  localparam int CFG_ACK_EDGES = 4;
+  localparam real LINK_ANSWER_NS = 300.0;
 
   // clocks
   real fab_period;
@@ -44,7 +47,7 @@ module wtb_tb;
 
   initial begin
     cfg_clk = 1'b0;
-    #3.1;
+    #(CFG_PHASE);
     forever begin
       cfg_clk = 1'b1;
       #(CFG_PERIOD / 2.0);
@@ -367,6 +370,73 @@ module wtb_tb;
         idle_check[n] = 1'b1;
         wait (fab_link_count[n] != count);
         idle_check[n] = 1'b0;
+      end
+    end
+  end
+
+  // After a fab reset each phy_link_req bit stays 1, and the channel's link outputs stay idle,
+  // until lrst_n has fallen and risen again after fab_rst_n rose.
+  real fab_fall_ns = 0.0;
+
+  always @(negedge fab_rst_n) begin
+    fab_fall_ns = $realtime;
+  end
+
+  logic [9:0] last_tx_seq [4];
+
+  for (genvar n = 0; n < 4; n++) begin : g_link_request
+    bit open = 0;
+    bit link_fell = 0;
+    bit reported = 0;
+    real period;
+
+    always @(posedge fab_rst_n or negedge fab_rst_n) begin
+      open = 1;
+      link_fell = 0;
+      reported = 0;
+    end
+
+    always @(negedge lrst_n[n]) begin
+      if (fab_rst_n === 1'b1) begin
+        link_fell = 1;
+      end
+    end
+
+    always @(posedge lrst_n[n]) begin
+      if (link_fell) begin
+        open = 0;
+      end
+    end
+
+    always @(posedge fab_clk) begin
+      #0.15;
+      period = use_half[n] ? 2.0 : 1.0;
+      if (!scan_mode && !reported && (open || fab_rst_n === 1'b0) && $realtime > fab_fall_ns + real'(LINK_IDLE_CYCLES + 1) * period) begin
+        // one report for each reset
+        if (phy_link_req[n] !== 1'b1) begin
+          model.fail($sformatf("channel %0d: phy_link_req %b before lrst_n was asserted and released after the fab reset", n, phy_link_req[n]));
+          reported = 1;
+        end else if (tx_valid[n] !== 1'b0 || rx_ready[n] !== 1'b0 || rxack_valid[n] !== 1'b0) begin
+          model.fail($sformatf("channel %0d: link port active before lrst_n was asserted and released after the fab reset (tx_valid %b rx_ready %b rxack_valid %b)", n, tx_valid[n], rx_ready[n], rxack_valid[n]));
+          reported = 1;
+        end
+      end
+    end
+
+    always @(posedge lclk_f[n] or posedge lclk_h[n]) begin
+      if (tx_valid[n] === 1'b1) begin
+        last_tx_seq[n] = tx_seq[n];
+      end
+    end
+  end
+
+  // cfg_ack is 0 from the given cfg_clk edge after the fall of fab_rst_n, however short the reset
+  always @(negedge fab_rst_n) begin
+    if (!scan_mode && !power_on) begin
+      repeat (CFG_ACK_EDGES) @(posedge cfg_clk);
+      #0.05;
+      if (cfg_ack !== 1'b0) begin
+        model.fail($sformatf("cfg_ack %b at the cfg_clk edge %0d after fab_rst_n fell", cfg_ack, CFG_ACK_EDGES));
       end
     end
   end
@@ -816,6 +886,7 @@ module wtb_tb;
       model.fail("no RX flit was resent behind the expected one");
     end
     drain();
+    rewind_ack_case();
     check_registers();
   endtask
 
@@ -841,13 +912,16 @@ module wtb_tb;
       fab_wait(20);
       void'(model.send_inval(channel, page, $realtime));
       fab_wait(i == 0 ? 60 : 420);
-      link_reset_pulse(channel);
+
+      // the channel that carries the entry's requests, so that they are resent
+      link_reset_pulse(model.request_channel[page]);
       model.page_pool.push_back(page);
       fab_wait(500);
       model.slow_xlate_ns.delete(page);
     end
     fab_wait(300);
     drain();
+    reset_acked_resend_case();
     check_registers();
   endtask
 
@@ -913,6 +987,7 @@ module wtb_tb;
     fab_wait(600);
     $display("FIGURE writes_dropped_by_fab_reset %0d", model.dropped_by_reset);
     drain();
+    link_req_cases();
     check_registers();
   endtask
 
@@ -1022,6 +1097,7 @@ module wtb_tb;
     model.traffic_on = 1;
     fab_wait(500);
     drain();
+    cfg_fab_reset_case();
     check_registers();
   endtask
 
@@ -1331,17 +1407,18 @@ module wtb_tb;
     model.unsupported_permille = 0;
     model.ack_error_permille = 0;
     drain();
+    fault_inval_case();
     check_registers();
   endtask
 
   // stale translation after an invalidation of a pending entry, or just before it
   task automatic stale_response_case(int channel, bit response_first);
     bit [35:0] page;
-    bit [3:0] number;
+    bit [REQNUM_BITS-1:0] number;
     int requests_before;
     int first_after;
     real times [$];
-    bit [3:0] numbers [$];
+    bit [REQNUM_BITS-1:0] numbers [$];
     wtb_inval inval;
     page = new_page(1'b0);
     model.hold_response[page] = 1;
@@ -1381,8 +1458,8 @@ module wtb_tb;
       end
       if (first_after < 0) begin
         model.fail($sformatf("page %h: no new translation request after the invalidation done", page));
-      end else if (numbers[first_after] != number + 4'd1) begin
-        model.fail($sformatf("page %h: new request number %0d, expected %0d", page, numbers[first_after], number + 4'd1));
+      end else if (numbers[first_after] != number + 1'b1) begin
+        model.fail($sformatf("page %h: new request number %0d, expected %0d", page, numbers[first_after], number + 1'b1));
       end
     end
   endtask
@@ -1512,7 +1589,348 @@ module wtb_tb;
     end
     drain();
     reused_entry_case(ENTRIES / 2);
+    response_copies_case();
     check_registers();
+  endtask
+
+
+  // ids of one stream
+  function automatic bit [7:0] id_of_stream(int stream, int skip);
+    for (int id = 0; id < 256; id++) begin
+      if (global_stream(8'(id)) == stream) begin
+        if (skip == 0) begin
+          return 8'(id);
+        end
+        skip--;
+      end
+    end
+    return 8'h00;
+  endfunction
+
+  // A write taken after the invalidation of a fault page is done leaves with the new
+  // translation, and so does a write queued on the fault entry that was not yet picked.
+  task automatic fault_inval_case();
+    bit [35:0] held_page;
+    bit [35:0] page;
+    wtb_write first;
+    wtb_write queued;
+    wtb_write later;
+    wtb_inval inval;
+    int requests_after;
+    held_page = new_page(1'b0);
+    page = new_page(1'b1);
+    model.write_ack_ns_min = 500.0;
+    model.write_ack_ns_max = 520.0;
+    first = model.make_write(id_of_stream(0, 0), held_page, 6'd1);
+    queued = model.make_write(id_of_stream(0, 1), page, 6'd2);
+    model.queue_write(first);
+    model.queue_write(queued);
+    wait_requests(page, 1);
+    fab_wait(150);
+
+    // the host maps the page, then invalidates it on another channel
+    model.map_page(page, 1'b0);
+    inval = model.send_inval(1, page, $realtime);
+    wait_done(inval, 400);
+    later = model.make_write(id_on(1), page, 6'd3);
+    model.queue_write(later);
+    model.write_ack_ns_min = 10.0;
+    model.write_ack_ns_max = 30.0;
+    drain();
+    requests_after = 0;
+    for (int i = 0; i < model.requests_for(page); i++) begin
+      if (model.request_times[page][i] > inval.sent_ns) begin
+        requests_after++;
+      end
+    end
+    if (requests_after == 0) begin
+      model.fail($sformatf("page %h: no translation request after its invalidation of a fault entry", page));
+    end
+    if (!queued.delivered) begin
+      model.fail($sformatf("page %h: write %0d, queued on the fault entry behind an unacknowledged write of its stream, answered %b instead of leaving with the new translation", page, queued.number, queued.resp));
+    end
+  endtask
+
+  // Sixteen invalidations of a pending page leave 15 requests outstanding and one waiting, a
+  // link reset makes the host answer each of them twice, and the responses are released one
+  // at a time, each followed by another invalidation.
+  task automatic response_copies_case();
+    bit [35:0] page;
+    int channel;
+    int other;
+    int requests;
+    int waited;
+    wtb_write w;
+    wtb_inval inval;
+    page = new_page(1'b0);
+    model.hold_all[page] = 1;
+    for (int c = 0; c < 4; c++) begin
+      model.ack_hold[c] = 1;
+    end
+    w = model.make_write(id_on(0), page, 6'd4);
+    model.queue_write(w);
+    wait_requests(page, 1);
+    channel = model.request_channel[page];
+    other = (channel + 2) % 4;
+    for (int c = 0; c < 4; c++) begin
+      model.ack_hold[c] = (c == channel);
+    end
+    for (int i = 0; i < 16; i++) begin
+      inval = model.send_inval(other, page, $realtime);
+      wait_done(inval, 600);
+    end
+    fab_wait(100);
+    requests = model.requests_for(page);
+    link_reset_pulse(channel);
+    fab_wait(5);
+    model.ack_hold[channel] = 0;
+    fab_wait(300);
+    $display("FIGURE copied_requests %0d", model.requests_for(page) - requests);
+    if (model.requests_for(page) - requests < REQUESTS_OUTSTANDING) begin
+      model.fail($sformatf("page %h: %0d requests resent after the link reset, %0d were outstanding", page, model.requests_for(page) - requests, REQUESTS_OUTSTANDING));
+    end
+
+    for (int i = 0; i < 24 && model.held_queue[page].size() > 0; i++) begin
+      model.release_next(page, $realtime);
+      fab_wait(20);
+      inval = model.send_inval(other, page, $realtime);
+      wait_done(inval, 600);
+      fab_wait(10);
+    end
+    waited = 0;
+    while (!w.delivered && waited < 3000) begin
+      if (model.held_queue[page].size() > 0) begin
+        model.release_next(page, $realtime);
+      end
+      fab_wait(20);
+      waited += 20;
+    end
+    while (model.held_queue[page].size() > 0) begin
+      model.release_next(page, $realtime);
+    end
+    model.hold_all.delete(page);
+    drain();
+    if (!w.delivered) begin
+      model.fail($sformatf("page %h: write not delivered", page));
+    end else if (w.phys != model.request_phys[page][model.request_phys[page].size() - 1]) begin
+      model.fail($sformatf("page %h: write sent with physical page %h, the newest request was answered with %h", page, w.phys, model.request_phys[page][model.request_phys[page].size() - 1]));
+    end
+  endtask
+
+  // Power-up with every link reset released before fab_rst_n, or a few ns after it, and a
+  // PHY that answers phy_link_req only 300 ns after it sees it
+  task automatic link_powerup_case(bit links_first, real offset_ns);
+    real start;
+    model.traffic_on = 0;
+    for (int c = 0; c < 4; c++) begin
+      model.link_answer_ns[c] = LINK_ANSWER_NS;
+    end
+    fab_edge();
+    fab_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    power_on = 1'b1;
+    start = $realtime;
+    if (links_first) begin
+      #(offset_ns);
+      for (int c = 0; c < 4; c++) begin
+        model.release_link[c] = 1;
+        #1.1;
+      end
+    end
+    #(start + 50.9 - $realtime);
+    fab_rst_n = 1'b1;
+    model.fab_reset();
+    if (!links_first) begin
+      #(offset_ns);
+      for (int c = 0; c < 4; c++) begin
+        model.release_link[c] = 1;
+        #1.3;
+      end
+    end
+    @(posedge cfg_clk);
+    #0.5;
+    cfg_rst_n = 1'b1;
+    power_on = 1'b0;
+    links_up();
+    for (int c = 0; c < 4; c++) begin
+      model.link_answer_ns[c] = 0.0;
+    end
+  endtask
+
+  // a link reset of the PHY's own, still asserted when a fab reset begins
+  task automatic link_own_reset_case(int channel);
+    use_all_ids();
+    use_pages(6);
+    model.traffic_on = 1;
+    fab_wait(150);
+    link_reset_pulse(channel);
+    fab_wait(4);
+    fab_edge();
+    fab_rst_n = 1'b0;
+    fab_wait(30);
+    fab_edge();
+    fab_rst_n = 1'b1;
+    model.fab_reset();
+    links_up();
+    fab_wait(100);
+    drain();
+  endtask
+
+  task automatic link_req_cases();
+    real late [2] = '{1.4, 5.5};
+    model.traffic_on = 0;
+    drain();
+    link_powerup_case(1'b1, 31.6);
+    foreach (late[k]) begin
+      link_powerup_case(1'b0, late[k]);
+    end
+    use_all_ids();
+    use_pages(6);
+    model.queue_write(model.random_write());
+    drain();
+    link_own_reset_case(2);
+  endtask
+
+  // an ack of every flit taken, on the pins d lclk cycles before lrst_n falls
+  task automatic reset_acked_resend_case();
+    int delays [6] = '{0, 6, 10, 14, 18, 26};
+    int channel;
+    channel = 1;
+    use_channel_ids(channel);
+    use_pages(4);
+    model.traffic_on = 1;
+    fab_wait(200);
+    foreach (delays[k]) begin
+      model.ack_hold[channel] = 1;
+      fab_wait(55 + int'($urandom_range(25)));
+      model.ack_hold[channel] = 0;
+      do begin
+        @(posedge lclk_f[channel]);
+        #0.3;
+      end while (txack_valid[channel] !== 1'b1 || txack_nak[channel] !== 1'b0);
+      repeat (delays[k]) @(posedge lclk_f[channel]);
+      link_reset_pulse(channel);
+      fab_wait(120);
+    end
+    drain();
+    use_all_ids();
+  endtask
+
+  // with the ring full and tx_ready low, a nak of the oldest flit and an ack of every flit
+  task automatic rewind_ack_case();
+    int channel;
+    int waited;
+    int covered;
+    bit [9:0] next_seq;
+    channel = 0;
+    use_channel_ids(channel);
+    use_pages(4);
+    model.traffic_on = 1;
+    fab_wait(200);
+    model.ack_hold[channel] = 1;
+    model.ring_held_worst = 0;
+    waited = 0;
+    while (model.ring_held_worst < RING_FLITS - 2 && waited < 400) begin
+      fab_wait(1);
+      waited++;
+    end
+    model.tx_hold[channel] = 1;
+    fab_wait(10);
+    if (model.ring_held_worst < RING_FLITS - 2) begin
+      model.fail($sformatf("channel %0d: ring not full, %0d flits held", channel, model.ring_held_worst));
+    end
+    next_seq = last_tx_seq[channel] + 1'b1;
+    model.rewind_ack[channel] = 1;
+    fab_wait(20);
+    model.ack_hold[channel] = 0;
+    fab_wait(120);
+    model.tx_hold[channel] = 0;
+
+    // up to three flits already read from the ring may still leave before the new one
+    covered = 0;
+    do begin
+      @(posedge lclk_f[channel]);
+      #0.1;
+      if (tx_valid[channel] === 1'b1 && tx_seq[channel] != next_seq) begin
+        covered++;
+        if (covered > 3 || sequence_distance(next_seq, tx_seq[channel]) > RING_FLITS) begin
+          model.fail($sformatf("channel %0d: flit %0d sent after the nak and the ack of every flit, expected the new flit %0d", channel, tx_seq[channel], next_seq));
+          break;
+        end
+      end
+    end while (tx_valid[channel] !== 1'b1 || tx_seq[channel] != next_seq);
+    fab_wait(100);
+    drain();
+    use_all_ids();
+  endtask
+
+  // A register read is in flight when a fab reset of a few cycles begins. The master holds
+  // cfg_req for a while after cfg_ack, so that an acknowledge left high shows.
+  task automatic cfg_fab_reset_case();
+    int reset_cycles [6] = '{4, 4, 5, 6, 8, 10};
+    real reset_offset [6] = '{5.7, 7.1, 7.5, 7.4, 7.0, 7.2};
+    bit [31:0] value;
+    bit completed;
+    int index;
+    real fall_ns;
+    int edges;
+    use_all_ids();
+    use_pages(6);
+    index = 0;
+    foreach (reset_cycles[k]) begin
+      begin
+        int cycles;
+        real offset;
+        cycles = reset_cycles[k];
+        offset = reset_offset[k];
+        set_window(16 + index);
+        model.traffic_on = (index % 2 == 1);
+        fab_wait(40);
+        u_cfg.hold_after_ack = 6;
+        fork
+          u_cfg.access(1'b0, REG_WINDOW, '0, 1'b0, value, completed);
+          begin
+            @(posedge cfg_clk);
+            repeat (3) @(posedge cfg_clk);
+            #(offset);
+            fab_rst_n = 1'b0;
+            fall_ns = $realtime;
+            repeat (cycles) @(posedge fab_clk);
+            #0.05;
+            fab_rst_n = 1'b1;
+            model.fab_reset();
+          end
+        join
+        u_cfg.hold_after_ack = 0;
+
+        // an acknowledge before the fourth cfg_clk edge after the fall answers the access of before the reset
+        edges = $rtoi((u_cfg.ack_ns - 1.0 - CFG_PHASE) / CFG_PERIOD + 0.5) - $rtoi((fall_ns - CFG_PHASE) / CFG_PERIOD);
+        if (!completed) begin
+          model.fail($sformatf("WINDOW read across a fab reset of %0d cycles not completed", cycles));
+        end else if (value[9:0] != ((edges < CFG_ACK_EDGES) ? 10'(16 + index) : 10'd64)) begin
+          model.fail($sformatf("WINDOW read across a fab reset of %0d cycles, acknowledged at the cfg_clk edge %0d after the fall, reads %0d (written %0d, reset value 64)", cycles, edges, value[9:0], 16 + index));
+        end
+
+        // an access in the first cfg_clk cycle after a second short reset
+        fab_wait(int'($urandom_range(8)));
+        fab_edge();
+        fab_rst_n = 1'b0;
+        fab_wait(cycles);
+        #0.05;
+        fab_rst_n = 1'b1;
+        model.fab_reset();
+        @(posedge cfg_clk);
+        #1.0;
+        u_cfg.access(1'b0, REG_WINDOW, '0, 1'b1, value, completed);
+        if (!completed || value[9:0] != 10'd64) begin
+          model.fail($sformatf("WINDOW in the first cfg_clk cycle after a fab reset of %0d cycles: completed %b value %0d", cycles, completed, value[9:0]));
+        end
+        links_up();
+        model.traffic_on = 0;
+        drain();
+        index++;
+      end
+    end
   endtask
 
   // test selection
@@ -1540,6 +1958,18 @@ module wtb_tb;
       "bready_stall": run_bready_stall();
       "fault_pages": run_fault_pages();
       "model_cases": run_model_cases();
+      "fault_inval": begin
+        use_all_ids();
+        fault_inval_case();
+      end
+      "response_copies": begin
+        use_all_ids();
+        response_copies_case();
+      end
+      "link_req_powerup": link_req_cases();
+      "reset_acked_resend": reset_acked_resend_case();
+      "rewind_ack": rewind_ack_case();
+      "cfg_fab_reset": cfg_fab_reset_case();
       default: model.fail($sformatf("unknown test %s", test));
     endcase
     $display("FIGURE cycles %0d", fab_cycles);
