@@ -291,7 +291,8 @@ flat_timing = FLAT_CHAN_NETLIST='$(FLAT_CHAN_NETLIST)' FLAT_TOP_NETLIST='$(1)' F
 flat-timing:
 	$(call flat_timing,$(FLAT_TOP_NETLIST),$(FLAT_MODES),$(FLAT_CORNERS),$(FLAT_OUT))
 
-# The top netlist without u_chan3 must fail on that copy.
+# The top netlist without u_chan3 must fail on that copy, and shift read with the platform's
+# sequential libraries on the registers behind clock gates.
 flat-timing-bad:
 	mkdir -p $(FLAT_OUT)-bad
 	sed -f $(FLOW_ROOT)/tests/cases/flat_missing_copy.sed $(FLAT_TOP_NETLIST) > $(FLAT_OUT)-bad/wtb_top.v
@@ -300,4 +301,8 @@ flat-timing-bad:
 	  echo "flat timing passed a top netlist without u_chan3"; exit 1; fi
 	grep -q "^FLAT FAIL: the top netlist has no u_chan3$$" $(FLAT_OUT)-bad/full_SS.rpt || \
 	  { echo "flat timing missed the missing u_chan3"; exit 1; }
-	@echo "flat timing rejects a top netlist without u_chan3"
+	if FLAT_LIB_COPIES=none $(call flat_timing,$(FLAT_TOP_NETLIST),shift,SS,$(FLAT_OUT)-bad-libraries) > /dev/null 2>&1; then \
+	  echo "flat timing passed shift on the platform's sequential libraries"; exit 1; fi
+	grep -q "^FLAT FAIL: [0-9]* registers carry a clock without its active edge" $(FLAT_OUT)-bad-libraries/shift_SS.rpt || \
+	  { echo "flat timing missed the registers behind clock gates"; exit 1; }
+	@echo "flat timing rejects a top netlist without u_chan3, and shift on the platform's sequential libraries"

@@ -1,8 +1,11 @@
 source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set mode $::env(FLOW_MODE)
+
+# gated registers carry scan_clk's rising edge in shift only on these copies
+source $::env(PROJECT_ROOT)/flow/common/mode_libraries.tcl
+read_mode_libraries $::env(OBJECTS_DIR)/clock_lib_$mode
 read_db $::env(RESULTS_DIR)/$::env(FLOW_STAGE).odb
 
-set mode $::env(FLOW_MODE)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/$::env(DESIGN_NAME)/$mode.sdc
 set_propagated_clock [all_clocks]

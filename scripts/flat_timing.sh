@@ -16,6 +16,10 @@ export FLAT_CHAN_NETLIST FLAT_TOP_NETLIST FLAT_CHAN_SPEF FLAT_TOP_SPEF FLAT_SDC 
 mkdir -p "$FLAT_OUT"
 rm -f "$FLAT_OUT"/*.rpt "$FLAT_OUT"/*.log "$FLAT_OUT"/*.status "$FLAT_OUT"/*.seconds "$FLAT_OUT"/summary.txt
 
+# The sessions write copies of the sequential libraries without the clock gate's arc condition
+# in this folder. The value none reads the platform's files unchanged.
+export FLAT_LIB_COPIES=${FLAT_LIB_COPIES:-$FLAT_OUT/liberty}
+
 # one sta session a mode and corner, each on one thread
 session() {
   local name=$1_$2
@@ -46,6 +50,11 @@ problems="$FLAT_OUT/problems.txt"
   echo "flat timing of wtb_top with u_chan0 to u_chan3"
   echo "top netlist $FLAT_TOP_NETLIST, parasitics $FLAT_TOP_SPEF"
   echo "partition netlist $FLAT_CHAN_NETLIST, parasitics $FLAT_CHAN_SPEF"
+  if [ "$FLAT_LIB_COPIES" = none ]; then
+    echo "sequential libraries of $FLAT_LIB_DIR as they are"
+  else
+    echo "sequential libraries of $FLAT_LIB_DIR without the clock gate's arc condition, in $FLAT_LIB_COPIES"
+  fi
   echo "setup and hold are judged at SS and FF and reported at TT; fab_clk insertion and skew at SS"
   echo
   printf "%-6s %-6s %9s %11s %6s %9s %11s %6s %9s %8s %7s %s\n" mode corner setup_wns setup_tns viol \

@@ -67,6 +67,12 @@ set sdc [string map [list "{mode}" $mode] $::env(FLAT_SDC)]
 say "netlists: top $top_netlist, partition $chan_netlist"
 say "parasitics: top $top_spef, partition $chan_spef"
 say "constraints: $sdc"
+set copies $::env(FLAT_LIB_COPIES)
+if {$copies eq "none"} {
+  say "sequential libraries: the platform's, unchanged"
+} else {
+  say "sequential libraries: copies without the clock gate's arc condition, in $copies"
+}
 
 set missing {}
 foreach file [concat $libraries [list $chan_netlist $top_netlist $sdc]] {
@@ -98,7 +104,31 @@ if {[catch {
 # The kit's Liberty files put timing groups on some output pins, which the reader reports as
 # thousands of warnings.
 suppress_msg 1212
+
+# ASAP7's clock gate times CLK to GCLK by an arc without a condition and by a falling arc under
+# the condition below, which holds in shift, where SE is held at 1. OpenSTA then drops the arc
+# without a condition, so no rising edge reaches the gated registers. The sequential libraries
+# are read from copies without that condition, which sessions side by side write alike, each
+# under a name of its own first.
+set condition {when : "(ENA) + (!ENA * SE)";}
+if {$copies ne "none"} {
+  file mkdir $copies
+}
 foreach library $libraries {
+  if {$copies ne "none" && [string match *_SEQ_* [file tail $library]]} {
+    set file [open $library]
+    set text [read $file]
+    close $file
+    if {[string first $condition $text] < 0} {
+      fail "$library has no clock gate condition to take out"
+    }
+    set copy $copies/[file tail $library]
+    set file [open $copy.[pid] w]
+    puts -nonewline $file [string map [list $condition {}] $text]
+    close $file
+    file rename -force $copy.[pid] $copy
+    set library $copy
+  }
   read_liberty $library
 }
 read_verilog $chan_netlist
@@ -234,6 +264,24 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_propagated_clock [all_clocks]
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
+
+# registers clocked on their active edge
+# A register whose clock pin carries a clock without its active edge has neither setup nor
+# hold checks, and shows in no other figure.
+set edgeless {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![llength [get_property $pin clocks]]} continue
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  set edge [expr {[regexp {^(DFFL|SDFL)} $cell] ? "fall" : "rise"}]
+  set arrival [get_property $pin arrival_max_$edge]
+  if {$arrival eq "" || abs($arrival) > 1e8} {
+    lappend edgeless [get_full_name $pin]
+  }
+}
+say "\nregisters whose clock reaches them without its active edge: [llength $edgeless]"
+if {[llength $edgeless]} {
+  fail "[llength $edgeless] registers carry a clock without its active edge, such as [join [lrange $edgeless 0 4] {, }]"
+}
 
 # slack by clock group
 # Setup and hold are judged at SS and FF, the corners of sign-off, and TT is reported only.

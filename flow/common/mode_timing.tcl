@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(PROJECT_ROOT)/flow/common/mode_libraries.tcl
+read_mode_libraries $::env(OBJECTS_DIR)/timing_lib_$::env(FLOW_MODE)
 read_db $::env(RESULTS_DIR)/$::env(FLOW_STAGE).odb
 source_env_var_if_exists FLOW_DAMAGE_TCL
 
@@ -15,6 +16,10 @@ if {$built} {
   set_propagated_clock [all_clocks]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {$built} {
+  # clock wires as the tree stage estimates them, on M5
+  set_wire_rc -clock -layer M5
+}
 estimate_parasitics -placement
 
 source $::env(PROJECT_ROOT)/flow/common/report_util.tcl
