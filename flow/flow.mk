@@ -83,18 +83,23 @@ top-hold:
 	  $(call orfs_run,wtb_top,flow/common/hold_pad.tcl,4_cts,$$mode,,hold_pad_$$mode) || exit 1; \
 	done
 
-# hold padding and macro clock buffer moves on the routed partition, from its sign-off
-# parasitics, as the eco variant
-.PHONY: chan-eco
+# hold padding and macro clock buffer moves on the routed partition, from sign-off's parasitics
+# of it, as the eco variant; chan-eco-adopt then makes the result the partition's final database
+CHAN_ECO_PARASITICS ?= $(FLOW_ROOT)/build/signoff/chan-eco-input/parasitics
+.PHONY: chan-eco chan-eco-adopt
 chan-eco: FLOW_VARIANT = eco
 chan-eco:
-	mkdir -p $(chan_results)
+	rm -rf $(chan_results) && mkdir -p $(chan_results)
 	cd $(FLOW_BUILD)/wtb_chan/results/asap7/wtb_chan/base && cp 5_route.odb 5_route.sdc 6_final.* 6_1_fill.* $(chan_results)/
 	for mode in $(FLOW_MODES) ""; do \
 	  $(call orfs_run,wtb_chan,flow/wtb_chan/eco.tcl,6_final,$$mode,,eco_$${mode:-route}) \
-	    CORNERS="slow typical fast" ECO_PARASITICS=$(FLOW_ROOT)/build/signoff/wtb_chan/parasitics || exit 1; \
+	    CORNERS="slow typical fast" ECO_PARASITICS=$(CHAN_ECO_PARASITICS) || exit 1; \
 	done
 	$(call orfs,wtb_chan,do-6_report do-gds)
+chan-eco-adopt:
+	cd $(FLOW_BUILD)/wtb_chan/results/asap7/wtb_chan/eco && \
+	  cp 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.gds 6_final.sdc 6_final.v 6_final.def 6_final.spef \
+	  $(FLOW_BUILD)/wtb_chan/results/asap7/wtb_chan/base/
 
 # Each corner's timing view is written in a session of its own, since a session with both
 # corners gives the fast view the slow clock-to-output.

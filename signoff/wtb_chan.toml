@@ -103,10 +103,9 @@ reason = "the PHY's rate request, taken by a synchronizer on each link clock in 
 # replay ring and return fifo pointers
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.written_gray*", "u_ring.free_gray*", "u_ret_fifo.write_gray*", "u_ret_fifo.read_gray*",
-        "u_ret_fifo.*_pointer[3]"]
+from = ["u_ring.written_gray*", "u_ring.free_gray*", "u_ret_fifo.write_gray*", "u_ret_fifo.read_gray*"]
 gated_by = ["fab_ring_reset", "link_ring_reset", "link_request", "u_ring_reset_sync.data_out"]
-reason = "Gray pointers that move one place per source cycle, each into a two-flop synchronizer; synthesis may merge a return fifo pointer's top bit with its Gray code's"
+reason = "Gray pointers that move one place per source cycle, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -116,8 +115,8 @@ reason = "return fifo words, read on fab_clk only after the synchronized write p
 # reset handshake between the fab and link sides
 [[crossing]]
 scheme = "synchroniser"
-from = ["link_request", "link_ring_reset", "link_in_reset"]
-reason = "levels of the reset handshake, each into a two-flop synchronizer"
+from = ["link_request", "link_ring_reset", "link_in_reset", "link_hold"]
+reason = "levels of the reset handshake and the hold of the link layer after a fab reset, each into a two-flop synchronizer"
 
 # scan chain ends in the functional modes
 [[crossing]]
