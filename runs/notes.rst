@@ -128,12 +128,17 @@ Not run or not checked
   taken it to its end.
 - The DRC deck ran on run top-final-4's GDS only, in a run of its own; no other database of the
   top has been through it.
-- In ``shift``, OpenSTA leaves every register behind an ASAP7 clock gate untimed, since the
-  gate's arc holds only when ``(ENA) + (!ENA * SE)``, which it never takes as met with SE held
-  at 1. The flow's hold stage, the ECO stage and the views read copies of the sequential
-  libraries without that condition. ``signoff`` reads the platform's libraries, and whether its
-  shift figures include those registers has not been checked. ``scripts/flat_timing.tcl``
-  also reads the platform's libraries unchanged.
+- In ``shift``, OpenSTA leaves every register behind an ASAP7 clock gate untimed on the
+  platform's libraries: with SE held at 1 it disables the gate's CLK to GCLK arcs without a
+  condition and keeps only the one under ``(ENA) + (!ENA * SE)``, so no rising edge reaches
+  GCLK. On the partition of 57a8e25 after its hold stage, none of the 9,624 D and SI pins of the
+  4,812 flops behind its 258 gates had a check. The flow's hold and ECO stages, the views, the
+  stage timing reports (``make chan-timing``), the clock report and flat timing read copies of
+  the sequential libraries without that condition, and flat timing fails a register whose
+  clock has no active edge. ``signoff`` 1.6d writes copies of its own with the condition taken
+  off the gate's clock arc (one of each gate's four, ten a library) and timed 12,722 endpoints
+  in ``shift`` against 12,713 in ``full`` on the partition of run release-2, so its shift
+  figures include those registers.
 - The flat timing script states the partition's own crossings again for each copy, so it must
   follow ``constraints/wtb_chan/crossings.sdc``.
 
