@@ -46,3 +46,15 @@ proc mode_lists {pin_of} {
   }
   return [list $hold $setup]
 }
+
+# A macro's bus pin is found by its name as it stands, and the brackets of an instance name only
+# escaped.
+proc find_pin {name} {
+  set at [string last / $name]
+  set inst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$at - 1}]]]
+  set pin [get_pins -quiet "$inst/[string range $name [expr {$at + 1}] end]"]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet "$inst/[string map {[ \\[ ] \\]} [string range $name [expr {$at + 1}] end]]"]
+  }
+  return $pin
+}

@@ -65,7 +65,10 @@ dict for {pin entry} $hold {
     continue
   }
   set name "eco_hold_[incr inserted]"
-  set load [get_pins [string map {[ \\[ ] \\]} $pin]]
+  set load [find_pin $pin]
+  if {$load eq ""} {
+    utl::error FLW 989 "no pin $pin to pad"
+  }
   lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
   insert_buffer -buffer_cell $cell -load_pins $load -buffer_name $name -net_name ${name}_net \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]

@@ -29,18 +29,6 @@ proc read_parasitics {} {
   }
 }
 
-# A macro's bus pin is found by its name as it stands, and the brackets of an instance name only
-# escaped.
-proc find_pin {name} {
-  set at [string last / $name]
-  set inst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$at - 1}]]]
-  set pin [get_pins -quiet "$inst/[string range $name [expr {$at + 1}] end]"]
-  if {$pin eq ""} {
-    set pin [get_pins -quiet "$inst/[string map {[ \\[ ] \\]} [string range $name [expr {$at + 1}] end]]"]
-  }
-  return $pin
-}
-
 # the pin that takes the delay cell: the register's or macro's input, or the output buffer's
 # input ahead of a port; none where the net is kept from repair (ports wired straight to a
 # partition pin)
