@@ -269,8 +269,9 @@ Findings
      - minor
      - Stated in the interface (Acks and naks): up to three flits already read from the ring
        may still leave, and the host drops them by sequence.
-     - none in the bench, whose ``+test=rewind_ack`` holds ``lnk_tx_ready`` at 0; a directed
-       run outside the bench showed the three flits
+     - ``+test=nak_replay`` (its case ``+test=skip_ack``: an ack past the send point with
+       ``lnk_tx_ready`` at 1, whose first flit not acknowledged must follow within 6 cycles,
+       every flit carrying the contents of its sequence)
 
 Bench plan
 ----------

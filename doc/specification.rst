@@ -857,9 +857,10 @@ way, and the packer stays stopped until an ack frees slots.
 An ack that covers the flit at the send point, which happens only after a rewind, moves the
 send point and its sequence on to the first flit not acknowledged. It is checked in the cycle
 after the ack's input register and applied in the next, like a rewind, and the ring read and
-the skid are emptied in the same way. The freed slots behind it may already hold new flits,
-so a flit's sequence always names its contents, and after an ack of every flit sent the next
-flit is a new one with the next new sequence.
+the skid are emptied in the same way. A check that falls in the cycle of a rewind waits one
+cycle more. The freed slots behind it may already hold new flits,
+so a flit's sequence always names its contents. After an ack of every flit sent, the flits
+that follow those already read carry new sequences.
 
 The host naks every flit that it finds bad, not only the first of a gap, because the bad
 flit may be the replayed one. Repeated rewinds to one sequence are harmless. An ack or nak

@@ -148,6 +148,7 @@ package wtb_ref_pkg;
         last_ack_due[c] = 0.0;
         next_invtag[c] = '0;
         rewind_ack[c] = 0;
+        skip_ack[c] = 0;
         release_link[c] = 0;
         link_answer_ns[c] = 0.0;
       end
@@ -186,6 +187,7 @@ package wtb_ref_pkg;
     int window = 64;
     int ack_honoured_cycles = 0;
     bit rewind_ack [CHANNELS];
+    bit skip_ack [CHANNELS];
     bit release_link [CHANNELS];
     real link_answer_ns [CHANNELS];
 
@@ -252,6 +254,8 @@ package wtb_ref_pkg;
     int unsigned drops = 0;
     int unsigned replays_measured = 0;
     int replay_worst = 0;
+    int unsigned skips_measured = 0;
+    int skip_worst = 0;
     int unsigned stale_dropped = 0;
     int unsigned dones_received = 0;
     int unsigned timeouts = 0;

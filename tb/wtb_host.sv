@@ -40,6 +40,8 @@ module wtb_host #(
   localparam int REPLAY_BOUND = 6;
   localparam int RING_FLITS = 64;
   localparam int OLD_ORDER_CYCLES = 3;
+  localparam int SKIP_ACK_GAP = 3;
+  localparam int READ_AHEAD = 4;
   localparam int RXACK_BOUND = 4;
   localparam int RESEND_CYCLES = 48;
   localparam int RESET_MARGIN = 5;
@@ -134,6 +136,14 @@ module wtb_host #(
   // flits already read when an ack covered the replay point, which may still leave
   int covered_left = 0;
 
+  // ack past the send point after a nak, to the first flit not acknowledged
+  bit skip_open = 0;
+  bit skip_clean = 0;
+  bit skip_in_ring = 0;
+  bit [9:0] skip_seq = '0;
+  int unsigned skip_cycle = 0;
+  int unsigned skip_release = 0;
+
   initial begin
     tx_ready = 1'b0;
     rx_valid = 1'b0;
@@ -211,6 +221,8 @@ module wtb_host #(
     parts = 0;
     nak_open = 0;
     covered_left = 0;
+    skip_open = 0;
+    skip_in_ring = 0;
     dropped_last = 0;
     bridge_expect = '0;
     bridge_dropping = 0;
@@ -293,6 +305,22 @@ module wtb_host #(
         else $error("channel %0d: replay of flit %0d on the pins %0d cycles after its nak", CHANNEL, nak_seq, latency);
       end
       nak_open = 0;
+    end
+
+    // An ack past the send point is applied like a rewind, so the first flit not
+    // acknowledged follows it within the replay bound.
+    if (skip_open && tx_seq == skip_seq) begin
+      latency = int'(cycle - skip_cycle);
+      if (skip_clean) begin
+        model.skips_measured++;
+        if (latency > model.skip_worst) begin
+          model.skip_worst = latency;
+        end
+        if (latency > REPLAY_BOUND) begin
+          model.fail($sformatf("channel %0d: flit %0d on the pins %0d cycles after the ack of %0d that passed the send point", CHANNEL, skip_seq, latency, skip_seq - 1'b1));
+        end
+      end
+      skip_open = 0;
     end
   endfunction
 
@@ -471,6 +499,19 @@ module wtb_host #(
       ack_timer = 0;
     end
 
+    // The same pair three cycles apart, once the bridge's flits have all arrived, with tx_ready
+    // low until the nak has emptied the skid. The flit after the last one received was then
+    // read from the ring and is still there.
+    if (model.skip_ack[CHANNEL] && ack_pipe.size() == 0 && tx_pipe.size() == 0) begin
+      model.skip_ack[CHANNEL] = 0;
+      push_ack(1'b1, acked_through + 1'b1, 0);
+      push_ack(1'b0, last_good, SKIP_ACK_GAP - 1);
+      ack_owed = 0;
+      ack_timer = 0;
+      skip_in_ring = 1;
+      skip_release = cycle + ACK_DELAY + 2;
+    end
+
     // link acks with latency
     if (ack_owed && !model.ack_hold[CHANNEL]) begin
       ack_timer++;
@@ -571,7 +612,22 @@ module wtb_host #(
       end else if (nak_open && sequence_distance(ack.seq, nak_seq) < 512) begin
         nak_open = 0;
         covered_left = 3;
+
+        // The ack passes the send point if the nak's flit has not left, since at most three
+        // flits are read ahead of it. An ack in the cycle after the nak is checked while the
+        // rewind is applied and waits one cycle, so it is not timed.
+        skip_open = 1;
+        skip_seq = ack.seq + 1'b1;
+        skip_cycle = cycle;
+        skip_clean = int'(cycle - nak_cycle) >= 2 && sequence_distance(skip_seq, nak_seq) > READ_AHEAD
+                     && (skip_in_ring || seq_known[skip_seq]);
+        skip_in_ring = 0;
       end
+    end
+
+    if (skip_release != 0 && cycle >= skip_release) begin
+      model.tx_hold[CHANNEL] = 0;
+      skip_release = 0;
     end
 
     if (stall_left > 0) begin
@@ -582,6 +638,13 @@ module wtb_host #(
     tx_ready = !hold && !model.tx_hold[CHANNEL] && stall_left == 0 && int'($urandom_range(999)) >= model.stall_permille;
     if (nak_open && !tx_ready) begin
       nak_clean = 0;
+    end
+    if (skip_open && !tx_ready) begin
+      skip_clean = 0;
+    end
+    if (skip_open && skip_clean && int'(cycle - skip_cycle) >= REPLAY_BOUND) begin
+      model.fail($sformatf("channel %0d: flit %0d not on the pins %0d cycles after the ack of %0d that passed the send point", CHANNEL, skip_seq, REPLAY_BOUND, skip_seq - 1'b1));
+      skip_open = 0;
     end
     if (nak_open && nak_clean && int'(cycle - nak_cycle) > 64) begin
       model.fail($sformatf("channel %0d: no replay of flit %0d 64 cycles after its nak", CHANNEL, nak_seq));

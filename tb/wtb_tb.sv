@@ -887,6 +887,7 @@ module wtb_tb;
     end
     drain();
     rewind_ack_case();
+    skip_ack_case();
     check_registers();
   endtask
 
@@ -1864,6 +1865,34 @@ module wtb_tb;
     use_all_ids();
   endtask
 
+  // With acks held and tx_ready low, a nak of the oldest flit and an ack of every flit taken
+  // three cycles later, tx_ready back at 1 from the cycle in which the rewind empties the
+  // skid. The first flit not acknowledged follows the ack within the replay bound. The pages
+  // of the case before are used, since the tracker still holds their translations.
+  task automatic skip_ack_case();
+    int channel;
+    int unsigned measured;
+    channel = 2;
+    use_channel_ids(channel);
+    model.traffic_on = 1;
+    fab_wait(60);
+    model.ack_hold[channel] = 1;
+    fab_wait(30);
+    model.tx_hold[channel] = 1;
+    fab_wait(20);
+    measured = model.skips_measured;
+    model.skip_ack[channel] = 1;
+    fab_wait(30);
+    model.ack_hold[channel] = 0;
+    model.traffic_on = 0;
+    $display("FIGURE ack_to_skipped_flit_cycles_worst %0d", model.skip_worst);
+    if (model.skips_measured == measured) begin
+      model.fail($sformatf("channel %0d: no ack past the send point was followed by its flit with tx_ready high", channel));
+    end
+    drain();
+    use_all_ids();
+  endtask
+
   // A register read is in flight when a fab reset of a few cycles begins. The master holds
   // cfg_req for a while after cfg_ack, so that an acknowledge left high shows.
   task automatic cfg_fab_reset_case();
@@ -1969,6 +1998,13 @@ module wtb_tb;
       "link_req_powerup": link_req_cases();
       "reset_acked_resend": reset_acked_resend_case();
       "rewind_ack": rewind_ack_case();
+      "skip_ack": begin
+        use_all_ids();
+        use_pages(4);
+        model.traffic_on = 1;
+        fab_wait(200);
+        skip_ack_case();
+      end
       "cfg_fab_reset": cfg_fab_reset_case();
       default: model.fail($sformatf("unknown test %s", test));
     endcase
