@@ -482,11 +482,24 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
    * - :doc:`release-1`
      - 2aaf63b, then dbb78dc
      - both
-     - ``make signoff`` from a clean checkout, under way: the partition's steps ended (SIGNOFF
-       PASS, its checks pass); the top's through the hold stage, its global route stopped
+     - ``make signoff`` from a clean checkout, stopped for good in the top's global route, as
+       the RTL was mended at 5e65e5e: the partition's steps ended (SIGNOFF PASS, its checks
+       pass); the top's through the hold stage
      - +3.8 (partition)
      - 0 (partition)
      - +0.7 at FF (partition)
      -
      - 0 router violations, DRC pass (partition)
      - partition 21,312 cells, 68.4% routed
+   * - :doc:`release-2`
+     - 5e65e5e, later commits between steps
+     - both
+     - ``make signoff`` from a clean checkout of the mended RTL, under way: the partition routed
+       (no violation) and its first whole run failed slack, crossings and clocks; its ECO step
+       run by hand
+     - -259.4 in ``half`` (partition, a constraint since mended)
+     -
+     - -6.5 at FF in ``shift`` (partition)
+     -
+     - 0 router violations, DRC pass (partition)
+     - partition 57.1% placed

@@ -151,22 +151,50 @@ foreach net $changed_nets {
   }
 }
 
-# The router stopped on these untouched pins without an access point (DRT-1231) while the
-# padding was rerouted, so their nets are rerouted too.
-foreach {name pin} {
-  {u_dsc_queue.entry_data\[1366\]$_DFFE_PP_} SI
-  {u_dsc_queue.entry_data\[317\]$_DFFE_PP_} D
-} {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    utl::error FLW 951 "no instance $name"
-  }
-  set net [[$inst findITerm $pin] getNet]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    lappend changed_nets $net
+# The router stopped on untouched pins beside the new cells without an access point (DRT-1231),
+# so every signal net of a cell within two sites of a moving cell is routed again too.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set reach [expr {2 * $site_width}]
+set bin_size [expr {5 * $dbu}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} continue
+  set box [$inst getBBox]
+  dict lappend bins [list [expr {[$box xMin] / $bin_size}] [expr {[$box yMin] / $bin_size}]] $inst
+}
+set neighbours {}
+foreach inst $moving {
+  set box [$inst getBBox]
+  set x_min [expr {[$box xMin] - $reach}]
+  set x_max [expr {[$box xMax] + $reach}]
+  set y_min [expr {[$box yMin] - $reach}]
+  set y_max [expr {[$box yMax] + $reach}]
+  for {set bin_x [expr {$x_min / $bin_size - 1}]} {$bin_x <= $x_max / $bin_size} {incr bin_x} {
+    for {set bin_y [expr {$y_min / $bin_size - 1}]} {$bin_y <= $y_max / $bin_size} {incr bin_y} {
+      if {![dict exists $bins [list $bin_x $bin_y]]} continue
+      foreach other [dict get $bins [list $bin_x $bin_y]] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] >= $x_min && [$other_box xMin] <= $x_max &&
+            [$other_box yMax] >= $y_min && [$other_box yMin] <= $y_max} {
+          lappend neighbours $other
+        }
+      }
+    }
   }
 }
+set neighbour_nets 0
+foreach inst [lsort -unique $neighbours] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend changed_nets $net
+      incr neighbour_nets
+    }
+  }
+}
+puts $report "[llength [lsort -unique $neighbours]] cells beside the moving ones, $neighbour_nets of their nets rerouted"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 

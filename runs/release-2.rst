@@ -1,0 +1,88 @@
+The release run, release-2
+==========================
+
+``make signoff FLOW_CORES=10`` in a clean clone of the repository with a build folder of its own,
+started at commit 5e65e5e, the first commit of the RTL with the mends of the tracker's fault and
+response rules, the link reset handshake, the resend after a link reset, the ack after a rewind
+and the register port's fab reset. Run release-1 was stopped for good, since its RTL is the one
+before those mends. Each step leaves a stamp, and later commits were taken into the clone
+between steps; the table gives the commit of each step. Commits 266e5ff to 63d1854 change the
+bench, the documents and the project's timing scripts, none of the partition's flow inputs.
+
+Steps
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - steps
+     - commit
+     - result
+   * - ``chan-synth`` to ``chan-final``
+     - 5e65e5e
+     - ended; detailed routing 41 min, the router's last pass with no violation, no antenna
+       violation
+   * - ``chan-check-floorplan``
+     - 63d1854
+     - pass: 57.1% utilization, SLVT 4.2% of cells
+   * - ``chan-abstract``, ``chan-signoff``
+     - 63d1854
+     - the partition's whole ``signoff run``, stopped in its last checks (gatesim, mutants and
+       the record not run); failed: ``slack``, ``crossings``, ``clocks`` (below)
+
+.. image:: wtb_chan_release_2.png
+   :width: 600
+   :alt: The routed partition of run release-2
+
+The partition's first whole run
+-------------------------------
+
+The run was stopped after its DRC deck, so its gate-level simulation, mutants, fault and record
+checks did not run there (CI runs the mutants on every landing). The tool's lines::
+
+  FAIL  crossings    7 of 10 items passed
+        fail unlisted/full: 1 crossings with no [[crossing]] entry: link_hold (fab_clk) to
+        u_hold_sync.sync_q1 (lclk_f)
+        fail synchroniser/u_ring.written_gray*: u_ret_fifo.*_pointer[3]: matches no crossing
+  FAIL  slack        49 of 54 items passed
+        fail hold/full/FF: -0.00307 ns, u_ring.stage_flit[216]$_DFFE_PP_/QN to
+        u_ring.g_macro[3].u_ram.u_macro/wdata_in[24]; 1 of 12713 endpoints miss
+        fail setup/half/SS: -0.25945 ns, scan_in[7] to
+        u_clk_switch.u_enable_sync_f.data_out$_DFF_P_/SI; 1 of 12725 endpoints miss
+        fail hold/shift/FF: -0.006466 ns, dsc_data[14] to dsc_data_q[14]$_DFF_P_/D; 31 of
+        12722 endpoints miss, by 0.08265 ns in all
+  FAIL  clocks       19 of 21 items passed
+        fail port_skew/full/SS/lclk_f: 0.080077 ns (at most 0.05),
+        u_clk_switch.u_enable_sync_f.data_out$_DFF_P_/CLK at 0.3641, mean 0.284
+
+These passed: placement, size, structure, design, lvs, equiv, grid, routing, parasitics,
+electrical, corners, macros, bench (18 of 18), power, ir (worst drop 2.19 mV), rtl, coverage,
+constrained, exceptions, sdc and drc.
+
+Causes and fixes:
+
+- The link hold (``link_hold``), new with the reset handshake's mend, crosses into a two-flop
+  synchronizer and now has its entry. This netlist does not merge the return FIFO pointer's top
+  bit with its Gray code's, so that pattern was dropped (commit 726c9cb).
+- Chain 7 starts at the clock switch's registers, which run on ``lclk_f`` ahead of the
+  glitch-free mux. At half rate ``scan_in[7]`` was timed from ``lclk_h`` and so became a crossing
+  under the 943 ps bound, which its two shift hold cells (250 ps) overran; it now counts from
+  ``lclk_f`` (commits 726c9cb, aca02a2). In ``full`` the same register is the port register of
+  ``scan_in[7]`` and lies 80.1 ps at SS (59.2 ps at TT) from the mean of the 398 flit port
+  registers, against 50 ps. The cure is a stitch that keeps the clock switch's registers inside
+  a chain, which needs the partition placed again; it is not in this run.
+- The hold misses of 3.1 and 6.5 ps are left to the ECO step.
+
+The ECO step
+------------
+
+``make chan-eco`` on sign-off's parasitics of the first whole run, by hand in the clone ahead of
+the step that ``make signoff`` now runs (it gives the step its parasitics by a run of
+``signoff --only parasitics``, the same extraction). The three mode sessions listed 82 hold
+misses within their setup slack, padded with ``HB1xp67`` delay cells. The first two tries
+stopped: a macro's bus pin was escaped into a name that matched nothing (commit a6d8a9b), and
+the router then stopped on two untouched pins beside the new cells without an access point
+(DRT-1231, ``u_dsc_queue.entry_data[225]/SI`` and ``dsc_kind_q[0]/SE``). The script now reroutes
+every signal net of the cells within two sites of a moving cell, in place of a list of nets of
+an earlier layout.

@@ -12,72 +12,77 @@ copy with a 64-flit replay ring of four `fakeregfile_64x64` macros.
 
 ## Targets and results
 
-The figures are those of the run records in `runs/` at commit 23a5eef. Each row names its run
-and the commit that the run was built from ([runs/index.rst](runs/index.rst)). Figures that
-pass through the SRAM and register file macros rest on their typical view alone, with a 10%
-derate, and are estimates.
+The RTL was mended at commit 5e65e5e (the tracker's fault and response rules, the link reset
+handshake, the resend after a link reset, the ack after a rewind and the register port's fab
+reset). The partition of that RTL is built in run release-2; the top has not been laid out
+with it, so every row of the top below, and the throughput, replay and rate-switch rows, come
+from runs of the RTL before the mends (commit 4c52b60 and earlier) and describe that design.
+Each row names its run and the commit that the run was built from
+([runs/index.rst](runs/index.rst)). Figures that pass through the SRAM and register file
+macros rest on their typical view alone, with a 10% derate, and are estimates.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, partition, every mode | slack >= 0 | +3.8 ps in `full`, +30.5 ps in `half`, +481.1 ps in `shift` | release-1 | dbb78dc |
-| hold at SS and FF, partition, every mode | slack >= 0 | +1.6 ps in `full`, +1.0 ps in `half` and +0.7 ps in `shift`, at FF | release-1 | dbb78dc |
+| setup at SS, partition, every mode | slack >= 0 | `half` -259.4 ps (`scan_in[7]` into the clock switch, a constraint since mended); `full` and `shift` met | release-2, before its ECO | 5e65e5e |
+| hold at SS and FF, partition, every mode | slack >= 0 | -3.1 ps at FF in `full` and `half` (one ring macro data pin), -6.5 ps at FF in `shift` (31 `dsc_data` inputs) | release-2, before its ECO | 5e65e5e |
 | setup at SS, top | slack >= 0 | -100.0 ps in `full` and `half` (610 endpoints, clock gate copy enables), met in `shift` | top-final-4 | 4c52b60 |
 | hold at SS and FF, top | slack >= 0 | -12.7 ps at FF in `full` and `half` (54 endpoints); in `shift` -29.1 ps at SS (`scan_in[3]` straight into `u_chan0`), -15.2 ps at FF, and output hold -54.7 ps at FF (`phy_rate_ack[0]`) | top-final-4 | 4c52b60 |
 | timing across the hierarchy | slack >= 0 | setup -162.6 ps at SS, hold -12.7 ps at FF, partition flit hold +2.0 ps at FF, `shift` hold -51.9 ps at FF; all of TT passes | top-final-4 (`make flat-timing`) | 4c52b60 |
 | `fab_clk` insertion and skew, top pin to any flop | <= 595 ps, <= 100 ps | 479.0 to 571.4 ps, 92.4 ps skew at SS, flat over 39,080 flops of both levels (met) | top-final-4 (`make flat-timing`) | 4c52b60 |
-| `lclk` insertion and skew, partition pin through the mux | <= 350 ps, <= 80 ps | registers behind the mux at 264.1 to 284.3 ps (20.2 ps skew) in `full` and 264.4 to 284.6 ps in `half` | release-1 (`make chan-clocks`) | dbb78dc |
+| `lclk` insertion and skew, partition pin through the mux | <= 350 ps, <= 80 ps | release-1: 264.1 to 284.3 ps (20.2 ps skew) in `full`, 264.4 to 284.6 ps in `half`; not yet measured on release-2 | release-1 (`make chan-clocks`) | dbb78dc |
 | SLVT share of cells | <= 32% | partition 4.4%, top 7.1%, both levels 5.8% | chan-route-9, top-final-4 | 4d3f48f, 4c52b60 |
-| partition outline | 2:1, 54% utilization, signals on M1 to M6 | 123.66 by 61.83 um, 55.6% placed and 68.4% routed, floorplan check passes | chan-route-9 | 4d3f48f |
+| partition outline | 2:1, 54% utilization, signals on M1 to M6 | 123.66 by 61.83 um, 57.1% placed, floorplan check passes | release-2 | 5e65e5e |
 | top outline | partitions in a row, channels <= 12 um, signals on M1 to M7 | 533.52 by 233.28 um, 49% utilization, floorplan check passes; routed with no router violation, open or short | top-final-4 | 4c52b60 |
 | size | about 101,000 instances, 26 macros | top 66,354 cells at synthesis and 96,054 placed, partition 21,310 placed in each of four copies, 26 macros | top-final-2, chan-route-7 | b08d9c3, 199f1f2 |
 | full-rate throughput | >= 800 writes per 1,000 `fab_clk` cycles | 1,000 on the routed netlists | top-final-5 (gate-level bench on the netlists of top-final-4 and chan-route-9) | b67aaa3 |
 | half-rate throughput | >= 500 writes per 1,000 `fab_clk` cycles | 629 on the routed netlists | top-final-5 (gate-level bench) | b67aaa3 |
 | nak to first replayed flit | <= 6 `lclk` cycles | 6 on the routed netlists | top-final-5 (gate-level bench) | b67aaa3 |
 | rate switch | clock stopped <= 8 `lclk_h` cycles, 20 switches lose, repeat or reorder no write | run `rate_switch` passes with 20 switches and a stop of 3.24 cycles on the routed netlists of both levels | top-final-5 (`make gate-bench-top`, `make gate-bench-chan`) | b67aaa3 |
-| static IR drop, partition | <= 1% a rail (its share of 3%) | 0.58% on the worst rail | release-1 | dbb78dc |
+| static IR drop, partition | <= 1% a rail (its share of 3%) | sign-off's ir check passes, worst drop 2.19 mV on a rail | release-2, before its ECO | 5e65e5e |
 | static IR drop, top | <= 2% a rail (its share of 3%) | `scripts/top_ir.sh` VDD 1.179% and VSS 1.110% with each partition's current over its supply pins; sign-off, which feeds each partition's current at one node a strap, VSS 5.72% and VDD 4.77% (`tool:` row) | top-final-4 | 4c52b60 |
 | power at the sustained workload | none set | partition 38.9 mW (26.8 mW of it in the ring macros, an estimate); top 274.4 mW with each partition at its own run's 38.88 mW and the SRAMs on their typical view (an estimate) | chan-route-9, top-final-4 | 4d3f48f, 4c52b60 |
 
 ## Status
 
-The design is not signed off. The release run, `make signoff` from a clean checkout (run
-release-1, commit dbb78dc), is under way and is continued with `make signoff-resume`: its
-partition steps have ended, and its top steps have ended through the hold stage; the top's
-global route step was stopped and runs again from its start.
+The design is not signed off at either level.
 
-The partition is signed off. In run release-1 it was rebuilt from the sources and its whole
-`signoff run` gave SIGNOFF PASS with 28 checks passing; the project's floorplan, clock, scan
-shift and four-state checks pass on the same database. Its figures differ from those of run
-chan-route-9, the database that the top's figures below were built on, by at most 1.1 ps.
+The partition of the mended RTL was rebuilt from the sources in run release-2 (`make signoff`
+from a clean checkout; [runs/release-2.rst](runs/release-2.rst)). Routing ended with no
+violation, and its whole `signoff run` passed placement, routing, DRC, LVS, equivalence, the
+grid, IR drop, power, the electrical limits, the bench, coverage and the RTL checks, and failed
+three: `slack` (the hold and half-rate figures of the table), `crossings` (the new link hold
+synchronizer was not yet listed, and a pattern of a merged pointer bit matched nothing; both
+mended in the configuration) and `clocks`. The `clocks` miss is a port register's clock: chain 7
+starts at the clock switch's own registers, which run on `lclk_f` ahead of the glitch-free mux,
+so in `full` the port register of `scan_in[7]` is 80.1 ps at SS from the mean of the flit port's
+registers, against 50 ps. Its cure is in the scan stitching and needs the partition placed
+again. The partition's ECO step (`make chan-eco`, now part of `make signoff`) pads the hold
+misses on sign-off's parasitics; in release-2 it was started by hand, and its result is in the
+run record.
 
-The top is routed to GDS (run top-final-4). Its build is that of run top-route-12 (tree and
-hold stages of commit 3ba95c8, global route of commit 1550554), detail-routed with the
-distributor band's thinned M5 grid of commit 4c52b60: the router ended with no violation after
-six passes in 3 h 03 min at 13 threads (run top-route-14). The figures of the table come from
-that database. Its sign-off checks were run in parts and not as one whole run (runs top-final-4
-and top-final-5); `bench`, `coverage`, `mutants` and `faults` were left out there and run on
-every landing in CI. These pass: lock, design, size, placement, structure, crossings, equiv,
-rtl, gatesim, power, grid, macros, parasitics, corners, levels, routing, LVS and the DRC deck
-(whose markers lie only in rules that stock blocks break too). `clocks`, `sdc`, `constrained`
-and `exceptions` did not end: their SDC audits take about 100 minutes each (the audit of `full`
-at SS ended after 100 min in run top-final-5), and the run was stopped before the checks that
-read them ended. The project's clock report, scan shift through all eight chains and floorplan
-check pass on it, and the gate-level bench passes all its runs on its netlist and the
-partition's.
+In `shift`, OpenSTA takes no rising edge through an ASAP7 clock gate with its test enable held
+at 1, so on the platform's libraries every register behind a gate is untimed (4,812 of the
+partition's 6,073 flops). The flow's hold and ECO stages, the stage timing reports, the clock
+report, flat timing and the views read copies of the sequential libraries without that
+condition, and flat timing fails a register whose clock has no active edge. The sign-off
+command writes copies of its own and timed 12,722 endpoints in `shift` against 12,713 in
+`full` on release-2, so its shift figures include those registers.
 
-The ECO stage (`make top-eco`, run top-eco-1) repairs the routed top on sign-off's own
-parasitics. It brought setup from -100.0 ps to -45.5 ps and the slew violations from 2,029 to
-19 before routing, and padded hold with 113 delay cells. Its detailed route takes up the whole
-design again (about three hours at 13 threads) and has not been run to its end, so no database
-of it is adopted. `make signoff` runs it after the finish stage, and should it fail, goes on with
-the finish stage's database and lists the miss. These rows of `signoff/pending` are open:
+The top has not been laid out with the mended RTL. Its figures in the table are those of run
+top-final-4 (commit 4c52b60, the RTL before the mends) and stand as the last measured state of
+its layout: setup -100.0 ps at SS, with the causes given in `signoff/pending`. The ECO of the
+top (`make top-eco`) and of the partition stay part of `make signoff`; the partition's earlier
+ECO run (run chan-eco-1, commit acb8208) and the top's (run top-eco-1) are recorded in
+`runs/`.
+
+These rows of `signoff/pending` are open:
 
 | row | figure | run |
 |---|---|---|
-| `wtb_top:slack`, `top-shift-hold`, `flat-timing` | setup -100.0 ps at SS (clock gate copy enables), hold -12.7 ps at FF; in `shift` the straight `scan_in` ports into `u_chan0` -29.1 ps at SS, the `phy_rate_ack` output hold -54.7 ps at FF; flat setup -162.6 ps, flat `shift` hold -51.9 ps at FF | top-final-4 |
+| `wtb_top:slack`, `top-shift-hold`, `flat-timing` | setup -100.0 ps at SS (clock gate copy enables), hold -12.7 ps at FF; in `shift` the straight `scan_in` ports into `u_chan0` -29.1 ps at SS, the `phy_rate_ack` output hold -54.7 ps at FF; flat setup -162.6 ps, flat `shift` hold -51.9 ps at FF (before the mends, and without the gated registers in flat `shift`) | top-final-4 |
 | `wtb_top:electrical` | slew 588.9 ps against 320 ps, 2,029 pins over at SS; 2,220 ports without a buffer, by design for the link ports and `scan_in` | top-final-4 |
-| `wtb_top:clocks` | last figures those of top-final-2 (clock slew 367.8 ps at TT on 371 pins, port register skew 122.0 ps); on this database the check did not end in two runs, as its SDC audit runs over 100 minutes | top-final-2, top-final-5 |
-| `mutant-19` | one surviving mutant (`rtl/wtb_sync.sv:14`), and no legal input was found that shows it | top-final-1 |
+| `wtb_top:clocks` | last figures those of top-final-2 (clock slew 367.8 ps at TT on 371 pins, port register skew 122.0 ps) | top-final-2, top-final-5 |
+| `mutant-31`, `chan-mutant-*` | seven surviving mutants, each argued in its row to be shown by no legal input | CI mutant runs of fb2620f |
 
 The `wtb_top:ir` row is a `tool:` row. The sign-off command's ir check feeds each partition's
 whole current (55.5 mA) in at one node in the middle of each of its eleven M6 supply straps,
@@ -87,15 +92,13 @@ partition's current spread over its supply pins, and read VDD 1.179% and VSS 1.1
 same database with its workload power. It is run by hand; `make signoff` does not run it. The
 remaining rows of `signoff/pending` state limits of use (`WINDOW` from 8 to 512, power-up
 resets of at least 16 cycles), the locked cell limits, and a branch of the clock report that
-has not been seen to fail. The throughput, replay and rate-switch figures come from the
-gate-level bench on the netlists of runs top-final-4 and chan-route-9 (run top-final-5).
-[runs/notes.rst](runs/notes.rst) gives the course of the runs, the probes that were not
-adopted, the flow's stage targets and what was not run.
+has not been seen to fail. [runs/notes.rst](runs/notes.rst) gives the course of the runs, the
+probes that were not adopted, the flow's stage targets and what was not run.
 
 ## Build and test
 
-CI runs `make ci` through `.ci/run` on every landing, in about 20 minutes (30 min on a clean
-clone of commit 5f677de with an empty `HOME` and no other environment, beside the release
+CI runs `make ci` through `.ci/run` on every landing, in about 20 minutes (25 min on a clean
+clone of commit fb2620f with an empty `HOME` and no other environment, beside the release
 run). It takes the bench, coverage and mutants of both levels under `signoff`, the partition
 through global placement and the top through synthesis, each with `signoff run --early` and the
 project's checks (the partition's also on damaged inputs, which must fail), and the clock
@@ -105,7 +108,7 @@ switch's own bench.
 |---|---|
 | `make bench` | the bench of both levels under `signoff` |
 | `make gate-bench` | the bench's twelve runs on the final netlists of both levels (`tests/gate/run.sh`), and its failure on damaged logs and a stopped clock switch |
-| `make signoff` | both levels rebuilt from an empty build folder to GDS, each level's whole `signoff run`, the project's floorplan, clock, scan and four-state checks, flat timing, the gate-level bench and the views, then every miss listed (hours, outside CI) |
+| `make signoff` | both levels rebuilt from an empty build folder to GDS with each level's ECO on its own sign-off parasitics, each level's whole `signoff run`, the project's floorplan, clock, scan and four-state checks, flat timing, the gate-level bench and the views, then every miss listed (hours, outside CI) |
 | `make signoff-resume` | a stopped `make signoff` continued from its first unfinished step (each step leaves a stamp in `build/signoff/steps`) |
 | `make views` | the hand-off views of both levels in `build/views`, read back and checked (`doc/integration.rst`) |
 | `make model` | the Murphi models of the link messages and the tracker pipeline, outside CI |
