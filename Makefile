@@ -201,7 +201,7 @@ signoff-resume:
 	$(foreach stage,$(SIGNOFF_CHAN_STAGES),$(call signoff_step,chan-$(stage),$(if $(filter hold,$(stage)),$(call keep_db,$(chan_results)/4_cts.odb) && )$(MAKE) --no-print-directory chan-$(stage) FLOW_CORES=$(FLOW_CORES)$(if $(filter hold,$(stage)), && rm -f $(chan_results)/4_cts.odb.start)) || exit 1;)
 	$(call signoff_step,chan-check-floorplan,$(MAKE) --no-print-directory check-floorplan FLOW_CHECK_STAGE=3_place FLOW_CORES=$(FLOW_CORES) || echo "check-floorplan" >> $(SIGNOFF_MISSES))
 	$(call signoff_step,chan-eco,$(MAKE) --no-print-directory chan-eco-input && $(MAKE) --no-print-directory chan-eco FLOW_CORES=$(FLOW_CORES) && \
-	  $(MAKE) --no-print-directory chan-eco-adopt || echo "chan-eco: failed, the finish stage's database kept" >> $(SIGNOFF_MISSES))
+	  $(MAKE) --no-print-directory chan-eco-adopt || echo "chan-eco: failed; the finish stage's database kept" >> $(SIGNOFF_MISSES))
 	$(call signoff_step,chan-abstract,$(MAKE) --no-print-directory chan-abstract CHAN_ABSTRACT_STAGE=6_final FLOW_CORES=$(FLOW_CORES))
 	$(call signoff_step,chan-signoff,$(call signoff_level,wtb_chan))
 	$(call signoff_step,chan-clocks,$(MAKE) --no-print-directory chan-clocks FLOW_CLOCK_STAGE=6_final FLOW_CORES=$(FLOW_CORES) || echo "chan-clocks" >> $(SIGNOFF_MISSES))

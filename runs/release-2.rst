@@ -85,4 +85,9 @@ stopped: a macro's bus pin was escaped into a name that matched nothing (commit 
 the router then stopped on two untouched pins beside the new cells without an access point
 (DRT-1231, ``u_dsc_queue.entry_data[225]/SI`` and ``dsc_kind_q[0]/SE``). The script now reroutes
 every signal net of the cells within two sites of a moving cell, in place of a list of nets of
-an earlier layout.
+an earlier layout. The third try stopped on the same two pins in the router's third pass (first
+pass 2,710 violations, then 1,348), so the pins' access, not their wires, is what the new cells
+take away; most of the 82 cells stand among the ``dsc_data`` pin registers along the north edge.
+The step was then stamped as failed, the finish stage's database kept, and the run resumed
+with the partition's whole ``signoff run`` on it, now with the mended crossing entries and
+``half.sdc``. How the ECO places its cells beside those registers is open.
