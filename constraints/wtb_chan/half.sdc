@@ -37,15 +37,9 @@ set_input_delay {*}$fabric -min 0 $scan_fabric_inputs
 # A chain that starts in the link domain takes scan_in into a link register, so its budget counts
 # from the link clock. On fab_clk the input was a crossing under the 943 ps bound, which left no
 # setup for the delay cells that shift hold needs on these inputs (run chan-route-6).
-# Chain 7 starts at the clock switch's lclk_f registers, which lclk_f still clocks at half rate,
-# so its input counts from lclk_f. Against lclk_h it was a crossing under the 943 ps bound,
-# which its shift hold cells overran.
 set link [at_mean_arrival lclk_h]
-set_input_delay {*}$link -max 566 [get_ports {scan_in[6]}]
-set_input_delay {*}$link -min 0 [get_ports {scan_in[6]}]
-set full [at_mean_arrival lclk_f]
-set_input_delay {*}$full -max 566 [get_ports {scan_in[7]}]
-set_input_delay {*}$full -min 0 [get_ports {scan_in[7]}]
+set_input_delay {*}$link -max 566 $scan_link_inputs
+set_input_delay {*}$link -min 0 $scan_link_inputs
 set_output_delay {*}$fabric -max 100 $scan_outputs
 set_output_delay {*}$fabric -min 0 $scan_outputs
 set_false_path -from [get_clocks {lclk_f lclk_h}] -to $scan_outputs

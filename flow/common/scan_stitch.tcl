@@ -50,6 +50,36 @@ proc serpentine {flops west_first} {
   return $order
 }
 
+# clock ports that reach a tree's root through its clock logic, short of any register
+proc clock_sources {net} {
+  set ports {}
+  set seen [dict create]
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      lappend ports [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(DFF|SDF|DLL|DHL)} [$master getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] ne "CLK"} continue
+      lappend pending [$iterm getNet]
+    }
+  }
+  return [lsort -unique $ports]
+}
+
+proc distance {flop other} {
+  return [expr {abs([lindex $flop 1] - [lindex $other 1]) + abs([lindex $flop 2] - [lindex $other 2])}]
+}
+
 proc place_near {inst x y} {
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
@@ -61,6 +91,7 @@ if {[$block findInst scan_out_buffer_0] ne "NULL"} {
 
 # scan flops
 set roots [dict create]
+set root_nets [dict create]
 set flops {}
 set non_scan {}
 foreach inst [$block getInsts] {
@@ -87,6 +118,7 @@ foreach inst [$block getInsts] {
   if {[$root getFirstOutput] eq "NULL" && ![llength [$root getBTerms]]} {
     utl::error FLW 954 "the clock of [$inst getName] has no driver"
   }
+  dict set root_nets [$root getName] $root
   if {$inverted} {
     set edge [expr {$edge eq "H" ? "L" : "H"}]
   }
@@ -112,6 +144,34 @@ dict for {root members} $trees {
   lappend tree_order [list $root $mean_y]
 }
 set tree_order [lmap entry [lsort -real -decreasing -index 1 $tree_order] {lindex $entry 0}]
+
+# trees ahead of the main trees
+# A tree whose root takes only ports that also reach the root of another tree, which takes more,
+# runs ahead of that tree's clock logic, as the link clock switch's own registers do. A scan port
+# registered on such a tree is timed at that tree's unbalanced insertion and misses the skew
+# limit of its clock's port registers, so these trees go inside chains.
+set sources [dict create]
+foreach root $tree_order {
+  dict set sources $root [clock_sources [dict get $root_nets $root]]
+}
+set early {}
+foreach root $tree_order {
+  set own [dict get $sources $root]
+  foreach other $tree_order {
+    set wider [dict get $sources $other]
+    if {![llength $own] || [llength $wider] <= [llength $own]} continue
+    set outside 0
+    foreach port $own {
+      if {$port ni $wider} {
+        incr outside
+      }
+    }
+    if {!$outside} {
+      lappend early $root
+      break
+    }
+  }
+}
 
 # Each tree's flops are taken north to south, rising-edge flops ahead of falling-edge ones, and
 # cut into chains within one flop of each other, so that every chain holds a band of the level.
@@ -185,7 +245,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
 # order within each band
 # A band is crossed from the side of its head, and its trees are taken in the order of their
-# mean x that way, so that a hop between trees is short.
+# mean x that way, so that a hop between trees is short. The band's trees that run ahead of the
+# main trees are taken the same way as one run, which goes into the gap between two registers of
+# the main trees that it lengthens least.
 set core [$block getCoreArea]
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 set chain_flops {}
@@ -207,13 +269,38 @@ foreach members $bands head $heads {
     lappend tree_x [list $root $mean_x]
   }
   set order {}
+  set inner {}
   foreach entry [lsort -real [expr {$west_first ? "-increasing" : "-decreasing"}] -index 1 $tree_x] {
+    set root [lindex $entry 0]
     foreach edge {H L} {
-      set run [lsearch -all -inline -index 4 [dict get $band_trees [lindex $entry 0]] $edge]
-      if {[llength $run]} {
+      set run [lsearch -all -inline -index 4 [dict get $band_trees $root] $edge]
+      if {![llength $run]} continue
+      if {$root in $early} {
+        lappend inner {*}[serpentine $run $west_first]
+      } else {
         lappend order {*}[serpentine $run $west_first]
       }
     }
+  }
+
+  if {[llength $inner]} {
+    if {[llength $order] < 2} {
+      utl::error FLW 966 "chain [llength $chain_flops]: [llength $order] registers of the main trees cannot\
+        enclose [llength $inner] of the trees ahead of them"
+    }
+    set gap 1
+    set least ""
+    for {set position 1} {$position < [llength $order]} {incr position} {
+      set before [lindex $order [expr {$position - 1}]]
+      set after [lindex $order $position]
+      set added [expr {[distance $before [lindex $inner 0]] + [distance [lindex $inner end] $after] \
+        - [distance $before $after]}]
+      if {$least eq "" || $added < $least} {
+        set least $added
+        set gap $position
+      }
+    }
+    set order [linsert $order $gap {*}$inner]
   }
   lappend chain_flops $order
 }
@@ -393,6 +480,12 @@ foreach members $chain_flops {
   if {[string match $first_stage [[lindex $members end 0] getName]]} {
     utl::error FLW 963 "a chain ends on [[lindex $members end 0] getName]"
   }
+  foreach end [list [lindex $members 0] [lindex $members end]] {
+    if {[lindex $end 3] in $early} {
+      utl::error FLW 968 "a chain starts or ends on [[lindex $end 0] getName], whose tree [lindex $end 3] runs\
+        ahead of the main trees"
+    }
+  }
 }
 
 # Each flop's QN feeds the next SI, so a chain inverts once per flop.
@@ -417,3 +510,6 @@ close $report
 
 global_connect
 utl::info FLW 964 "$total scan flops stitched into $chains chains of [join [lsort -unique $lengths] { or }], with $lockups lockup latches"
+if {[llength $early]} {
+  utl::info FLW 967 "trees ahead of the main trees, stitched inside chains: [join $early {, }]"
+}
