@@ -71,7 +71,8 @@ Causes and fixes:
   ``lclk_f`` (commits 726c9cb, aca02a2). In ``full`` the same register is the port register of
   ``scan_in[7]`` and lies 80.1 ps at SS (59.2 ps at TT) from the mean of the 398 flit port
   registers, against 50 ps. The cure is a stitch that keeps the clock switch's registers inside
-  a chain, which needs the partition placed again; it is not in this run.
+  a chain (commit 967c337, which also times ``scan_in[7]`` from ``lclk_h`` again), and needs the
+  partition placed again; it is not in this run, whose later steps keep commit 83b2fef.
 - The hold misses of 3.1 and 6.5 ps are left to the ECO step.
 
 The ECO step
@@ -91,3 +92,55 @@ take away; most of the 82 cells stand among the ``dsc_data`` pin registers along
 The step was then stamped as failed, the finish stage's database kept, and the run resumed
 with the partition's whole ``signoff run`` on it, now with the mended crossing entries and
 ``half.sdc``. How the ECO places its cells beside those registers is open.
+
+The partition's second whole run
+--------------------------------
+
+The whole ``signoff run`` again on the finish stage's database, at commit 83b2fef
+(``build/signoff/wtb_chan/report.json``)::
+
+  FAIL  slack        51 of 54 items passed
+        fail hold/full/FF: -0.00307 ns, u_ring.stage_flit[216]$_DFFE_PP_/QN to
+        u_ring.g_macro[3].u_ram.u_macro/wdata_in[24]; 1 of 12713 endpoints miss
+        fail hold/shift/FF: -0.006466 ns, dsc_data[14] to dsc_data_q[14]$_DFF_P_/D; 31 of
+        12722 endpoints miss, by 0.08265 ns in all
+  FAIL  clocks       19 of 21 items passed
+        fail port_skew/full/SS/lclk_f: 0.080077 ns (at most 0.05),
+        u_clk_switch.u_enable_sync_f.data_out$_DFF_P_/CLK at 0.3641, mean 0.284
+  FAIL  record       27 of 36 items passed
+        fail listed: 2 figures are not in runs/signoff.csv (--record writes them):
+        bench_ack_to_skipped_flit_cycles_worst, bench_copied_requests
+  SIGNOFF FAIL wtb_chan (not signed off): 25 passed; failed: slack, clocks, record
+
+Crossings and the half-rate setup now pass. The gate-level simulation passed 24 of 24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-2
+     - release-1 (RTL before the mends)
+   * - setup at SS, ``full``, ``half``, ``shift``
+     - +3.6, +24.2, +495.9 ps
+     - +3.8, +30.5, +481.1 ps
+   * - hold at FF, ``full``, ``half``, ``shift``
+     - -3.1, -3.1, -6.5 ps
+     - +1.6, +1.0, +0.7 ps
+   * - IR drop, worst rail
+     - 0.55%
+     - 0.58%
+   * - power at the sustained workload
+     - 38.9 mW (26.8 mW in the ring macros, an estimate)
+     - 38.9 mW
+   * - cells placed, utilization routed
+     - 21,800, 69.6%
+     - 21,312, 68.4%
+
+The project's checks on the same database (``chan-clocks``, ``chan-scan``, ``chan-xsim``) pass:
+in ``full`` the registers behind the mux at 290.9 to 318.6 ps (27.7 ps skew), in ``half`` at
+288.5 to 316.2 ps, ``fab_clk`` at 253.9 to 286.5 ps, the clock switch's own registers ahead of
+the mux at 387.5 ps (``lclk_f``) and 159.4 ps (``lclk_h``), SLVT 3.6% of cells; all eight chains
+shift; the four-state power-up gave 3,467 samples, none unknown or wrong.
+
+The top's steps followed from ``top-synth`` on; they are of this partition, whose stitching
+commit 967c337 changes, so the run will be taken up again from the partition's placement.

@@ -23,24 +23,24 @@ macros rest on their typical view alone, with a 10% derate, and are estimates.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, partition, every mode | slack >= 0 | `half` -259.4 ps (`scan_in[7]` into the clock switch, a constraint since mended); `full` and `shift` met | release-2, before its ECO | 5e65e5e |
-| hold at SS and FF, partition, every mode | slack >= 0 | -3.1 ps at FF in `full` and `half` (one ring macro data pin), -6.5 ps at FF in `shift` (31 `dsc_data` inputs) | release-2, before its ECO | 5e65e5e |
+| setup at SS, partition, every mode | slack >= 0 | +3.6 ps in `full`, +24.2 ps in `half`, +495.9 ps in `shift` | release-2 (sign-off at 83b2fef) | 5e65e5e |
+| hold at SS and FF, partition, every mode | slack >= 0 | -3.1 ps at FF in `full` and `half` (one ring macro data pin), -6.5 ps at FF in `shift` (31 `dsc_data` inputs); met at SS | release-2 (sign-off at 83b2fef) | 5e65e5e |
 | setup at SS, top | slack >= 0 | -100.0 ps in `full` and `half` (610 endpoints, clock gate copy enables), met in `shift` | top-final-4 | 4c52b60 |
 | hold at SS and FF, top | slack >= 0 | -12.7 ps at FF in `full` and `half` (54 endpoints); in `shift` -29.1 ps at SS (`scan_in[3]` straight into `u_chan0`), -15.2 ps at FF, and output hold -54.7 ps at FF (`phy_rate_ack[0]`) | top-final-4 | 4c52b60 |
 | timing across the hierarchy | slack >= 0 | setup -162.6 ps at SS, hold -12.7 ps at FF, partition flit hold +2.0 ps at FF, `shift` hold -51.9 ps at FF; all of TT passes | top-final-4 (`make flat-timing`) | 4c52b60 |
 | `fab_clk` insertion and skew, top pin to any flop | <= 595 ps, <= 100 ps | 479.0 to 571.4 ps, 92.4 ps skew at SS, flat over 39,080 flops of both levels (met) | top-final-4 (`make flat-timing`) | 4c52b60 |
-| `lclk` insertion and skew, partition pin through the mux | <= 350 ps, <= 80 ps | release-1: 264.1 to 284.3 ps (20.2 ps skew) in `full`, 264.4 to 284.6 ps in `half`; not yet measured on release-2 | release-1 (`make chan-clocks`) | dbb78dc |
-| SLVT share of cells | <= 32% | partition 4.4%, top 7.1%, both levels 5.8% | chan-route-9, top-final-4 | 4d3f48f, 4c52b60 |
-| partition outline | 2:1, 54% utilization, signals on M1 to M6 | 123.66 by 61.83 um, 57.1% placed, floorplan check passes | release-2 | 5e65e5e |
+| `lclk` insertion and skew, partition pin through the mux | <= 350 ps, <= 80 ps | registers behind the mux at 290.9 to 318.6 ps (27.7 ps skew) in `full` and 288.5 to 316.2 ps in `half` | release-2 (`make chan-clocks`) | 5e65e5e |
+| SLVT share of cells | <= 32% | partition 3.6%, top 7.1% | release-2, top-final-4 | 5e65e5e, 4c52b60 |
+| partition outline | 2:1, 54% utilization, signals on M1 to M6 | 123.66 by 61.83 um, 57.1% placed and 69.6% routed, floorplan check passes | release-2 | 5e65e5e |
 | top outline | partitions in a row, channels <= 12 um, signals on M1 to M7 | 533.52 by 233.28 um, 49% utilization, floorplan check passes; routed with no router violation, open or short | top-final-4 | 4c52b60 |
 | size | about 101,000 instances, 26 macros | top 66,354 cells at synthesis and 96,054 placed, partition 21,310 placed in each of four copies, 26 macros | top-final-2, chan-route-7 | b08d9c3, 199f1f2 |
 | full-rate throughput | >= 800 writes per 1,000 `fab_clk` cycles | 1,000 on the routed netlists | top-final-5 (gate-level bench on the netlists of top-final-4 and chan-route-9) | b67aaa3 |
 | half-rate throughput | >= 500 writes per 1,000 `fab_clk` cycles | 629 on the routed netlists | top-final-5 (gate-level bench) | b67aaa3 |
 | nak to first replayed flit | <= 6 `lclk` cycles | 6 on the routed netlists | top-final-5 (gate-level bench) | b67aaa3 |
 | rate switch | clock stopped <= 8 `lclk_h` cycles, 20 switches lose, repeat or reorder no write | run `rate_switch` passes with 20 switches and a stop of 3.24 cycles on the routed netlists of both levels | top-final-5 (`make gate-bench-top`, `make gate-bench-chan`) | b67aaa3 |
-| static IR drop, partition | <= 1% a rail (its share of 3%) | sign-off's ir check passes, worst drop 2.19 mV on a rail | release-2, before its ECO | 5e65e5e |
+| static IR drop, partition | <= 1% a rail (its share of 3%) | 0.55% on the worst rail | release-2 | 5e65e5e |
 | static IR drop, top | <= 2% a rail (its share of 3%) | `scripts/top_ir.sh` VDD 1.179% and VSS 1.110% with each partition's current over its supply pins; sign-off, which feeds each partition's current at one node a strap, VSS 5.72% and VDD 4.77% (`tool:` row) | top-final-4 | 4c52b60 |
-| power at the sustained workload | none set | partition 38.9 mW (26.8 mW of it in the ring macros, an estimate); top 274.4 mW with each partition at its own run's 38.88 mW and the SRAMs on their typical view (an estimate) | chan-route-9, top-final-4 | 4d3f48f, 4c52b60 |
+| power at the sustained workload | none set | partition 38.9 mW (26.8 mW of it in the ring macros, an estimate); top 274.4 mW with each partition at an earlier run's 38.88 mW and the SRAMs on their typical view (an estimate) | release-2, top-final-4 | 5e65e5e, 4c52b60 |
 
 ## Status
 
@@ -48,17 +48,21 @@ The design is not signed off at either level.
 
 The partition of the mended RTL was rebuilt from the sources in run release-2 (`make signoff`
 from a clean checkout; [runs/release-2.rst](runs/release-2.rst)). Routing ended with no
-violation, and its whole `signoff run` passed placement, routing, DRC, LVS, equivalence, the
-grid, IR drop, power, the electrical limits, the bench, coverage and the RTL checks, and failed
-three: `slack` (the hold and half-rate figures of the table), `crossings` (the new link hold
-synchronizer was not yet listed, and a pattern of a merged pointer bit matched nothing; both
-mended in the configuration) and `clocks`. The `clocks` miss is a port register's clock: chain 7
-starts at the clock switch's own registers, which run on `lclk_f` ahead of the glitch-free mux,
-so in `full` the port register of `scan_in[7]` is 80.1 ps at SS from the mean of the flit port's
-registers, against 50 ps. Its cure is in the scan stitching and needs the partition placed
-again. The partition's ECO step (`make chan-eco`, now part of `make signoff`) pads the hold
-misses on sign-off's parasitics; in release-2 it was started by hand, and its result is in the
-run record.
+violation. Its second whole `signoff run` (at commit 83b2fef, with the crossing entries of the
+new handshake and `scan_in[7]` timed from `lclk_f` at half rate) gave SIGNOFF FAIL with 25
+checks passing, among them crossings, DRC, LVS, equivalence, IR drop, the bench, coverage,
+mutants and the gate-level simulation, and failed three. `slack`: hold -3.1 ps at FF in `full`
+and `half` and -6.5 ps at FF in `shift`. `clocks`: chain 7 starts at the clock switch's own
+registers, which run on `lclk_f` ahead of the glitch-free mux, so in `full` the port register
+of `scan_in[7]` is 80.1 ps at SS from the mean of the flit port's registers, against 50 ps.
+`record`: two new bench figures are not yet in `runs/signoff.csv`, which a run with
+`SIGNOFF_FLAGS=--record` writes. The stitching now keeps such trees inside a chain (commit
+967c337, tried through the tree stage of a separate build, where the scan shift through every
+chain passes); release-2's partition was stitched before it, so the cure needs the partition
+placed again. The partition's ECO step (`make chan-eco`, now part of `make signoff`) pads the
+hold misses on sign-off's parasitics, but its detailed route stopped three times on pins beside
+its new cells without an access point (DRT-1231), so release-2 keeps the finish stage's
+database.
 
 In `shift`, OpenSTA takes no rising edge through an ASAP7 clock gate with its test enable held
 at 1, so on the platform's libraries every register behind a gate is untimed (4,812 of the
@@ -82,6 +86,7 @@ These rows of `signoff/pending` are open:
 | `wtb_top:slack`, `top-shift-hold`, `flat-timing` | setup -100.0 ps at SS (clock gate copy enables), hold -12.7 ps at FF; in `shift` the straight `scan_in` ports into `u_chan0` -29.1 ps at SS, the `phy_rate_ack` output hold -54.7 ps at FF; flat setup -162.6 ps, flat `shift` hold -51.9 ps at FF (before the mends, and without the gated registers in flat `shift`) | top-final-4 |
 | `wtb_top:electrical` | slew 588.9 ps against 320 ps, 2,029 pins over at SS; 2,220 ports without a buffer, by design for the link ports and `scan_in` | top-final-4 |
 | `wtb_top:clocks` | last figures those of top-final-2 (clock slew 367.8 ps at TT on 371 pins, port register skew 122.0 ps) | top-final-2, top-final-5 |
+| `wtb_chan:slack`, `wtb_chan:clocks` | hold -3.1 ps at FF (`full`, `half`) and -6.5 ps at FF (`shift`); port register skew 80.1 ps at SS against 50 ps | release-2 |
 | `mutant-31`, `chan-mutant-*` | seven surviving mutants, each argued in its row to be shown by no legal input | CI mutant runs of fb2620f |
 
 The `wtb_top:ir` row is a `tool:` row. The sign-off command's ir check feeds each partition's
