@@ -503,3 +503,14 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      -
      - 0 router violations, DRC pass (partition)
      - partition 57.1% placed
+   * - :doc:`chan-stitch-1`
+     - 967c337 (stitching) on aca02a2
+     - ``wtb_chan``
+     - ``6_final``, ``signoff --only clocks,slack``: clocks pass (port register skew 10.2 ps);
+       slack fails on hold alone
+     - +32.4
+     -
+     - -5.2 at FF in ``shift``
+     -
+     - 0 router violations
+     - 57.1% placed

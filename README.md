@@ -57,9 +57,10 @@ registers, which run on `lclk_f` ahead of the glitch-free mux, so in `full` the 
 of `scan_in[7]` is 80.1 ps at SS from the mean of the flit port's registers, against 50 ps.
 `record`: two new bench figures are not yet in `runs/signoff.csv`, which a run with
 `SIGNOFF_FLAGS=--record` writes. The stitching now keeps such trees inside a chain (commit
-967c337, tried through the tree stage of a separate build, where the scan shift through every
-chain passes); release-2's partition was stitched before it, so the cure needs the partition
-placed again. The partition's ECO step (`make chan-eco`, now part of `make signoff`) pads the
+967c337). On a separate build routed with it (run chan-stitch-1) the clocks check passes with
+10.2 ps of port register skew, setup is +32.4 ps at SS, and hold misses by 0.56 ps at FF and by
+5.2 ps in `shift`; release-2's partition was stitched before it, so the cure needs the partition
+placed again there. The partition's ECO step (`make chan-eco`, now part of `make signoff`) pads the
 hold misses on sign-off's parasitics, but its detailed route stopped three times on pins beside
 its new cells without an access point (DRT-1231), so release-2 keeps the finish stage's
 database.
