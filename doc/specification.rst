@@ -1370,7 +1370,9 @@ Scan is full, with synchronous-reset scan flops (``SDFH``). Each partition has e
 and the top has eight for its own flops. Chain i enters at ``scan_in[i]``, passes
 ``u_chan0`` to ``u_chan3`` and the top's own flops, and leaves at ``scan_out[i]``. The chains
 are stitched on the database and ordered so that no chain ends on the first stage of a
-synchronizer. A lockup element or hold repair covers each hop between clock trees, since in
+synchronizer. The registers of a tree that runs ahead of a main tree (the clock switch's own,
+on the raw link clocks) sit inside a chain and never at its ends, so that no port register
+lies on such a tree. A lockup element or hold repair covers each hop between clock trees, since in
 shift mode every tree carries ``scan_clk`` with a different insertion.
 
 In a partition the link domain is stitched last, so chains 6 and 7 start in it. Their scan
