@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set mode $::env(FLOW_MODE)
-set hold_margin 3
+set hold_margin 8
 set parasitics $::env(ECO_PARASITICS)
 set corner_spef {slow SS typical TT fast FF}
 
@@ -124,8 +124,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A new cell abutting a register left its D or SI pin without an access point (DRT-1231), so
-# the moving cells keep a site of space on each side.
+# The moving cells keep a site of space on each side, so that none abuts a register's pins.
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
@@ -145,63 +144,28 @@ foreach inst $moving {
   }
 }
 set changed_nets [lsort -unique $changed_nets]
-foreach net $changed_nets {
+global_route -end_incremental
+
+# Routed incrementally among the old wires, the router stopped in its third pass on pins of
+# untouched registers without an access point (DRT-1231), each time on other pins: in run
+# release-2 with the changed nets and every net of the cells within two sites of a moving cell
+# routed again, and in run chan-eco-2 again after the wires of the named pins' nets were taken
+# up. So every wire is taken up and the whole partition is routed again along its guides, as
+# the route stage does; the hold margin allows for the few ps that slacks move by.
+set rerouted 0
+foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
-
-# The router stopped on untouched pins beside the new cells without an access point (DRT-1231),
-# so every signal net of a cell within two sites of a moving cell is routed again too.
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set reach [expr {2 * $site_width}]
-set bin_size [expr {5 * $dbu}]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} continue
-  set box [$inst getBBox]
-  dict lappend bins [list [expr {[$box xMin] / $bin_size}] [expr {[$box yMin] / $bin_size}]] $inst
-}
-set neighbours {}
-foreach inst $moving {
-  set box [$inst getBBox]
-  set x_min [expr {[$box xMin] - $reach}]
-  set x_max [expr {[$box xMax] + $reach}]
-  set y_min [expr {[$box yMin] - $reach}]
-  set y_max [expr {[$box yMax] + $reach}]
-  for {set bin_x [expr {$x_min / $bin_size - 1}]} {$bin_x <= $x_max / $bin_size} {incr bin_x} {
-    for {set bin_y [expr {$y_min / $bin_size - 1}]} {$bin_y <= $y_max / $bin_size} {incr bin_y} {
-      if {![dict exists $bins [list $bin_x $bin_y]]} continue
-      foreach other [dict get $bins [list $bin_x $bin_y]] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] >= $x_min && [$other_box xMin] <= $x_max &&
-            [$other_box yMax] >= $y_min && [$other_box yMin] <= $y_max} {
-          lappend neighbours $other
-        }
-      }
-    }
-  }
-}
-set neighbour_nets 0
-foreach inst [lsort -unique $neighbours] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      lappend changed_nets $net
-      incr neighbour_nets
-    }
-  }
-}
-puts $report "[llength [lsort -unique $neighbours]] cells beside the moving ones, $neighbour_nets of their nets rerouted"
-global_route -end_incremental
+puts $report "$rerouted nets routed again along their guides"
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-puts $report "$inserted delay cells, [llength $moving] cells placed, [llength $changed_nets] nets rerouted"
+puts $report "$inserted delay cells, [llength $moving] cells placed, [llength $changed_nets] nets changed"
 close $report
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
