@@ -147,11 +147,11 @@ set changed_nets [lsort -unique $changed_nets]
 global_route -end_incremental
 
 # Routed incrementally among the old wires, the router stopped in its third pass on pins of
-# untouched registers without an access point (DRT-1231), each time on other pins: in run
-# release-2 with the changed nets and every net of the cells within two sites of a moving cell
-# routed again, and in run chan-eco-2 again after the wires of the named pins' nets were taken
-# up. So every wire is taken up and the whole partition is routed again along its guides, as
-# the route stage does; the hold margin allows for the few ps that slacks move by.
+# untouched registers without an access point (DRT-1231), other pins in each run: three times in
+# run release-2, the last with every net of the cells within two sites of a moving cell routed
+# again as well, and once in run chan-eco-2, on four pins none of which the ECO had touched. So
+# every wire is taken up and the whole partition is routed again along its guides, as the route
+# stage does; the hold margin allows for the few ps that slacks move by.
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
