@@ -514,3 +514,14 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      -
      - 0 router violations
      - 57.1% placed
+   * - :doc:`chan-eco-2`
+     - 6952a48 with the router retried (not committed)
+     - ``wtb_chan``
+     - ECO on run chan-stitch-1's database: 40 delay cells; the router stopped on four untouched
+       pins without an access point (DRT-1231); its second try was stopped
+     -
+     -
+     -
+     -
+     - stopped in the router
+     - 
