@@ -525,3 +525,14 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      -
      - stopped in the router
      - 
+   * - :doc:`top-cts-9`
+     - 86afa9a, partition views of run chan-stitch-1's placement
+     - ``wtb_top``
+     - a probe: synthesis to the tree stage of the mended RTL; setup -1.9 ps placed and -130.4 ps
+       after the tree (clock gate copy enables)
+     - -130.4
+     - -16,623.2
+     - -149.1 (FF, before the hold stage)
+     -
+     -
+     - 16,611.2, 48.7%

@@ -1,0 +1,36 @@
+The top of the mended RTL through the tree stage, run top-cts-9
+================================================================
+
+A probe ahead of run release-3's top steps, in a build of its own: ``make top-synth``,
+``top-floorplan``, ``top-place`` and ``top-cts`` at commit 86afa9a (5 threads, 35 minutes to
+the tree stage and 19 minutes in it), with the partition's views of run chan-stitch-1 written
+at its placement (ideal clocks), then ``make top-timing`` at ``3_place`` and at ``4_cts``
+(the flow's timing script, one session a mode, condition-free sequential copies). It was run to
+see whether the mended RTL changed the top's timing before its hours of routing; nothing of it
+is used by another run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``full`` and ``half``
+     - ``shift``
+   * - ``3_place`` (ideal clocks)
+     - setup -1.9 ps at SS (``u_ret.response_record[4]``, 2 endpoints); hold -149.1 ps at FF
+       before the tree and its hold repair (the link outputs)
+     - setup +452.8 ps; hold -1.3 ps at FF
+   * - ``4_cts`` (after the tree stage's setup repair and 3,249 hold buffers)
+     - setup -130.4 ps at SS, 69 endpoints listed, the worst clock gate copy enables
+       (``_107934__copy8/ENA``: ``u_ret.g_buffer[3].read_slot[0]`` at 521.6 ps through 17
+       cells to the gate, whose clock arrives at 406.5 ps and which asks 97.5 ps of setup);
+       ``scan_in[7]`` into ``u_chan0`` -78.0 ps against its 943 ps path delay, from its 425 ps
+       input delay on the partition's placement-stage view
+     - setup +455.4 ps; hold -454.7 ps at SS before the hold stage
+
+72,053 cells placed (22,821 flops, 1,252 clock gates, 14 macros), 46.4% of the core; 90,687
+after the tree (4,503 gates and copies), 48.7%; SLVT 7.2%.
+
+So the mended RTL leaves the top's setup as it was: met at placement, and missed after the tree
+by the clock gate copies' enables, which come from the return merge's take decision and meet a
+gate clocked about 115 ps before the registers that launch them (the open ``wtb_top:slack``
+row, run top-final-4's -100.0 ps after routing and ECO). Nothing was changed for it.
