@@ -1,38 +1,40 @@
 name,figure,value
+wtb_chan,bench_ack_to_skipped_flit_cycles_worst,6
 wtb_chan,bench_aw_stall_cycles,3
 wtb_chan,bench_buffer_writes_held,514
+wtb_chan,bench_copied_requests,15
 wtb_chan,bench_cycles,4577
 wtb_chan,bench_duplicates_dropped,0
-wtb_chan,bench_full_rate_delivered_per_kcycle,999
+wtb_chan,bench_full_rate_delivered_per_kcycle,1000
 wtb_chan,bench_full_rate_writes_per_kcycle,1000
-wtb_chan,bench_half_rate_delivered_per_kcycle,629
-wtb_chan,bench_half_rate_writes_per_kcycle,629
+wtb_chan,bench_half_rate_delivered_per_kcycle,628
+wtb_chan,bench_half_rate_writes_per_kcycle,630
 wtb_chan,bench_nak_to_replay_cycles_worst,6
-wtb_chan,bench_naks,229
+wtb_chan,bench_naks,211
 wtb_chan,bench_rate_switches,20
-wtb_chan,bench_replays_measured,229
+wtb_chan,bench_replays_measured,208
 wtb_chan,bench_ring_flits_after_fab_reset,64
-wtb_chan,bench_ring_flits_unacknowledged_worst,64
-wtb_chan,bench_rx_drops,17
-wtb_chan,bench_rx_ready_low_cycles,5229
+wtb_chan,bench_ring_flits_unacknowledged_worst,63
+wtb_chan,bench_rx_drops,25
+wtb_chan,bench_rx_ready_low_cycles,5233
 wtb_chan,bench_rx_resend_timeouts,3
 wtb_chan,bench_saturated_channel_delivered_per_kcycle,315
 wtb_chan,bench_saturated_channel_writes_per_kcycle,315
 wtb_chan,bench_writes_delivered,3501
-wtb_chan,bench_writes_dropped_by_fab_reset,599
-wtb_chan,cell_area_um2,3975.97
+wtb_chan,bench_writes_dropped_by_fab_reset,706
+wtb_chan,cell_area_um2,4063.75
 wtb_chan,core_area_um2,7249.9
 wtb_chan,die_area_um2,7645.9
-wtb_chan,excepted_endpoints,522
+wtb_chan,excepted_endpoints,552
 wtb_chan,exceptions,28
-wtb_chan,hold_slack_ns,0.000583
+wtb_chan,hold_slack_ns,0.004605
 wtb_chan,max_delays_ns,0.943
 wtb_chan,period_ns,0.943
-wtb_chan,power_mw,38.8757
-wtb_chan,setup_slack_ns,0.003461
-wtb_chan,synth_cells,14344
-wtb_chan,timed_endpoints,38847
-wtb_chan,wire_length_um,129101
+wtb_chan,power_mw,38.9154
+wtb_chan,setup_slack_ns,0.001274
+wtb_chan,synth_cells,15278
+wtb_chan,timed_endpoints,39348
+wtb_chan,wire_length_um,132854
 wtb_top,bench_aw_stall_cycles,3
 wtb_top,bench_buffer_writes_held,514
 wtb_top,bench_cycles,4577
