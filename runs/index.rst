@@ -536,3 +536,14 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      -
      -
      - 16,611.2, 48.7%
+   * - :doc:`release-3`
+     - 6952a48, ada6518 from the partition's ECO on
+     - both
+     - ``make signoff`` from a clean checkout, under way: the partition's ECO routed (215 delay
+       cells) and its whole run SIGNOFF PASS; the top through placement
+     - +32.4 (partition)
+     - 0 (partition)
+     - +4.6 at FF (partition)
+     -
+     - 0 router violations, DRC pass (partition)
+     - partition 21,945 cells, 69.6% routed

@@ -89,9 +89,12 @@ every signal net of the cells within two sites of a moving cell, in place of a l
 an earlier layout. The third try stopped on the same two pins in the router's third pass (first
 pass 2,710 violations, then 1,348), so the pins' access, not their wires, is what the new cells
 take away; most of the 82 cells stand among the ``dsc_data`` pin registers along the north edge.
+(Run chan-eco-2 later found no new cell within 0.3 um of either register, so that reading
+does not hold; the cause of the stop is not known.)
 The step was then stamped as failed, the finish stage's database kept, and the run resumed
 with the partition's whole ``signoff run`` on it, now with the mended crossing entries and
-``half.sdc``. How the ECO places its cells beside those registers is open.
+``half.sdc``. The ECO step now routes the whole partition again along its guides (commit
+ada6518, run release-3).
 
 The partition's second whole run
 --------------------------------

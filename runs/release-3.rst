@@ -1,0 +1,125 @@
+The release run, release-3
+==========================
+
+``make signoff FLOW_CORES=10 SIGNOFF_FLAGS=--record`` in a clean clone of the repository with a
+build folder of its own, started at commit 6952a48: the mended RTL of commit 5e65e5e, the
+stitching of commit 967c337 (the clock switch's registers inside a chain) and the partition
+ECO as a step of its own. It replaces run release-2, whose partition was stitched before that
+commit. Each step leaves a stamp; the table gives the commit of each step.
+
+The run was stopped on purpose once the partition's finish stage and floorplan check were
+stamped, so that the ECO step would run with the script of commit ada6518 (every wire taken
+up and routed again along its guides, hold margin 8 ps; run chan-eco-2 gives why), and resumed
+with ``make signoff-resume`` at that commit. Commit 86afa9a, which changes only a comment of
+that script, was taken into the clone while the step's parasitics were extracted, before the
+script was first read.
+
+Steps
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - steps
+     - commit
+     - result
+   * - ``chan-synth`` to ``chan-final``
+     - 6952a48
+     - ended in 52 min; detailed routing and the flit output threshold swaps 42 min, the
+       router's last pass with no violation
+   * - ``chan-check-floorplan``
+     - 6952a48
+     - pass: 57.1% utilization, SLVT 4.2% of cells
+   * - ``chan-eco``
+     - ada6518 (86afa9a)
+     - ended in 45 min: 215 delay cells (below), the whole partition routed again along its
+       guides in 35 min at 10 threads (7,050, 834, 483, 18, 4, 4 and 0 violations after the
+       router's seven passes); ``chan-eco-adopt`` made it the base variant's final database
+   * - ``chan-abstract``
+     - ada6518
+     - SS, TT and FF views, each in a session of its own, and the LEF
+   * - ``chan-signoff``
+     - ada6518, then b383230
+     - the first whole run failed only on the pending rows ``wtb_chan:slack``, ``wtb_chan:clocks``
+       and ``wtb_chan:record``, under which nothing failed any more; with the rows taken out
+       (commit b383230) the whole run again, by hand in the clone into the same folder:
+       **SIGNOFF PASS**, 27 checks passed (below)
+   * - ``chan-clocks``, ``chan-scan``, ``chan-xsim``
+     - ada6518
+     - pass (below)
+   * - ``top-synth``, ``top-floorplan``, ``top-place``
+     - ada6518
+     - ended; the top's later steps are under way
+
+.. image:: wtb_chan_release_3.png
+   :width: 600
+   :alt: The routed partition of run release-3 after its ECO
+
+The partition's ECO
+-------------------
+
+The three mode sessions on sign-off's parasitics of the finish stage's database (a run of
+``signoff --only parasitics``) listed every endpoint within 8 ps of hold at FF. The worst was
+``dsc_data_q[528]`` in ``shift`` at -6.1 ps; ring macro 3's ``wdata_in[23]`` was at +1.4 ps in
+``full``. 215 delay cells went in (214 ``HB1xp67``, one ``HB2xp67``): 193 for ``shift`` (the
+``dsc_data_q`` registers' ``D`` pins and a few scan inputs), 11 for ``full`` (ring macro 3's
+``wdata_in`` pins and one ring stage scan input) and 11 for ``half`` (flit outputs). 85 flit
+outputs within 8 ps of hold in ``half`` (the least at +4.7 ps, ``lnk_tx_seq[2]``) took no cell,
+as their setup slack (13 to 37 ps) is below a cell's delay at SS and 10 ps.
+
+The partition's whole run
+-------------------------
+
+The run that the steps above name, on the ECO's final database
+(``build/signoff/wtb_chan/report.json`` in the clone)::
+
+  SIGNOFF PASS wtb_chan: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+  faults, record
+
+``lock`` is not applicable in the clone, which has no lock folder beside it; ``signoff lock``
+in the repository passes. ``record`` is not applicable to a run with ``--record``, which
+writes the figures into ``runs/signoff.csv``; in the first whole run its one item was the
+pending row, under which nothing failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup at SS
+     - +32.4 ps in ``full`` (``u_link_tx.release_index[0]`` to a clock gate's enable), +33.7 ps
+       in ``half``, +873.2 ps in ``shift``; flit output setup +1.3 ps in ``full``
+       (``lnk_tx_data[130]``)
+   * - hold at FF
+     - +8.2 ps in ``full`` and ``half``, +5.1 ps in ``shift`` (``dsc_data[496]``); flit output hold
+       +6.1 ps in ``full`` and +4.6 ps in ``half`` (``lnk_tx_seq[2]``)
+   * - port register skew at SS, ``full``
+     - ``lclk_f`` 10.9 ps against 50 ps, ``fab_clk`` 35.7 ps against 47.2 ps
+   * - IR drop
+     - VSS 0.55%, VDD 0.50% (3.87 mV at a ``fab_clk`` leaf buffer)
+   * - power
+     - 38.9 mW at the sustained workload (26.8 mW of it in the ring macros, an estimate)
+   * - cells, area
+     - 21,945 cells (15,278 at synthesis), 4,063.8 um2 of cells, 69.6% of the core, DRC clean,
+       wire 132,854 um
+   * - bench, coverage, mutants
+     - 18 of 18 runs; 100% of lines, 99.3% of branches; 86.7% of mutants killed (90.0% of the
+       control mutants), the survivors those argued in ``signoff/pending``
+   * - gate-level simulation
+     - 24 of 24
+
+The project's checks
+--------------------
+
+``make chan-clocks`` on ``6_final`` (slow corner), every mode CLOCK CHECK PASS::
+
+  full   fab_clk  registers  4170  255.4  288.3  33.0
+         lclk_f   registers  1902  299.7  323.6  23.8   (ahead of the mux: 5 at 386.8)
+         link port registers  396  299.7  321.3  21.6
+  half   lclk_h   registers  1902  297.3  321.1  23.8
+  shift  scan_clk registers  6083  170.9  354.3  183.4
+  cells 21945  LVT 9465  RVT 11648  SLVT 832 (3.8%)
+
+``make chan-scan``: all eight chains shift their 759 or 760 flops, PASS, and the broken chain
+fails. ``make chan-xsim``: 3,467 samples, none unknown or wrong.
