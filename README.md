@@ -14,56 +14,51 @@ copy with a 64-flit replay ring of four `fakeregfile_64x64` macros.
 
 The RTL was mended at commit 5e65e5e (the tracker's fault and response rules, the link reset
 handshake, the resend after a link reset, the ack after a rewind and the register port's fab
-reset). The partition of that RTL is built in run release-2; the top has not been laid out
-with it, so every row of the top below, and the throughput, replay and rate-switch rows, come
-from runs of the RTL before the mends (commit 4c52b60 and earlier) and describe that design.
+reset). The partition of that RTL is built and signed off in run release-3 (`make signoff` from
+a clean checkout, started at commit 6952a48, its ECO and later steps at ada6518); the top's
+layout with it is under way in the same run, so every row of the top below, and the
+throughput, replay and rate-switch rows, come from runs of the RTL before the mends (commit
+4c52b60 and earlier) and describe that design.
 Each row names its run and the commit that the run was built from
 ([runs/index.rst](runs/index.rst)). Figures that pass through the SRAM and register file
 macros rest on their typical view alone, with a 10% derate, and are estimates.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, partition, every mode | slack >= 0 | +3.6 ps in `full`, +24.2 ps in `half`, +495.9 ps in `shift` | release-2 (sign-off at 83b2fef) | 5e65e5e |
-| hold at SS and FF, partition, every mode | slack >= 0 | -3.1 ps at FF in `full` and `half` (one ring macro data pin), -6.5 ps at FF in `shift` (31 `dsc_data` inputs); met at SS | release-2 (sign-off at 83b2fef) | 5e65e5e |
+| setup at SS, partition, every mode | slack >= 0 | +32.4 ps in `full`, +33.7 ps in `half`, +873.2 ps in `shift`; flit output setup +1.3 ps in `full` (met) | release-3 | ada6518 |
+| hold at SS and FF, partition, every mode | slack >= 0 | +8.2 ps at FF in `full` and `half`, +5.1 ps in `shift`; flit output hold +4.6 ps at FF in `half` (met) | release-3 | ada6518 |
 | setup at SS, top | slack >= 0 | -100.0 ps in `full` and `half` (610 endpoints, clock gate copy enables), met in `shift` | top-final-4 | 4c52b60 |
 | hold at SS and FF, top | slack >= 0 | -12.7 ps at FF in `full` and `half` (54 endpoints); in `shift` -29.1 ps at SS (`scan_in[3]` straight into `u_chan0`), -15.2 ps at FF, and output hold -54.7 ps at FF (`phy_rate_ack[0]`) | top-final-4 | 4c52b60 |
 | timing across the hierarchy | slack >= 0 | setup -162.6 ps at SS, hold -12.7 ps at FF, partition flit hold +2.0 ps at FF, `shift` hold -51.9 ps at FF; all of TT passes | top-final-4 (`make flat-timing`) | 4c52b60 |
 | `fab_clk` insertion and skew, top pin to any flop | <= 595 ps, <= 100 ps | 479.0 to 571.4 ps, 92.4 ps skew at SS, flat over 39,080 flops of both levels (met) | top-final-4 (`make flat-timing`) | 4c52b60 |
-| `lclk` insertion and skew, partition pin through the mux | <= 350 ps, <= 80 ps | registers behind the mux at 290.9 to 318.6 ps (27.7 ps skew) in `full` and 288.5 to 316.2 ps in `half` | release-2 (`make chan-clocks`) | 5e65e5e |
-| SLVT share of cells | <= 32% | partition 3.6%, top 7.1% | release-2, top-final-4 | 5e65e5e, 4c52b60 |
-| partition outline | 2:1, 54% utilization, signals on M1 to M6 | 123.66 by 61.83 um, 57.1% placed and 69.6% routed, floorplan check passes | release-2 | 5e65e5e |
+| `lclk` insertion and skew, partition pin through the mux | <= 350 ps, <= 80 ps | registers behind the mux at 299.7 to 323.6 ps (23.8 ps skew) in `full` and 297.3 to 321.1 ps in `half` (met) | release-3 (`make chan-clocks`) | ada6518 |
+| SLVT share of cells | <= 32% | partition 3.8%, top 7.1% | release-3, top-final-4 | ada6518, 4c52b60 |
+| partition outline | 2:1, 54% utilization, signals on M1 to M6 | 123.66 by 61.83 um, 57.1% placed and 69.6% routed, floorplan check passes | release-3 | 6952a48, ada6518 |
 | top outline | partitions in a row, channels <= 12 um, signals on M1 to M7 | 533.52 by 233.28 um, 49% utilization, floorplan check passes; routed with no router violation, open or short | top-final-4 | 4c52b60 |
-| size | about 101,000 instances, 26 macros | top 66,354 cells at synthesis and 96,054 placed, partition 21,310 placed in each of four copies, 26 macros | top-final-2, chan-route-7 | b08d9c3, 199f1f2 |
+| size | about 101,000 instances, 26 macros | top 66,354 cells at synthesis and 96,054 placed (before the mends), partition 21,945 in its final database in each of four copies, 26 macros | top-final-2, release-3 | b08d9c3, ada6518 |
 | full-rate throughput | >= 800 writes per 1,000 `fab_clk` cycles | 1,000 on the routed netlists | top-final-5 (gate-level bench on the netlists of top-final-4 and chan-route-9) | b67aaa3 |
 | half-rate throughput | >= 500 writes per 1,000 `fab_clk` cycles | 629 on the routed netlists | top-final-5 (gate-level bench) | b67aaa3 |
 | nak to first replayed flit | <= 6 `lclk` cycles | 6 on the routed netlists | top-final-5 (gate-level bench) | b67aaa3 |
 | rate switch | clock stopped <= 8 `lclk_h` cycles, 20 switches lose, repeat or reorder no write | run `rate_switch` passes with 20 switches and a stop of 3.24 cycles on the routed netlists of both levels | top-final-5 (`make gate-bench-top`, `make gate-bench-chan`) | b67aaa3 |
-| static IR drop, partition | <= 1% a rail (its share of 3%) | 0.55% on the worst rail | release-2 | 5e65e5e |
+| static IR drop, partition | <= 1% a rail (its share of 3%) | 0.55% on the worst rail (met) | release-3 | ada6518 |
 | static IR drop, top | <= 2% a rail (its share of 3%) | `scripts/top_ir.sh` VDD 1.179% and VSS 1.110% with each partition's current over its supply pins; sign-off, which feeds each partition's current at one node a strap, VSS 5.72% and VDD 4.77% (`tool:` row) | top-final-4 | 4c52b60 |
-| power at the sustained workload | none set | partition 38.9 mW (26.8 mW of it in the ring macros, an estimate); top 274.4 mW with each partition at an earlier run's 38.88 mW and the SRAMs on their typical view (an estimate) | release-2, top-final-4 | 5e65e5e, 4c52b60 |
+| power at the sustained workload | none set | partition 38.9 mW (26.8 mW of it in the ring macros, an estimate); top 274.4 mW with each partition at an earlier run's 38.88 mW and the SRAMs on their typical view (an estimate) | release-3, top-final-4 | ada6518, 4c52b60 |
 
 ## Status
 
-The design is not signed off at either level.
+The partition is signed off; the top is not.
 
-The partition of the mended RTL was rebuilt from the sources in run release-2 (`make signoff`
-from a clean checkout; [runs/release-2.rst](runs/release-2.rst)). Routing ended with no
-violation. Its second whole `signoff run` (at commit 83b2fef, with the crossing entries of the
-new handshake and `scan_in[7]` timed from `lclk_f` at half rate) gave SIGNOFF FAIL with 25
-checks passing, among them crossings, DRC, LVS, equivalence, IR drop, the bench, coverage,
-mutants and the gate-level simulation, and failed three. `slack`: hold -3.1 ps at FF in `full`
-and `half` and -6.5 ps at FF in `shift`. `clocks`: chain 7 starts at the clock switch's own
-registers, which run on `lclk_f` ahead of the glitch-free mux, so in `full` the port register
-of `scan_in[7]` is 80.1 ps at SS from the mean of the flit port's registers, against 50 ps.
-`record`: two new bench figures are not yet in `runs/signoff.csv`, which a run with
-`SIGNOFF_FLAGS=--record` writes. The stitching now keeps such trees inside a chain (commit
-967c337). On a separate build routed with it (run chan-stitch-1) the clocks check passes with
-10.2 ps of port register skew, setup is +32.4 ps at SS, and hold misses by 0.56 ps at FF and by
-5.2 ps in `shift`; release-2's partition was stitched before it, so the cure needs the partition
-placed again there. The partition's ECO step (`make chan-eco`, now part of `make signoff`) pads the
-hold misses on sign-off's parasitics, but its detailed route stopped three times on pins beside
-its new cells without an access point (DRT-1231), so release-2 keeps the finish stage's
-database.
+The partition of the mended RTL was rebuilt from the sources in run release-3 (`make signoff`
+from a clean checkout; [runs/release-3.rst](runs/release-3.rst)). Its routing ended with no
+violation; the ECO step padded every endpoint within 8 ps of hold at FF with 215 delay cells on
+sign-off's parasitics and routed the whole partition again along its guides, with no
+violation. Its whole `signoff run` on that database gave **SIGNOFF PASS** (27 checks, among them
+slack in every mode and corner, clocks, crossings, DRC, LVS, equivalence, IR drop, the bench,
+coverage, mutants and the gate-level simulation), once the pending rows of its earlier misses
+were taken out (commit b383230), since nothing failed under them any more. The project's clock
+report, scan shift and four-state checks pass on the same database. The earlier tries of the
+ECO, whose router stopped on pins without an access point when it routed among the old wires,
+are in runs release-2 and chan-eco-2.
 
 In `shift`, OpenSTA takes no rising edge through an ASAP7 clock gate with its test enable held
 at 1, so on the platform's libraries every register behind a gate is untimed (4,812 of the
@@ -73,12 +68,15 @@ condition, and flat timing fails a register whose clock has no active edge. The 
 command writes copies of its own and timed 12,722 endpoints in `shift` against 12,713 in
 `full` on release-2, so its shift figures include those registers.
 
-The top has not been laid out with the mended RTL. Its figures in the table are those of run
-top-final-4 (commit 4c52b60, the RTL before the mends) and stand as the last measured state of
-its layout: setup -100.0 ps at SS, with the causes given in `signoff/pending`. The ECO of the
-top (`make top-eco`) and of the partition stay part of `make signoff`; the partition's earlier
-ECO run (run chan-eco-1, commit acb8208) and the top's (run top-eco-1) are recorded in
-`runs/`.
+The top's layout of the mended RTL is under way in run release-3 (through placement; its
+global route, detailed route, ECO and sign-off are still to run). Its figures in the table are
+those of run top-final-4 (commit 4c52b60, the RTL before the mends) and stand as the last
+measured state of its layout: setup -100.0 ps at SS, with the causes given in
+`signoff/pending`. A probe of the mended RTL through the tree stage (run top-cts-9) met setup at
+placement and missed it by 130.4 ps after the tree at the same clock gate copy enables. The ECO
+of the top (`make top-eco`) and of the partition stay part of `make signoff`; the top's earlier
+ECO run (run top-eco-1, commit 298ee97 and later) and the partition's (run chan-eco-1 at commit
+acb8208, run chan-eco-2 on 6952a48) are recorded in `runs/`.
 
 These rows of `signoff/pending` are open:
 
@@ -87,7 +85,6 @@ These rows of `signoff/pending` are open:
 | `wtb_top:slack`, `top-shift-hold`, `flat-timing` | setup -100.0 ps at SS (clock gate copy enables), hold -12.7 ps at FF; in `shift` the straight `scan_in` ports into `u_chan0` -29.1 ps at SS, the `phy_rate_ack` output hold -54.7 ps at FF; flat setup -162.6 ps, flat `shift` hold -51.9 ps at FF (before the mends, and without the gated registers in flat `shift`) | top-final-4 |
 | `wtb_top:electrical` | slew 588.9 ps against 320 ps, 2,029 pins over at SS; 2,220 ports without a buffer, by design for the link ports and `scan_in` | top-final-4 |
 | `wtb_top:clocks` | last figures those of top-final-2 (clock slew 367.8 ps at TT on 371 pins, port register skew 122.0 ps) | top-final-2, top-final-5 |
-| `wtb_chan:slack`, `wtb_chan:clocks` | hold -3.1 ps at FF (`full`, `half`) and -6.5 ps at FF (`shift`); port register skew 80.1 ps at SS against 50 ps | release-2 |
 | `mutant-31`, `chan-mutant-*` | seven surviving mutants, each argued in its row to be shown by no legal input | CI mutant runs of fb2620f |
 
 The `wtb_top:ir` row is a `tool:` row. The sign-off command's ir check feeds each partition's
@@ -96,6 +93,8 @@ and read VSS 5.72% and VDD 4.77% on run top-final-4; no grid that leaves M7 to t
 the partitions meets 2% that way. `scripts/top_ir.sh` stands in for the top's share, with each
 partition's current spread over its supply pins, and read VDD 1.179% and VSS 1.110% on the
 same database with its workload power. It is run by hand; `make signoff` does not run it. The
+check was last tried with signoff 1.6d on that database (run top-final-5); the installed command
+is still 1.6d, and it will be tried again on the top of run release-3 once that is routed. The
 remaining rows of `signoff/pending` state limits of use (`WINDOW` from 8 to 512, power-up
 resets of at least 16 cycles), the locked cell limits, and a branch of the clock report that
 has not been seen to fail. [runs/notes.rst](runs/notes.rst) gives the course of the runs, the
@@ -103,9 +102,9 @@ probes that were not adopted, the flow's stage targets and what was not run.
 
 ## Build and test
 
-CI runs `make ci` through `.ci/run` on every landing, in about 20 minutes (25 min on a clean
-clone of commit fb2620f with an empty `HOME` and no other environment, beside the release
-run). It takes the bench, coverage and mutants of both levels under `signoff`, the partition
+CI runs `make ci` through `.ci/run` on every landing, in about 20 minutes (15 min 27 s on a
+clean clone of commit 86afa9a with an empty `HOME` and no other environment, beside the
+release run). It takes the bench, coverage and mutants of both levels under `signoff`, the partition
 through global placement and the top through synthesis, each with `signoff run --early` and the
 project's checks (the partition's also on damaged inputs, which must fail), and the clock
 switch's own bench.
