@@ -35,7 +35,10 @@ supply strap. On the partition of run chan-route-5 it routed clean once the two 
 had lost their access point were rerouted too (run chan-eco-1). It closed the flit output hold
 at FF but left -3.3 ps of output setup at SS on four flit outputs, brought shift hold from
 ``scan_in[6]`` to -12.3 ps, and left the VSS drop at 1.037%. It is not adopted, and its bench,
-equivalence and LVS were not run.
+equivalence and LVS were not run. Routed among the old wires, later tries stopped again on such
+pins, other ones each time (runs release-2 and chan-eco-2), so the stage now takes up every wire
+and routes the whole partition again along its guides, with a hold margin of 8 ps; so it
+closed the partition's hold in run release-3, as a step of ``make signoff``.
 
 Top
 ---
@@ -175,7 +178,8 @@ Flow targets
        cells on them, the changed nets routed again, and the finish stage and GDS again
    * - ``make chan-eco``
      - delay cells and clock buffer moves on the routed partition from its sign-off
-       parasitics, in the flow variant ``eco``
+       parasitics, then the whole partition routed again along its guides, in the flow
+       variant ``eco``
    * - ``make chan-abstract``, ``make top-abstract``
      - each level's LEF and Liberty views for the flow, one tool session a corner
    * - ``make chan-timing``, ``make top-timing``
