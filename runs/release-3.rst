@@ -121,5 +121,10 @@ The project's checks
   shift  scan_clk registers  6083  170.9  354.3  183.4
   cells 21945  LVT 9465  RVT 11648  SLVT 832 (3.8%)
 
+``make gate-bench-chan`` (the partition's final netlist in each place of the top's RTL, three
+jobs, by hand in the clone beside the top's steps; ``make signoff`` runs it again at its end):
+12 of 12 runs pass; 1,000 writes per 1,000 ``fab_clk`` cycles at full rate, 630 at half rate,
+20 rate switches with a clock stop of 3.24 ``lclk_h`` cycles, nak to replay at most 6 cycles.
+
 ``make chan-scan``: all eight chains shift their 759 or 760 flops, PASS, and the broken chain
 fails. ``make chan-xsim``: 3,467 samples, none unknown or wrong.

@@ -18,7 +18,8 @@ reset). The partition of that RTL is built and signed off in run release-3 (`mak
 a clean checkout, started at commit 6952a48, its ECO and later steps at ada6518); the top's
 layout with it is under way in the same run, so every row of the top below, and the
 throughput, replay and rate-switch rows, come from runs of the RTL before the mends (commit
-4c52b60 and earlier) and describe that design.
+4c52b60 and earlier) and describe that design, and the throughput, replay and rate-switch
+rows also give the partition's routed netlist of run release-3 inside the top's mended RTL.
 Each row names its run and the commit that the run was built from
 ([runs/index.rst](runs/index.rst)). Figures that pass through the SRAM and register file
 macros rest on their typical view alone, with a 10% derate, and are estimates.
@@ -36,10 +37,10 @@ macros rest on their typical view alone, with a 10% derate, and are estimates.
 | partition outline | 2:1, 54% utilization, signals on M1 to M6 | 123.66 by 61.83 um, 57.1% placed and 69.6% routed, floorplan check passes | release-3 | 6952a48, ada6518 |
 | top outline | partitions in a row, channels <= 12 um, signals on M1 to M7 | 533.52 by 233.28 um, 49% utilization, floorplan check passes; routed with no router violation, open or short | top-final-4 | 4c52b60 |
 | size | about 101,000 instances, 26 macros | top 66,354 cells at synthesis and 96,054 placed (before the mends), partition 21,945 in its final database in each of four copies, 26 macros | top-final-2, release-3 | b08d9c3, ada6518 |
-| full-rate throughput | >= 800 writes per 1,000 `fab_clk` cycles | 1,000 on the routed netlists | top-final-5 (gate-level bench on the netlists of top-final-4 and chan-route-9) | b67aaa3 |
-| half-rate throughput | >= 500 writes per 1,000 `fab_clk` cycles | 629 on the routed netlists | top-final-5 (gate-level bench) | b67aaa3 |
-| nak to first replayed flit | <= 6 `lclk` cycles | 6 on the routed netlists | top-final-5 (gate-level bench) | b67aaa3 |
-| rate switch | clock stopped <= 8 `lclk_h` cycles, 20 switches lose, repeat or reorder no write | run `rate_switch` passes with 20 switches and a stop of 3.24 cycles on the routed netlists of both levels | top-final-5 (`make gate-bench-top`, `make gate-bench-chan`) | b67aaa3 |
+| full-rate throughput | >= 800 writes per 1,000 `fab_clk` cycles | 1,000 with the partition's routed netlist in the top's RTL; 1,000 on both routed netlists before the mends | release-3 (`make gate-bench-chan`); top-final-5 | ada6518; b67aaa3 |
+| half-rate throughput | >= 500 writes per 1,000 `fab_clk` cycles | 630 with the partition's routed netlist in the top's RTL; 629 on both routed netlists before the mends | release-3 (`make gate-bench-chan`); top-final-5 | ada6518; b67aaa3 |
+| nak to first replayed flit | <= 6 `lclk` cycles | 6 with the partition's routed netlist in the top's RTL; 6 on both routed netlists before the mends | release-3 (`make gate-bench-chan`); top-final-5 | ada6518; b67aaa3 |
+| rate switch | clock stopped <= 8 `lclk_h` cycles, 20 switches lose, repeat or reorder no write | run `rate_switch` passes with 20 switches and a stop of 3.24 cycles with the partition's routed netlist in the top's RTL, and on both routed netlists before the mends | release-3 (`make gate-bench-chan`); top-final-5 | ada6518; b67aaa3 |
 | static IR drop, partition | <= 1% a rail (its share of 3%) | 0.55% on the worst rail (met) | release-3 | ada6518 |
 | static IR drop, top | <= 2% a rail (its share of 3%) | `scripts/top_ir.sh` VDD 1.179% and VSS 1.110% with each partition's current over its supply pins; sign-off, which feeds each partition's current at one node a strap, VSS 5.72% and VDD 4.77% (`tool:` row) | top-final-4 | 4c52b60 |
 | power at the sustained workload | none set | partition 38.9 mW (26.8 mW of it in the ring macros, an estimate); top 274.4 mW with each partition at an earlier run's 38.88 mW and the SRAMs on their typical view (an estimate) | release-3, top-final-4 | ada6518, 4c52b60 |
