@@ -16,10 +16,10 @@ The RTL was mended at commit 5e65e5e (the tracker's fault and response rules, th
 handshake, the resend after a link reset, the ack after a rewind and the register port's fab
 reset). The partition of that RTL is built and signed off in run release-3 (`make signoff` from
 a clean checkout, started at commit 6952a48, its ECO and later steps at ada6518); the top's
-layout with it is under way in the same run, so every row of the top below, and the
-throughput, replay and rate-switch rows, come from runs of the RTL before the mends (commit
-4c52b60 and earlier) and describe that design, and the throughput, replay and rate-switch
-rows also give the partition's routed netlist of run release-3 inside the top's mended RTL.
+layout with it is under way in the same run. So every row of the top below comes from runs of
+the RTL before the mends (commit 4c52b60 and earlier) and describes that design; the
+throughput, replay and rate-switch rows give both the partition's routed netlist of run
+release-3 inside the top's mended RTL and both routed netlists before the mends.
 Each row names its run and the commit that the run was built from
 ([runs/index.rst](runs/index.rst)). Figures that pass through the SRAM and register file
 macros rest on their typical view alone, with a 10% derate, and are estimates.
