@@ -30,6 +30,17 @@ is used by another run.
 72,053 cells placed (22,821 flops, 1,252 clock gates, 14 macros), 46.4% of the core; 90,687
 after the tree (4,503 gates and copies), 48.7%; SLVT 7.2%.
 
+At ``4_cts`` in ``full`` at SS (one more session of the flow's timing set-up, listing every
+endpoint below zero): 499 endpoints miss, 392 of them clock gate enables. The gates behind them
+hold the ingress write data and strobes (512 and 59 registers on the failing copies), the
+ingress skid data (370), the return merge's response record (68), the tracker's entries and
+response (13 gates), 34 line table row gates (``u_lists.g_row[*].u_fields_gate``, instantiated
+in the RTL) and the distributor's tag counts and data slots. The worst register endpoints are
+``u_lists.head_ready[1]`` (-76.8 ps) and the return merge's ``s_axi_bresp`` and ``s_axi_bid``
+(-70.7 ps). The gates' clocks arrive about 115 ps ahead of the registers that launch their
+enables, and the enables are the ends of the deepest decisions of the return merge, the
+ingress and the line table, so the misses spread over many gates rather than one.
+
 So the mended RTL leaves the top's setup as it was: met at placement, and missed after the tree
 by the clock gate copies' enables, which come from the return merge's take decision and meet a
 gate clocked about 115 ps before the registers that launch them (the open ``wtb_top:slack``
