@@ -45,3 +45,8 @@ So the mended RTL leaves the top's setup as it was: met at placement, and missed
 by the clock gate copies' enables, which come from the return merge's take decision and meet a
 gate clocked about 115 ps before the registers that launch them (the open ``wtb_top:slack``
 row, run top-final-4's -100.0 ps after routing and ECO). Nothing was changed for it.
+
+A second tree stage on the same placement, with every gate enable limited to 60 ps of slew
+ahead of the setup repair (the gates' setup time at SS rises from about 45 to 97.5 ps at the
+254.6 ps of slew on the worst enable), stopped at once: ``set_max_transition`` takes no pin
+(STA-0100). That script change was not kept.
