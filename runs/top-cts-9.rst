@@ -50,3 +50,13 @@ A second tree stage on the same placement, with every gate enable limited to 60 
 ahead of the setup repair (the gates' setup time at SS rises from about 45 to 97.5 ps at the
 254.6 ps of slew on the worst enable), stopped at once: ``set_max_transition`` takes no pin
 (STA-0100). That script change was not kept.
+
+What the misses point to, from the RTL (read, not tried): the ingress skid data loads on
+``~w_skid_valid & w_in``, two registers and ``s_axi_wvalid``, whose input delay is 425 ps, so
+even a shallow enable from a port misses at a gate clocked 115 ps early with up to 97.5 ps of
+setup; the ingress write data loads on ``w_load``, which holds ``w_take``, the end of the
+lookup's and the buffer's decisions (``write_fire = lk_valid & lk_ready``). Enables that come
+only from registers of the same edge (for example a two-entry queue whose write side follows
+a registered ``s_axi_wready`` and whose read side alone sees the decisions), or registers
+left ungated where the enable cannot be made early, are the directions for the closure of the
+top's setup; neither has been built.
