@@ -68,7 +68,9 @@ phase.
 
 Timed flat across the hierarchy, the top misses setup by 162.6 ps at SS at its clock gate
 copies and hold by 12.7 ps at FF, the partitions' flit outputs meet hold by 2.0 ps at FF, and
-``shift`` hold misses by 51.9 ps at FF (run top-final-4, on the partition of run chan-route-9).
+``shift`` hold misses by 51.9 ps at FF (run top-final-4, on the partition of run chan-route-9,
+both of the RTL before the mends of commit 5e65e5e; flat timing has not been run on the mended
+design).
 The descriptor broadcast reaches ``dsc_data`` with a transition of up to 506.6 ps at SS on the
 outer partitions' pins (run top-final-4).
 
@@ -255,7 +257,9 @@ failed, because the partition's models read better than flat timing in four ways
 Until the models carry these effects, flat timing across the hierarchy is the reference at the
 partition boundary, and the top's own models have the same properties at its ports. The timing
 check fails on the good models too, so its damaged input does not yet show that it tells a good
-model from a bad one. The partition's views were written again from run chan-route-9 (run
+model from a bad one. The views below are of the RTL before the mends; those of the mended
+partition (run release-3) are written at the end of its ``make signoff``, after the top, and
+have not been written yet. The partition's views were written again from run chan-route-9 (run
 views-chan-1): the LEF, read-back and SDC checks pass, the hand-off SDC giving the sign-off
 run's worst slacks within 2 ps in every mode and corner. The top's views were written again from run top-final-4's database (run top-final-5) with the
 partition's views of run chan-route-9. On them (run views-top-1) the LEF and read-back checks
@@ -270,7 +274,9 @@ Sign-off status
 ---------------
 
 The partition is signed off; the top is not. The table gives the last sign-off run of each
-level. The top's checks were run in parts on one database (runs top-final-4 and top-final-5).
+level. The partition's is of the mended RTL (run release-3); the top's, whose checks were run
+in parts on one database (runs top-final-4 and top-final-5), is of the RTL before the mends
+(commit 4c52b60), and the top's layout of the mended RTL is under way in run release-3.
 
 .. list-table::
    :header-rows: 1
@@ -281,10 +287,11 @@ level. The top's checks were run in parts on one database (runs top-final-4 and 
      - verdict
      - checks
    * - ``wtb_chan``
-     - chan-route-9
+     - release-3
      - PASS
-     - 28 pass; ``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` do
-       not apply
+     - 27 pass; ``lock`` (run in a clone without the lock folder; ``signoff lock`` passes in the
+       repository), ``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record``
+       (written by ``--record``) do not apply
    * - ``wtb_top``
      - top-final-4, top-final-5
      - not signed off
@@ -300,11 +307,12 @@ level. The top's checks were run in parts on one database (runs top-final-4 and 
      - value
      - run
    * - partition setup at SS and hold at FF
-     - +3.5 ps in ``full`` and +0.6 ps in ``shift``, each the run's worst
-     - chan-route-9
+     - setup +32.4 ps in ``full`` (flit output setup +1.3 ps); hold +5.1 ps in ``shift`` and flit
+       output hold +4.6 ps in ``half``, each the run's worst
+     - release-3
    * - partition static drop
-     - 0.58% on the worst rail against 1%
-     - chan-route-9
+     - 0.55% on the worst rail against 1%
+     - release-3
    * - top setup at SS
      - -100.0 ps (``full``, ``half``; clock gate copy enables, 610 endpoints)
      - top-final-4
