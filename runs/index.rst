@@ -540,7 +540,8 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - 6952a48, ada6518 from the partition's ECO on
      - both
      - ``make signoff`` from a clean checkout, under way: the partition's ECO routed (215 delay
-       cells) and its whole run SIGNOFF PASS; the top through placement
+       cells) and its whole run SIGNOFF PASS; the top through its hold stage, its global route
+       stopped with the working session
      - +32.4 (partition)
      - 0 (partition)
      - +4.6 at FF (partition)

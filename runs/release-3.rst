@@ -50,7 +50,20 @@ Steps
      - pass (below)
    * - ``top-synth``, ``top-floorplan``, ``top-place``
      - ada6518
-     - ended; the top's later steps are under way
+     - ended in 15 min: 72,071 cells placed (22,821 flops, 1,252 clock gates, 14 macros), 46.3%
+       of the core
+   * - ``top-cts``, ``top-hold``
+     - ada6518
+     - ended in 29 min: the tree stage's setup repair left -139.4 ps at SS (620 endpoints, clock
+       gate copy enables, as in run top-cts-9) and its hold repair put in 12,888 buffers; the
+       hold stage's delay cells left 3 endpoints in ``full`` and ``half`` (-17.2 ps,
+       ``u_ingress.wr_data[85]``) and 183 in ``shift``, the partitions' straight link and scan
+       ports among them
+   * - ``top-grt``
+     - ada6518
+     - started 10:59 (no overflow after the first global route in 18 min; setup -204.1 ps on its
+       wires before the repair rounds) and stopped with the working session; ``make
+       signoff-resume`` in the clone runs it again from its start
 
 .. image:: wtb_chan_release_3.png
    :width: 600
@@ -125,6 +138,11 @@ The project's checks
 jobs, by hand in the clone beside the top's steps; ``make signoff`` runs it again at its end):
 12 of 12 runs pass; 1,000 writes per 1,000 ``fab_clk`` cycles at full rate, 630 at half rate,
 20 rate switches with a clock stop of 3.24 ``lclk_h`` cycles, nak to replay at most 6 cycles.
+
+The top's netlist of ``4_cts`` (written by ``write_verilog`` without the tap cells: scan, clock
+gate copies, tree and hold buffers) with the partition's final netlist in each place, through
+``tests/gate/run.sh --level wtb_top`` (three jobs, by hand beside the top's global route):
+12 of 12 runs pass, with the same figures as above.
 
 ``make chan-scan``: all eight chains shift their 759 or 760 flops, PASS, and the broken chain
 fails. ``make chan-xsim``: 3,467 samples, none unknown or wrong.

@@ -69,8 +69,10 @@ condition, and flat timing fails a register whose clock has no active edge. The 
 command writes copies of its own and timed 12,722 endpoints in `shift` against 12,713 in
 `full` on release-2, so its shift figures include those registers.
 
-The top's layout of the mended RTL is under way in run release-3 (through placement; its
-global route, detailed route, ECO and sign-off are still to run). Its figures in the table are
+The top's layout of the mended RTL is under way in run release-3 (through its hold stage; its
+global route, detailed route, ECO and sign-off are still to run). Its netlist after the tree
+and hold stages, with the partition's final netlist in each place, passes the gate-level bench
+(12 of 12 runs). Its figures in the table are
 those of run top-final-4 (commit 4c52b60, the RTL before the mends) and stand as the last
 measured state of its layout: setup -100.0 ps at SS, with the causes given in
 `signoff/pending`. A probe of the mended RTL through the tree stage (run top-cts-9) met setup at
