@@ -44,7 +44,8 @@ Steps
      - the first whole run failed only on the pending rows ``wtb_chan:slack``, ``wtb_chan:clocks``
        and ``wtb_chan:record``, under which nothing failed any more; with the rows taken out
        (commit b383230) the whole run again, by hand in the clone into the same folder:
-       **SIGNOFF PASS**, 27 checks passed (below)
+       **SIGNOFF PASS**, 27 checks passed (below); its verdict file replaced the first one and
+       the first run's line was taken out of the run's list of misses
    * - ``chan-clocks``, ``chan-scan``, ``chan-xsim``
      - ada6518
      - pass (below)
