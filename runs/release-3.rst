@@ -147,3 +147,14 @@ gate copies, tree and hold buffers) with the partition's final netlist in each p
 
 ``make chan-scan``: all eight chains shift their 759 or 760 flops, PASS, and the broken chain
 fails. ``make chan-xsim``: 3,467 samples, none unknown or wrong.
+
+The partition's hand-off views
+------------------------------
+
+``make views-chan`` in the clone into a folder of its own (``VIEWS_DIR``), ahead of the views
+step that ``make signoff`` runs at its end, then ``scripts/views_check.sh`` ``lef``, ``read``
+and ``sdc`` on them: 13 files, parasitics from the run that ended SIGNOFF PASS; LEF CHECK PASS;
+VIEWS READ PASS (1,338 pins and 4,465 arc sets in each of SS, TT and FF); the hand-off SDC gives
+the sign-off run's worst slacks within 1.03 ps in every mode and corner (shift setup at SS),
+VIEWS CHECK PASS. The top's views and the timing check, which compares the two levels, wait for
+the top.
