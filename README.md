@@ -57,7 +57,8 @@ violation. Its whole `signoff run` on that database gave **SIGNOFF PASS** (27 ch
 slack in every mode and corner, clocks, crossings, DRC, LVS, equivalence, IR drop, the bench,
 coverage, mutants and the gate-level simulation), once the pending rows of its earlier misses
 were taken out (commit b383230), since nothing failed under them any more. The project's clock
-report, scan shift and four-state checks pass on the same database. The earlier tries of the
+report, scan shift and four-state checks pass on the same database, and so do the LEF,
+read-back and SDC checks of its hand-off views. The earlier tries of the
 ECO, whose router stopped on pins without an access point when it routed among the old wires,
 are in runs release-2 and chan-eco-2.
 
