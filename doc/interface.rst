@@ -505,8 +505,10 @@ one reset is asserted alone.
      - Within 6 ``lclk`` cycles of the reset's fall, channel N's ``lnk_tx_valid``,
        ``lnk_rx_ready`` and ``lnk_rxack_valid`` are 0 and its link inputs are ignored. A flit or
        ack on the pins before then may still be taken.
-       Other channels and the AXI port go on, and channel N's writes
-       collect in its ring and queue until they fill.
+       Other channels and the AXI port go on, except that a write whose page misses onto an
+       entry that channel N carries (entries N, N + 4, N + 8 and N + 12) waits until the link is
+       up again, and with it the later writes of its stream. Channel N's writes collect in its
+       ring and queue until they fill.
 
 After the reset ends:
 
