@@ -548,3 +548,14 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      -
      - 0 router violations, DRC pass (partition)
      - partition 21,945 cells, 69.6% routed
+   * - :doc:`flat-bad-1`
+     - 1dbac84, inputs of run release-3
+     - both
+     - ``make flat-timing-bad`` on the partition's sign-off netlist and the top's tree-stage
+       netlist without parasitics: both damaged inputs rejected
+     -
+     -
+     -
+     -
+     -
+     -

@@ -66,7 +66,8 @@ In `shift`, OpenSTA takes no rising edge through an ASAP7 clock gate with its te
 at 1, so on the platform's libraries every register behind a gate is untimed (4,812 of the
 partition's 6,073 flops). The flow's hold and ECO stages, the stage timing reports, the clock
 report, flat timing and the views read copies of the sequential libraries without that
-condition, and flat timing fails a register whose clock has no active edge. The sign-off
+condition, and flat timing fails a register whose clock has no active edge (`make
+flat-timing-bad`, seen to fail on both of its damaged inputs in run flat-bad-1). The sign-off
 command writes copies of its own and timed 12,722 endpoints in `shift` against 12,713 in
 `full` on release-2, so its shift figures include those registers.
 
