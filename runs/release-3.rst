@@ -62,9 +62,15 @@ Steps
        ports among them
    * - ``top-grt``
      - ada6518
-     - started 10:59 (no overflow after the first global route in 18 min; setup -204.1 ps on its
-       wires before the repair rounds) and stopped with the working session; ``make
-       signoff-resume`` in the clone runs it again from its start
+     - started 10:59 and stopped with the working session; run again from its start by ``make
+       signoff-resume FLOW_CORES=10 SIGNOFF_FLAGS=--record`` in the clone (at b383230, the same
+       flow inputs) at 12:24, ended at 13:54. No overflow after any of its four routes. Setup at
+       SS on the global route's wires: -204.1 ps before the repair rounds, -62.0 ps estimated
+       after the first repair and -214.2 ps on the route after it, -15.0 ps estimated after the
+       second and -177.5 ps on its route, -29.7 ps estimated after the last repair (sizing
+       only) and -46.7 ps on its incremental route; hold -2.4 ps at FF (90 and 49 hold buffers
+       in the two rounds); worst slew at the descriptor pins 581.5 ps
+       (``u_chan3/dsc_data[103]``)
 
 .. image:: wtb_chan_release_3.png
    :width: 600
