@@ -71,10 +71,46 @@ Steps
        only) and -46.7 ps on its incremental route; hold -2.4 ps at FF (90 and 49 hold buffers
        in the two rounds); worst slew at the descriptor pins 581.5 ps
        (``u_chan3/dsc_data[103]``)
+   * - ``top-drt``
+     - ada6518
+     - ended in 2 h 09 min at 10 threads: 43,866, 8,007, 6,787, 157, 3, 1 and 0 violations
+       after the router's seven passes; 1,543,916 um of wire, 1,414,623 vias
+   * - ``top-final``
+     - ada6518
+     - ended in 4 min (fill, report, GDS): 93,454 cells without fill and taps (22,822 flops,
+       4,568 clock gates and copies, 14 macros), 119,325 um2 with fill
+   * - ``top-eco``
+     - ada6518
+     - sign-off's parasitics of the finish stage's database (``signoff run --only parasitics``,
+       762 s), then the three mode sessions and the repair session (below); under way when the
+       working session ended
 
 .. image:: wtb_chan_release_3.png
    :width: 600
    :alt: The routed partition of run release-3 after its ECO
+
+The top's ECO
+-------------
+
+.. image:: wtb_top_release_3.png
+   :width: 600
+   :alt: The routed top of run release-3 at its finish stage, before its ECO
+
+On sign-off's parasitics of the finish stage's database, with the flow's constraints and the
+condition-free sequential copies, the repair session read setup -113.8 ps at SS (TNS
+-30,415.5 ps), hold -10.9 ps at FF and 2,411 slew violations. Its slew repair (the 1,294
+descriptor drops given back to it) left 169 slew violations, and its setup repair, with new
+nets timed without wires, +1.8 ps (TNS 0). The mode sessions listed 290 hold endpoints within
+its margin that take a delay cell (the worst ``u_ingress.w_skid_data[47]`` at -29.2 ps in
+``shift``, the write buffer's data SRAM inputs at up to -10.9 ps in ``full``) and 3 whose setup
+slack was too small for one (``u_ingress.aw_skid_supported`` at -7.5 ps in ``shift``, setup
+slack 32.7 ps). 218 endpoints at the partitions' straight link and scan ports and the
+``phy_rate_ack`` outputs have no pin to take a delay cell; 163 of them miss hold in
+``shift``, the worst ``u_chan0/scan_in[3]`` at -55.2 ps and ``phy_rate_ack[0]`` at -22.4 ps,
+and the rest are the link inputs of ``u_chan0`` to ``u_chan2`` (``lnk_rx_data``,
+``lnk_txack_seq``, up to -19.5 ps). 1,650 cells were placed (154 of them resized) and 3,052
+nets routed again by the global router before the detailed route, which was under way when
+the working session ended.
 
 The partition's ECO
 -------------------
