@@ -112,6 +112,30 @@ and the rest are the link inputs of ``u_chan0`` to ``u_chan2`` (``lnk_rx_data``,
 nets routed again by the global router before the detailed route, which was under way when
 the working session ended.
 
+The top's IR drop on its finish stage's database
+------------------------------------------------
+
+Beside the ECO, on the finish stage's database (before the ECO changes it), in the clone:
+``signoff run signoff/wtb_top.toml --only ir -j 4`` into a folder of its own (21 min; signoff
+1.6d) and ``scripts/top_ir.sh`` with that run's instance power (8 min).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - VDD
+     - VSS
+   * - sign-off ir (each partition's current at one node a strap; ``tool:`` row
+       ``wtb_top:ir``)
+     - 4.78%, 33.4 mV at ``u_chan0`` (63.1 um, 31.1 um)
+     - 5.72%, 40.1 mV at ``u_chan2`` (334.4 um, 30.8 um)
+   * - ``scripts/top_ir.sh`` (each partition's 38.9 mW over its supply pins, 280.1 mW in all)
+     - 1.308%, 9.16 mV at a ``fab_clk`` tree net (198.6 um, 85.6 um)
+     - 1.260%, 8.82 mV (188.7 um, 72.9 um)
+
+The sign-off check reads as it did on run top-final-4 (4.77% and 5.72%); the project's check
+passes within the top's 2% share (TOP IR PASS).
+
 The partition's ECO
 -------------------
 

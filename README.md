@@ -42,7 +42,7 @@ macros rest on their typical view alone, with a 10% derate, and are estimates.
 | nak to first replayed flit | <= 6 `lclk` cycles | 6 with the partition's routed netlist in the top's RTL; 6 on both routed netlists before the mends | release-3 (`make gate-bench-chan`); top-final-5 | ada6518; b67aaa3 |
 | rate switch | clock stopped <= 8 `lclk_h` cycles, 20 switches lose, repeat or reorder no write | run `rate_switch` passes with 20 switches and a stop of 3.24 cycles with the partition's routed netlist in the top's RTL, and on both routed netlists before the mends | release-3 (`make gate-bench-chan`); top-final-5 | ada6518; b67aaa3 |
 | static IR drop, partition | <= 1% a rail (its share of 3%) | 0.55% on the worst rail (met) | release-3 | ada6518 |
-| static IR drop, top | <= 2% a rail (its share of 3%) | `scripts/top_ir.sh` VDD 1.179% and VSS 1.110% with each partition's current over its supply pins; sign-off, which feeds each partition's current at one node a strap, VSS 5.72% and VDD 4.77% (`tool:` row) | top-final-4 | 4c52b60 |
+| static IR drop, top | <= 2% a rail (its share of 3%) | `scripts/top_ir.sh` VDD 1.308% and VSS 1.260% with each partition's current over its supply pins, 280.1 mW in all; sign-off, which feeds each partition's current at one node a strap, VSS 5.72% and VDD 4.78% (`tool:` row) | release-3 (finish stage, before the top's ECO) | ada6518 |
 | power at the sustained workload | none set | partition 38.9 mW (26.8 mW of it in the ring macros, an estimate); top 274.4 mW with each partition at an earlier run's 38.88 mW and the SRAMs on their typical view (an estimate) | release-3, top-final-4 | ada6518, 4c52b60 |
 
 ## Status
@@ -71,17 +71,20 @@ flat-timing-bad`, seen to fail on both of its damaged inputs in run flat-bad-1).
 command writes copies of its own and timed 12,722 endpoints in `shift` against 12,713 in
 `full` on release-2, so its shift figures include those registers.
 
-The top's layout of the mended RTL is under way in run release-3 (through its hold stage; its
-global route, detailed route, ECO and sign-off are still to run). Its netlist after the tree
-and hold stages, with the partition's final netlist in each place, passes the gate-level bench
-(12 of 12 runs). Its figures in the table are
-those of run top-final-4 (commit 4c52b60, the RTL before the mends) and stand as the last
-measured state of its layout: setup -100.0 ps at SS, with the causes given in
-`signoff/pending`. A probe of the mended RTL through the tree stage (run top-cts-9) met setup at
-placement and missed it by 130.4 ps after the tree at the same clock gate copy enables. The ECO
-of the top (`make top-eco`) and of the partition stay part of `make signoff`; the top's earlier
-ECO run (run top-eco-1, commit 298ee97 and later) and the partition's (run chan-eco-1 at commit
-acb8208, run chan-eco-2 on 6952a48) are recorded in `runs/`.
+The top's layout of the mended RTL in run release-3 is routed with no router violation and
+through its finish stage; its ECO, whole sign-off run, flat timing, clock, scan and four-state
+checks, gate-level bench and views are still to run. Its netlist after the tree and hold
+stages, with the partition's final netlist in each place, passes the gate-level bench (12 of 12
+runs). On sign-off's parasitics of its finish stage's database, with the flow's constraints,
+the ECO's repair session read setup -113.8 ps at SS, hold -10.9 ps at FF and 2,411 slew
+violations before its repair; in `shift`, 163 hold misses lie at the partitions' straight link
+and scan ports and the `phy_rate_ack` outputs, which take no delay cell at the top (worst
+`u_chan0/scan_in[3]`, -55.2 ps). The top's figures in the table are still those of run
+top-final-4 (commit 4c52b60, the RTL before the mends), the last whole sign-off run
+of a routed top: setup -100.0 ps at SS, with the causes given in `signoff/pending`.
+The ECO of the top (`make top-eco`) and of the partition stay part of `make signoff`; the top's
+earlier ECO run (run top-eco-1, commit 298ee97 and later) and the partition's (run chan-eco-1
+at commit acb8208, run chan-eco-2 on 6952a48) are recorded in `runs/`.
 
 These rows of `signoff/pending` are open:
 
@@ -93,13 +96,14 @@ These rows of `signoff/pending` are open:
 | `mutant-31`, `chan-mutant-*` | seven surviving mutants, each argued in its row to be shown by no legal input | CI mutant runs of fb2620f |
 
 The `wtb_top:ir` row is a `tool:` row. The sign-off command's ir check feeds each partition's
-whole current (55.5 mA) in at one node in the middle of each of its eleven M6 supply straps,
-and read VSS 5.72% and VDD 4.77% on run top-final-4; no grid that leaves M7 to the signals over
-the partitions meets 2% that way. `scripts/top_ir.sh` stands in for the top's share, with each
-partition's current spread over its supply pins, and read VDD 1.179% and VSS 1.110% on the
-same database with its workload power. It is run by hand; `make signoff` does not run it. The
-check was last tried with signoff 1.6d on that database (run top-final-5); the installed command
-is still 1.6d, and it will be tried again on the top of run release-3 once that is routed. The
+whole current (55.5 mA) in at one node in the middle of each of its eleven M6 supply straps; no
+grid that leaves M7 to the signals over the partitions meets 2% that way. Tried again with
+signoff 1.6d (`signoff run --only ir`, its own output folder) on run release-3's routed top at
+its finish stage, before the top's ECO, it read VSS 5.72% and VDD 4.78%, as on run top-final-4.
+`scripts/top_ir.sh` stands in for the top's share, with each partition's current spread over
+its supply pins, and read VDD 1.308% and VSS 1.260% on the same database, with the power of
+that ir run (the partitions at release-3's 38.9 mW each). It is run by hand; `make signoff` does
+not run it. The
 remaining rows of `signoff/pending` state limits of use (`WINDOW` from 8 to 512, power-up
 resets of at least 16 cycles), the locked cell limits, and a branch of the clock report that
 has not been seen to fail. [runs/notes.rst](runs/notes.rst) gives the course of the runs, the
