@@ -111,8 +111,8 @@ probes that were not adopted, the flow's stage targets and what was not run.
 
 ## Build and test
 
-CI runs `make ci` through `.ci/run` on every landing, in about 20 minutes (15 min 27 s on a
-clean clone of commit 86afa9a with an empty `HOME` and no other environment, beside the
+CI runs `make ci` through `.ci/run` on every landing, in about 20 minutes (16 min 57 s on a
+clean clone of commit b45032c with an empty `HOME` and no other environment, beside the
 release run). It takes the bench, coverage and mutants of both levels under `signoff`, the partition
 through global placement and the top through synthesis, each with `signoff run --early` and the
 project's checks (the partition's also on damaged inputs, which must fail), and the clock
