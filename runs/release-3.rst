@@ -84,6 +84,12 @@ Steps
      - sign-off's parasitics of the finish stage's database (``signoff run --only parasitics``,
        762 s), then the three mode sessions and the repair session (below); under way when the
        working session ended
+   * - ``top-check-floorplan``, ``top-xsim``
+     - ada6518
+     - run by hand beside the ECO with the Makefile's commands, as they read only the placed
+       database and the synthesized netlist: floorplan check pass (46.7% utilization, SLVT 6.4%
+       of cells); four-state power-up pass (10,272 samples, none unknown or wrong; each
+       ``phy_link_req`` bit fell only after two link resets)
 
 .. image:: wtb_chan_release_3.png
    :width: 600
@@ -135,6 +141,40 @@ Beside the ECO, on the finish stage's database (before the ECO changes it), in t
 
 The sign-off check reads as it did on run top-final-4 (4.77% and 5.72%); the project's check
 passes within the top's 2% share (TOP IR PASS).
+
+The top's sign-off timing on its finish stage's database
+--------------------------------------------------------
+
+Beside the ECO, before the ECO changed the database, in the clone: ``signoff run
+signoff/wtb_top.toml --only timing -j 4`` into a folder of its own (signoff 1.6d). Extraction
+took 892 s. It was stopped after 2 h, while the SDC audit of ``shift`` ran, to leave memory to
+the ECO's detailed route (43 of 47 GB in use); the audits of ``full`` and ``half`` had taken 66
+min each side by side, and that of ``shift`` starts only when both have ended. So ``sdc``,
+``constrained``, ``exceptions`` and ``clocks`` did not end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - parasitics, corners
+     - pass
+   * - slack
+     - open: setup -113.8 ps at SS in ``full`` and ``half``
+       (``u_ret.g_buffer[3].read_slot[1]`` to the clock gate copy ``_107934__copy10/ENA``; 1,172
+       of 54,587 endpoints, 30.42 ns in all); hold -14.0 ps at FF in ``full`` and ``half``
+       (``s_axi_wdata[47]`` to ``u_ingress.w_skid_data[47]``, 52 endpoints), -8.9 ps at SS (7),
+       -3.7 ps at TT (11); in ``shift`` hold -53.6 ps at SS (``scan_in[3]`` straight into
+       ``u_chan0``, 151 of 54,597 endpoints), -19.5 ps at TT (53), -28.4 ps at FF (243), and
+       output hold -23.2 ps at FF (``phy_rate_ack[0]``, 3 of 1,182)
+   * - electrical
+     - open: slew over 320 ps at 2,403 pins at SS (the worst ``u_chan3/dsc_data[103]``, 687 ps,
+       and clock gate copy enables such as ``_107825__copy4/SE``), 1,230 at TT, 1,092 at FF;
+       2,220 ports without a buffer (the link ports and ``scan_in``, by design)
+
+``shift`` timed 54,597 endpoints against 54,509 in ``full``: the registers behind clock gates
+are timed in ``shift`` by the sign-off command's own copies of the sequential libraries, as at
+the partition.
 
 The partition's ECO
 -------------------
