@@ -175,16 +175,21 @@ signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --out build
 # one. A step that was stopped runs again from its start; the hold stages change their
 # database in place, so each first takes back the copy of its input made when it began. The
 # top's global route (about five hours with its repairs) and detailed route (about three) are
-# steps of their own, so that a stop costs at most one of them.
+# steps of their own, so that a stop costs at most one of them, and so are the ECO's repair
+# with its global route and its detailed route.
 SIGNOFF_STAMPS ?= build/signoff/steps
 signoff_step = if [ -f $(SIGNOFF_STAMPS)/$(1) ]; then echo "signoff: step $(1) done before"; else { $(2); } && touch $(SIGNOFF_STAMPS)/$(1); fi
 keep_db = if [ -f $(1).start ]; then cp $(1).start $(1); else cp $(1) $(1).start; fi
-# The ECO changes the final database and its fill database in place. Should it fail, both are
-# taken back and the finish stage's views written again from them, the miss is listed, and the
-# run goes on with the database of the finish stage.
+# The ECO's repair and global route (top-eco) write a database of their own, and its detailed
+# route (top-eco-route) changes the final database and its fill database in place. Should the
+# first fail, its database is removed and the second does nothing; should the second fail, both
+# are taken back and the finish stage's views written again from them. Either way the miss is
+# listed and the run goes on with the database of the finish stage.
+eco_place_undo = { rm -f $(top_results)/5_eco_grt.odb; \
+  echo "top-eco: failed, the finish stage's database kept" >> $(SIGNOFF_MISSES); }
 eco_files = $(top_results)/6_final.odb $(top_results)/6_1_fill.odb $(top_results)/6_1_fill.sdc
 eco_keep = $(foreach file,$(eco_files),$(call keep_db,$(file)) &&) true
-eco_undo = { echo "top-eco: failed, the finish stage's database kept" >> $(SIGNOFF_MISSES); \
+eco_undo = { echo "top-eco-route: failed, the finish stage's database kept" >> $(SIGNOFF_MISSES); \
   $(foreach file,$(eco_files),cp $(file).start $(file) &&) $(call orfs,wtb_top,do-6_report do-gds); }
 eco_done = rm -f $(addsuffix .start,$(eco_files))
 SIGNOFF_CHAN_STAGES = synth floorplan place cts hold route final
@@ -210,8 +215,10 @@ signoff-resume:
 
 # top
 	$(foreach stage,$(SIGNOFF_TOP_STAGES),$(call signoff_step,top-$(stage),$(if $(filter hold,$(stage)),$(call keep_db,$(top_results)/4_cts.odb) && )$(MAKE) --no-print-directory top-$(stage) FLOW_CORES=$(FLOW_CORES)$(if $(filter hold,$(stage)), && rm -f $(top_results)/4_cts.odb.start)) || exit 1;)
-	$(call signoff_step,top-eco,$(eco_keep) && { $(MAKE) --no-print-directory top-eco-input && \
-	  $(MAKE) --no-print-directory top-eco FLOW_CORES=$(FLOW_CORES) || $(eco_undo); } && $(eco_done)) || exit 1
+	$(call signoff_step,top-eco,$(MAKE) --no-print-directory top-eco-input && \
+	  $(MAKE) --no-print-directory top-eco FLOW_CORES=$(FLOW_CORES) || $(eco_place_undo))
+	$(call signoff_step,top-eco-route,if [ -f $(top_results)/5_eco_grt.odb ]; then $(eco_keep) && \
+	  { $(MAKE) --no-print-directory top-eco-route FLOW_CORES=$(FLOW_CORES) || $(eco_undo); } && $(eco_done); fi) || exit 1
 	$(call signoff_step,top-check-floorplan,$(MAKE) --no-print-directory check-floorplan-top FLOW_CHECK_STAGE=3_place FLOW_CORES=$(FLOW_CORES) || echo "check-floorplan-top" >> $(SIGNOFF_MISSES))
 	$(call signoff_step,top-abstract,$(MAKE) --no-print-directory top-abstract FLOW_CORES=$(FLOW_CORES))
 	$(call signoff_step,top-signoff,$(call signoff_level,wtb_top))

@@ -151,16 +151,21 @@ top-route: top-grt
 top-route-repair:
 	$(call orfs_run,wtb_top,flow/wtb_top/route_repair.tcl,,,,5_4_route_repair)
 # timing and slew repair on the routed top from the sign-off parasitics of its final database
-# (flow/wtb_top/eco.tcl): one session a mode side by side, then the repair and the route in one
-# session; the finish stage then writes the final database and GDS again
+# (flow/wtb_top/eco.tcl): one session a mode side by side, then the repair and the global route
+# of the whole top in one session, which writes 5_eco_grt.odb; top-eco-route
+# (flow/wtb_top/eco_route.tcl) routes it in detail and writes the fill database, and the finish
+# stage then writes the final database and GDS again
 TOP_ECO_PARASITICS ?= $(FLOW_ROOT)/build/signoff/top-eco-input/parasitics
-.PHONY: top-eco
+.PHONY: top-eco top-eco-route
 top-eco:
+	rm -f $(top_results)/5_eco_grt.odb $(top_results)/5_eco_grt.sdc
 	pids=""; for mode in $(FLOW_MODES); do \
 	  ( $(call orfs_run,wtb_top,flow/wtb_top/eco.tcl,6_final,$$mode,,eco_$$mode) NUM_CORES=1 \
 	    ECO_PARASITICS=$(TOP_ECO_PARASITICS) ) & pids="$$pids $$!"; \
 	done; for pid in $$pids; do wait $$pid || exit 1; done
 	$(call orfs_run,wtb_top,flow/wtb_top/eco.tcl,6_final,repair,,eco_repair) ECO_PARASITICS=$(TOP_ECO_PARASITICS)
+top-eco-route:
+	$(call orfs_run,wtb_top,flow/wtb_top/eco_route.tcl,6_final,,,eco_route)
 	$(call orfs,wtb_top,do-6_report do-gds)
 top-final:
 	$(call refresh_sdc,wtb_top,$(top_results))

@@ -6,9 +6,9 @@
 # slack, total negative slack and count of slew violations as sign-off. A session for each mode
 # writes that mode's hold misses and the setup slack of every pin that could take a delay cell.
 # The repair session then repairs slew and setup on the flow's constraints, pads hold within the
-# least setup slack of any mode, places only the new and resized cells and routes again the nets
-# whose pins changed, in the global router's incremental mode, which takes as changed only the
-# nets that the same session's repair changed.
+# least setup slack of any mode, places only the new and resized cells, takes up every signal
+# wire and routes the whole top globally again; flow/wtb_top/eco_route.tcl, a session of its
+# own, routes it in detail along those guides.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set mode $::env(FLOW_MODE)
@@ -73,14 +73,12 @@ if {$mode ne "repair"} {
   source $::env(PROJECT_ROOT)/flow/common/eco_mode.tcl
 }
 
-# The router's database, the same design as the final one, keeps the global route's guides,
-# which the route session's incremental global route starts from.
+# The router's database, the same design as the final one without its fill.
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 remove_fillers
 source $::env(PROJECT_ROOT)/flow/wtb_top/route_layers.tcl
-global_route -start_incremental
 # Every net that the repair leaves as it was keeps sign-off's extraction, and a new or split net
 # is timed without its wire until sign-off extracts it. Estimates from the placement stop the
 # incremental global route (EST-0104), and those from its routes stopped the repair on a net
@@ -186,108 +184,24 @@ foreach inst [$block getInsts] {
 }
 check_placement
 
-set changed_nets {}
-foreach inst $moving {
-  foreach iterm [$inst getITerms] {
-    if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL"} {
-      lappend changed_nets [$iterm getNet]
-    }
-  }
-}
-set changed_nets [lsort -unique $changed_nets]
-foreach net $changed_nets {
+
+# Every signal wire is taken up and the whole top is routed again, globally here and in detail
+# in the next session, as in the partition's ECO. In run release-3 the incremental global route
+# of the 3,052 changed nets over the old routes took 85 minutes on one thread and left an
+# overflow of 38, and the router, among the old wires, stopped twice on registers' pins beside
+# the placed cells without an access point (DRT-1231), after 25 minutes and after two passes.
+set rerouted 0
+foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
-puts $report "[llength $changed_nets] nets routed again"
+puts $report "$rerouted nets to route again"
 slacks "placed"
-global_route -end_incremental -allow_congestion -verbose
-
-# The router stopped on an untouched register's pin beside the placed cells without an access
-# point (DRT-1231), as it had in the partition's ECO. The signal nets of every cell within half
-# a micron of a placed cell in its row are therefore routed again as well, along their guides.
-set rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} continue
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set reach [expr {round(0.5 * $dbu)}]
-set neighbour_nets {}
-foreach inst $moving {
-  set box [$inst getBBox]
-  if {![dict exists $rows [$box yMin]]} continue
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry x0 x1 other
-    if {$other eq $inst || $x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        lappend neighbour_nets $net
-      }
-    }
-  }
-}
-set neighbour_nets [lsort -unique $neighbour_nets]
-foreach net $neighbour_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts $report "[llength $neighbour_nets] nets of neighbouring cells routed again"
-
-# Should the router stop on such a pin all the same, that pin's net loses its wires and the
-# router runs again, three times at most.
-proc access_pins {} {
-  set log $::env(LOG_DIR)/eco_repair.log
-  if {![file exists $log]} {
-    utl::error FLW 986 "no session log $log to read the router's pins from"
-  }
-  set file [open $log]
-  set text [read $file]
-  close $file
-  return [lsort -unique [regexp -all -inline {Pin (\S+) does not have access point} $text]]
-}
-set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
-set seen {}
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} break
-  set pins {}
-  foreach {- pin} [access_pins] {
-    if {$pin ni $seen} {
-      lappend pins $pin
-      lappend seen $pin
-    }
-  }
-  if {$attempt > 3 || ![llength $pins]} {
-    utl::error FLW 987 "detailed routing stopped: $message"
-  }
-  foreach pin $pins {
-    set at [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$at - 1}]]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 988 "no instance for the router's pin $pin"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$at + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts $report "router stopped on $pin: [$net getName] routed again"
-  }
-}
-set antenna_rounds 0
-while {[repair_antennas] && $antenna_rounds < 5} {
-  detailed_route -output_drc $drc_report -verbose 1
-  incr antenna_rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-  utl::error FLW 983 "the design has unrouted nets after the ECO"
-}
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
+pin_access
+global_route -resistance_aware -critical_nets_percentage 30 -congestion_report_file \
+  $::env(REPORTS_DIR)/eco_congestion.rpt -congestion_iterations 15 -allow_congestion -verbose
 close $report
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_eco_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_eco_grt.sdc
