@@ -124,9 +124,13 @@ Not run or not checked
   without any clock (every mode passes on both).
 - ``scripts/top_ir.sh`` is not part of ``make signoff``. It was run by hand on run
   top-final-4's routed database with that run's workload power.
-- ``make signoff`` runs the top's ECO stage (``make top-eco``) after the finish stage; no run
-  has taken that stage to its end (run top-eco-1 stopped it in its detailed route). Should it
-  fail, ``make signoff`` takes back the finish stage's database, lists the miss and goes on. The older
+- ``make signoff`` runs the top's ECO after the finish stage in two steps, ``make top-eco``
+  (repair, and a new global route of the whole top with every signal wire taken up) and ``make
+  top-eco-route`` (its detailed route). No run has taken the ECO to its end: run top-eco-1
+  stopped it in its detailed route, and run release-3's detailed route among the old wires
+  stopped on pins without an access point, which led to the two steps of commit e390440.
+  Should either fail, ``make signoff`` keeps the finish stage's database, lists the miss and
+  goes on. The older
   route repair stage (``make top-route-repair``) is not part of ``make signoff``, and no run has
   taken it to its end.
 - The DRC deck ran on run top-final-4's GDS only, in a run of its own; no other database of the
@@ -173,9 +177,10 @@ Flow targets
        (top-route-12)
    * - ``make top-final``
      - the top's final stage and GDS
-   * - ``make top-eco-input``, ``make top-eco``
+   * - ``make top-eco-input``, ``make top-eco``, ``make top-eco-route``
      - the sign-off parasitics of the routed top, then slew and setup repair and hold delay
-       cells on them, the changed nets routed again, and the finish stage and GDS again
+       cells on them and a new global route of the whole top with every signal wire taken up,
+       then its detailed route along those guides, and the finish stage and GDS again
    * - ``make chan-eco``
      - delay cells and clock buffer moves on the routed partition from its sign-off
        parasitics, then the whole partition routed again along its guides, in the flow

@@ -80,10 +80,26 @@ Steps
      - ended in 4 min (fill, report, GDS): 93,454 cells without fill and taps (22,822 flops,
        4,568 clock gates and copies, 14 macros), 119,325 um2 with fill
    * - ``top-eco``
-     - ada6518
+     - ada6518, then e390440
      - sign-off's parasitics of the finish stage's database (``signoff run --only parasitics``,
        762 s), then the three mode sessions and the repair session (below); under way when the
-       working session ended
+       working session ended. Run again by hand with the Makefile's command from 18:27, without
+       ``top-eco-input``, whose output came from the same, byte-identical database: the same
+       repair; the incremental global route of the 3,052 changed nets, 18:38 to about 20:10
+       (overflow 38); the detailed route among the old wires stopped at 60% of its first pass on
+       ``u_lists.g_row[110].fields[0]$_DFF_P_/D`` without an access point (DRT-1231), ran again
+       with that net's wires taken up, stopped in its third pass on two more pins
+       (``u_regs.counter[2][17]$_DFFE_PP_/D``, ``u_dist.read_slot[53]$_SDFFCE_PN0P_/SI``), and
+       the retry then failed on its own list of pins (FLW-0988) at 22:32. The finish stage's
+       database was not changed. With commit e390440's ECO files taken into the clone
+       (``flow/wtb_top/eco.tcl``, ``flow/wtb_top/eco_route.tcl``, ``flow/flow.mk``,
+       ``Makefile``; no earlier step reads them again), ``make top-eco`` by hand without
+       ``top-eco-input``, 22:37 to 23:09: the same repair, every signal wire taken up, and the
+       whole top routed globally in 20 min with no overflow (1,805,072 um, 98,974 nets); stamped
+   * - ``top-eco-route``
+     - e390440
+     - the detailed route along those guides, started at 23:10 by ``make signoff-resume
+       FLOW_CORES=14 SIGNOFF_FLAGS=--record``
    * - ``top-check-floorplan``, ``top-xsim``
      - ada6518
      - run by hand beside the ECO with the Makefile's commands, as they read only the placed
@@ -117,6 +133,14 @@ and the rest are the link inputs of ``u_chan0`` to ``u_chan2`` (``lnk_rx_data``,
 ``lnk_txack_seq``, up to -19.5 ps). 1,650 cells were placed (154 of them resized) and 3,052
 nets routed again by the global router before the detailed route, which was under way when
 the working session ended.
+
+Run again, with the same figures up to that point, the detailed route among the old wires
+stopped twice on pins without an access point (the steps table gives the pins), and the retry
+failed. Commit e390440 therefore takes up every signal wire after the repair and routes the whole
+top again from a new global route, as the partition's ECO does: the global route took 20 min
+(the incremental one 85 min) and left no overflow, with 1,805,072 um of guides against
+1,771,471 um in the global route stage; the detailed route is a step of its own
+(``top-eco-route``).
 
 The top's IR drop on its finish stage's database
 ------------------------------------------------

@@ -16,8 +16,8 @@ The RTL was mended at commit 5e65e5e (the tracker's fault and response rules, th
 handshake, the resend after a link reset, the ack after a rewind and the register port's fab
 reset). The partition of that RTL is built and signed off in run release-3 (`make signoff` from
 a clean checkout, started at commit 6952a48, its ECO and later steps at ada6518); the top's
-layout with it is under way in the same run. So every row of the top below comes from runs of
-the RTL before the mends (commit 4c52b60 and earlier) and describes that design; the
+layout with it is under way in the same run (its ECO with the scripts of commit e390440). So
+every row of the top below comes from runs of the RTL before the mends (commit 4c52b60 and earlier) and describes that design; the
 throughput, replay and rate-switch rows give both the partition's routed netlist of run
 release-3 inside the top's mended RTL and both routed netlists before the mends.
 Each row names its run and the commit that the run was built from
@@ -72,18 +72,24 @@ command writes copies of its own and timed 12,722 endpoints in `shift` against 1
 `full` on release-2, so its shift figures include those registers.
 
 The top's layout of the mended RTL in run release-3 is routed with no router violation and
-through its finish stage; its ECO, whole sign-off run, flat timing, clock, scan and four-state
-checks, gate-level bench and views are still to run. Its netlist after the tree and hold
-stages, with the partition's final netlist in each place, passes the gate-level bench (12 of 12
-runs). On sign-off's parasitics of its finish stage's database, with the flow's constraints,
-the ECO's repair session read setup -113.8 ps at SS, hold -10.9 ps at FF and 2,411 slew
-violations before its repair; in `shift`, 163 hold misses lie at the partitions' straight link
+through its finish stage, and passes the floorplan check (46.7% utilization) and the four-state
+power-up (10,272 samples, none unknown). On sign-off's parasitics of its finish stage's
+database (`signoff run --only timing`, stopped in its SDC audits) setup is -113.8 ps at SS
+(1,172 endpoints, clock gate copy enables), hold -14.0 ps at FF in `full` (52 endpoints) and
+-53.6 ps at SS in `shift` (151, the partitions' straight `scan_in` ports first), and slew is
+over its limit at 2,403 pins. The ECO's repair on the same parasitics estimated setup +1.8 ps
+and put in 290 delay cells; in `shift`, 163 hold misses lie at the partitions' straight link
 and scan ports and the `phy_rate_ack` outputs, which take no delay cell at the top (worst
-`u_chan0/scan_in[3]`, -55.2 ps). The top's figures in the table are still those of run
-top-final-4 (commit 4c52b60, the RTL before the mends), the last whole sign-off run
-of a routed top: setup -100.0 ps at SS, with the causes given in `signoff/pending`.
-The ECO of the top (`make top-eco`) and of the partition stay part of `make signoff`; the top's
-earlier ECO run (run top-eco-1, commit 298ee97 and later) and the partition's (run chan-eco-1
+`u_chan0/scan_in[3]`, -55.2 ps). Its detailed route among the old wires stopped on pins
+without an access point, so the ECO now routes the whole top again from a new global route
+(commit e390440; no overflow, 20 min), and that detailed route (step `top-eco-route`) is under
+way. The top's whole sign-off run, flat timing, clock and scan checks, gate-level bench and
+views are still to run on its result. Its netlist after the tree and hold stages, with the
+partition's final netlist in each place, passes the gate-level bench (12 of 12 runs). The
+top's figures in the table are still those of run top-final-4 (commit 4c52b60, the RTL before
+the mends), the last whole sign-off run of a routed top: setup -100.0 ps at SS, with the causes
+given in `signoff/pending`. The ECO of the top (`make top-eco` and `make top-eco-route`) and of
+the partition stay part of `make signoff`; the top's earlier ECO run (run top-eco-1, commit 298ee97 and later) and the partition's (run chan-eco-1
 at commit acb8208, run chan-eco-2 on 6952a48) are recorded in `runs/`.
 
 These rows of `signoff/pending` are open:
