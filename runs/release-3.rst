@@ -99,7 +99,10 @@ Steps
    * - ``top-eco-route``
      - e390440
      - the detailed route along those guides, started at 23:10 by ``make signoff-resume
-       FLOW_CORES=14 SIGNOFF_FLAGS=--record``
+       FLOW_CORES=14 SIGNOFF_FLAGS=--record``; its first pass ended with 31,943 violations and
+       no pin without an access point (29,701 in the route stage's first pass), and its second
+       pass was under way when the working session ended; ``make signoff-resume`` runs the step
+       again from its start
    * - ``top-check-floorplan``, ``top-xsim``
      - ada6518
      - run by hand beside the ECO with the Makefile's commands, as they read only the placed
