@@ -82,8 +82,9 @@ and put in 290 delay cells; in `shift`, 163 hold misses lie at the partitions' s
 and scan ports and the `phy_rate_ack` outputs, which take no delay cell at the top (worst
 `u_chan0/scan_in[3]`, -55.2 ps). Its detailed route among the old wires stopped on pins
 without an access point, so the ECO now routes the whole top again from a new global route
-(commit e390440; no overflow, 20 min), and that detailed route (step `top-eco-route`) is under
-way. The top's whole sign-off run, flat timing, clock and scan checks, gate-level bench and
+(commit e390440; no overflow, 20 min). Its detailed route (step `top-eco-route`) ended its first
+pass with no pin without an access point and was stopped in its second with the working
+session; `make signoff-resume` runs that step again from its start. The top's whole sign-off run, flat timing, clock and scan checks, gate-level bench and
 views are still to run on its result. Its netlist after the tree and hold stages, with the
 partition's final netlist in each place, passes the gate-level bench (12 of 12 runs). The
 top's figures in the table are still those of run top-final-4 (commit 4c52b60, the RTL before
