@@ -507,8 +507,9 @@ one reset is asserted alone.
        ack on the pins before then may still be taken.
        Other channels and the AXI port go on, except that a write whose page misses onto an
        entry that channel N carries (entries N, N + 4, N + 8 and N + 12) waits until the link is
-       up again, and with it the later writes of its stream. Channel N's writes collect in its
-       ring and queue until they fill.
+       up again, and with it the later writes of its stream. The writes that wait keep their
+       entries, so once they hold all 16, the next miss and every write after it wait too.
+       Channel N's writes collect in its ring and queue until they fill.
 
 After the reset ends:
 

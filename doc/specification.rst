@@ -676,7 +676,9 @@ Requests
 
 Every request of entry e is sent on channel e mod 4, so the requests of an entry share one
 ring and one link. A channel held in reset therefore delays the misses of the four entries
-that it carries, and the later writes of their streams, until the link is up again. An
+that it carries, and the later writes of their streams, until the link is up again.
+Those writes keep their entries, so once they hold all 16 the next miss finds no candidate
+and the lookup holds until then. An
 entry's request number and outstanding count are incremented when its
 request is sent on the descriptor bus, and the request carries the new number. Both are kept
 when the entry is freed and allocated again. A request waits while the outstanding count is
