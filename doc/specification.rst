@@ -668,8 +668,12 @@ A miss allocates a free entry, a valid entry whose queued and sent counts are bo
 a fault entry with no queued writes. An entry matched by a write in either stage is never
 chosen. The choice among the candidates is free. The allocated entry takes the page, enters
 state pending and asks for a translation request.
-With no candidate, stage 2 and stage 1 hold, ``lk_ready`` falls and the next write waits
-in the ingress pin registers. These are the only stalls of the lookup.
+A write at the port whose page is that of a write in stage 1 or 2, or of a live entry that
+is not a candidate, takes no entry and is taken at once. Any other write may take a candidate,
+by a miss or by a hit, so it is taken only while the candidates cover it and every write in
+the two stages that may still take one. Otherwise ``lk_ready`` is 0 and the write waits in the
+ingress pin registers. These are the only stalls of the lookup, and a miss in stage 2 always
+finds a candidate.
 
 Requests
 ~~~~~~~~

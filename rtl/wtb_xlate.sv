@@ -356,14 +356,21 @@ module wtb_xlate import wtb_pkg::*; (
     end
   end
 
-  // each write in flight may still take one allocatable entry, by a miss or by a hit, so
-  // lookups are taken only while the count covers them all and the next one
+  // each write in flight may still take one allocatable entry, by a miss or by a hit, so a
+  // lookup that may take one is taken only while the count covers them all and it.
+  // A write at the port takes no entry when its page is that of a write in either stage or
+  // of a live entry that is not allocatable (it holds writes, or is pending or blocked); it is
+  // taken in any case. Such an entry can still become allocatable, or be freed, before the
+  // write's stage 1, and the write then counts as taking one; but that same change adds the
+  // entry to the count, so the writes already counted keep their cover.
   logic [ENTRY_BITS:0] spare;
   logic [2:0]          ahead;
   logic                stage1_takes;
   logic                stage2_takes;
   logic                enough_idle;
   logic                enough_taken;
+  logic                count_ready;
+  logic                port_takes_none;
 
   assign stage2_takes = stage2_valid & ~stage2_forward & (~stage2_hit | ((stage2_match & allocatable) != '0));
   assign stage1_takes = stage1_valid & ~stage1_forward & ((stage1_match == '0) | ((stage1_match & allocatable) != '0));
@@ -371,14 +378,18 @@ module wtb_xlate import wtb_pkg::*; (
   assign ahead = 3'(stage1_takes) + 3'(stage2_takes);
   assign enough_idle = spare >= (ENTRY_BITS+1)'(ahead) + (ENTRY_BITS+1)'(1);
   assign enough_taken = spare >= (ENTRY_BITS+1)'(ahead) + (ENTRY_BITS+1)'(2);
+  assign port_takes_none = port_same_ahead | port_same_older | ((port_match & ~allocatable) != '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      lk_ready <= 1'b0;
+      count_ready <= 1'b0;
     end else begin
-      lk_ready <= lookup_take ? enough_taken : enough_idle;
+      count_ready <= (lookup_take & ~port_takes_none) ? enough_taken : enough_idle;
     end
   end
+
+  // the reset term keeps the port closed in reset, as the registered count alone did
+  assign lk_ready = count_ready | (port_takes_none & ~rst);
 
   // translation responses; an allocation between compare and apply leaves the entry asking,
   // so the response is dropped
