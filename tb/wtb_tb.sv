@@ -23,6 +23,16 @@ module wtb_tb;
   localparam int RING_FILL_CYCLES = 2000;
   localparam int CFG_ACK_EDGES = 4;
   localparam real LINK_ANSWER_NS = 300.0;
+  localparam int HIT_WARM_CYCLES = 500;
+  localparam int HIT_WINDOW_CYCLES = 1500;
+  localparam int HIT_RATE_MIN = 800;
+  localparam int HELD_CHANNEL = 2;
+  localparam real HELD_QUIET_NS = 1500.0;
+  localparam real HELD_LIMIT_NS = 8000.0;
+  localparam real HELD_WAIT_NS = 300.0;
+  localparam int HELD_WRITES = 120;
+  localparam int HELD_PAGES = 48;
+  localparam int PORT_STALL_CYCLES = 3;
 
   // clocks
   real fab_period;
@@ -803,6 +813,8 @@ module wtb_tb;
   endtask
 
   // writes taken at W and writes reaching the host, over the same window
+  int measured_rate = 0;
+
   task automatic measure(string name, int warm, int window);
     int unsigned taken;
     int unsigned arrived;
@@ -810,7 +822,8 @@ module wtb_tb;
     taken = model.w_writes;
     arrived = model.delivered;
     fab_wait(window);
-    $display("FIGURE %s_writes_per_kcycle %0d", name, int'(model.w_writes - taken) * 1000 / window);
+    measured_rate = int'(model.w_writes - taken) * 1000 / window;
+    $display("FIGURE %s_writes_per_kcycle %0d", name, measured_rate);
     $display("FIGURE %s_delivered_per_kcycle %0d", name, int'(model.delivered - arrived) * 1000 / window);
   endtask
 
@@ -923,6 +936,7 @@ module wtb_tb;
     fab_wait(300);
     drain();
     reset_acked_resend_case();
+    hit_link_reset_case();
     check_registers();
   endtask
 
@@ -1214,6 +1228,7 @@ module wtb_tb;
     model.write_ack_ns_min = 10.0;
     model.write_ack_ns_max = 30.0;
     drain();
+    hit_rate_case();
     check_registers();
   endtask
 
@@ -1962,6 +1977,218 @@ module wtb_tb;
     end
   endtask
 
+  // hit traffic, write k on channel k mod 4 and stream (k / 4) mod STREAMS
+  bit hit_feeding = 0;
+  int hit_pages_used = 0;
+  int hit_number = 0;
+  bit [35:0] hit_pages [$];
+
+  always @(posedge fab_clk) begin
+    if (hit_feeding) begin
+      while (model.axi_pending.size() < 2) begin
+        model.queue_write(model.make_write(id_of_stream((hit_number % 4) * STREAMS + (hit_number / 4) % STREAMS, 0),
+                                           hit_pages[$urandom_range(hit_pages_used - 1)], 6'($urandom_range(63))));
+        hit_number++;
+      end
+    end
+  end
+
+  // Every write hits a valid entry, so the lookup never waits for a candidate, with every
+  // entry busy or with one left idle.
+  task automatic hit_rate_case();
+    int counts [2] = '{ENTRIES, ENTRIES - 1};
+    set_window(64);
+    model.full_strobe_permille = 1000;
+    model.ack_every = 1;
+    model.write_ack_ns_min = 5.0;
+    model.write_ack_ns_max = 60.0;
+    hit_pages.delete();
+    for (int i = 0; i < ENTRIES; i++) begin
+      hit_pages.push_back(new_page(1'b0));
+      model.queue_write(model.make_write(id_on(i % 4), hit_pages[i], 6'(i)));
+    end
+    drain();
+
+    hit_number = 0;
+    hit_feeding = 1;
+    foreach (counts[k]) begin
+      hit_pages_used = counts[k];
+      measure($sformatf("hit_rate_%0d_pages", counts[k]), HIT_WARM_CYCLES, HIT_WINDOW_CYCLES);
+      if (measured_rate < HIT_RATE_MIN) begin
+        model.fail($sformatf("%0d writes taken per 1,000 cycles, all hits on %0d pages, at least %0d expected", measured_rate, counts[k], HIT_RATE_MIN));
+      end
+    end
+    hit_feeding = 0;
+    model.full_strobe_permille = 500;
+    model.ack_every = 4;
+    model.write_ack_ns_min = 10.0;
+    model.write_ack_ns_max = 30.0;
+    drain();
+  endtask
+
+  // an earlier write of the same page that still holds its entry, or -1
+  function automatic int busy_witness(wtb_write writes [$], int index);
+    for (int j = index - 1; j >= 0; j--) begin
+      if (writes[j].page == writes[index].page) begin
+        if (!writes[j].delivered) begin
+          return j;
+        end
+        foreach (model.host_unacked[writes[j].stream][k]) begin
+          if (model.host_unacked[writes[j].stream][k] == writes[j]) begin
+            return j;
+          end
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // link reset traffic on the other channels, made as the port takes it
+  bit held_feeding = 0;
+  bit [35:0] held_pages [$];
+  wtb_write held_writes [$];
+  real held_taken_ns [$];
+
+  // Every other write goes to the page of a write that has waited a while although the host
+  // has had its page's request, on a stream with no write outstanding.
+  function automatic wtb_write held_write();
+    int channel;
+    bit [35:0] page;
+    bit [7:0] id;
+    bit busy [ALL_STREAMS];
+    int waiting [$];
+    int idle [$];
+    channel = int'($urandom_range(2));
+    channel = (channel == HELD_CHANNEL) ? 3 : channel;
+    id = id_on(channel);
+    page = held_pages[$urandom_range(HELD_PAGES - 1)];
+    if (held_writes.size() % 2 == 1) begin
+      foreach (held_writes[j]) begin
+        busy[held_writes[j].stream] |= !held_writes[j].delivered;
+        if (j < held_taken_ns.size() && !held_writes[j].delivered && $realtime - held_taken_ns[j] > HELD_WAIT_NS
+            && model.request_channel.exists(held_writes[j].page)) begin
+          waiting.push_back(j);
+        end
+      end
+      for (int s = 0; s < ALL_STREAMS; s++) begin
+        if (s / STREAMS != HELD_CHANNEL && !busy[s]) begin
+          idle.push_back(s);
+        end
+      end
+      if (waiting.size() > 0 && idle.size() > 0) begin
+        page = held_writes[waiting[$urandom_range(waiting.size() - 1)]].page;
+        id = id_of_stream(idle[$urandom_range(idle.size() - 1)], 0);
+      end
+    end
+    return model.make_write(id, page, 6'(held_writes.size()));
+  endfunction
+
+  always @(posedge fab_clk) begin
+    if (held_feeding && model.axi_pending.size() == 0 && held_writes.size() < HELD_WRITES) begin
+      held_writes.push_back(held_write());
+      model.queue_write(held_writes[$]);
+    end
+  end
+
+  // Channel 2 is held in link reset while writes of the other channels miss on new pages. The
+  // entries whose requests use channel 2 stay pending, and the writes behind them in their
+  // streams come to hold the other entries. A write whose page is held by an entry with a
+  // write in it takes no entry, so it must never wait at the port, and it is answered during
+  // the reset unless an earlier write of its stream waits.
+  task automatic hit_link_reset_case();
+    int unsigned first;
+    int accepted;
+    int stalled;
+    int reported;
+    int witness;
+    int answered;
+    int waiting;
+    bit qualified;
+    bit behind;
+    real start;
+    use_all_ids();
+    held_pages.delete();
+    held_writes.delete();
+    held_taken_ns.delete();
+    for (int i = 0; i < HELD_PAGES; i++) begin
+      held_pages.push_back(new_page(1'b0));
+    end
+
+    // The PHY model releases its own link reset after a few cycles, so the pin and the host's
+    // view of the reset are held from its start.
+    link_reset_pulse(HELD_CHANNEL);
+    while (lrst_n[HELD_CHANNEL] !== 1'b0) begin
+      #0.1;
+    end
+    force lrst_n[HELD_CHANNEL] = 1'b0;
+    force link_reset[HELD_CHANNEL] = 1'b1;
+    start = $realtime;
+    #2.0;
+    first = model.writes_in;
+    held_feeding = 1;
+
+    // The reset ends once no write has been taken for a while. With both AW places full for a
+    // few cycles, the older write is the one at the lookup.
+    stalled = 0;
+    reported = -1;
+    accepted = 0;
+    while (accepted == 0 || $realtime - held_taken_ns[$] < HELD_QUIET_NS) begin
+      if ($realtime - start > HELD_LIMIT_NS) begin
+        model.fail($sformatf("link reset: writes still taken %.0f ns after lrst_n%0d fell", HELD_LIMIT_NS, HELD_CHANNEL));
+        break;
+      end
+      @(posedge fab_clk);
+      #0.2;
+      while (accepted < int'(model.writes_in - first)) begin
+        held_taken_ns.push_back($realtime);
+        accepted++;
+      end
+      stalled = (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b0) ? stalled + 1 : 0;
+      if (stalled >= PORT_STALL_CYCLES && accepted >= 2 && reported != accepted - 2) begin
+        witness = busy_witness(held_writes, accepted - 2);
+        if (witness >= 0) begin
+          reported = accepted - 2;
+          model.fail($sformatf("link reset: write %0d to page %h held at the lookup for %0d cycles while write %0d of its page holds the entry", accepted - 2, held_writes[accepted - 2].page, stalled, witness));
+        end
+      end
+    end
+    held_feeding = 0;
+    $display("FIGURE link_reset_held_ns %0d", int'($realtime - start));
+
+    // Hits on a valid entry that a waiting write holds. The entry keeps its page from before
+    // the hit until lrst_n rises, and its request was answered on another channel. A write
+    // still in the second AW place has not reached the lookup.
+    answered = 0;
+    waiting = 0;
+    for (int i = 0; i < accepted - (s_axi_awready === 1'b0); i++) begin
+      witness = -1;
+      behind = 0;
+      qualified = 0;
+      for (int j = 0; j < i; j++) begin
+        witness = (held_writes[j].page == held_writes[i].page && !held_writes[j].delivered) ? j : witness;
+        behind |= held_writes[j].stream == held_writes[i].stream && !held_writes[j].delivered;
+      end
+      for (int e = 0; e < ENTRIES; e++) begin
+        qualified |= witness >= 0 && !behind && model.entry_known[e] && model.entry_page[e] == held_writes[i].page;
+      end
+      waiting += !held_writes[i].delivered;
+      if (qualified && held_writes[i].answered) begin
+        answered++;
+      end else if (qualified) begin
+        model.fail($sformatf("link reset: write %0d to page %h not answered in the link reset, though write %0d holds the page's valid entry and no earlier write of its stream waits", i, held_writes[i].page, witness));
+      end
+    end
+    $display("FIGURE link_reset_writes_waiting %0d", waiting);
+    $display("FIGURE link_reset_hits_answered %0d", answered);
+    if (answered == 0 || waiting == 0) begin
+      model.fail($sformatf("link reset: %0d hits on held valid entries answered and %0d writes waiting, both must be above zero", answered, waiting));
+    end
+
+    release lrst_n[HELD_CHANNEL];
+    release link_reset[HELD_CHANNEL];
+    drain();
+  endtask
+
   // test selection
   initial begin
     string test;
@@ -2006,6 +2233,8 @@ module wtb_tb;
         skip_ack_case();
       end
       "cfg_fab_reset": cfg_fab_reset_case();
+      "hit_rate": hit_rate_case();
+      "hit_link_reset": hit_link_reset_case();
       default: model.fail($sformatf("unknown test %s", test));
     endcase
     $display("FIGURE cycles %0d", fab_cycles);
