@@ -181,6 +181,7 @@ package wtb_ref_pkg;
     real xlate_ns_max = 60.0;
     int ack_error_permille = 0;
     real slow_xlate_ns [bit [35:0]];
+    real xlate_due_last [16];
     int bready_permille = 1000;
     bit stop_idle_clock = 1;
     bit bready_low = 0;
@@ -642,10 +643,18 @@ package wtb_ref_pkg;
         response.due = 1.0e12;
         held_response[page] = response;
         hold_response[page] = 0;
-      end else if (slow_xlate_ns.exists(page)) begin
-        response.due = now + slow_xlate_ns[page];
       end else begin
-        response.due = now + random_real(xlate_ns_min, xlate_ns_max);
+        // The host answers an entry's requests in their order, which the bridge relies on to
+        // count each response off once, so a response never leaves before an older one.
+        if (slow_xlate_ns.exists(page)) begin
+          response.due = now + slow_xlate_ns[page];
+        end else begin
+          response.due = now + random_real(xlate_ns_min, xlate_ns_max);
+        end
+        if (response.due < xlate_due_last[entry]) begin
+          response.due = xlate_due_last[entry];
+        end
+        xlate_due_last[entry] = response.due;
       end
       outbox[channel].push_back(response);
     endfunction
