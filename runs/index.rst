@@ -539,15 +539,26 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
    * - :doc:`release-3`
      - 6952a48, ada6518 from the partition's ECO on
      - both
-     - ``make signoff`` from a clean checkout, under way: the partition's ECO routed (215 delay
-       cells) and its whole run SIGNOFF PASS; the top through its hold stage, its global route
-       stopped with the working session
+     - ``make signoff`` from a clean checkout: the partition's ECO routed (215 delay cells) and
+       its whole run SIGNOFF PASS; the top routed through its finish stage and its ECO stopped
+       in its detailed route, not resumed, since the top is laid out again in release-4
      - +32.4 (partition)
      - 0 (partition)
      - +4.6 at FF (partition)
      -
      - 0 router violations, DRC pass (partition)
      - partition 21,945 cells, 69.6% routed
+   * - :doc:`release-4`
+     - ecea926, e732b6f from the top's tree stage on
+     - both
+     - ``make signoff-resume`` in a clean clone with the partition's steps of release-3: the
+       partition's whole run again SIGNOFF PASS; the top of the tracker's mend under way
+     - -130.3 (top, after the tree)
+     - -22,246.9
+     - -36.1 (top, after the tree's hold repair)
+     -
+     -
+     - 13,685.8 placed, 46.3% (top)
    * - :doc:`flat-bad-1`
      - 1dbac84, inputs of run release-3
      - both

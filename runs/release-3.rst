@@ -101,8 +101,8 @@ Steps
      - the detailed route along those guides, started at 23:10 by ``make signoff-resume
        FLOW_CORES=14 SIGNOFF_FLAGS=--record``; its first pass ended with 31,943 violations and
        no pin without an access point (29,701 in the route stage's first pass), and its second
-       pass was under way when the working session ended; ``make signoff-resume`` runs the step
-       again from its start
+       pass was under way when the working session ended. Not resumed: the tracker's mend of
+       commit ecea926 changes the top's RTL, so the top is laid out again in run release-4
    * - ``top-check-floorplan``, ``top-xsim``
      - ada6518
      - run by hand beside the ECO with the Makefile's commands, as they read only the placed

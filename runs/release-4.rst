@@ -1,0 +1,65 @@
+The release run, release-4
+==========================
+
+``make signoff-resume FLOW_CORES=14 SIGNOFF_CORES=10 SIGNOFF_FLAGS=--record`` in a clean clone
+of the repository at commit ecea926 (the tracker's mend: a write at the port that takes no
+entry no longer waits for an allocatable one), with a build folder of its own. It lays out the
+top again, since the mend changes the top's RTL; run release-3's top, of the RTL before that
+mend, was not finished.
+
+The partition's inputs are the same as in run release-3 (``git diff b383230 ecea926`` touches
+only ``rtl/wtb_xlate.sv``, which is in the top alone, the top's ECO scripts, ``flow/flow.mk``,
+the ``Makefile``, documents and run records), so its products and the stamps of its steps
+``chan-synth`` to ``chan-xsim`` were copied from run release-3's build folder and the chain
+started at ``top-synth``. The partition's whole sign-off run was run again by hand at the
+release commit with the Makefile's command (``-j 3``), because its bench, gate-level and
+mutant runs simulate the top's RTL around it.
+
+Steps
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - steps
+     - commit
+     - result
+   * - ``chan-synth`` to ``chan-xsim``
+     - 6952a48, ada6518
+     - taken from run release-3 (its partition is signed off there)
+   * - ``chan-signoff``, by hand
+     - ecea926
+     - SIGNOFF FAIL, 26 passed: ``gatesim`` failed on ``reset_cfg`` from the third random
+       start on both netlists (7 writes without a response). The bench's host answered two
+       requests of one entry out of order (request 4 18 ns before request 3), against the
+       interface's host rules, and the bridge, which counts a response off only when it answers
+       the oldest outstanding request, dropped the early one and kept the entry pending.
+       Commit e732b6f keeps each entry's responses in request order in the host model; the
+       same plusargs failed on the RTL before it and pass after it. Verdict kept as
+       ``wtb_chan.verdict.ecea926``
+   * - ``top-synth``, ``top-floorplan``, ``top-place``
+     - ecea926
+     - ended in 32 min. On the placed database, with ideal clocks at SS in ``full``, the new
+       path from the port's page through the tracker's compare and ``lk_ready`` into the write
+       buffer's SRAM enables has +6.4 ps; the worst setup endpoints are those of the return
+       merge, -3.4 ps, as before
+   * - ``top-cts``
+     - ecea926, then e732b6f
+     - first run stopped by hand in its hold repair while the gate-level failure above was
+       traced (its setup repair had ended at -130.3 ps at SS, 790 endpoints, clock gate copy
+       enables from ``u_ret.g_buffer[3].read_slot``, as in run release-3's -139.4 ps); the clone
+       was brought to e732b6f, which changes only the bench's host model, and
+       ``make signoff-resume`` ran the step again from its start
+   * - ``chan-signoff``, by hand again
+     - e732b6f
+     - **SIGNOFF PASS**, 27 checks passed (48 min at ``-j 3``, beside the top's tree and hold
+       stages); its figures are release-3's on the same database (setup +1.3 ps and hold +4.6
+       ps on its own figures, 38.9 mW, 4,063.8 um2 of cells), and the bench's new figures: 1,000
+       writes per 1,000 cycles with every write a hit on 16 and on 15 pages, 16 hits answered
+       while ``lrst_n2`` was held for 2,757 ns with 28 writes waiting
+   * - ``top-hold``
+     - e732b6f
+     - 22 delay cells in ``full`` (4 endpoints left, the worst ``u_ingress.wr_data[74]`` at
+       -18.0 ps, whose setup slack of 23.4 ps is too small for one), none in ``half``, 373 in
+       ``shift`` (49 endpoints left); run release-3: 24, 0 and 291 (3, 3 and 183 left)

@@ -14,12 +14,16 @@ copy with a 64-flit replay ring of four `fakeregfile_64x64` macros.
 
 The RTL was mended at commit 5e65e5e (the tracker's fault and response rules, the link reset
 handshake, the resend after a link reset, the ack after a rewind and the register port's fab
-reset). The partition of that RTL is built and signed off in run release-3 (`make signoff` from
-a clean checkout, started at commit 6952a48, its ECO and later steps at ada6518); the top's
-layout with it is under way in the same run (its ECO with the scripts of commit e390440). So
-every row of the top below comes from runs of the RTL before the mends (commit 4c52b60 and earlier) and describes that design; the
-throughput, replay and rate-switch rows give both the partition's routed netlist of run
-release-3 inside the top's mended RTL and both routed netlists before the mends.
+reset) and at commit ecea926 (a write at the tracker's port that takes no entry no longer waits
+for an allocatable one). The partition, which holds none of the tracker, is built and signed
+off in run release-3 (`make signoff` from a clean checkout, started at commit 6952a48, its ECO
+and later steps at ada6518). The top of the mended RTL is laid out again in run release-4
+(`make signoff-resume` in a clean clone of ecea926 with the partition's steps taken from
+release-3), which is under way. So every row of the top below comes from runs of the RTL
+before the mends (commit 4c52b60 and earlier) and describes that design; the throughput,
+replay and rate-switch rows give both the partition's routed netlist of run release-3 inside
+the top's RTL of commit ada6518 and both routed netlists before the mends, and the RTL bench's
+rate with every write a hit.
 Each row names its run and the commit that the run was built from
 ([runs/index.rst](runs/index.rst)). Figures that pass through the SRAM and register file
 macros rest on their typical view alone, with a 10% derate, and are estimates.
@@ -37,7 +41,7 @@ macros rest on their typical view alone, with a 10% derate, and are estimates.
 | partition outline | 2:1, 54% utilization, signals on M1 to M6 | 123.66 by 61.83 um, 57.1% placed and 69.6% routed, floorplan check passes | release-3 | 6952a48, ada6518 |
 | top outline | partitions in a row, channels <= 12 um, signals on M1 to M7 | 533.52 by 233.28 um, 49% utilization, floorplan check passes; routed with no router violation, open or short | top-final-4 | 4c52b60 |
 | size | about 101,000 instances, 26 macros | top 66,354 cells at synthesis and 96,054 placed (before the mends), partition 21,945 in its final database in each of four copies, 26 macros | top-final-2, release-3 | b08d9c3, ada6518 |
-| full-rate throughput | >= 800 writes per 1,000 `fab_clk` cycles | 1,000 with the partition's routed netlist in the top's RTL; 1,000 on both routed netlists before the mends | release-3 (`make gate-bench-chan`); top-final-5 | ada6518; b67aaa3 |
+| full-rate throughput | >= 800 writes per 1,000 `fab_clk` cycles | 1,000 with the partition's routed netlist in the top's RTL; 1,000 on both routed netlists before the mends; 1,000 in the RTL bench with every write a hit, on 16 and on 15 pages in use (`hit_rate`) | release-3 (`make gate-bench-chan`); top-final-5; CI | ada6518; b67aaa3; 22936a0 |
 | half-rate throughput | >= 500 writes per 1,000 `fab_clk` cycles | 630 with the partition's routed netlist in the top's RTL; 629 on both routed netlists before the mends | release-3 (`make gate-bench-chan`); top-final-5 | ada6518; b67aaa3 |
 | nak to first replayed flit | <= 6 `lclk` cycles | 6 with the partition's routed netlist in the top's RTL; 6 on both routed netlists before the mends | release-3 (`make gate-bench-chan`); top-final-5 | ada6518; b67aaa3 |
 | rate switch | clock stopped <= 8 `lclk_h` cycles, 20 switches lose, repeat or reorder no write | run `rate_switch` passes with 20 switches and a stop of 3.24 cycles with the partition's routed netlist in the top's RTL, and on both routed netlists before the mends | release-3 (`make gate-bench-chan`); top-final-5 | ada6518; b67aaa3 |
@@ -71,27 +75,22 @@ flat-timing-bad`, seen to fail on both of its damaged inputs in run flat-bad-1).
 command writes copies of its own and timed 12,722 endpoints in `shift` against 12,713 in
 `full` on release-2, so its shift figures include those registers.
 
-The top's layout of the mended RTL in run release-3 is routed with no router violation and
-through its finish stage, and passes the floorplan check (46.7% utilization) and the four-state
-power-up (10,272 samples, none unknown). On sign-off's parasitics of its finish stage's
-database (`signoff run --only timing`, stopped in its SDC audits) setup is -113.8 ps at SS
-(1,172 endpoints, clock gate copy enables), hold -14.0 ps at FF in `full` (52 endpoints) and
--53.6 ps at SS in `shift` (151, the partitions' straight `scan_in` ports first), and slew is
-over its limit at 2,403 pins. The ECO's repair on the same parasitics estimated setup +1.8 ps
-and put in 290 delay cells; in `shift`, 163 hold misses lie at the partitions' straight link
-and scan ports and the `phy_rate_ack` outputs, which take no delay cell at the top (worst
-`u_chan0/scan_in[3]`, -55.2 ps). Its detailed route among the old wires stopped on pins
-without an access point, so the ECO now routes the whole top again from a new global route
-(commit e390440; no overflow, 20 min). Its detailed route (step `top-eco-route`) ended its first
-pass with no pin without an access point and was stopped in its second with the working
-session; `make signoff-resume` runs that step again from its start. The top's whole sign-off run, flat timing, clock and scan checks, gate-level bench and
-views are still to run on its result. Its netlist after the tree and hold stages, with the
-partition's final netlist in each place, passes the gate-level bench (12 of 12 runs). The
-top's figures in the table are still those of run top-final-4 (commit 4c52b60, the RTL before
-the mends), the last whole sign-off run of a routed top: setup -100.0 ps at SS, with the causes
-given in `signoff/pending`. The ECO of the top (`make top-eco` and `make top-eco-route`) and of
-the partition stay part of `make signoff`; the top's earlier ECO run (run top-eco-1, commit 298ee97 and later) and the partition's (run chan-eco-1
-at commit acb8208, run chan-eco-2 on 6952a48) are recorded in `runs/`.
+The top is laid out again in run release-4 with the tracker's mend of commit ecea926
+([runs/release-4.rst](runs/release-4.rst)); its layout was under way when these figures were
+written, so the top's whole sign-off run, flat timing, clock and scan checks, gate-level bench
+and views are still to run on it. Run release-3's top, of the RTL before that mend, was routed
+through its finish stage, and its ECO was stopped in its detailed route; on sign-off's
+parasitics of its finish stage's database (`signoff run --only timing`) setup was -113.8 ps at
+SS (1,172 endpoints, clock gate copy enables), hold -14.0 ps at FF in `full` and -53.6 ps at SS
+in `shift` (the partitions' straight `scan_in` ports first), and slew over its limit at 2,403
+pins, and the ECO's repair on the same parasitics estimated setup +1.8 ps with 290 delay cells
+([runs/release-3.rst](runs/release-3.rst)). The ECO takes up every signal wire after its
+repair and routes the whole top again from a new global route (commit e390440), in two steps
+of `make signoff` (`top-eco`, `top-eco-route`). The top's figures in the table are still those
+of run top-final-4 (commit 4c52b60, the RTL before the mends), the last whole sign-off run of a
+routed top: setup -100.0 ps at SS, with the causes given in `signoff/pending`. The top's earlier
+ECO run (run top-eco-1, commit 298ee97 and later) and the partition's (run chan-eco-1 at commit
+acb8208, run chan-eco-2 on 6952a48) are recorded in `runs/`.
 
 These rows of `signoff/pending` are open:
 
@@ -118,9 +117,9 @@ probes that were not adopted, the flow's stage targets and what was not run.
 
 ## Build and test
 
-CI runs `make ci` through `.ci/run` on every landing, in about 20 minutes (16 min 57 s on a
-clean clone of commit b45032c with an empty `HOME` and no other environment, beside the
-release run). It takes the bench, coverage and mutants of both levels under `signoff`, the partition
+CI runs `make ci` through `.ci/run` on every landing, in about 20 minutes (23 min 46 s on a
+clean clone of commit 22936a0 with an empty `HOME` and no other environment, beside the
+release run's clock tree stage). It takes the bench, coverage and mutants of both levels under `signoff`, the partition
 through global placement and the top through synthesis, each with `signoff run --early` and the
 project's checks (the partition's also on damaged inputs, which must fail), and the clock
 switch's own bench.
