@@ -63,3 +63,15 @@ Steps
      - 22 delay cells in ``full`` (4 endpoints left, the worst ``u_ingress.wr_data[74]`` at
        -18.0 ps, whose setup slack of 23.4 ps is too small for one), none in ``half``, 373 in
        ``shift`` (49 endpoints left); run release-3: 24, 0 and 291 (3, 3 and 183 left)
+   * - ``top-check-floorplan``, ``top-xsim``
+     - e732b6f
+     - run by hand with the Makefile's commands during the global route, as they read only the
+       placed database and the synthesized netlist, and stamped: floorplan check pass (46.7%
+       utilization, SLVT 6.5% of cells); four-state power-up pass (10,272 samples, none unknown
+       or wrong; each ``phy_link_req`` bit fell only after two link resets)
+   * - ``make gate-bench-chan`` (half of step ``gate-bench``)
+     - e732b6f
+     - by hand, not stamped: the partition's final netlist inside the top's RTL passes all 12
+       runs; 1,000 writes per 1,000 cycles in full rate, 630 in half rate, 1,000 with every
+       write a hit on 16 and on 15 pages, nak to replay 6 cycles, 20 rate switches with a stop
+       of 3.24 ``lclk_h`` cycles

@@ -22,8 +22,7 @@ and later steps at ada6518). The top of the mended RTL is laid out again in run 
 release-3), which is under way. So every row of the top below comes from runs of the RTL
 before the mends (commit 4c52b60 and earlier) and describes that design; the throughput,
 replay and rate-switch rows give both the partition's routed netlist of run release-3 inside
-the top's RTL of commit ada6518 and both routed netlists before the mends, and the RTL bench's
-rate with every write a hit.
+the top's mended RTL (run release-4) and both routed netlists before the mends.
 Each row names its run and the commit that the run was built from
 ([runs/index.rst](runs/index.rst)). Figures that pass through the SRAM and register file
 macros rest on their typical view alone, with a 10% derate, and are estimates.
@@ -41,10 +40,10 @@ macros rest on their typical view alone, with a 10% derate, and are estimates.
 | partition outline | 2:1, 54% utilization, signals on M1 to M6 | 123.66 by 61.83 um, 57.1% placed and 69.6% routed, floorplan check passes | release-3 | 6952a48, ada6518 |
 | top outline | partitions in a row, channels <= 12 um, signals on M1 to M7 | 533.52 by 233.28 um, 49% utilization, floorplan check passes; routed with no router violation, open or short | top-final-4 | 4c52b60 |
 | size | about 101,000 instances, 26 macros | top 66,354 cells at synthesis and 96,054 placed (before the mends), partition 21,945 in its final database in each of four copies, 26 macros | top-final-2, release-3 | b08d9c3, ada6518 |
-| full-rate throughput | >= 800 writes per 1,000 `fab_clk` cycles | 1,000 with the partition's routed netlist in the top's RTL; 1,000 on both routed netlists before the mends; 1,000 in the RTL bench with every write a hit, on 16 and on 15 pages in use (`hit_rate`) | release-3 (`make gate-bench-chan`); top-final-5; CI | ada6518; b67aaa3; 22936a0 |
-| half-rate throughput | >= 500 writes per 1,000 `fab_clk` cycles | 630 with the partition's routed netlist in the top's RTL; 629 on both routed netlists before the mends | release-3 (`make gate-bench-chan`); top-final-5 | ada6518; b67aaa3 |
-| nak to first replayed flit | <= 6 `lclk` cycles | 6 with the partition's routed netlist in the top's RTL; 6 on both routed netlists before the mends | release-3 (`make gate-bench-chan`); top-final-5 | ada6518; b67aaa3 |
-| rate switch | clock stopped <= 8 `lclk_h` cycles, 20 switches lose, repeat or reorder no write | run `rate_switch` passes with 20 switches and a stop of 3.24 cycles with the partition's routed netlist in the top's RTL, and on both routed netlists before the mends | release-3 (`make gate-bench-chan`); top-final-5 | ada6518; b67aaa3 |
+| full-rate throughput | >= 800 writes per 1,000 `fab_clk` cycles | 1,000 with the partition's routed netlist in the top's RTL, and 1,000 there with every write a hit on 16 and on 15 pages in use (`hit_rate`); 1,000 on both routed netlists before the mends | release-4 (`make gate-bench-chan`); top-final-5 | e732b6f; b67aaa3 |
+| half-rate throughput | >= 500 writes per 1,000 `fab_clk` cycles | 630 with the partition's routed netlist in the top's RTL; 629 on both routed netlists before the mends | release-4 (`make gate-bench-chan`); top-final-5 | e732b6f; b67aaa3 |
+| nak to first replayed flit | <= 6 `lclk` cycles | 6 with the partition's routed netlist in the top's RTL; 6 on both routed netlists before the mends | release-4 (`make gate-bench-chan`); top-final-5 | e732b6f; b67aaa3 |
+| rate switch | clock stopped <= 8 `lclk_h` cycles, 20 switches lose, repeat or reorder no write | run `rate_switch` passes with 20 switches and a stop of 3.24 cycles with the partition's routed netlist in the top's RTL, and on both routed netlists before the mends | release-4 (`make gate-bench-chan`); top-final-5 | e732b6f; b67aaa3 |
 | static IR drop, partition | <= 1% a rail (its share of 3%) | 0.55% on the worst rail (met) | release-3 | ada6518 |
 | static IR drop, top | <= 2% a rail (its share of 3%) | `scripts/top_ir.sh` VDD 1.308% and VSS 1.260% with each partition's current over its supply pins, 280.1 mW in all; sign-off, which feeds each partition's current at one node a strap, VSS 5.72% and VDD 4.78% (`tool:` row) | release-3 (finish stage, before the top's ECO) | ada6518 |
 | power at the sustained workload | none set | partition 38.9 mW (26.8 mW of it in the ring macros, an estimate); top 274.4 mW with each partition at an earlier run's 38.88 mW and the SRAMs on their typical view (an estimate) | release-3, top-final-4 | ada6518, 4c52b60 |
