@@ -378,7 +378,8 @@ The host must keep these rules for the bridge to deliver every write exactly onc
   keeps at most 512 flits unacknowledged on a channel. The bridge sends every request of
   entry e on channel e mod 4 and counts a response off only when it answers the entry's
   oldest outstanding request, so that no copy resent after a link reset is counted twice or
-  taken (specification, Responses).
+  taken (specification, Responses). An answer that overtakes an older one of its entry is
+  dropped as a copy, and the entry then stays pending with its writes.
 - It numbers the invalidation tags of each channel consecutively (8 bits, wrapping), keeps at
   most one invalidation unanswered on each channel, and drops a repeated invalidation done.
 - It sends an invalidation only after its tables no longer hold the old translation, so that

@@ -113,6 +113,10 @@ interface does. One RTL change has been made since, in commit ed8d000. It connec
 partitions' ``fab_clk`` pins to the top's clock after its test mux, as the clock plan has it and
 as the tree stage already built it, after the top's run top-final-1 found the pins differing
 from the synthesized netlist. Equivalence passes on the next synthesis (run top-final-2).
+The RTL was mended since in commit 5e65e5e (six defects of the tracker, the link layer, the
+reset handshake and the register port) and in commit ecea926 (a write at the tracker's port
+that takes no entry no longer waits for an allocatable one); runs release-3 and release-4 lay
+them out.
 
 Not run or not checked
 ----------------------
@@ -133,6 +137,12 @@ Not run or not checked
   goes on. The older
   route repair stage (``make top-route-repair``) is not part of ``make signoff``, and no run has
   taken it to its end.
+- The bench's twelve runs take 49 s together, over the 40 s that the sign-off command asks for,
+  which lengthens its gate-level and mutant runs (CI 23 min 46 s on commit 22936a0).
+- The bridge relies on the host's rule that an entry's requests are answered in order: an
+  answer that overtakes an older one is dropped as a copy and the entry stays pending for good.
+  The bench's host broke that rule until commit e732b6f, which showed as a hang of
+  ``reset_cfg`` in the partition's gate-level runs of run release-4.
 - The DRC deck ran on run top-final-4's GDS only, in a run of its own; no other database of the
   top has been through it.
 - In ``shift``, OpenSTA leaves every register behind an ASAP7 clock gate untimed on the
