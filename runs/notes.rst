@@ -138,7 +138,7 @@ Not run or not checked
   route repair stage (``make top-route-repair``) is not part of ``make signoff``, and no run has
   taken it to its end.
 - The bench's twelve runs take 49 s together, over the 40 s that the sign-off command asks for,
-  which lengthens its gate-level and mutant runs (CI 23 min 46 s on commit 22936a0).
+  which lengthens its gate-level and mutant runs (CI 23 min 41 s on commit 1900150).
 - The bridge relies on the host's rule that an entry's requests are answered in order: an
   answer that overtakes an older one is dropped as a copy and the entry stays pending for good.
   The bench's host broke that rule until commit e732b6f, which showed as a hang of

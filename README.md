@@ -77,7 +77,11 @@ command writes copies of its own and timed 12,722 endpoints in `shift` against 1
 The top is laid out again in run release-4 with the tracker's mend of commit ecea926
 ([runs/release-4.rst](runs/release-4.rst)); its layout was under way when these figures were
 written, so the top's whole sign-off run, flat timing, clock and scan checks, gate-level bench
-and views are still to run on it. Run release-3's top, of the RTL before that mend, was routed
+and views are still to run on it. Its tree stage left setup -130.3 ps at SS (clock gate copy
+enables fed from the return merge, as in release-3), and the global route's first repair
+-106.3 ps estimated at a clock gate copy enable fed from the tracker's entry state through the
+mend's new port term and the write take (release-3 at that point: -62.0 ps); its floorplan
+check and four-state power-up pass. Run release-3's top, of the RTL before that mend, was routed
 through its finish stage, and its ECO was stopped in its detailed route; on sign-off's
 parasitics of its finish stage's database (`signoff run --only timing`) setup was -113.8 ps at
 SS (1,172 endpoints, clock gate copy enables), hold -14.0 ps at FF in `full` and -53.6 ps at SS
@@ -116,9 +120,9 @@ probes that were not adopted, the flow's stage targets and what was not run.
 
 ## Build and test
 
-CI runs `make ci` through `.ci/run` on every landing, in about 20 minutes (23 min 46 s on a
-clean clone of commit 22936a0 with an empty `HOME` and no other environment, beside the
-release run's clock tree stage). It takes the bench, coverage and mutants of both levels under `signoff`, the partition
+CI runs `make ci` through `.ci/run` on every landing, in about 20 minutes (23 min 41 s on a
+clean clone of commit 1900150 with an empty `HOME` and no other environment, beside the
+release run's global route). It takes the bench, coverage and mutants of both levels under `signoff`, the partition
 through global placement and the top through synthesis, each with `signoff run --early` and the
 project's checks (the partition's also on damaged inputs, which must fail), and the clock
 switch's own bench.
