@@ -79,8 +79,8 @@ The top is laid out again in run release-4 with the tracker's mend of commit ece
 written, so the top's whole sign-off run, flat timing, clock and scan checks, gate-level bench
 and views are still to run on it. Its tree stage left setup -130.3 ps at SS (clock gate copy
 enables fed from the return merge, as in release-3), and the global route's first repair
--106.3 ps estimated at a clock gate copy enable fed from the tracker's entry state through the
-mend's new port term and the write take (release-3 at that point: -62.0 ps); its floorplan
+-106.3 ps estimated at a clock gate copy enable of an entry's physical page register, fed from
+the entry's state through its response take (release-3 at that point: -62.0 ps); its floorplan
 check and four-state power-up pass. Run release-3's top, of the RTL before that mend, was routed
 through its finish stage, and its ECO was stopped in its detailed route; on sign-off's
 parasitics of its finish stage's database (`signoff run --only timing`) setup was -113.8 ps at
