@@ -50,7 +50,12 @@ Steps
        traced (its setup repair had ended at -130.3 ps at SS, 790 endpoints, clock gate copy
        enables from ``u_ret.g_buffer[3].read_slot``, as in run release-3's -139.4 ps); the clone
        was brought to e732b6f, which changes only the bench's host model, and
-       ``make signoff-resume`` ran the step again from its start
+       ``make signoff-resume`` ran the step again from its start: the same figures, and the hold
+       repair left -36.1 ps at FF (``u_ingress.aw_skid_supported``). On the tree stage's
+       database at SS in ``full`` (propagated clocks, placement parasitics), the path from the
+       port's page through the tracker's compare and ``lk_ready`` into the lookup take misses
+       by up to 104.6 ps at the clock gate copies of the W pin registers (``wr_strb``,
+       ``wr_data``, ``shadow_line``) and by 95.6 ps at a write buffer SRAM's ``ce_in``
    * - ``chan-signoff``, by hand again
      - e732b6f
      - **SIGNOFF PASS**, 27 checks passed (48 min at ``-j 3``, beside the top's tree and hold
