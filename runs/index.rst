@@ -552,7 +552,9 @@ Overflow and DRC stay empty until a run reaches global and detailed routing.
      - ecea926, e732b6f from the top's tree stage on
      - both
      - ``make signoff-resume`` in a clean clone with the partition's steps of release-3: the
-       partition's whole run again SIGNOFF PASS; the top of the tracker's mend under way
+       partition's whole run again SIGNOFF PASS; the top of the tracker's mend globally routed
+       with no overflow (-18.1 ps on its wires), its detailed route stopped with the working
+       session
      - -130.3 (top, after the tree)
      - -22,246.9
      - -36.1 (top, after the tree's hold repair)

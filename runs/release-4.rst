@@ -80,3 +80,17 @@ Steps
        runs; 1,000 writes per 1,000 cycles in full rate, 630 in half rate, 1,000 with every
        write a hit on 16 and on 15 pages, nak to replay 6 cycles, 20 rate switches with a stop
        of 3.24 ``lclk_h`` cycles
+   * - ``top-grt``
+     - e732b6f
+     - 03:37 to 06:01 (beside CI and the partition's whole run at first). No overflow after any
+       of its four routes. Setup at SS on the global route's wires: -251.1 ps before the repair
+       rounds, -106.3 ps estimated after the first repair (an entry's physical page register
+       behind its response take) and -201.9 ps on the route after it, -25.3 ps estimated after
+       the second and -150.1 ps on its route, -18.1 ps estimated after the last repair (sizing
+       only, the worst a write buffer SRAM's ``ce_in``) and -18.1 ps on its incremental route
+       (release-3: -46.7 ps); hold -30.2 ps at FF; 1,746,845 um of wire over 96,595 nets; worst
+       slew at the descriptor pins 513.2 ps (``u_chan3/dsc_data[374]``)
+   * - ``top-drt``
+     - e732b6f
+     - started at 06:01 and stopped with the working session; ``make signoff-resume`` runs it
+       again from its start

@@ -76,15 +76,18 @@ command writes copies of its own and timed 12,722 endpoints in `shift` against 1
 
 The top is laid out again in run release-4 with the tracker's mend of commit ecea926
 ([runs/release-4.rst](runs/release-4.rst)); its layout was under way when these figures were
-written, so the top's whole sign-off run, flat timing, clock and scan checks, gate-level bench
-and views are still to run on it. Its tree stage left setup -130.3 ps at SS (clock gate copy
+written (`make signoff-resume` continues it from the detailed route), so the top's whole
+sign-off run, flat timing, clock and scan checks, gate-level bench and views are still to run
+on it. Its tree stage left setup -130.3 ps at SS (clock gate copy
 enables fed from the return merge, as in release-3). The mend puts the port's page compare in
 front of the lookup take, which loads the W pin registers and writes the buffer's SRAMs, so
 after the tree stage that path also misses, by up to 104.6 ps at SS at the clock gate copies
 of the W pin registers and by 95.6 ps at an SRAM enable (+6.4 ps at placement with ideal
-clocks). The global route's first repair left -106.3 ps estimated, at the clock gate copy of
-an entry's physical page register behind its response take (release-3 at that point: -62.0
-ps). Its floorplan check and four-state power-up pass. Run release-3's top, of the RTL before that mend, was routed
+clocks). Its global route ended with no overflow and setup -18.1 ps at SS on its wires (a write
+buffer SRAM's enable; release-3 -46.7 ps), and its detailed route was under way when the
+working session ended. Its floorplan check and four-state power-up pass.
+
+Run release-3's top, of the RTL before that mend, was routed
 through its finish stage, and its ECO was stopped in its detailed route; on sign-off's
 parasitics of its finish stage's database (`signoff run --only timing`) setup was -113.8 ps at
 SS (1,172 endpoints, clock gate copy enables), hold -14.0 ps at FF in `full` and -53.6 ps at SS
