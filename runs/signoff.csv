@@ -9,6 +9,13 @@ wtb_chan,bench_full_rate_delivered_per_kcycle,1000
 wtb_chan,bench_full_rate_writes_per_kcycle,1000
 wtb_chan,bench_half_rate_delivered_per_kcycle,628
 wtb_chan,bench_half_rate_writes_per_kcycle,630
+wtb_chan,bench_hit_rate_15_pages_delivered_per_kcycle,1000
+wtb_chan,bench_hit_rate_15_pages_writes_per_kcycle,1000
+wtb_chan,bench_hit_rate_16_pages_delivered_per_kcycle,1000
+wtb_chan,bench_hit_rate_16_pages_writes_per_kcycle,1000
+wtb_chan,bench_link_reset_held_ns,2757
+wtb_chan,bench_link_reset_hits_answered,16
+wtb_chan,bench_link_reset_writes_waiting,28
 wtb_chan,bench_nak_to_replay_cycles_worst,6
 wtb_chan,bench_naks,211
 wtb_chan,bench_rate_switches,20
