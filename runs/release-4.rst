@@ -92,5 +92,15 @@ Steps
        slew at the descriptor pins 513.2 ps (``u_chan3/dsc_data[374]``)
    * - ``top-drt``
      - e732b6f
-     - started at 06:01 and stopped with the working session; ``make signoff-resume`` runs it
-       again from its start
+     - first started at 06:01 and stopped with the working session; ``make signoff-resume``
+       ran it again from its start at 06:29: ended in 2 h 03 min at 14 threads with 41,686,
+       7,446, 6,232, 171, 26, 5, 5 and 0 violations after the router's eight passes (release-3:
+       43,866 to 0 in seven), 1,523,096 um of wire, 1,399,342 vias, peak memory 39 GB
+   * - ``top-final``
+     - e732b6f
+     - ended in 5 min (fill, report, GDS): 92,582 cells without fill and taps (22,822 flops,
+       4,416 clock gates and copies, 14 macros), 119,325 um2 with fill
+
+.. image:: wtb_top_release_4.png
+   :width: 600
+   :alt: The routed top of run release-4 at its finish stage, before its ECO
