@@ -100,6 +100,20 @@ Steps
      - e732b6f
      - ended in 5 min (fill, report, GDS): 92,582 cells without fill and taps (22,822 flops,
        4,416 clock gates and copies, 14 macros), 119,325 um2 with fill
+   * - ``top-eco`` (``top-eco-input``, then ``top-eco``)
+     - e732b6f
+     - 08:36 to 09:40. The sign-off parasitics of the finish stage's database (15 min at
+       ``-j 10``); on them the repair session read setup -113.9 ps at SS (TNS -41,695.9 ps),
+       hold -13.2 ps at FF and 2,808 slew violations (release-3: -113.8 ps, -10.9 ps, 2,411).
+       Slew repair (the 1,294 descriptor drops given back to it) left 169, and setup -89.5 ps;
+       setup repair (556 cells resized, 391 of them by threshold voltage, 3 buffers, pins
+       swapped on 72) left -15.1 ps (TNS -15.3 ps) with new nets timed without wires. 135 delay
+       cells for hold in the mode sessions (the worst ``u_ret.in_data[1][8]`` at -27.3 ps in
+       ``shift``; none lacked the setup room), and 47 endpoints at the partitions' straight
+       ports with no pin to take one (the worst ``u_chan0/scan_in[3]`` at -47.7 ps in
+       ``shift``; release-3: -55.2 ps). 1,554 cells placed (177 resized), every signal wire
+       taken up and the whole top routed again by the global router: no overflow, 1,757,591
+       um of guides
 
 .. image:: wtb_top_release_4.png
    :width: 600
