@@ -115,6 +115,58 @@ Steps
        taken up and the whole top routed again by the global router: no overflow, 1,757,591
        um of guides
 
+Flat timing of the finish stage's database, before the ECO
+----------------------------------------------------------
+
+Beside the ECO's detailed route, in the clone: ``make flat-timing
+FLAT_TOP_OUT=build/signoff/top-eco-input FLAT_OUT=build/flat-final FLAT_THREADS=1``, the top's
+netlist and sign-off parasitics that ``top-eco-input`` wrote from the finish stage's database,
+with the partition's of its whole sign-off run (one session at a time, 4 min each). The
+sessions read the sequential libraries without the clock gate's arc condition; no register had
+a clock without its active edge in any mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup (ps, endpoints)
+     - hold (ps, endpoints)
+   * - ``full``, ``half``
+     - SS
+     - -211.5 (path delay: ``scan_in`` into ``u_chan0/u_link_tx.skid_flit[1][14]`` through the
+       partition's hold cell); ``fab_clk`` -174.0, 1,456 (``u_regs.set_window[5]`` into
+       ``u_chan3/set_window_q[5]`` across the top and through two of the partition's hold
+       cells, 315.6 and 104.4 ps)
+     - -1.1, 1
+   * - ``full``, ``half``
+     - TT
+     - -27.5, 2
+     - -5.4, 1
+   * - ``full``, ``half``
+     - FF
+     - +72.6
+     - -25.1, 49 (``u_ret.in_data[1][8]``)
+   * - ``shift``
+     - SS
+     - +264.8
+     - -49.6, 36 (``u_chan0/u_dsc_queue.entry_data[154]/SI``, a chain's first flop behind the
+       straight ``scan_in`` port)
+   * - ``shift``
+     - TT
+     - +405.8
+     - -25.1, 11
+   * - ``shift``
+     - FF
+     - +492.4
+     - -38.4, 158
+
+``fab_clk`` from the top's pin to the flops of both levels: 463.9 to 620.8 ps, 156.9 ps skew,
+against 595 and 100 ps (run top-final-4: 479.0 to 571.4 ps). The latest is
+``u_lists.g_row[352].fields[13]``; on its capture path the wire from ``clkbuf_fab_node130`` (25
+loads, 63.7 fF) to its tap's pad buffer adds about 130 ps. SLVT 6.2% of all cells. The ECO
+changes these figures; the run on its final database follows.
+
 .. image:: wtb_top_release_4.png
    :width: 600
    :alt: The routed top of run release-4 at its finish stage, before its ECO
