@@ -163,8 +163,9 @@ a clock without its active edge in any mode.
 
 ``fab_clk`` from the top's pin to the flops of both levels: 463.9 to 620.8 ps, 156.9 ps skew,
 against 595 and 100 ps (run top-final-4: 479.0 to 571.4 ps). The latest is
-``u_lists.g_row[352].fields[13]``; on its capture path the wire from ``clkbuf_fab_node130`` (25
-loads, 63.7 fF) to its tap's pad buffer adds about 130 ps. SLVT 6.2% of all cells. The ECO
+``u_lists.g_row[352].fields[13]``; on its clock path (early arrivals, as a setup check's
+capture path reports them) the pad buffer after ``clkbuf_fab_node130`` (25 loads, 63.7 fF)
+takes 130.7 ps with its input wire, against 26 to 29 ps for each pad buffer of other taps. SLVT 6.2% of all cells. The ECO
 changes these figures; the run on its final database follows.
 
 .. image:: wtb_top_release_4.png
