@@ -114,6 +114,24 @@ Steps
        ``shift``; release-3: -55.2 ps). 1,554 cells placed (177 resized), every signal wire
        taken up and the whole top routed again by the global router: no overflow, 1,757,591
        um of guides
+   * - ``top-eco-route``
+     - e732b6f
+     - 09:40 to 11:42: the detailed route along the ECO's guides ended in 2 h 03 min at 14
+       threads with 44,285, 8,997, 7,313, 275, 20, 3 and 0 violations after seven passes,
+       1,531,349 um of wire, 1,437,734 vias, peak memory 39 GB; then the finish stage and GDS
+       again: 93,959 cells without fill and taps (1,377 more than before the ECO), 119,325 um2
+       with fill
+   * - ``top-abstract``
+     - e732b6f
+     - the top's views, one session a corner
+   * - ``top-clocks``
+     - e732b6f
+     - by hand with the Makefile's command (``FLOW_CORES=1``) beside ``top-abstract``, and
+       stamped: **fails** in ``full`` and ``half``. ``fab_clk`` registers 504.1 to 633.3 ps at
+       SS, 129.2 ps skew, against 595 and 100 ps (run top-final-4: 486.6 to 571.4 ps, 84.8 ps);
+       the latest are the flops of line table row 352 (``u_lists.g_row[352].fields``, 633.1 to
+       633.3 ps); macros 281.2 to 521.9 ps, ``cfg_clk`` registers 521.8 to 599.9 ps. ``shift``
+       passes. The step's miss is listed in ``build/signoff/misses.txt``
 
 Flat timing of the finish stage's database, before the ECO
 ----------------------------------------------------------
@@ -171,3 +189,7 @@ changes these figures; the run on its final database follows.
 .. image:: wtb_top_release_4.png
    :width: 600
    :alt: The routed top of run release-4 at its finish stage, before its ECO
+
+.. image:: wtb_top_release_4_eco.png
+   :width: 600
+   :alt: The routed top of run release-4 after its ECO and its second finish stage

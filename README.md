@@ -8,7 +8,7 @@ the stream lists, the tracker, the distributor, the return merge and the registe
 partition `wtb_chan` is hardened once and placed four times along the top's south edge, each
 copy with a 64-flit replay ring of four `fakeregfile_64x64` macros.
 
-<img src="runs/wtb_top_final_4.png" width="560" alt="The routed top at GDS, run top-final-4">
+<img src="runs/wtb_top_release_4_eco.png" width="560" alt="The routed top at GDS after its ECO, run release-4">
 
 ## Targets and results
 
@@ -34,7 +34,7 @@ macros rest on their typical view alone, with a 10% derate, and are estimates.
 | setup at SS, top | slack >= 0 | -100.0 ps in `full` and `half` (610 endpoints, clock gate copy enables), met in `shift` | top-final-4 | 4c52b60 |
 | hold at SS and FF, top | slack >= 0 | -12.7 ps at FF in `full` and `half` (54 endpoints); in `shift` -29.1 ps at SS (`scan_in[3]` straight into `u_chan0`), -15.2 ps at FF, and output hold -54.7 ps at FF (`phy_rate_ack[0]`) | top-final-4 | 4c52b60 |
 | timing across the hierarchy | slack >= 0 | setup -162.6 ps at SS, hold -12.7 ps at FF, partition flit hold +2.0 ps at FF, `shift` hold -51.9 ps at FF; all of TT passes | top-final-4 (`make flat-timing`) | 4c52b60 |
-| `fab_clk` insertion and skew, top pin to any flop | <= 595 ps, <= 100 ps | 479.0 to 571.4 ps, 92.4 ps skew at SS, flat over 39,080 flops of both levels (met) | top-final-4 (`make flat-timing`) | 4c52b60 |
+| `fab_clk` insertion and skew, top pin to any flop | <= 595 ps, <= 100 ps | mended RTL: the top's registers 504.1 to 633.3 ps, 129.2 ps skew at SS (missed, the flops of line table row 352 latest); before the mends 479.0 to 571.4 ps, 92.4 ps skew at SS, flat over 39,080 flops of both levels (met) | release-4 (`make top-clocks`, after the ECO); top-final-4 (`make flat-timing`) | e732b6f; 4c52b60 |
 | `lclk` insertion and skew, partition pin through the mux | <= 350 ps, <= 80 ps | registers behind the mux at 299.7 to 323.6 ps (23.8 ps skew) in `full` and 297.3 to 321.1 ps in `half` (met) | release-3 (`make chan-clocks`) | ada6518 |
 | SLVT share of cells | <= 32% | partition 3.8%, top 7.1% | release-3, top-final-4 | ada6518, 4c52b60 |
 | partition outline | 2:1, 54% utilization, signals on M1 to M6 | 123.66 by 61.83 um, 57.1% placed and 69.6% routed, floorplan check passes | release-3 | 6952a48, ada6518 |
@@ -75,17 +75,22 @@ command writes copies of its own and timed 12,722 endpoints in `shift` against 1
 `full` on release-2, so its shift figures include those registers.
 
 The top is laid out again in run release-4 with the tracker's mend of commit ecea926
-([runs/release-4.rst](runs/release-4.rst)); its layout was under way when these figures were
-written (`make signoff-resume` continues it from the detailed route), so the top's whole
-sign-off run, flat timing, clock and scan checks, gate-level bench and views are still to run
-on it. Its tree stage left setup -130.3 ps at SS (clock gate copy
-enables fed from the return merge, as in release-3). The mend puts the port's page compare in
-front of the lookup take, which loads the W pin registers and writes the buffer's SRAMs, so
-after the tree stage that path also misses, by up to 104.6 ps at SS at the clock gate copies
-of the W pin registers and by 95.6 ps at an SRAM enable (+6.4 ps at placement with ideal
-clocks). Its global route ended with no overflow and setup -18.1 ps at SS on its wires (a write
-buffer SRAM's enable; release-3 -46.7 ps), and its detailed route was under way when the
-working session ended. Its floorplan check and four-state power-up pass.
+([runs/release-4.rst](runs/release-4.rst)), through its ECO: the detailed route and the ECO's
+route of the whole top again each ended with no violation (1,531,349 um of wire after the
+ECO). Its tree stage left setup -130.3 ps at SS (clock gate copy enables fed from the return
+merge, as in release-3). The mend puts the port's page compare in front of the lookup take,
+which loads the W pin registers and writes the buffer's SRAMs, so after the tree stage that
+path also misses, by up to 104.6 ps at SS at the clock gate copies of the W pin registers and
+by 95.6 ps at an SRAM enable (+6.4 ps at placement with ideal clocks). On sign-off's parasitics
+of the finish stage's database the ECO's repair read setup -113.9 ps at SS and left -15.1 ps
+before its route, with 135 hold delay cells; 47 endpoints at the partitions' straight ports
+take none (`u_chan0/scan_in[3]` -47.7 ps in `shift`). The top's whole sign-off run, flat
+timing on the whole run's outputs, gate-level bench and views are still to run on the ECO's
+database (`make signoff-resume` continues from `top-signoff`), so the top's rows in the table
+stay those of top-final-4. The project's clock report fails on it: `fab_clk` registers 504.1
+to 633.3 ps at SS with 129.2 ps skew, against 595 and 100 ps (top-final-4: 486.6 to 571.4 ps),
+the latest the flops of line table row 352 (before the ECO, the pad buffer after that tap's tree
+node took 130.7 ps with its input wire, against 26 to 29 ps at other taps). Its floorplan check and four-state power-up pass.
 
 Run release-3's top, of the RTL before that mend, was routed
 through its finish stage, and its ECO was stopped in its detailed route; on sign-off's
@@ -107,7 +112,7 @@ These rows of `signoff/pending` are open:
 |---|---|---|
 | `wtb_top:slack`, `top-shift-hold`, `flat-timing` | setup -100.0 ps at SS (clock gate copy enables), hold -12.7 ps at FF; in `shift` the straight `scan_in` ports into `u_chan0` -29.1 ps at SS, the `phy_rate_ack` output hold -54.7 ps at FF; flat setup -162.6 ps, flat `shift` hold -51.9 ps at FF (before the mends, and without the gated registers in flat `shift`) | top-final-4 |
 | `wtb_top:electrical` | slew 588.9 ps against 320 ps, 2,029 pins over at SS; 2,220 ports without a buffer, by design for the link ports and `scan_in` | top-final-4 |
-| `wtb_top:clocks` | last figures those of top-final-2 (clock slew 367.8 ps at TT on 371 pins, port register skew 122.0 ps) | top-final-2, top-final-5 |
+| `wtb_top:clocks` | last figures those of top-final-2 (clock slew 367.8 ps at TT on 371 pins, port register skew 122.0 ps); the project's clock report fails on release-4 after its ECO (`fab_clk` registers up to 633.3 ps, 129.2 ps skew) | top-final-2, top-final-5, release-4 |
 | `mutant-31`, `chan-mutant-*` | seven surviving mutants, each argued in its row to be shown by no legal input | CI mutant runs of fb2620f |
 
 The `wtb_top:ir` row is a `tool:` row. The sign-off command's ir check feeds each partition's
