@@ -123,7 +123,12 @@ Steps
        with fill
    * - ``top-abstract``
      - e732b6f
-     - the top's views, one session a corner
+     - 11:42 to 11:53, the top's views, one session a corner
+   * - ``top-signoff``
+     - e732b6f
+     - not started: the chain was stopped by hand at 11:53, once ``top-abstract`` was stamped,
+       since the top's whole sign-off run (more than 3 h) could not end within the working
+       session; no stamp or miss was left for it, and ``make signoff-resume`` starts there
    * - ``top-clocks``
      - e732b6f
      - by hand with the Makefile's command (``FLOW_CORES=1``) beside ``top-abstract``, and
@@ -185,6 +190,58 @@ against 595 and 100 ps (run top-final-4: 479.0 to 571.4 ps). The latest is
 capture path reports them) the pad buffer after ``clkbuf_fab_node130`` (25 loads, 63.7 fF)
 takes 130.7 ps with its input wire, against 26 to 29 ps for each pad buffer of other taps. SLVT 6.2% of all cells. The ECO
 changes these figures; the run on its final database follows.
+
+Flat timing of the ECO's final database
+---------------------------------------
+
+In the clone, after ``top-eco-route``: ``signoff run signoff/wtb_top.toml --only parasitics -j
+4 --out build/signoff/top-final-par`` (885 s, pass), then ``make flat-timing
+FLAT_TOP_OUT=build/signoff/top-final-par FLAT_OUT=build/flat-eco FLAT_THREADS=4`` with the
+partition's outputs of its whole sign-off run (11:58 to 12:07 in all, 3.5 min a session):
+**FLAT TIMING FAIL**.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup (ps, endpoints)
+     - hold (ps, endpoints)
+   * - ``full``, ``half``
+     - SS
+     - ``fab_clk`` -553.4, 2,389 (``u_dist.dsc_data[412]`` into ``u_chan3/dsc_data_q[412]``);
+       path delay -215.8, 2
+     - -7.8, 3
+   * - ``full``, ``half``
+     - TT
+     - -33.3, 8
+     - -8.6, 4
+   * - ``full``, ``half``
+     - FF
+     - +65.8
+     - -19.2, 90
+   * - ``shift``
+     - SS
+     - +239.8
+     - -28.9, 8
+   * - ``shift``
+     - TT
+     - +381.2
+     - -8.6, 26
+   * - ``shift``
+     - FF
+     - +468.6
+     - -41.8, 496
+
+``fab_clk`` 633.3 ps at the latest flop, 169.6 ps skew; SLVT 6.4%. The worst path shows the
+cause: the ECO's slew repair put the delay cell ``HB1xp67`` in as a repeater on the descriptor
+wires (``wire42624`` 341.7 ps and ``wire41970`` 324.2 ps on this path). The ECO's final netlist
+holds 713 repeaters of that cell from the slew repair (441 LVT, 116 RVT, 156 SLVT) beside its
+135 hold delay cells; the finish stage's netlist before the ECO holds none. The repair session
+timed the new nets without wires and so read -15.1 ps. The ECO's database is therefore not fit
+for sign-off: the slew repair has to be kept from the delay cells, and the ECO run again from
+the finish stage (``5_route.odb`` is kept; ``top-final`` writes the finish stage's database
+again from it).
 
 .. image:: wtb_top_release_4.png
    :width: 600

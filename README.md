@@ -86,8 +86,13 @@ of the finish stage's database the ECO's repair read setup -113.9 ps at SS and l
 before its route, with 135 hold delay cells; 47 endpoints at the partitions' straight ports
 take none (`u_chan0/scan_in[3]` -47.7 ps in `shift`). The top's whole sign-off run, flat
 timing on the whole run's outputs, gate-level bench and views are still to run on the ECO's
-database (`make signoff-resume` continues from `top-signoff`), so the top's rows in the table
-stay those of top-final-4. The project's clock report fails on it: `fab_clk` registers 504.1
+database, and it is not fit for them: flat timing on its sign-off parasitics (run by hand) reads
+setup -553.4 ps at SS, since the ECO's slew repair put 713 delay cells (`HB1xp67`) in as
+repeaters on long wires, which its repair session timed without wires (-15.1 ps). The slew
+repair has to be kept from the delay cells and the ECO run again from the finish stage. The
+top's rows in the table stay those of top-final-4. On the same database the gate-level bench
+passes all 12 runs on both routed netlists (1,000 and 630 writes per 1,000 cycles, 1,000 with
+every write a hit on 16 and 15 pages) and the scan shift passes (8 chains). The project's clock report fails on it: `fab_clk` registers 504.1
 to 633.3 ps at SS with 129.2 ps skew, against 595 and 100 ps (top-final-4: 486.6 to 571.4 ps),
 the latest the flops of line table row 352 (before the ECO, the pad buffer after that tap's tree
 node took 130.7 ps with its input wire, against 26 to 29 ps at other taps). Its floorplan check and four-state power-up pass.
