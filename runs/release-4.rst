@@ -124,6 +124,16 @@ Steps
    * - ``top-abstract``
      - e732b6f
      - 11:42 to 11:53, the top's views, one session a corner
+   * - ``top-scan``, ``gate-bench`` (its ``gate-bench-top`` half)
+     - e732b6f
+     - by hand with the Makefile's commands beside ``top-abstract``: ``top-scan`` passes on the
+       ECO's final database (8 chains of 2,852 and 2,853 flops, stamped); ``make
+       gate-bench-top`` (the top's and the partition's final netlists) passes all 12 runs:
+       1,000 writes per 1,000 cycles in full rate, 630 in half rate, 1,000 with every write a
+       hit on 16 and on 15 pages, nak to replay 6 cycles, 20 rate switches with a stop of 3.24
+       ``lclk_h`` cycles, 16 hits answered while ``lrst_n2`` was held with 28 writes waiting;
+       ``gate-bench-chan`` was running when the working session ended, so the step is not
+       stamped
    * - ``top-signoff``
      - e732b6f
      - not started: the chain was stopped by hand at 11:53, once ``top-abstract`` was stamped,
