@@ -121,11 +121,16 @@ foreach net [$block getNets] {
 }
 puts $report "$drops descriptor drops given back to repair"
 
+# This session loads the design without the flow's barred cells, so repair would take the
+# platform's xp cells, the HB delay cells among them, as repeaters on long wires. They are
+# barred for repair and freed for the delay cells alone.
+set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 slacks "slew repaired"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning \
   -skip_buffer_removal -verbose
 slacks "setup repaired"
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 
 # delay cells
 set inserted 0
