@@ -251,7 +251,8 @@ holds 713 repeaters of that cell from the slew repair (441 LVT, 116 RVT, 156 SLV
 timed the new nets without wires and so read -15.1 ps. The ECO's database is therefore not fit
 for sign-off: the slew repair has to be kept from the delay cells, and the ECO run again from
 the finish stage (``5_route.odb`` is kept; ``top-final`` writes the finish stage's database
-again from it).
+again from it). Commit c2a350a bars the flow's dont-use cells in the ECO's repair session and frees
+the delay cells only for its hold delay cells; it has not been run yet.
 
 .. image:: wtb_top_release_4.png
    :width: 600

@@ -88,8 +88,8 @@ take none (`u_chan0/scan_in[3]` -47.7 ps in `shift`). The top's whole sign-off r
 timing on the whole run's outputs, gate-level bench and views are still to run on the ECO's
 database, and it is not fit for them: flat timing on its sign-off parasitics (run by hand) reads
 setup -553.4 ps at SS, since the ECO's slew repair put 713 delay cells (`HB1xp67`) in as
-repeaters on long wires, which its repair session timed without wires (-15.1 ps). The slew
-repair has to be kept from the delay cells and the ECO run again from the finish stage. The
+repeaters on long wires, which its repair session timed without wires (-15.1 ps). Commit c2a350a keeps
+the repair from the delay cells; the ECO is to run again with it from the finish stage. The
 top's rows in the table stay those of top-final-4. On the same database the gate-level bench
 passes all 12 runs on both routed netlists (1,000 and 630 writes per 1,000 cycles, 1,000 with
 every write a hit on 16 and 15 pages) and the scan shift passes (8 chains). The project's clock report fails on it: `fab_clk` registers 504.1
